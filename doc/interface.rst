@@ -225,7 +225,8 @@ and beat.
 
 ``host_ready`` is low in each of these cases, and the beat waits:
 
-* The core domain is in reset, halted (see Resets), running or after MBIST.
+* The core domain is in reset, halted (see Resets), running the memory test,
+  or waiting for a core reset after it.
 * The beat would open a stripe while all 16 table entries are in use. Entries
   are freed when a stripe has completed or an aborted stripe is released, so
   the wait ends without further ingress.
@@ -256,7 +257,8 @@ Aborted stripes
 An aborted stripe keeps its table entry and tag, and every later beat with its
 tag is accepted and dropped, until software releases it with
 ``CMD.RELEASE``. Its segment slots are freed once all folds that it started
-have committed. Its parity slot and table entry are freed by the release.
+have committed. Its parity slot and table entry are freed by the release, or
+once those folds have committed if the release comes first.
 Software must see that the host has stopped sending the stripe before it
 releases the tag, and can then have the host send the stripe again from the
 start.
@@ -294,7 +296,9 @@ Sustained rate
 ~~~~~~~~~~~~~~
 
 With ``drv_ready`` always high and the host always ready to send, the block
-moves one stripe per 80 cycles, bounded by its 80 egress beats. The figure is
+moves one stripe per 80 cycles, bounded by its 80 egress beats. Ingress is
+at its limit too, because the 16 parity drain reads of a stripe take 16 of
+every 80 command slots from the 64 host beats. The figure is
 measured at the drive port as the cycles between the first beat of stripe k
 and that of stripe k+32, divided by 32, in steady state. It must be at most
 80.0.

@@ -156,11 +156,12 @@ crosses the boundary without a register at each end.
 Timing of the command bus
 -------------------------
 
-The top issues at most one command per cycle on the slices' command slot:
-either a write command or a read command, never both. A write command and a
-read command issued in the same top cycle would reach the slices' bank and
-parity stages in the same cycle, so the top's arbitration alone keeps the
-parity bank's read port free of collisions.
+The top can issue a write command and a data read command in the same cycle,
+on their own buses. A parity read command never goes with a write command,
+because a write command's fold read and a parity drain read would both use the
+parity bank's port A in the same cycle. The top's arbitration gives the cycle
+to the parity read, so ingress has 64 write slots in every 80 cycles, exactly
+what one stripe per 80 cycles needs.
 
 Host beat to committed fold, without contention. A stage is the cycle in
 which the named register holds the beat or its effect:

@@ -1,0 +1,237 @@
+Raintree-SBA design review
+==========================
+
+The plan was reviewed before design work, by reading it against the
+requirements alone. The review worked concrete cases through it (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), recomputed its
+budgets, and reported only faults that it could show with a failing case. The
+plan was then fixed, and no target was relaxed.
+
+The column Covered by names the run or check that is to cover each finding,
+as it is named in the project. None of them had run when this page was
+written, so the status of each is planned. A status changes only when a record
+in ``runs/`` shows the run passing.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - R1
+     - Member 0 has committed parity word W. Member 1's beat misses and opens
+       a pending entry, member 2's beat matches it one cycle later, and with
+       the youngest match forwarded a second entry opens without the bank
+       word, so member 0 is lost from the parity.
+     - High
+     - One live entry per parity word. Hits fold into it, a miss entry is
+       marked pending, and the bank word is XORed in once when it returns. An
+       entry writes again if a fold lands in or after its write cycle.
+     - ``model/parity_pipeline.m`` (a miss followed by hits on the pending
+       entry), bench run ``pending_hits``
+     - Planned
+   * - R2
+     - With the bank chosen by ``beat[0]`` and 4-entry queues, S stripes
+       interleaved beat by beat send 4S writes in a row to one bank, which the
+       drain takes every other cycle. A cycle model gave 80, 81, 85, 89 and 93
+       cycles per stripe for 1, 3, 4, 8 and 16 stripes.
+     - High
+     - Bank is ``beat[0] ^ member[0]``, and each bank has a write queue of 8
+       entries. The same model then held 80.0 in every order tried up to 16
+       stripes.
+     - ``interleave16``, with the throughput figure at most 80.0
+     - Planned
+   * - R3
+     - The read loop from the drain scheduler to the east edge and back is
+       about 10 to 11 cycles against about 3 beats of buffering, which gives
+       about 267 cycles per stripe.
+     - High
+     - An egress buffer of 16 beats at the east end, with credits equal to
+       its depth. About 6,000 cells are added to the top's estimate.
+     - ``workload`` (figure at most 80.0), ``drive_stalls`` (no beat lost or
+       repeated)
+     - Planned
+   * - R4
+     - The host sends beat 0 of 17 stripes. The 17th finds no parity slot and
+       holds ``host_ready`` low, the beats that would complete the first 16
+       queue behind it, and nothing drains or frees. A stripe with a dropped
+       bad-tag beat holds its slots forever in the same way.
+     - High
+     - At most 16 stripes may be partly sent, and a beat that starts a 17th
+       waits until a stripe has drained and completed. A tag error aborts its
+       stripe and records the error and tag, and software can abort a stripe
+       over APB. How an aborted stripe is freed was changed by cases S1 and S2
+       below.
+     - ``model/lifecycle.m`` (deadlock), ``seventeenth``, ``tag_errors``
+     - Planned
+   * - R5
+     - Completion (S, 0) frees slot X, which stripe T takes. A duplicate
+       (S, 0) drops X's drive release, and T's fold release then frees X
+       before T is drained. After a core reset alone, old completions match
+       new stripes with the same tag in the same way.
+     - Medium to high
+     - A completion is applied only to a member that has been sent in full
+       and has not completed, and any other is dropped and flagged.
+       Completions after a core reset are handled by case S4 below.
+     - ``completions``
+     - Planned
+   * - R6
+     - TopMetal2 is horizontal and TopMetal1 belongs to the slices over their
+       area, so the top's only north-south path is TopMetal1 in about 100 µm
+       of margins and channels. One 9 µm strap carrying about 21 mA of SRAM
+       current per slice drops about 33 mV (2.7%), against the top's 0.9%.
+     - High
+     - TopMetal2 buses in a north margin join each net's taps. TopMetal2
+       straps run north to south over the slices' TopMetal1 straps of the same
+       net, joined along the overlap, down to the spine. The top's drop is
+       then estimated near 0.4% at 1.0 times the workload.
+     - The sign-off ``ir`` check at both levels, and the project's IR script
+       at 1.25 times the workload and in shift
+     - Planned
+   * - R7
+     - The 84 APB nets need 84 vertical tracks over 1,310 µm, and a 20 µm west
+       margin has about 56 after the usual global-route adjustments, before
+       any strap.
+     - High
+     - A west margin of about 60 µm that carries no supply straps.
+     - The top's global-route overflow report, kept in ``runs/``
+     - Planned
+   * - R8
+     - With members sent one after another, 48 fold reads in a row meet the
+       16 parity drain reads of an earlier stripe on port A. Drain reads first
+       stall ingress 16 cycles (84 cycles per stripe with any host gap), and
+       fold reads first cost egress up to 16 cycles (96 per stripe).
+     - Medium
+     - Fold reads first, with drain reads running ahead into the egress
+       buffer. Replaced by case S3 below, which puts drain reads first.
+     - ``serial_members``, with the throughput figure at most 80.0
+     - Planned
+   * - R9
+     - 4 ns between tester edges less 1.0 ns of branch mismatch leaves 3.0 ns
+       between group means, and 0.7 ns of skew within the groups then puts the
+       nearest registers 2.3 ns apart, before pad and tester skew.
+     - Medium
+     - The gap is measured from one group's latest scan-flop clock to the next
+       group's earliest, at both corners, and must be at least 3.0 ns. Branch
+       means match within 0.3 ns and shift-mode skew stays within 0.5 ns per
+       group. 0.2 ns of pad and tester skew is given to the chip and held as
+       extra uncertainty between the shift clocks in capture.
+     - The project's stagger script at both corners, on the routed design
+     - Planned
+   * - R10
+     - With shift edges at 0 to 16 ns and an aligned capture edge at 20 ns,
+       slice 3's flops get 4 ns, less than an SRAM's clock-to-output. A later
+       capture leaves ``scan_en`` less than 4 ns to rise before the next
+       shift.
+     - Medium
+     - ``scan_en`` changes in tester cycles without clock pulses, and the
+       capture pulse comes at least 20 ns after the last group's last shift
+       edge.
+     - The scan shift simulation, which follows this protocol, and
+       capture-mode timing
+     - Planned
+   * - R11
+     - The requirements bring the clocks from the chip's clock pad, but the
+       block needs five shift clocks with edges 4 ns apart and can't meet its
+       stagger from one shift clock.
+     - Medium
+     - None to the architecture. Five groups can't be staggered on chip from
+       one 50 MHz clock at both corners, because delay cells are 2.24 times
+       slower at the slow corner, and a faster reference would change the
+       shift clock. The integration notes ask for the five inputs and give
+       the tester waveform.
+     - *Raintree-SBA integration notes*, and the scan shift simulation with
+       the five waveforms
+     - Notes written, simulation planned
+   * - R12
+     - The plan quoted 0.85 ns of SRAM input hold, which is the address pins'
+       figure. Data and mask pins need 1.0 to 1.2 ns at the slow corner.
+     - Minor
+     - Figures corrected. SRAM clock pins may be tapped up to 0.3 ns early.
+     - The project's hold-buffer share script, in every mode
+     - Planned
+
+Second review
+-------------
+
+The plan as fixed above was reviewed a second time, also by reading, and the
+five cases below were found that way. Their fixes stand in the interface and
+the specification. The covering runs are listed as a plan, and none of them
+has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - S1
+     - Software aborts a stripe while its segments are being drained. The
+       abort frees its slots once its folds have committed, a new stripe
+       writes into a slot that the drain is still reading, and the drive gets
+       the new data under the old tag.
+     - High
+     - ``CMD.ABORT`` is accepted only while the stripe is partly sent. A beat
+       with the tag of a stripe that has received all 64 beats waits until
+       that stripe has completed.
+     - ``tag_errors``
+     - Planned
+   * - S2
+     - The plan left the life of an aborted tag open. If the entry were freed
+       at once, the host's remaining beats would count as unknown beats, and a
+       member's beat 0 would open a new stripe that can't complete.
+     - Medium
+     - The aborted stripe keeps its entry and tag, and later beats with its
+       tag are dropped until software writes ``CMD.RELEASE``. Its segment
+       slots are freed once its folds have committed, and the parity slot and
+       entry by the release.
+     - ``tag_errors``
+     - Planned
+   * - S3
+     - Fold reads and parity drain reads share port A, the parity banks' only
+       read port. With fold reads first, a run of misses holds back the drain
+       reads, and egress, which sets the rate, loses up to 16 cycles per
+       stripe.
+     - Medium
+     - A parity drain read takes the slices' command slot first, and the
+       ingress beat of that cycle waits one cycle.
+     - ``workload`` and ``serial_members`` measure the rate, and
+       ``workload`` sweeps the completion latency
+     - Planned
+   * - S4
+     - After a core reset alone, the drive still completes writes sent before
+       the reset. Once the host has sent a stripe again under the same tag, an
+       old completion is taken for the new member and frees its segment.
+     - High
+     - After a core reset the block halts. ``host_ready`` stays low and every
+       completion is dropped as ``STALE_CPL`` until software writes
+       ``CMD.RESUME``, which it does once the drive has nothing outstanding.
+     - ``completions``
+     - Planned
+   * - S5
+     - The plan gave port budgets without a clock reference. Counted from the
+       clock pin, the ``drv_*`` outputs have 8.333 - 3.3 = 5.0 ns inside,
+       which an insertion delay of up to 5.1 ns uses before the output
+       register launches, and every input with a minimum delay of 0 needs
+       about 5 ns of hold delay.
+     - High
+     - Port delays count from the block's mean clock arrival (the sign-off
+       command's ``at_mean_arrival``). The chip must balance its clock to the
+       block's insertion delay.
+     - Port budgets in sign-off timing, and *Raintree-SBA integration notes*
+     - Notes written, timing planned
+
+Weaknesses found later by reasoning, and not yet reviewed, are listed in
+*Raintree-SBA specification*, section Open points.

@@ -1,0 +1,791 @@
+Raintree-SBA specification
+==========================
+
+Raintree-SBA is the write-cache stripe buffer and RAID-5 parity engine of a
+flash-recorder controller. It buffers host write segments, folds the parity of
+each 4+1 stripe as the data arrives, and drains data and parity to the drive
+channel. It is built in IHP SG13G2 at 120 MHz as a top level (``sba_top``)
+that holds four placements of one hardened slice (``sba_slice``) and 16 SRAMs
+in all.
+
+What you see at the ports and registers is specified in *Raintree-SBA
+interface*. The slice ports, addresses and pipeline stages are in
+*Raintree-SBA microarchitecture*. This page gives the design behind them and
+derives its main sizes and margins. No synthesis, layout or simulation had run
+when it was written, so all cell counts, flop counts and areas below are
+estimates. The first synthesis and layout runs replace these figures, and
+their records are kept in ``runs/``.
+
+Data flow
+---------
+
+A segment is 512 bytes, carried as 16 beats of 256 bits. Four data members and
+one parity member form a stripe. Each beat is split into four 64-bit lanes,
+and lane n goes to slice n. A slice therefore holds a quarter of each segment
+and computes a quarter of each parity word, and the slices never exchange
+data.
+
+1. The top registers each host beat at the west edge, checks its tags, finds
+   the stripe's parity slot and the member's segment slot, and sends one write
+   command with the four lanes to the slices.
+2. Each slice writes its lane into a data bank and folds it into the parity
+   word of that stripe and beat.
+3. When all 64 beats of a stripe are in and all its folds have committed,
+   the top queues the stripe for drain. It reads the four data members and
+   then the parity member from all slices in lockstep and sends the 80 beats
+   out of the east edge.
+4. The drive returns one completion per segment. A data segment is freed when
+   its completion has arrived and all folds of its stripe have committed. The
+   parity slot and the stripe's table entry are freed by the fifth completion.
+
+Tag errors, aborts, stale completions and resets are handled as
+*Raintree-SBA interface* describes.
+
+The slices run in lockstep. No decision inside a slice depends on lane data, so
+the four stay cycle for cycle alike. The top does not wait on a combinational
+signal from a slice. It models the write queues and the in-flight table
+itself, and compares the slices' registered status outputs with slice 0's to
+set ``ERR.LOCKSTEP``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``host_ingress``
+     - Port and skid registers, tag checks, slot allocation, write commands
+   * - top
+     - ``stripe_table``
+     - 16 open stripes in flops: tag, parity slot, member slots, fold counts
+   * - top
+     - ``seg_alloc``
+     - Free list of the 64 segment slots and their two release bits
+   * - top
+     - ``drain_sched``
+     - Queue of ready stripes, read sequence, egress credits
+   * - top
+     - ``drive_egress``
+     - Lane capture, 16-beat egress buffer, output register, completion port
+   * - top
+     - ``apb_regs``
+     - APB3 slave in the APB clock domain, status mirror, command handshake
+   * - top
+     - ``mbist_ctrl``
+     - March C- controller for all 16 SRAMs, broadcast to the slices
+   * - top
+     - ``clock_reset``
+     - Group clock muxes, reset synchronizers, test-mode controls
+   * - slice
+     - ``write_path``
+     - Command register, one write queue per data bank, bank arbitration
+   * - slice
+     - ``parity_engine``
+     - In-flight table, address match and forwarding, parity bank ports
+   * - slice
+     - ``read_path``
+     - Read commands, SRAM output capture, lane output register
+   * - slice
+     - ``bist_collar``
+     - Pattern expansion, compare and sticky fail flags for the slice's SRAMs
+
+Rate and capacity
+~~~~~~~~~~~~~~~~~
+
+A stripe leaves as 80 beats and arrives as 64, so egress sets the rate at one
+stripe per 80 cycles while ingress carries a beat in 64 of them. *Raintree-SBA
+interface* defines how the figure is measured (section Sustained rate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Per slice
+     - Derivation
+   * - Data words
+     - 1,024
+     - two banks of 512
+   * - Segment slots
+     - 64
+     - 1,024 words of 16 beats
+   * - Parity words
+     - 256
+     - one 64-bit word per address of the two 256x32 banks
+   * - Parity slots
+     - 16
+     - 256 words of 16 beats
+   * - Open stripes
+     - 16
+     - one parity slot each, and 16 x 4 = 64 segment slots
+
+Both limits are reached at the same load. This is why the host may have at
+most 16 stripes partly sent, and why a beat that would start a 17th waits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per slice
+     - Size (µm)
+     - Area (mm²)
+   * - Data banks
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - 0.150 each
+   * - Parity banks
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 702.83 x 136.97
+     - 0.096 each
+
+Sizes are read from the macros' LEF in the PDK. The four macros of a slice
+take 0.493 mm². Each macro stands behind a wrapper (``sram_sp_512x64``,
+``sram_tp_256x32``), with ``A_DLY`` and ``B_DLY`` tied to 1. Clock gates
+(``clock_gate`` on ``sg13g2_slgcp_1``), clock muxes, synchronizers and reset
+synchronizers have wrappers too.
+
+Data banks
+~~~~~~~~~~
+
+A data word is ``slot x 16 + beat``. The bank is ``beat[0] ^ member[0]`` and
+the address in the bank is ``{slot, beat[3:1]}``. Each bank serves one access
+per cycle and drain reads go first. Ingress writes wait in a queue of 8
+entries per bank, and a segment is drained only after its 16 writes have left
+the queues.
+
+The bank select includes ``member[0]`` because a select on ``beat[0]`` alone
+fails when stripes interleave. With S stripes sent beat by beat, 4S writes in a
+row then go to one bank while the drain takes that bank every other cycle. A
+cycle model of that case gave 80, 81, 85, 89 and 93 cycles per stripe for 1,
+3, 4, 8 and 16 stripes with 4-entry queues (*Raintree-SBA design review*, R2).
+
+The queue depth follows from the longest run of writes to one bank. A bank
+that is read every other cycle takes one write per two cycles, so a run of R
+writes at one per cycle leaves R/2 in its queue. With 16 stripes interleaved
+at the same member and beat, R is 16, which needs 8 entries. Each member
+writes 8 beats to each bank, so across a stripe the banks stay balanced.
+
+Parity banks and their ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parity word is 64 bits, held as low and high halves in two 256x32 two-port
+macros at ``{parity slot, beat}``. Port A reads and port B writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Port
+     - Per stripe, at most
+     - Reason
+   * - Fold reads
+     - A
+     - 48
+     - members 1 to 3 may miss on each of the 16 words, and the first fold
+       needs no read
+   * - Drain reads
+     - A
+     - 16
+     - the parity member
+   * - Writes
+     - B
+     - 64
+     - a write is issued only when its entry holds a fold not yet written
+   * - Total
+     -
+     - 128
+     - against 160 port-cycles (two ports for 80 cycles)
+
+Port A carries 64 accesses in 80 cycles and port B 64. A fold read and a
+drain read can't share port A in one cycle, and the drain read goes first. The
+top gives the slices' command slot to the parity read and holds that cycle's
+ingress beat (``host_ready`` low) for one cycle, because a fold read only
+starts from a write command that misses. Data reads go to the data banks and
+may share a cycle with a write command.
+
+This order protects egress, which sets the rate. With fold reads first, a run
+of 48 misses (members sent one after another) would hold back the parity
+reads, empty the egress buffer and cost egress up to 16 cycles per stripe.
+With drain reads first the cost moves to ingress, which has 16 idle slots per
+stripe at the target rate.
+
+The two-port macro has no same-address protection. A word with a live entry
+is not read, so port A can't read the word that port B is writing, and a
+stripe is drained only after all its folds have committed.
+
+SRAM timing
+~~~~~~~~~~~
+
+The values below are read from the macros' Liberty at ``slow_1p08V_125C``, at
+the smallest slew and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output
+     - With 5% derate
+     - Left of 8.083 ns
+   * - 512x64 data bank
+     - 6.42 ns
+     - 6.74 ns
+     - 1.34 ns
+   * - 256x32 parity bank
+     - 5.25 ns
+     - 5.51 ns
+     - 2.57 ns
+
+The 8.083 ns is the 8.333 ns period less 0.25 ns of setup uncertainty. What is
+left must cover the wire to the next flop and its setup, so each SRAM output
+is captured in a flop at the macro's pin edge with no logic in between.
+
+Input hold at the macros is 0.85 ns on address pins and 1.0 to 1.2 ns on data
+and mask pins at the slow corner. A flop on the same clock reaches these pins
+sooner, so each of them needs delay. To save hold buffers, the SRAM clock pins
+may be tapped up to 0.3 ns ahead of the flops that drive them, inside the
+group's skew limit. The tap takes the same 0.3 ns from the setup of the
+macro's inputs, which need about 1 ns at most, and adds it to the output
+paths above.
+
+In-flight parity table
+----------------------
+
+Folds into one parity word follow back to back through a one-cycle loop:
+address match against all live entries, the forwarding select, and the XOR
+into the entry. Pipelining can't remove this hazard, because a fold stays
+outstanding until its write lands. The table depth ``INFLIGHT_ENTRIES``
+(``SBA_INFLIGHT_ENTRIES``) is therefore set by the fold window.
+
+From the stage table in *Raintree-SBA microarchitecture* (section Timing of
+the command bus), a fold without contention has committed by the start of
+stage 6 for a hit or a first fold and of stage 8 for a miss, so at most 8
+cycles after its host beat. The top limits outstanding folds, counted as folds
+issued less folds reported by slice 0, to ``INFLIGHT_ENTRIES``. Its count also
+spans the report's way back (``st_fold_valid`` and the top's register), so a
+fold stays in the count for about 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Effect (estimate)
+   * - 8
+     - Accepted. The count reaches its limit after 8 beats in a row, ingress
+       drops to about 8 beats per 10 cycles, and the stripe rate falls.
+   * - 16
+     - Planned. About 10 folds are outstanding at one beat per cycle, which
+       leaves 6 entries for write-port contention and rewrites, so the host
+       does not wait on the count.
+   * - 24
+     - Accepted. Wider match and forwarding select in the one-cycle loop, with
+       no gain in rate.
+
+An entry holds an 8-bit address, a 64-bit value and its flags, about 76
+flops. At 16 entries the table is about 1,200 flops of the slice. The RTL must
+work at any depth from 8 to 24. Only the planned depth is run in the bench.
+
+Egress
+------
+
+The drain scheduler issues a read only against a free entry of the egress
+buffer (a credit), and the credit returns when the beat leaves. The loop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the loop
+     - Cycles
+   * - Issue to the slice command register (stages 0 to 3)
+     - 3
+   * - Slice read to ``rd_lane``
+     - 3
+   * - Return spine register, east capture, buffer write
+     - about 3
+   * - Output register and credit return
+     - about 2
+   * - Total
+     - about 11
+
+To send one beat per cycle, the buffer must hold at least as many beats as
+the loop has cycles. The buffer has 16 entries (``SBA_EGRESS_BEATS``), which
+leaves about 5 beats for a spine stage added in layout and for parity reads
+running ahead. With the 3 beats of buffering that registers alone would give,
+the rate would be about 3 beats per 10 cycles, or 267 cycles per stripe
+(*Raintree-SBA design review*, R3). The buffer and its tag FIFO are about
+4,500 flops, and about 6,000 cells are added to the top's estimate for them.
+
+Floorplan
+---------
+
+The four slices stand in a row along the north edge with plain channels of
+20 µm between them. A spine along the south edge holds the top's logic:
+ingress at the west end, then the stripe table, allocator, drain scheduler,
+APB and MBIST, and egress and completions at the east end. Each slice has its
+pins on its south edge, facing the spine, and its lane registers sit in the
+spine below it.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is standard-cell area (no fill or decap) plus macro area, over the
+core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan, clock tree and repair
+     - about 0.32 mm² (estimate)
+   * - Macros
+     - 0.49 mm²
+   * - Utilization
+     - 53%
+   * - Core area, 0.81 / 0.53
+     - about 1.53 mm² (estimate)
+   * - Outline
+     - about 1,170 x 1,310 µm (estimate)
+
+The four macros stand in one column, in facing pairs. The two data banks turn
+their pin edges toward a shared channel, and the two parity banks do the same
+below them. The capture flops sit in these channels. The column is 784.5 µm
+wide and holds 656.6 µm of macros in height. A logic column of about 385 µm
+beside it and a band along the south edge hold the rest of the logic. The slice
+has 210 signal pins, all on its 1,170 µm south edge.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (µm)
+     - Height (µm)
+   * - West margin for the APB nets
+     - 60
+     -
+   * - Four slices
+     - 4,680
+     - 1,310
+   * - Three channels of 20 µm
+     - 60
+     -
+   * - East border, one channel wide
+     - 20
+     -
+   * - Spine
+     -
+     - 280
+   * - North margin for the supply buses
+     -
+     - 50
+   * - Outline (estimate)
+     - 4,820
+     - 1,640
+
+The ratio is 2.94, close to 3:1. The outline is frozen with the RTL.
+
+The APB pins are on the north edge at the west end and reach the spine down
+the west margin, which carries no supply straps. Its width comes from the 84
+APB nets over 1,310 µm. A 20 µm margin gives about 56 vertical tracks after
+the usual global-route adjustments, which is too few. At 60 µm there are about
+168 (*Raintree-SBA design review*, R7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, on the spine
+     - ``host_*``, on Metal3 and Metal5
+     - 280
+   * - East, on the spine
+     - ``drv_*`` and ``cpl_*``, on Metal3 and Metal5
+     - 302
+   * - North, at the west end
+     - ``apb_*`` and ``irq``
+     - 84
+   * - Southwest corner
+     - clocks, resets, test and MBIST
+     - 100
+   * - North
+     - five TopMetal2 taps each for VDD and VSS
+     -
+
+On the 280 µm spine edges the host and drive pins sit about 2 µm apart on
+each of their two layers (Metal3 and Metal5 have a 0.42 µm pitch).
+
+The 256-bit buses run along the spine. The lanes are delay-matched so that
+all slices see a command in the same cycle, and a lane crosses at most two
+slice widths in one cycle. The spine register at mid-spine provides this.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Port
+     - Period
+     - Modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.333 ns
+     - func, mbist
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 20 ns, asynchronous to ``core_clk``
+     - func, mbist
+   * - ``shift_clk_top``
+     - ``shift_clk_top``
+     - 20 ns
+     - shift, capture
+   * - ``shift_clk_s0`` to ``shift_clk_s3``
+     - ``shift_clk_s0`` to ``shift_clk_s3``
+     - 20 ns
+     - shift, capture
+
+At slice level the one clock port is ``clk``, named ``core_clk`` in func and
+mbist and ``shift_clk`` in shift and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - func
+     - ``test_mode`` = 0, SRAMs on their functional pins
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1, shift clocks staggered
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` timed as a data input, shift clocks
+       aligned
+   * - mbist
+     - ``test_mode`` = 0, SRAMs on their BIST pins, run at ``core_clk``
+
+Clock tree
+~~~~~~~~~~
+
+The five groups (the top and slices 0 to 3) each have a clock mux at the
+southwest corner that selects ``core_clk`` or the group's shift clock by
+``test_mode``, and each has a separate trunk. The top group's APB flops have a
+second mux that selects ``apb_pclk`` or ``shift_clk_top``. The trunks run
+along the spine with a double-width rule to each slice's ``clk`` pin in the
+middle of its south edge. The far slice's pin is about 4,215 µm from the west
+edge (60 + 3 x 1,190 + 585), and its farthest SRAM clock pin about 1,000 µm
+further north (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Insertion from the ``core_clk`` pin to the far slice's SRAMs, at the
+       slow corner
+     - 5.1 ns
+   * - Skew within a group
+     - 0.7 ns
+   * - Skew among a group's scan flops in shift mode
+     - 0.5 ns
+   * - Mean insertion of the five branches
+     - within 0.3 ns of each other
+
+Because the means must match, the trunks of the nearer groups are delayed to
+the far slice's insertion, and the whole block shows one insertion delay to
+the chip. Port budgets count from the mean clock arrival at the registers, so
+the chip must balance its clock tree to that delay (see *Raintree-SBA
+integration notes*).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup
+     - 8.333 ns less 0.25 ns uncertainty and 5% derate, at ``slow_1p08V_125C``
+   * - Hold
+     - 0.05 ns uncertainty, at ``fast_1p32V_m40C`` and at the slow corner
+   * - ``host_*`` inputs and ``host_ready``
+     - 3.75 ns outside, minimum 0
+   * - ``drv_*`` and ``cpl_*``
+     - 3.3 ns outside, minimum 0
+   * - ``apb_*`` and ``irq``
+     - 10 ns outside, minimum 0
+   * - ``mbist_*``
+     - 4 ns outside, minimum 0
+   * - Every port in shift and capture
+     - 5 ns outside, minimum 0
+   * - Port drive and load
+     - ``sg13g2_buf_4``, 20 fF
+   * - Hold buffers
+     - under 10% of cell area, in every mode
+
+Every timing exception in the constraints carries a written reason.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+Shift current is the reason for the stagger. A full-toggle shift at 50 MHz
+draws as much as the functional load, so the five groups must not switch
+together. The tester places the rising edges of the five shift clocks 4 ns
+apart in shift and aligns them in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Shift edge
+   * - top
+     - ``shift_clk_top``
+     - 0 ns
+   * - slice 0
+     - ``shift_clk_s0``
+     - 4 ns
+   * - slice 1
+     - ``shift_clk_s1``
+     - 8 ns
+   * - slice 2
+     - ``shift_clk_s2``
+     - 12 ns
+   * - slice 3
+     - ``shift_clk_s3``
+     - 16 ns
+
+The gap is measured from one group's latest scan-flop clock arrival to the
+next group's earliest, at both corners, and from slice 3 to the next top edge
+as well. It must be at least 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Tester edge spacing
+     - 4.0
+   * - Pad and tester skew
+     - -0.2
+   * - Mismatch of the branches' mean insertion
+     - -0.3
+   * - Shift-mode skew of a group
+     - -0.5
+   * - Minimum gap
+     - 3.0
+
+The edges can't be made on chip. The sg13g2 delay cells are 2.24 times slower
+at the slow corner than at the fast one (``sg13g2_dlygate4sd3_1``, 0.538 ns
+against 0.240 ns at the smallest load). A chain that gives 3 ns per step at
+the fast corner gives 6.7 ns at the slow one, so slice 3's edge lands at
+26.9 ns, within 0.2 ns of slice 0's edge in the next cycle. The groups would
+then overlap, and the broadcast scan inputs could not meet hold in all four
+slices. A faster reference clock would change the 50 MHz shift clock. The
+chip therefore brings five shift-clock inputs from the tester.
+
+A pattern is applied as *Raintree-SBA interface* describes in its section Scan
+protocol. The capture pulse comes at least 20 ns after the last group's last
+shift edge, because with capture at 20 ns slice 3's flops would get 4 ns, less
+than an SRAM's clock-to-output. The capture constraints add 0.2 ns of
+uncertainty between the shift clocks for pad skew.
+
+Scan
+----
+
+The block uses broadcast scan with staggered shift. The four slices are one
+hardened layout, so they have the same chains in the same order and take the
+same stimulus. Chain k of each slice takes ``scan_in_slice[k]``, and each
+slice has separate outputs. Broadcast schemes of this kind, in which one
+tester channel drives several chains, are described in the survey *Test
+compression* (section Variants). The block needs no decompressor such as the
+one in *Embedded Test Decompressor to Reduce the Required Channels and Vector
+Memory of Tester for Complex Processor Circuit*, because identical slices
+already share their stimulus. No compactor is used either, so an unknown value
+from an SRAM output masks only the scan cell that captures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - Inputs
+     - Outputs
+     - Flops (estimate)
+     - Per chain (estimate)
+   * - top
+     - J = 24
+     - ``scan_in_top``
+     - ``scan_out_top``
+     - about 9,000
+     - about 375
+   * - each slice
+     - K = 8
+     - ``scan_in_slice``, shared by the four slices
+     - ``scan_out_s0`` to ``scan_out_s3``
+     - about 2,900
+     - about 365
+
+A chain holds at most 450 flops and is sized with about 10% to spare, so
+about 405. The slice estimate is mainly the in-flight table (about 1,200),
+the write queues (about 1,170) and the command, capture and output registers
+(about 450). The top's is mainly the egress buffer (about 4,500), the stripe
+table (about 1,900) and the port and spine registers (about 2,000). K and J
+are checked against the first synthesis.
+
+Every chain lies inside one group, so no chain crosses a stagger and no
+lock-up latch is needed. The top's chains include its APB flops, which shift
+on ``shift_clk_top``. The one net that crosses groups in shift is each
+``scan_in_slice`` bit, which fans out to all four slices and must meet hold at
+each slice's edge. The slice's ``scan_out`` is tied low in the RTL and the
+chains are stitched in layout.
+
+Resets
+------
+
+What each reset does at the ports is given in *Raintree-SBA interface*
+(section Resets). ``core_rst_n`` asserts asynchronously, and each group
+releases it through a reset synchronizer of its own, which ``test_mode``
+bypasses. ``apb_presetn`` resets the APB domain alone, through a synchronizer
+in that domain. While the logic behind a port is in reset, the port accepts
+no transfer. After a core reset the core domain stays halted until software
+writes ``CMD.RESUME``, so completions for segments sent before the reset
+can't free a slot that has been used again.
+
+Power grid
+----------
+
+In the slice, Metal1 rails run along the rows and Metal5 straps cross them,
+also over the SRAMs' Metal4 supply pins. TopMetal1 straps form the slice's
+supply pins. Slice signals stay on Metal1 to Metal5.
+
+VDD and VSS each enter the top at five TopMetal2 taps on the north edge, from
+the chip's core ring. The taps of each net feed a TopMetal2 bus in the north
+margin. From the buses, TopMetal2 straps are drawn north to south by script,
+against the layer's preferred direction, over each slice's TopMetal1 straps of
+the same net, joined to them along the overlap, and continued down to the
+spine. Where a strap passes the other net's bus it drops to TopMetal1 in the
+margin. Top signals stay on Metal1 to TopMetal1, and the west APB margin
+carries no straps.
+
+The top must carry its current in its own metal, because a slice's straps are
+not part of the top's analysis. Without the north-south TopMetal2 straps the
+top's only path from the taps would be TopMetal1 in about 100 µm of margins
+and channels, and about 21 mA of SRAM current per slice would drop about
+33 mV on one 9 µm strap (*Raintree-SBA design review*, R6).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% per rail at 1.25 times the larger of the sustained workload
+and shift at 50% toggle. Because the drops of the two levels add, the limit
+is shared between them and set at 1.0 times the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At 1.0 times the workload
+     - At 1.25 times
+   * - Slice
+     - 0.7%
+     - 0.875%
+   * - Top
+     - 0.9% (estimated near 0.4% with the north-south straps)
+     - 1.125%
+   * - Sum
+     - 1.6%
+     - 2.0%
+
+A static grid is resistive, so its drop scales with the current. A cell in a
+slice sees the top's drop from the tap to the slice's straps plus the slice's
+drop below them, and 1.6% at 1.0 times becomes 1.6 x 1.25 = 2.0% at
+1.25 times. The sign-off command checks each level against its share at the
+workload's power. A project script checks the sum at 1.25 times, for the
+workload and for shift.
+
+Verification
+------------
+
+The reference model and two protocol models come before the RTL: one of the
+segment and stripe life cycle at the message level (``model/lifecycle.m``)
+and one of the parity pipeline cycle by cycle (``model/parity_pipeline.m``).
+The top-level bench is self-checking and tests the slices where they stand.
+Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Sustained traffic, prints the throughput figure, gives the activity for
+       power, and sweeps the completion latency
+   * - ``interleave16``
+     - 16 stripes interleaved beat by beat, prints the throughput figure
+   * - ``serial_members``
+     - Members sent one after another, prints the throughput figure
+   * - ``pending_hits``
+     - One member sent ahead and three interleaved close behind, so hits land
+       on a pending miss entry
+   * - ``seventeenth``
+     - A 17th stripe waits, then proceeds
+   * - ``tag_errors``
+     - Bad tags, aborts, releases and a new stripe under a tag still in use
+   * - ``drive_stalls``
+     - ``drv_ready`` stalls at random, no beat lost or repeated
+   * - ``completions``
+     - Duplicate, unknown, early and post-reset completions
+   * - ``core_reset``
+     - Core reset in mid-traffic, an access in the first cycle after, resume
+   * - ``apb_reset``
+     - APB reset in mid-traffic and an access in the first cycle after
+   * - ``mbist``
+     - The memory test, with and without fault injection
+
+Project scripts cover the scan shift simulation through every chain at the
+staggered timing, a four-state reset simulation, flat timing across the
+hierarchy, MBIST on the final netlists, insertion delay, group skew and
+stagger spacing, the hold-buffer share, utilization, channel width, IR drop
+at 1.25 times and in shift, and chain length. None of these had run when this
+page was written.
+
+Open points
+-----------
+
+These weaknesses were found by reasoning while the specification was written.
+None has been tested.
+
+* At the target rate the slices' command slot is fully used, by 64 write
+  commands and 16 parity reads per 80 cycles. The rate then holds only while
+  ingress loses no other slot, and a gap in host traffic lowers it directly.
+  The ``workload`` and ``serial_members`` runs measure it.
+* The write queues hold a run of 16 writes to one bank. Some legal host orders
+  make longer runs (member 0 sending its even beats while member 1, one beat
+  ahead, sends its odd beats), which stall ingress for a while. The
+  ``interleave16`` run measures one order only.
+* The stagger budget takes 0.5 ns of group skew once for the pair of groups.
+  A group whose arrivals bunch at one end of its spread uses more on one side,
+  so the measured gap, not the budget, is the check.
+* An aborted stripe's parity slot is freed by ``CMD.RELEASE``. If a release
+  could land before the stripe's last folds commit, a new stripe in that slot
+  would fold into the old entry. The APB path keeps the two apart by tens of
+  core cycles, but the RTL should also free the slot only when the stripe's
+  folds issued equal its folds committed.
+* The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
+  hold is signed off at ``fast_1p32V_m40C``.
+* The top's cell estimate with the egress buffer is about 22,000, and 1.5
+  times that (33,000) exceeds the top's limit of 32,000. The slice keeps its
+  full margin (14,000 against 28,000).
+* The scan chain counts and the outlines rest on the estimates above.
+* The IR shares are set at the workload. If shift at 50% toggle draws more,
+  only the 1.25 times check in shift covers it.
