@@ -1,0 +1,181 @@
+# Raintree-SBA build
+
+include tools/tools.mk
+-include model/model.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+BUILD = build
+FLOW_LIB = flow/lib
+
+comma = ,
+space = $(subst ,, )
+
+# Sign-off's SDC procedures, which the constraints source
+SIGNOFF_SDC_DIR = /opt/signoff
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so that a
+# stage runs again on a change of content and never on a date alone.
+content_stamp = $(shell mkdir -p $(dir $(1)) && hash=$$( { echo '$(2)'; cat $(2); } 2>&1 | sha256sum ) && \
+    { [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] || echo "$$hash" > $(1); } && echo $(1))
+
+.DEFAULT_GOAL := help
+.PHONY: help
+help:
+	@echo "Slice flow:"
+	@echo "  synth-slice      synthesis of sba_slice"
+	@echo "  floorplan-slice  floorplan, scan swap and power grid"
+	@echo "  place-slice      placement with scan chains, DEF and abstract LEF"
+	@echo "  def-slice        the placed DEF, for sign-off's early run"
+	@echo "  abstract-slice   the placed slice's abstract LEF, for the top"
+	@echo "  check-slice      floorplan and scan targets on the placed slice"
+	@echo "  ci-slice         synthesis through placement, with every check"
+	@echo "  early-slice      sign-off's early checks on the placed DEF"
+	@echo "  equiv-slice      placed netlist against the RTL"
+	@echo "  picture-slice    picture of the placed slice"
+	@echo "  clock-slice      clock tree on the placed slice"
+	@echo "  eco-slice        a change on a saved stage (ECO_SCRIPT, ECO_FROM)"
+	@echo "  tool-versions    versions of the tools, for tools/README.rst"
+
+.PHONY: tool-versions
+tool-versions:
+	@$(tool_versions)
+
+# Slice
+SLICE_BUILD = $(BUILD)/sba_slice
+SLICE_FLOW = flow/sba_slice
+SLICE_DESIGN = designs/sba_slice.json
+SLICE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+SLICE_INCLUDE ?= rtl
+SLICE_SDC ?= constraints/sba_slice_flow.sdc
+SLICE_LOGS = $(SLICE_BUILD)/logs
+export SLICE_BUILD SLICE_SDC
+
+SLICE_NETLIST = $(SLICE_BUILD)/synth/sba_slice.v
+SLICE_FLOORPLAN = $(SLICE_BUILD)/2_floorplan.odb
+SLICE_PDN = $(SLICE_BUILD)/2_pdn.odb
+SLICE_PLACE = $(SLICE_BUILD)/3_place.odb
+SLICE_PLACE_DEF = $(SLICE_BUILD)/3_place.def
+SLICE_EQUIV_NETLIST = $(SLICE_BUILD)/3_place_equiv.v
+SLICE_ABSTRACT = $(SLICE_BUILD)/final/sba_slice.lef
+SLICE_CTS = $(SLICE_BUILD)/4_cts.odb
+SLICE_PICTURE = $(SLICE_BUILD)/pictures/sba_slice_place.png
+
+SLICE_SYNTH_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SLICE_LAYOUT_COMMON = $(SLICE_FLOW)/setup.tcl $(sort $(wildcard $(FLOW_LIB)/*.tcl)) $(SLICE_SDC)
+
+SLICE_SYNTH_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/synth, \
+    $(SLICE_RTL) $(wildcard $(SLICE_INCLUDE)/*.vh) $(SLICE_SDC) tools/synth.tcl $(FLOW_LIB)/cells.tcl)
+SLICE_FLOORPLAN_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/floorplan, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/floorplan.tcl flow/scan/swap.tcl)
+SLICE_PDN_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/pdn, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/pdn.tcl)
+SLICE_PLACE_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/place, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/place.tcl flow/scan/stitch.tcl)
+SLICE_CTS_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/cts, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/clock.tcl)
+
+.PHONY: synth-slice floorplan-slice place-slice def-slice abstract-slice check-slice ci-slice early-slice \
+    equiv-slice picture-slice clock-slice eco-slice
+synth-slice: $(SLICE_NETLIST)
+floorplan-slice: $(SLICE_PDN)
+place-slice: $(SLICE_PLACE)
+def-slice: $(SLICE_PLACE_DEF)
+abstract-slice: $(SLICE_ABSTRACT)
+clock-slice: $(SLICE_CTS)
+picture-slice: $(SLICE_PICTURE)
+
+# Synthesis, then the cell count without buffers and ties
+$(SLICE_NETLIST): $(SLICE_SYNTH_STAMP)
+	@test -n "$(SLICE_RTL)" || { echo "synthesis: no RTL files listed in $(SLICE_DESIGN)"; exit 1; }
+	@test -f $(SLICE_SDC) || { echo "synthesis: $(SLICE_SDC) is missing"; exit 1; }
+	@mkdir -p $(SLICE_LOGS)
+	@echo "synthesis: sba_slice from $(words $(SLICE_RTL)) RTL files"
+	@SYNTH_TOP=sba_slice SYNTH_OUT_DIR=$(SLICE_BUILD)/synth FLOW_LIB=$(FLOW_LIB) \
+	SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" \
+	TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef CELL_LEF=$(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	SYNTH_INCLUDE=$(SLICE_INCLUDE) SYNTH_RTL="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(call run_synth,$(SLICE_LOGS)/synth.log) || { tail -20 $(SLICE_LOGS)/synth.log; exit 1; }
+	@awk '$$1 ~ /^sg13g2_/ { cells++ } $$1 ~ /^sg13g2_(buf|tie)/ { aside++ } $$1 ~ /^RM_/ { macros++ } \
+	    END { printf "synthesis: %d standard cells, %d logic cells without buffers and ties, %d macros\n", cells, cells - aside, macros }' $@
+
+# Floorplan with the scan swap, then the power grid
+$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(SLICE_FLOORPLAN_STAMP)
+	@mkdir -p $(SLICE_LOGS)
+	@echo "layout: floorplan of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log) || { tail -20 $(SLICE_LOGS)/2_floorplan.log; exit 1; }
+	@grep -aE '^(outline|macro|capture|pins|scan|stage):' $(SLICE_LOGS)/2_floorplan.log
+
+$(SLICE_PDN): $(SLICE_FLOORPLAN) $(SLICE_PDN_STAMP)
+	@echo "layout: power grid of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/pdn.tcl,$(SLICE_LOGS)/2_pdn.log) || { tail -20 $(SLICE_LOGS)/2_pdn.log; exit 1; }
+	@grep -aE '^(supplies|stage):' $(SLICE_LOGS)/2_pdn.log
+
+# Placement with scan stitching; it also writes the DEF, the abstract and the
+# netlist for the equivalence check
+$(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_ABSTRACT) $(SLICE_EQUIV_NETLIST) &: $(SLICE_PDN) $(SLICE_PLACE_STAMP)
+	@echo "layout: placement of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_LOGS)/3_place.log) || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
+	@grep -aE '^(scan|chain|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
+
+# Clock tree
+$(SLICE_CTS): $(SLICE_PLACE) $(SLICE_CTS_STAMP)
+	@echo "layout: clock tree of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/clock.tcl,$(SLICE_LOGS)/4_cts.log) || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
+	@grep -aE '^(clock|stage)' $(SLICE_LOGS)/4_cts.log
+
+# ECO on a saved stage: make eco-slice ECO_SCRIPT=eco/NAME.tcl [ECO_FROM=4_cts]
+ECO_FROM ?= 4_cts
+eco-slice: $(SLICE_BUILD)/$(ECO_FROM).odb
+	@test -n "$(ECO_SCRIPT)" || { echo "eco: name the change with ECO_SCRIPT=eco/NAME.tcl"; exit 1; }
+	@echo "layout: ECO $(ECO_SCRIPT) on $(ECO_FROM) of sba_slice"
+	@ECO_FROM=$(ECO_FROM) ECO_SCRIPT=$(ECO_SCRIPT) \
+	$(call run_pnr,$(SLICE_FLOW)/eco.tcl,$(SLICE_LOGS)/5_eco.log) || { tail -20 $(SLICE_LOGS)/5_eco.log; exit 1; }
+	@grep -aE '^(eco|stage)' $(SLICE_LOGS)/5_eco.log
+
+# Floorplan and scan targets on the placed slice
+check-slice: $(SLICE_PLACE) scripts/check_floorplan.tcl
+	@echo "check: floorplan and scan targets of sba_slice"
+	@CHECK_DB=$(SLICE_PLACE) CHECK_SETUP=$(SLICE_FLOW)/setup.tcl \
+	$(call run_pnr,scripts/check_floorplan.tcl,$(SLICE_LOGS)/check_floorplan.log) || { grep -aE '^(check|FAIL)|Error' $(SLICE_LOGS)/check_floorplan.log; exit 1; }
+	@grep -aE '^(check|FAIL|PASS)' $(SLICE_LOGS)/check_floorplan.log
+
+ci-slice: check-slice equiv-slice early-slice
+
+# The placed DEF serves sign-off's early run
+early-slice: $(SLICE_PLACE_DEF)
+	@echo "sign-off: early checks on $(SLICE_PLACE_DEF)"
+	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF)
+
+# Equivalence of the placed netlist, scan outputs off both sides. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level below.
+SLICE_EQUIV_DIR = $$(realpath -e $(SLICE_BUILD))/equiv
+equiv-slice: $(SLICE_EQUIV_NETLIST)
+	@test -d "$$(realpath -e $(SLICE_BUILD))" || { echo "equivalence: no build folder $(SLICE_BUILD)"; exit 1; }
+	@rm -rf $(SLICE_EQUIV_DIR) && mkdir -p $(SLICE_EQUIV_DIR)/in
+	@echo "equivalence: placed sba_slice against the RTL"
+	@cp $(SLICE_EQUIV_NETLIST) $(SLICE_EQUIV_DIR)/in/net.v
+	@cp -r $(SLICE_BUILD)/synth/stages $(SLICE_EQUIV_DIR)/in/stages
+	@$(call run_equiv_ref,sba_slice,$(SLICE_EQUIV_DIR)/in/ref.v,$(SLICE_RTL),$(SLICE_INCLUDE),$(SLICE_SYNTH_LIBS)) \
+	    > $(SLICE_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(SLICE_EQUIV_DIR)/reference.log; exit 1; }
+	@sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLICE_SYNTH_LIBS),'$(lib)'))|" tools/equiv_slice.yaml > $(SLICE_EQUIV_DIR)/job.yaml
+	@cd $(SLICE_EQUIV_DIR) && $(call run_equiv,job.yaml,equiv.log) || { tail -20 equiv.log; exit 1; }
+	@tail -1 $(SLICE_EQUIV_DIR)/equiv.log
+
+# Picture of the placed slice, drawn from its DEF
+$(SLICE_PICTURE): $(SLICE_PLACE_DEF) scripts/layout_picture.tcl $(FLOW_LIB)/kit.tcl
+	@mkdir -p $(dir $@)
+	@echo "picture: $@"
+	@PICTURE_DEF=$(SLICE_PLACE_DEF) PICTURE_PNG=$@ PICTURE_KIT=$(FLOW_LIB)/kit.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/picture.log; exit 1; }
+
+# Top
+include flow/sba_top/top.mk

@@ -1,0 +1,51 @@
+# Kit, macros and corners
+
+set kit_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set site_name CoreSite
+
+# Take the LEF views of the open flow's platform for this kit, since sign-off
+# reads the layout against them. The kit's own technology LEF names its via
+# rules otherwise, and a DEF written with it does not read back there.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+
+# SRAMs of the slice, data banks first
+set sram_data   RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_parity RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_macros [list $sram_data $sram_parity]
+
+# Corners: setup at slow, hold at fast and slow
+set corner_names {slow fast}
+set corner_cells(slow) sg13g2_stdcell_slow_1p08V_125C
+set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
+set corner_srams(slow) slow_1p08V_125C
+set corner_srams(fast) fast_1p32V_m55C
+
+# Wire values of the open flow's platform for this kit
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+proc macro_lef {macro} {
+    if {[file exists $::platform_lef_dir/$macro.lef]} {
+        return $::platform_lef_dir/$macro.lef
+    }
+    return $::kit_dir/sg13g2_sram/lef/$macro.lef
+}
+
+proc read_kit_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach macro $::sram_macros {
+        read_lef [macro_lef $macro]
+    }
+}
+
+proc read_kit_corners {} {
+    define_corners {*}$::corner_names
+    foreach corner $::corner_names {
+        read_liberty -corner $corner $::kit_dir/sg13g2_stdcell/lib/$::corner_cells($corner).lib
+        foreach macro $::sram_macros {
+            read_liberty -corner $corner $::kit_dir/sg13g2_sram/lib/${macro}_$::corner_srams($corner).lib
+        }
+    }
+}

@@ -1,0 +1,34 @@
+# Slice power grid
+
+source [file dirname [info script]]/setup.tcl
+load_stage 2_floorplan
+
+# Join cell and SRAM supplies to the slice's two nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid. Metal1 rails reach the TopMetal1 straps through via
+# stacks. Metal5 straps are kept to the SRAMs: they would run parallel to the
+# rails, carry nothing that the stacks do not, and block the stacks wherever
+# one passes under a TopMetal1 strap of the other net.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+    -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Cross the SRAMs' Metal4 supply pins with Metal5 straps
+define_pdn_grid -name sram -macro -cells $sram_macros -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap5_width -pitch $macro_strap5_pitch \
+    -spacing [expr {$macro_strap5_pitch / 2 - $macro_strap5_width}] -offset [expr {$macro_strap5_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_supplies $supply_nets
+save_stage 2_pdn
