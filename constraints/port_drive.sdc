@@ -1,0 +1,4 @@
+# Port drivers
+
+# Drive every input, clocks included, from a 4x buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,0 +1,36 @@
+# Top ports against the tester
+
+# Each delay is added to any that the file before it gave the port, so that
+# the layout constraints can time a port in both functional and test terms.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival shift_clk_top]
+
+# Time the ports of the top group
+set top_inputs [get_ports {host_valid host_data* host_stripe* host_member* host_beat* drv_ready cpl_valid cpl_stripe* cpl_member* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* mbist_start scan_in_top*}]
+set top_outputs [get_ports {host_ready drv_valid drv_data* drv_stripe* drv_member* drv_beat* cpl_ready apb_prdata* apb_pready apb_pslverr irq mbist_done mbist_fail scan_out_top*}]
+set_input_delay {*}$tester -add_delay -max 5.0 $top_inputs
+set_input_delay {*}$tester -add_delay -min 0.0 $top_inputs
+set_output_delay {*}$tester -add_delay -max 5.0 $top_outputs
+set_output_delay {*}$tester -add_delay -min 0.0 $top_outputs
+
+# Time the broadcast scan inputs
+# scan_in_slice feeds chain k of all four slices, which shift 4 ns apart. The
+# tester changes it after the last group's edge, so it counts from slice 3's
+# clock.
+set broadcast [at_mean_arrival shift_clk_s3]
+set_input_delay {*}$broadcast -add_delay -max 5.0 [get_ports scan_in_slice*]
+set_input_delay {*}$broadcast -add_delay -min 0.0 [get_ports scan_in_slice*]
+
+# Time each slice's scan outputs on its own clock
+set slice0_tester [at_mean_arrival shift_clk_s0]
+set_output_delay {*}$slice0_tester -add_delay -max 5.0 [get_ports scan_out_s0*]
+set_output_delay {*}$slice0_tester -add_delay -min 0.0 [get_ports scan_out_s0*]
+set slice1_tester [at_mean_arrival shift_clk_s1]
+set_output_delay {*}$slice1_tester -add_delay -max 5.0 [get_ports scan_out_s1*]
+set_output_delay {*}$slice1_tester -add_delay -min 0.0 [get_ports scan_out_s1*]
+set slice2_tester [at_mean_arrival shift_clk_s2]
+set_output_delay {*}$slice2_tester -add_delay -max 5.0 [get_ports scan_out_s2*]
+set_output_delay {*}$slice2_tester -add_delay -min 0.0 [get_ports scan_out_s2*]
+set slice3_tester [at_mean_arrival shift_clk_s3]
+set_output_delay {*}$slice3_tester -add_delay -max 5.0 [get_ports scan_out_s3*]
+set_output_delay {*}$slice3_tester -add_delay -min 0.0 [get_ports scan_out_s3*]

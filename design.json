@@ -1,0 +1,78 @@
+{
+  "top": "sba_top",
+  "files": [
+    "rtl/apb_regs.v",
+    "rtl/bist_collar.v",
+    "rtl/clock_gate.v",
+    "rtl/clock_mux.v",
+    "rtl/clock_reset.v",
+    "rtl/core_ctrl.v",
+    "rtl/drain_sched.v",
+    "rtl/drive_egress.v",
+    "rtl/host_ingress.v",
+    "rtl/inflight_entry.v",
+    "rtl/lockstep_check.v",
+    "rtl/mbist_ctrl.v",
+    "rtl/parity_engine.v",
+    "rtl/read_path.v",
+    "rtl/reset_sync.v",
+    "rtl/sba_slice.v",
+    "rtl/sba_top.v",
+    "rtl/seg_alloc.v",
+    "rtl/spine_stage.v",
+    "rtl/sram_sp_512x64.v",
+    "rtl/sram_tp_256x32.v",
+    "rtl/stripe_entry.v",
+    "rtl/stripe_table.v",
+    "rtl/sync_2ff.v",
+    "rtl/write_path.v",
+    "rtl/write_queue.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "shift_clk_top", "period_ns": null, "target_ns": 20.0},
+    {"port": "shift_clk_s0", "period_ns": null, "target_ns": 20.0},
+    {"port": "shift_clk_s1", "period_ns": null, "target_ns": 20.0},
+    {"port": "shift_clk_s2", "period_ns": null, "target_ns": 20.0},
+    {"port": "shift_clk_s3", "period_ns": null, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sba_tb",
+    "files": ["tb/sba_tb_pkg.sv", "tb/sba_tb.sv"],
+    "inc": ["rtl"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=interleave16",
+      "+test=serial_members",
+      "+test=pending_hits",
+      "+test=seventeenth",
+      "+test=tag_errors",
+      "+test=drive_stalls",
+      "+test=completions",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sba_model.py",
+  "macros": ["sba_slice", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sba_top/setup.tcl",
+    "sdc": ["constraints/sba_top_flow.sdc"]
+  },
+  "goal": {"figure": "bench_stripe_cycles", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
