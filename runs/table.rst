@@ -92,7 +92,7 @@ before the RTL existed. No run has been routed, so no DRC count exists yet.
      - 810,603 (placement), 828,451 (tree)
      - slice_data_channel
    * - Top, stand-in netlist, lane regions over the spine
-     - placement failed (GPL-0301)
+     - placement stopped, no room outside the regions
      - not placed
      - not placed
      - not placed

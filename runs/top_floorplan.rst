@@ -31,29 +31,34 @@ the planned 3:1.
 Lane registers
 --------------
 
-The first placement on the stand-in stopped at once::
-
-    [ERROR GPL-0301] Utilization 1560.100 % exceeds 100% in region top-level.
-
-Each slice's lane registers had been given a region over the whole spine
-height below the slice. The placer keeps every other cell out of a region,
-so the four regions left the rest of the logic only the margins and channels.
+The first placement on the stand-in stopped at once, with the cells outside
+the regions at 1,560% of the rows left to them. Each slice's lane registers
+had been given a region over the whole spine height below the slice. The
+placer keeps every other cell out of a region, so the four regions left the
+rest of the logic only the spine below the margins and channels.
 The regions are now bands of 8 rows (30 um) along the slices' south edges,
 which hold the 175 lane registers of each slice next to its pins.
 
 Power grid
 ----------
 
-The rails at the spine's top edge first lay on the slices' obstruction, and
-the bottom rail reached past the die::
+VDD and VSS each have a 16 um TopMetal2 bus in the north margin, VDD the
+southern one. A TopMetal2 strap is drawn over every TopMetal1 strap of the
+same net in the slices, from the south edge of the spine up to its bus, and a
+TopMetal1 strap under it in the spine takes the via stacks from the rails.
+VSS straps pass under the VDD bus on TopMetal1. VSS taps rise from their bus
+to the north edge, and VDD taps stand in a band at the edge and reach the VDD
+bus under the VSS bus on 40 um TopMetal1 jumpers. The west margin, the
+channels and the east margin carry no straps.
 
-    [WARNING PDN-9522] The rail VDD (0.0000, 290.8400) - (4821.1200, 291.2800) on Metal1 lies on an obstruction of macro u_slice0.
-    [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with 0 cell and 0 block pins.
-
-The core now starts 1.26 um above the die edge, and 2.52 um separate the last
-row from the slices. The grid then passed the connectivity check on both
-nets. The TopMetal1 to TopMetal2 joins over each slice strap are arrays of
-684 by 2 cuts along the whole slice height, 80 per net.
+On the stand-in the first grid failed its connectivity check, with both
+rails at the ends of the spine cut off. The VDD rail along the spine's top
+edge (y = 291.06 um) lay on the slices' Metal1 obstruction, and the VSS rail
+at y = 0 lay half outside the die, below the spine straps. The core now
+starts 1.26 um above the die edge, and 2.52 um separate the last row from the
+slices. The grid then passed the connectivity check on both nets. The
+TopMetal1 to TopMetal2 joins over each slice strap are arrays of 684 by 2
+cuts along the whole slice height, 80 per net.
 
 The taps are written to ``reports/power_taps.txt`` for the constraints'
 power sources:
