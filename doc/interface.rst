@@ -323,7 +323,8 @@ Meeting on one resource
        cycle's command slot).
    * - A completion and the drain of the same segment
      - A completion that arrives before the segment has left in full is
-       dropped as ``BAD_CPL``.
+       dropped as ``BAD_CPL``. This includes a completion taken in the cycle
+       in which the segment's last beat leaves the port.
    * - An APB write of ``ERR`` and a hardware event on the same bit
      - The event wins; the bit stays set.
    * - ``CMD.ABORT`` and the last beat of the same stripe
@@ -420,7 +421,15 @@ A write to ``CMD`` or ``ERR`` is carried to the core domain by a handshake.
 ``STATUS.CMD_BUSY`` is high from the write until the core domain has taken it,
 which takes about 10 APB cycles. A write to ``CMD`` or ``ERR`` while
 ``CMD_BUSY`` is high is refused with ``apb_pslverr`` and has no effect. A
-mirrored value shows a change within two mirror refreshes.
+mirrored value shows a change within two mirror refreshes. For about two APB
+cycles after an APB reset ``CMD_BUSY`` reads 1, and the mirror reads 0 until
+its first refresh. A command written during a core reset is dropped, and
+``CMD_BUSY`` clears once the core reset has ended.
+
+Writes to read-only registers are ignored without an error. A ``CMD`` write
+with both ``ABORT`` and ``RELEASE`` applies the abort and refuses the release.
+An abort of a stripe that is already aborted is refused. ``MBIST_START``
+while the test runs is ignored.
 
 ``irq`` is high while any ``ERR`` bit is set with its ``IRQ_MASK`` bit, or
 ``STATUS.MBIST_DONE`` is set with ``IRQ_MASK[16]``.

@@ -1,0 +1,12 @@
+// Shared constants
+
+`ifndef SBA_DEFS_VH
+`define SBA_DEFS_VH
+
+`define SBA_INFLIGHT_ENTRIES 16
+`define SBA_SCAN_CHAINS_SLICE 8
+`define SBA_SCAN_CHAINS_TOP 24
+`define SBA_EGRESS_BEATS 16
+`define SBA_WRITE_QUEUE 8
+
+`endif

@@ -1,0 +1,96 @@
+// Data bank write queue
+
+`include "sba_defs.vh"
+
+module write_queue #(
+    parameter DEPTH = `SBA_WRITE_QUEUE
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        enqueue,
+    input  wire [8:0]  enqueue_addr,
+    input  wire [63:0] enqueue_data,
+    input  wire        bank_busy,
+    output wire        dequeue,
+    output wire [8:0]  head_addr,
+    output wire [63:0] head_data,
+    output wire        overflow
+);
+
+    localparam POINTER_BITS = $clog2(DEPTH);
+    localparam COUNT_BITS = $clog2(DEPTH + 1);
+    localparam [COUNT_BITS-1:0] FULL = DEPTH;
+
+    reg  [POINTER_BITS-1:0] head;
+    reg  [COUNT_BITS-1:0]   occupancy;
+    wire [POINTER_BITS-1:0] tail;
+    wire                    full;
+    wire                    accept;
+    wire [DEPTH*9-1:0]      slot_addr;
+    wire [DEPTH*64-1:0]     slot_data;
+
+    // Dequeue unless a read takes the bank
+    assign dequeue = (occupancy != {COUNT_BITS{1'b0}}) & ~bank_busy;
+
+    // Take a write into a full queue only in a cycle that dequeues
+    assign full = (occupancy == FULL);
+    assign accept = enqueue & (~full | dequeue);
+    assign overflow = enqueue & full & ~dequeue;
+
+    // Wrap the tail by truncation, so the depth must be a power of two
+    assign tail = head + occupancy[POINTER_BITS-1:0];
+
+    // Queue slots
+    genvar s;
+    generate
+        for (s = 0; s < DEPTH; s = s + 1) begin : slot
+            localparam [POINTER_BITS-1:0] INDEX = s;
+
+            wire        slot_clk;
+            reg  [8:0]  addr;
+            reg  [63:0] data;
+
+            clock_gate u_slot_gate (
+                .clk        (clk),
+                .enable     (accept & (tail == INDEX)),
+                .test_enable(scan_en),
+                .gated_clk  (slot_clk)
+            );
+
+            always @(posedge slot_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    addr <= 9'd0;
+                    data <= 64'd0;
+                end else begin
+                    addr <= enqueue_addr;
+                    data <= enqueue_data;
+                end
+            end
+
+            assign slot_addr[s*9 +: 9] = addr;
+            assign slot_data[s*64 +: 64] = data;
+        end
+    endgenerate
+
+    // Present the oldest write
+    assign head_addr = slot_addr[head*9 +: 9];
+    assign head_data = slot_data[head*64 +: 64];
+
+    // Move the pointers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= {POINTER_BITS{1'b0}};
+            occupancy <= {COUNT_BITS{1'b0}};
+        end else begin
+            if (dequeue)
+                head <= head + 1'b1;
+
+            if (accept & ~dequeue)
+                occupancy <= occupancy + 1'b1;
+            else if (dequeue & ~accept)
+                occupancy <= occupancy - 1'b1;
+        end
+    end
+
+endmodule

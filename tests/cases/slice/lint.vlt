@@ -1,0 +1,10 @@
+`verilator_config
+
+// Kit SRAM models are read for their behaviour, not linted
+lint_off -file "*/sg13g2_sram/verilog/*"
+
+// The scan chains are stitched in layout, so the scan inputs have no reader in RTL
+lint_off -rule UNUSEDSIGNAL -file "*/sba_slice.v" -match "*'scan_in'*"
+
+// Port B of each parity macro only writes, so its read data is left open
+lint_off -rule PINCONNECTEMPTY -file "*/sram_tp_256x32.v" -match "*'B_DOUT'*"
