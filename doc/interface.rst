@@ -331,6 +331,40 @@ Meeting on one resource
      - The order is free: whichever the core domain takes first decides, and
        the other is treated as arriving second.
 
+Further rules
+-------------
+
+These rules were settled while the life-cycle and parity-pipeline models were
+written (see the page on the models). The bench holds the block to them.
+
+* A completion is matched by stripe tag and member alone. A duplicate that
+  arrives after its tag has been reused, and after the new member has left in
+  full, is applied to the new member, whose own completion then sets
+  ``BAD_CPL``. The segment has left the block by then, so no data is lost,
+  but the drive should never repeat a completion.
+* Completions for an aborted stripe set ``BAD_CPL``.
+* ``CMD.RELEASE`` ends the aborted tag at once, so a later beat with that tag
+  can open a new stripe. The old table entry and parity slot stay held until
+  every fold that the aborted stripe started has committed.
+* The host must not start a stripe under an aborted tag before software has
+  released it.
+* After a core reset the host sends again, from its first beat, every stripe
+  that had not completed. The beat offered while the core was in reset or
+  halted may be dropped by the host. The drive discards a segment cut short by
+  the reset.
+* A beat other than 0 that waited on a fully received stripe's tag is an
+  unknown beat once that stripe has completed.
+* The open-stripe count in ``STATUS`` counts every table entry in use,
+  including aborted and draining stripes.
+* A ``CMD`` write with several bits set acts in bit order: ``RESUME``,
+  ``ABORT``, ``RELEASE``, ``MBIST_START``. ``RESUME`` while not halted has no
+  effect.
+* A core reset also clears ``ERR_INFO`` and ``MBIST_RESULT``.
+* After the memory test only a core reset reopens the host port, not
+  ``RESUME``.
+* The block never waits for a segment slot, because 16 stripes of 4 members
+  use exactly the 64 slots.
+
 Resets
 ------
 

@@ -251,6 +251,20 @@ A parity word has at most one live entry.
 * The engine never reads a parity word on port A in the cycle in which port B
   writes it, because a word with a live entry is never read.
 
+These rules of the table were settled by the parity-pipeline model:
+
+* A fold that arrives in the cycle in which its entry's write is issued is not
+  in that write. The entry stays dirty, writes again, and the fold counts in
+  the next write's ``st_fold_count``.
+* An entry retires only when its write lands, it is not dirty, and no fold
+  arrives in that cycle. It has at most one write in flight.
+* An entry that retires in a cycle is not reused in that cycle. New entries
+  take the lowest free index, and oldest first means order of opening.
+* A write command with ``wr_first`` never matches a live entry. The slice
+  folds it as a hit if it does.
+* The top queues a stripe for drain from folds reported as committed, never
+  from folds issued.
+
 The top counts outstanding folds as folds issued less folds reported by slice
 0, and issues a write command only while that count is below
 ``SBA_INFLIGHT_ENTRIES``. Each live entry holds at least one uncommitted fold,

@@ -1,0 +1,384 @@
+Raintree-SBA protocol and reference models
+==========================================
+
+The stripe life cycle and the slice parity pipeline are the two protocols
+that the block must get right before anything else, so each is checked by an
+explicit-state Murphi model. ``model/lifecycle.m`` follows segments and
+stripes at the level of messages between the host, the top, the slices, the
+drive and software. ``model/parity_pipeline.m`` follows one slice's parity
+engine cycle by cycle, as the microarchitecture describes it under "Timing of
+the command bus" and "In-flight parity table". Both run at the smallest size
+at which requests collide. ``model/sba_model.py`` is a transaction-level
+reference model of the whole block, written from the interface
+specification, for the testbench and for quick questions about outcomes.
+
+Running the models
+------------------
+
+``make model`` generates each checker with rumur (Debian package ``rumur``),
+compiles it with ``gcc -O2 -mcx16`` and runs it with 4 threads in
+``build/model/``. A model passes only when the checker exits 0 and its log
+reports "No error found". A checker that runs past 300 s fails, and so does
+a missing tool. The target is not part of CI.
+
+``make model-faults`` builds each faulty variant listed under
+Counterexamples by editing one or two constants of a model into
+``build/model/fault-NAME.m``, and passes only if the checker reports an
+error for every one of them. You can run a single variant with
+``make model-fault-NAME`` and read its trace in
+``build/model/fault-NAME.log``.
+
+.. list-table:: Results of one run of ``make model model-faults`` (4 checker threads)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - lifecycle
+     - 1,186,363
+     - 12,371,439
+     - 178 s
+     - no error, 13 covers hit
+   * - parity_pipeline
+     - 4,788,515
+     - 6,873,205
+     - 86 s
+     - no error, 8 covers hit
+
+Most of the time goes to the liveness check, which took 110 of the 178 s for
+the life cycle and 67 of the 86 s for the pipeline. The two targets together
+took 7.5 minutes in that run.
+
+Life-cycle model
+----------------
+
+The host offers one beat at a time and holds it until the block takes it. It
+keeps to the interface rules: beats of a member in order, at most as many
+stripes partly sent as the table has entries, and no new stripe under the tag
+of an aborted stripe before software has released it. It may also send a beat
+out of order at any time, which is a tag error, or a beat other than 0 under a
+tag it is not sending. The block opens stripes, allocates segment slots,
+issues one fold per beat to the slices, queues a stripe for drain when all its
+beats have arrived and the slices have reported every fold, and drains it one
+beat at a time. The drive owes one completion for each segment it has received
+in full, and may also send early, duplicate and unknown completions.
+Software aborts, stops the host, releases and resumes. One core reset and one
+software abort are allowed in each run.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - table entries (parity slots)
+     - 2
+     - 16
+   * - stripe tags
+     - 3
+     - 65,536
+   * - data members
+     - 2
+     - 4
+   * - beats per segment
+     - 2
+     - 16
+   * - segment slots
+     - 4
+     - 64
+   * - core resets, software aborts
+     - 1 each per run
+     - any
+
+Tags, table entries and slots are scalarsets, and the block may take any free
+entry or slot. This covers the priority encoders of the design and lets the
+checker treat symmetric states as one. Three tags are the fewest at which a
+beat can wait for a table entry as well as for an earlier stripe with its own
+tag.
+
+The model checks:
+
+* Ownership: a segment slot is held by exactly one live member, and a tag has
+  at most one table entry.
+* Freeing: a segment slot is freed only after its segment has left the block
+  in full and every fold of its stripe has committed (aborted stripes need
+  only the folds). A completion is applied only to the drive write that it
+  came from, which the model knows and the block does not.
+* Data: every drained data beat was written by the member being drained, and
+  parity is drained only after all its folds have committed.
+* Order: the drive checks that each stripe arrives as its data members in
+  order and then parity, beat by beat, and that stripes never interleave.
+* Messages: a fold report for a parity slot that is free or in use by another
+  stripe is an error, and so is a new member that finds no free segment slot.
+* Deadlock: from every state the table can be emptied with no beat left on
+  the host port, and no state is stuck.
+
+Because a core reset or a software abort can empty the table from any state,
+each is allowed only once. The liveness check is then decided on the states
+reached after both have been used, and those include every configuration
+reachable before them, since a tag error aborts a stripe the same way.
+
+The model leaves out the data-bank write queues and the data-ready condition,
+the shared command slot, the egress credit loop, the APB handshake and
+``CMD_BUSY``, the APB reset, the memory test, the error flags, refused aborts
+and lane data. A drain beat and a completion are each one atomic step.
+
+Parity-pipeline model
+---------------------
+
+Each rule is one ``core_clk`` cycle in which the top issues a host beat, a
+parity drain read, or nothing. The command passes the top command register
+and the spine register and reaches the slice command register in stage 3. The
+model keeps the in-flight table with its pending, dirty and writing flags and
+an age for the oldest-first choice, the port A read with the SRAM output and
+capture registers, the port B write register, the parity banks, the slice
+status register and the top's count of outstanding folds.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - data members
+     - 4
+     - 4
+   * - parity slots
+     - 2
+     - 16
+   * - parity words per slot
+     - 2
+     - 16
+   * - in-flight entries
+     - 2
+     - 16 (8 to 24 accepted)
+   * - outstanding-fold limit
+     - 2
+     - ``SBA_INFLIGHT_ENTRIES``
+   * - lane width
+     - 5 bits
+     - 64 bits
+
+Member m's lane has bit m alone set, and the fifth bit marks whatever an
+earlier stripe left in a bank word. The datapath is an XOR and no decision
+depends on lane data, so these lanes show any fold that is lost, applied twice
+or mixed with old bank content. Four parity words against two entries are the
+fewest at which the table can overflow, because a word has at most one live
+entry.
+
+The model checks that a ready stripe's parity words hold exactly the XOR of
+its lanes, that every fold sent is held in exactly one place (command
+registers, an entry, the write register, the status register or the top's
+committed count), that a word has at most one live entry, that the number of
+live entries never exceeds the top's count of outstanding folds, that port A
+never reads the word that port B writes in the same cycle, that a drain read
+never meets a live entry and returns the full parity, that the table never
+overflows, and that every stripe can drain. Covers confirm that the run
+reached a hit on a pending entry (design review finding R1), a fold in the
+cycle its entry's write issues and in the cycle it lands, the bank word and a
+fold arriving together, two entries waiting for port B, a full table, a drain
+read during folds and the host held by the fold limit.
+
+The model leaves out the data banks and write queues, data drain reads (to the
+parity banks they are idle cycles), tag checks and aborts, and the other three
+slices, which run the same cycles. The top counts a fold report in the cycle
+after the write lands, the earliest it can; a longer return path only delays
+the top's decisions. A drained parity slot is reused as soon as its last
+parity read issues, sooner than completions allow, and any ready stripe may
+start its parity reads, which includes the in-order queue.
+
+Decisions
+---------
+
+The models forced these choices, which the specification must state:
+
+1. A fold that arrives in the cycle its entry's write issues is not in that
+   write. The entry stays dirty, writes again, and the fold is counted in the
+   next write's ``st_fold_count``.
+2. A fold that arrives in the cycle its entry's write lands keeps the entry
+   live. An entry retires only when its write lands, it is not dirty and no
+   fold arrives in that cycle.
+3. An entry has at most one write in flight and issues its next write only
+   after the previous one has landed.
+4. An entry that retires in a cycle cannot be taken by a new entry in that
+   cycle. New entries take the lowest free index, and "oldest first" means
+   order of opening.
+5. A command with ``wr_first`` never matches a live entry. The slice may treat
+   a match as an error.
+6. A stripe becomes ready for drain only from folds reported as committed,
+   never from folds issued.
+7. A release of an aborted stripe takes effect when the last fold that the
+   stripe started has committed. Until then the table entry, parity slot and
+   tag stay held, and a beat with the tag waits with ``host_ready`` low.
+8. A completion is matched by tag and member alone. A duplicate that arrives
+   after its stripe has completed and the tag has been opened again, once the
+   new member has left in full, is applied to the new member, and the new
+   member's own completion is then dropped as ``BAD_CPL``. No data is lost,
+   because a segment is freed only after it has left in full.
+9. A completion owed from before a core reset does the same if software writes
+   ``RESUME`` before the drive has returned it, which is why software must
+   wait.
+10. After a core reset the host resends from its first beat every stripe that
+    had not completed, and may drop a beat it was offering while the core was
+    in reset or halted. The drive discards a segment cut short by the reset.
+11. The host must not start a stripe under the tag of an aborted stripe until
+    software has released it, or every beat of the new stripe is dropped.
+12. The block never waits for a segment slot, because 16 entries of 4 members
+    use exactly 64 slots. The RTL may treat a missing slot as an error.
+
+Counterexamples
+---------------
+
+Each faulty variant below failed as expected in the run named above. Cycles
+in the pipeline traces count the top's stage-0 cycles from the first beat, and
+a command reaches the slice three cycles later. State counts of failing runs
+differ from run to run because the checker stops at the first error any
+thread finds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failed check and trace
+     - Bench case
+   * - ``pipeline-forward-only`` (``FORWARD_ONLY``): the plan as it stood before
+       review finding R1, where every beat opens its own entry from the
+       youngest match
+     - A ready stripe's parity is wrong. Two members send both beats at
+       cycles 0, 1, 7 and 9 and commit. A third member's beat 0 at cycle 15
+       misses and reads the bank, the fourth member's beat 0 at cycle 16 hits
+       the pending entry and opens a second entry without the bank word, and
+       beat 1 repeats this at cycles 23 and 24. The pending entry's write
+       lands last, and the fourth member's lane is lost.
+     - ``pending_hits``: one member sent ahead and the other three close
+       behind.
+   * - ``pipeline-retire-on-landing`` (``RETIRE_ON_LANDING``): retire ignores
+       a fold in the landing cycle
+     - A fold is lost. One member's beat 0 opens an entry at cycle 0, and
+       another member's beat 0 at cycle 2 reaches the slice in the cycle that
+       entry's write lands.
+     - ``pending_hits``, whose gaps of 0 to 13 cycles between the member sent
+       ahead and the others cover the landing cycle.
+   * - ``pipeline-drain-on-issue`` (``DRAIN_ON_ISSUE``): a stripe is queued
+       when its last fold issues
+     - A drain read meets a live entry. The last two beats of a stripe issue
+       at cycles 26 and 27 and the parity read follows at cycle 28.
+     - ``workload`` and ``serial_members``, where the drive is always ready
+       and a stripe drains as soon as the block allows.
+   * - ``pipeline-fold-limit`` (``FOLD_LIMIT`` 3 against 2 entries)
+     - The table overflows. First folds of three different words issue at
+       cycles 0, 1 and 2.
+     - None yet. It needs a build with 8 in-flight entries and beats to more
+       than 8 parity words back to back, with ``ERR.SLICE_OVERFLOW`` clear.
+   * - ``lifecycle-release-at-once`` (``RELEASE_AT_ONCE``): release frees the
+       entry with folds in flight
+     - A fold is reported for a free parity slot. One beat opens a stripe,
+       software aborts it, stops the host and releases it, and then the
+       slice reports the beat's fold.
+     - ``tag_errors`` (abort, release and the tag sent again). The command
+       handshake keeps a release at least about 10 APB cycles behind the
+       abort, so the bench cannot make the release overtake a fold. The RTL
+       must still follow decision 7.
+   * - ``lifecycle-accept-unsent`` (``ACCEPT_UNSENT``, ownership check off):
+       completions applied before the segment has left
+     - A table entry is freed while it holds segments. Completions for
+       members 0 and 1 and the parity member of a stripe that is still being
+       sent are all applied.
+     - ``completions``: early completions before the drain, mid-segment and
+       for parity before it leaves.
+   * - ``lifecycle-early-resume`` (``EARLY_RESUME``): ``RESUME`` before the
+       drive's completions from before the reset
+     - A completion is applied to a segment that it does not belong to. A
+       stripe drains member 0, a core reset follows with its completion owed,
+       software resumes at once, the same tag is sent again and drains member
+       0, and the old completion arrives.
+     - ``completions`` and ``core_reset``: completions owed across a core
+       reset give ``STALE_CPL`` while halted, then the same tags again.
+   * - ``lifecycle-late-duplicate`` (``LATE_DUPLICATE``): the drive may repeat
+       a completion at any later time
+     - A completion is applied to a segment that it does not belong to. A
+       stripe completes, its tag is sent again, member 0 drains, and the
+       drive repeats its first completion for member 0.
+     - ``completions`` (a duplicate against a reused tag), which must expect
+       the outcome in decision 8.
+   * - ``lifecycle-host-limit`` (``HOST_LIMIT`` 3 against 2 entries)
+     - Deadlock. Two stripes are open and partly sent, and the first beat of
+       a third waits for an entry that neither can free.
+     - ``seventeenth``.
+   * - ``lifecycle-slots`` (``SLOTS`` 3 for 2 entries of 2 members)
+     - No free segment slot for a new member, after three members of two
+       stripes have started.
+     - ``seventeenth`` and ``interleave16``, with all 64 slots in use.
+
+The late-duplicate variant was also run with the ownership check turned off,
+to confirm that no data is lost. That run stopped after 577 s and 9.4 million
+states on the model's own limit, because the drive then owes two completions
+of the same name. It is not part of ``make model-faults``, so decision 8 rests
+on the acceptance rule and not on a complete run.
+
+Reference model
+---------------
+
+``model/sba_model.py`` needs Python 3 and its standard library only. The
+class ``Block`` takes host beats, gives drive beats in order with their
+parity, takes completions, and answers APB reads and writes with the
+registers and flags of the interface specification. It has no cycle timing.
+Folds commit at once unless the block is built with ``hold_folds=True``, in
+which case ``commit_folds()`` commits them. A memory test finishes at once,
+with failing SRAMs given to the constructor as ``(slice, sram)`` pairs.
+``STATUS.CMD_BUSY``, ``ERR.LOCKSTEP`` and ``ERR.SLICE_OVERFLOW`` always read
+0. ``egress_bound_cycles(n)`` gives the egress bound of 80 cycles per stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Result
+   * - ``host_ready(stripe, member, beat)``
+     - Whether the block would take that beat now
+   * - ``host_beat(stripe, member, beat, data)``
+     - ``True`` if the beat is taken (stored or dropped), ``False`` if it
+       waits
+   * - ``drive_valid()``, ``drive_beat()``
+     - The next drive beat as ``DriveBeat(stripe, member, beat, data)``
+   * - ``completion(stripe, member)``
+     - ``Completion.APPLIED``, ``BAD`` or ``STALE``
+   * - ``apb_write(address, value)``, ``apb_read(address)``
+     - ``pslverr``, or ``(value, pslverr)``
+   * - ``core_reset()``, ``apb_reset()``, ``mbist_start()``
+     - The pin and reset events
+   * - ``irq``, ``mbist_done``, ``mbist_fail``
+     - Output levels
+
+The model also settles these points, which the interface specification must
+state:
+
+* ``STATUS`` open stripes counts every table entry in use, aborted and
+  draining stripes included.
+* A ``CMD`` write with several bits set acts on them in bit order: ``RESUME``,
+  ``ABORT``, ``RELEASE``, ``MBIST_START``. ``RESUME`` when not halted has no
+  effect.
+* ``CMD.ABORT`` of a stripe that is already aborted, and a second
+  ``CMD.RELEASE`` of a stripe whose release is waiting for its folds, have no
+  effect and set no flag.
+* Writes to ``ID``, ``STATUS``, ``ERR_INFO`` and ``MBIST_RESULT`` are ignored
+  without ``apb_pslverr``.
+* A core reset also clears ``ERR_INFO`` and ``MBIST_RESULT``.
+* Completions for an aborted stripe are dropped as ``BAD_CPL``.
+* A beat other than 0 that waited on a stripe's tag becomes an unknown beat
+  once that stripe has completed.
+* ``RESUME`` does not reopen the host port after a memory test. Only a core
+  reset does.
+
+``python3 model/sba_model.py --self-test`` runs nine scenarios and prints PASS
+or FAIL for each: two stripes interleaved beat by beat, a tag error with abort
+and release, early, duplicate and unknown completions, a 17th stripe that
+waits, a stale completion after a core reset, a late duplicate after the tag
+is reused, a release that waits for folds, refused commands with a memory
+test, and the egress bound. The checks compare the drive beats with what was
+sent, not with the model's own state. ``--break NAME`` builds the model with
+a known defect (``parity``, ``order``, ``duplicate``, ``tag`` or ``limit``).
+Each was run and made the self-test fail with exit code 1, in 7, 7, 2, 2 and
+1 scenarios.
