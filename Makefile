@@ -32,13 +32,17 @@ help:
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
 	@echo "  place-slice      placement with scan chains, DEF and abstract LEF"
 	@echo "  def-slice        the placed DEF, for sign-off's early run"
-	@echo "  abstract-slice   the placed slice's abstract LEF, for the top"
+	@echo "  abstract-slice   the finished slice's abstract LEF, for the top"
 	@echo "  check-slice      floorplan and scan targets on the placed slice"
 	@echo "  ci-slice         synthesis through placement, with every check"
 	@echo "  early-slice      sign-off's early checks on the placed DEF"
 	@echo "  equiv-slice      placed netlist against the RTL"
-	@echo "  picture-slice    picture of the placed slice"
-	@echo "  clock-slice      clock tree on the placed slice"
+	@echo "  picture-slice    pictures of the placed and the routed slice"
+	@echo "  clock-slice      clock tree on the placed slice, then setup and hold repair"
+	@echo "  route-slice      global route, antenna and timing repair, then detailed route"
+	@echo "  finish-slice     fill, final DEF and netlist, merged GDS"
+	@echo "  views-slice      abstract LEF, Liberty and SPEF for each corner"
+	@echo "  signoff-slice    the sign-off command on the finished slice"
 	@echo "  eco-slice        a change on a saved stage (ECO_SCRIPT, ECO_FROM)"
 	@echo "  tool-versions    versions of the tools, for tools/README.rst"
 
@@ -62,13 +66,27 @@ SLICE_PDN = $(SLICE_BUILD)/2_pdn.odb
 SLICE_PLACE = $(SLICE_BUILD)/3_place.odb
 SLICE_PLACE_DEF = $(SLICE_BUILD)/3_place.def
 SLICE_EQUIV_NETLIST = $(SLICE_BUILD)/3_place_equiv.v
-SLICE_ABSTRACT = $(SLICE_BUILD)/final/sba_slice.lef
+SLICE_PLACED_LEF = $(SLICE_BUILD)/3_place.lef
 SLICE_CTS = $(SLICE_BUILD)/4_cts.odb
+SLICE_GRT = $(SLICE_BUILD)/5_1_grt.odb
+SLICE_ROUTE = $(SLICE_BUILD)/5_2_route.odb
+SLICE_FINAL_ODB = $(SLICE_BUILD)/6_final.odb
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_DEF = $(SLICE_FINAL)/sba_slice.def
+SLICE_FINAL_NETLIST = $(SLICE_FINAL)/sba_slice.v
+SLICE_GDS = $(SLICE_FINAL)/sba_slice.gds
+SLICE_ABSTRACT = $(SLICE_FINAL)/sba_slice.lef
+SLICE_CORNERS = slow typ fast
+SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/sba_slice_$(corner).lib)
+SLICE_SPEFS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/sba_slice_$(corner).spef)
 SLICE_PICTURE = $(SLICE_BUILD)/pictures/sba_slice_place.png
+SLICE_ROUTE_PICTURE = $(SLICE_BUILD)/pictures/sba_slice_route.png
 
 SLICE_SYNTH_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-SLICE_LAYOUT_COMMON = $(SLICE_FLOW)/setup.tcl $(sort $(wildcard $(FLOW_LIB)/*.tcl)) $(SLICE_SDC)
+SLICE_SDC_FILES = $(SLICE_SDC) constraints/sba_slice_views.sdc constraints/sba_slice_interface.sdc \
+    constraints/environment.sdc constraints/port_drive.sdc
+SLICE_LAYOUT_COMMON = $(SLICE_FLOW)/setup.tcl $(sort $(wildcard $(FLOW_LIB)/*.tcl)) tools/layout_hooks.tcl $(SLICE_SDC_FILES)
 
 SLICE_SYNTH_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/synth, \
     $(SLICE_RTL) $(wildcard $(SLICE_INCLUDE)/*.vh) $(SLICE_SDC) tools/synth.tcl $(FLOW_LIB)/cells.tcl)
@@ -80,16 +98,28 @@ SLICE_PLACE_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/place, \
     $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/place.tcl flow/scan/stitch.tcl)
 SLICE_CTS_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/cts, \
     $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/clock.tcl)
+SLICE_GRT_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/grt, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/global_route.tcl)
+SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/route, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/route.tcl)
+SLICE_FINISH_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/finish, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/finish.tcl)
+SLICE_GDS_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/gds, scripts/merge_gds.py)
+SLICE_VIEWS_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/views, \
+    $(SLICE_LAYOUT_COMMON) $(SLICE_FLOW)/views.tcl)
 
 .PHONY: synth-slice floorplan-slice place-slice def-slice abstract-slice check-slice ci-slice early-slice \
-    equiv-slice picture-slice clock-slice eco-slice
+    equiv-slice picture-slice clock-slice eco-slice route-slice finish-slice views-slice signoff-slice
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_PDN)
 place-slice: $(SLICE_PLACE)
 def-slice: $(SLICE_PLACE_DEF)
 abstract-slice: $(SLICE_ABSTRACT)
 clock-slice: $(SLICE_CTS)
-picture-slice: $(SLICE_PICTURE)
+route-slice: $(SLICE_ROUTE)
+finish-slice: $(SLICE_GDS)
+views-slice: $(SLICE_ABSTRACT) $(SLICE_LIBS) $(SLICE_SPEFS)
+picture-slice: $(SLICE_PICTURE) $(SLICE_ROUTE_PICTURE) doc/images/sba_slice_route.png
 
 # Synthesis, then the cell count without buffers and ties
 $(SLICE_NETLIST): $(SLICE_SYNTH_STAMP)
@@ -117,9 +147,9 @@ $(SLICE_PDN): $(SLICE_FLOORPLAN) $(SLICE_PDN_STAMP)
 	@$(call run_pnr,$(SLICE_FLOW)/pdn.tcl,$(SLICE_LOGS)/2_pdn.log) || { tail -20 $(SLICE_LOGS)/2_pdn.log; exit 1; }
 	@grep -aE '^(supplies|stage):' $(SLICE_LOGS)/2_pdn.log
 
-# Placement with scan stitching; it also writes the DEF, the abstract and the
-# netlist for the equivalence check
-$(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_ABSTRACT) $(SLICE_EQUIV_NETLIST) &: $(SLICE_PDN) $(SLICE_PLACE_STAMP)
+# Placement with scan stitching; it also writes the DEF, an abstract for the
+# top's early floorplans and the netlist for the equivalence check
+$(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_PLACED_LEF) $(SLICE_EQUIV_NETLIST) &: $(SLICE_PDN) $(SLICE_PLACE_STAMP)
 	@echo "layout: placement of sba_slice"
 	@$(call run_pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_LOGS)/3_place.log) || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
 	@grep -aE '^(scan|chain|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
@@ -128,7 +158,53 @@ $(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_ABSTRACT) $(SLICE_EQUIV_NETLIST) &: $(
 $(SLICE_CTS): $(SLICE_PLACE) $(SLICE_CTS_STAMP)
 	@echo "layout: clock tree of sba_slice"
 	@$(call run_pnr,$(SLICE_FLOW)/clock.tcl,$(SLICE_LOGS)/4_cts.log) || { tail -20 $(SLICE_LOGS)/4_cts.log; exit 1; }
-	@grep -aE '^(clock|stage)' $(SLICE_LOGS)/4_cts.log
+	@grep -aE '^(clock|tree|stage)' $(SLICE_LOGS)/4_cts.log
+
+# Global route with antenna and timing repair; detailed routing follows only
+# from a global route that is nearly free of overflow and meets timing
+$(SLICE_GRT): $(SLICE_CTS) $(SLICE_GRT_STAMP)
+	@echo "layout: global route of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/global_route.tcl,$(SLICE_LOGS)/5_1_grt.log) || { tail -20 $(SLICE_LOGS)/5_1_grt.log; exit 1; }
+	@grep -aE '^(antenna|clock|stage)|GRT-9010|GRT-9011' $(SLICE_LOGS)/5_1_grt.log
+
+$(SLICE_ROUTE): $(SLICE_GRT) $(SLICE_ROUTE_STAMP)
+	@echo "layout: detailed route of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/route.tcl,$(SLICE_LOGS)/5_2_route.log) || { tail -20 $(SLICE_LOGS)/5_2_route.log; exit 1; }
+	@grep -aE '^(route|clock|stage)' $(SLICE_LOGS)/5_2_route.log
+
+# Fill, final DEF and netlist, then the GDS merged with the cells' layouts
+$(SLICE_FINAL_ODB) $(SLICE_DEF) $(SLICE_FINAL_NETLIST) &: $(SLICE_ROUTE) $(SLICE_FINISH_STAMP)
+	@echo "layout: finish of sba_slice"
+	@$(call run_pnr,$(SLICE_FLOW)/finish.tcl,$(SLICE_LOGS)/6_final.log) || { tail -20 $(SLICE_LOGS)/6_final.log; exit 1; }
+	@grep -aE '^(finish|clock|utilization|stage)' $(SLICE_LOGS)/6_final.log
+
+SLICE_CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+SLICE_MERGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT_REF)/sg13g2_sram/lef/$(macro).lef))
+$(SLICE_GDS): $(SLICE_DEF) $(SLICE_GDS_STAMP)
+	@echo "layout: GDS of sba_slice"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$(SLICE_DEF) -rd out=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$(SLICE_MERGE_LEFS)" -rd cells="$(SLICE_CELL_GDS)" > $(SLICE_LOGS)/6_gds.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@grep -aE '^gds:' $(SLICE_LOGS)/6_gds.log
+
+# Hand-off views, one session for the abstract and one for each corner
+$(SLICE_ABSTRACT): $(SLICE_FINAL_ODB) $(SLICE_VIEWS_STAMP)
+	@echo "views: abstract of sba_slice"
+	@SLICE_VIEW=lef $(call run_pnr,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_lef.log) || { tail -20 $(SLICE_LOGS)/views_lef.log; exit 1; }
+	@grep -aE '^views' $(SLICE_LOGS)/views_lef.log
+
+$(SLICE_FINAL)/sba_slice_%.lib $(SLICE_FINAL)/sba_slice_%.spef &: $(SLICE_FINAL_ODB) $(SLICE_VIEWS_STAMP)
+	@echo "views: $* corner of sba_slice"
+	@SLICE_VIEW=$* $(call run_pnr,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_$*.log) || { tail -20 $(SLICE_LOGS)/views_$*.log; exit 1; }
+	@grep -aE '^(views|clock)' $(SLICE_LOGS)/views_$*.log
+
+# Sign-off of the finished slice, every check
+signoff-slice: $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_GDS)
+	@echo "sign-off: signoff/sba_slice.toml"
+	@signoff run signoff/sba_slice.toml
 
 # ECO on a saved stage: make eco-slice ECO_SCRIPT=eco/NAME.tcl [ECO_FROM=4_cts]
 ECO_FROM ?= 4_cts
@@ -169,7 +245,7 @@ equiv-slice: $(SLICE_EQUIV_NETLIST)
 	@cd $(SLICE_EQUIV_DIR) && $(call run_equiv,job.yaml,equiv.log) || { tail -20 equiv.log; exit 1; }
 	@tail -1 $(SLICE_EQUIV_DIR)/equiv.log
 
-# Picture of the placed slice, drawn from its DEF
+# Pictures of the placed and the routed slice, drawn from their DEF
 $(SLICE_PICTURE): $(SLICE_PLACE_DEF) scripts/layout_picture.tcl $(FLOW_LIB)/kit.tcl
 	@mkdir -p $(dir $@)
 	@echo "picture: $@"
@@ -177,5 +253,20 @@ $(SLICE_PICTURE): $(SLICE_PLACE_DEF) scripts/layout_picture.tcl $(FLOW_LIB)/kit.
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/picture.log; exit 1; }
 
+$(SLICE_ROUTE_PICTURE): $(SLICE_DEF) scripts/layout_picture.tcl $(FLOW_LIB)/kit.tcl
+	@mkdir -p $(dir $@)
+	@echo "picture: $@"
+	@PICTURE_DEF=$(SLICE_DEF) PICTURE_PNG=$@ PICTURE_KIT=$(FLOW_LIB)/kit.tcl PICTURE_WIDTH=800 PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl > $(SLICE_LOGS)/picture_route.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/picture_route.log; exit 1; }
+
+# Committed copy of the routed picture, reduced to 64 colours
+doc/images/sba_slice_route.png: $(SLICE_ROUTE_PICTURE)
+	@command -v pngquant > /dev/null || { echo "picture: pngquant is missing (Debian package pngquant)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@pngquant --force --output $@ 64 $<
+	@echo "picture: $@"
+
 # Top
 include flow/sba_top/top.mk
+include tools/own_checks.mk

@@ -38,3 +38,7 @@ congestion and was left as it was.
 The two probes in the table used a layer adjustment of 0.3 on Metal2 to
 Metal5 and timed with ideal clocks. Detailed routing has not been run, so the channel is not yet
 known to route clean.
+
+The routed slice later showed about 500 nets leaving the channel, and the
+channel is now 170 um tall with a corridor west of the macro column (run
+record on the slice's routing).

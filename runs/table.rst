@@ -1,11 +1,13 @@
 Runs
 ====
 
-Slice runs through placement and the clock tree. Setup figures are at the
-slow corner with 5% derate and 0.25 ns uncertainty. Before the clock tree the
-clocks are ideal, so hold there says little. Area is cells and macros. The
-stand-in rows used a throwaway netlist with the slice's ports and SRAMs, made
-before the RTL existed. No run has been routed, so no DRC count exists yet.
+Setup figures are the flow's own, at the slow corner with 5% derate and
+0.25 ns uncertainty, and hold figures at the fast corner. Before the clock
+tree the clocks are ideal, so hold there says little. Area is cells and
+macros. Overflow counts the gcell edges over the router's adjusted capacity.
+DRC counts the router's checker after detailed routing; the kit's deck ran in
+the sign-off runs that the records name. The stand-in rows used a throwaway
+netlist with the slice's ports and SRAMs, made before the RTL existed.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +93,52 @@ before the RTL existed. No run has been routed, so no DRC count exists yet.
      - not run
      - 810,603 (placement), 828,451 (tree)
      - slice_data_channel
+   * - RTL, global route, SDC read without the tree flag
+     - global route
+     - 0.788
+     - 0.00
+     - 0.100 after 838 hold buffers
+     - 808 edges by 1,502 tracks
+     - not routed
+     - 850,384
+     - slice_routing
+   * - RTL, data channel 130 um, no west corridor
+     - global route
+     - 0.737
+     - 0.00
+     - 0.090
+     - 938 edges by 2,068 tracks, 1.1% of the die over 100%
+     - not routed
+     - 834,950
+     - slice_routing
+   * - RTL, data channel 170 um, west corridor 48 um, SRAM lead 0.25 ns
+     - detailed route
+     - 1.021
+     - 0.00
+     - 0.102
+     - 69 edges by 83 tracks
+     - 0
+     - 836,647
+     - slice_routing
+   * - RTL, the same with an SRAM lead of 0.2 ns, Metal2 and Metal3 at 0.65
+       and 0.5, leaf clusters of 60 um (first sign-off)
+     - GDS, sign-off
+     - 0.963
+     - 0.00
+     - 0.101
+     - 48 edges by 55 tracks
+     - 0
+     - 837,082
+     - slice_signoff
+   * - RTL, Metal2 and Metal3 at 0.4 and 0.3, leaf clusters of 100 um
+     - GDS, views, sign-off
+     - 1.002
+     - 0.00
+     - 0.101
+     - 3 edges by 3 tracks
+     - 0
+     - 833,074
+     - slice_clock_tree, slice_signoff
    * - Top, stand-in netlist, lane regions over the spine
      - placement stopped, no room outside the regions
      - not placed

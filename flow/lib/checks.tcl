@@ -83,3 +83,25 @@ proc check_supplies {nets} {
     }
     puts "supplies: every supply pin is connected, grids of $nets are whole"
 }
+
+# Count the markers that a rule check stored under a name. A missing
+# category means the check did not run, which must not read as clean.
+proc marker_count {name} {
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] eq $name} {
+            return [$category getMarkerCount]
+        }
+    }
+    utl::error FLW 8 "no markers named $name: the rule check did not run"
+}
+
+# Count the gcell edges that a congestion report lists over their capacity
+proc congestion_edges {file} {
+    if {![file exists $file]} {
+        utl::error FLW 9 "no congestion report $file: the global route did not run"
+    }
+    set report [open $file]
+    set edges [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $edges
+}

@@ -15,12 +15,14 @@ set sram_data   RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_parity RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_macros [list $sram_data $sram_parity]
 
-# Corners: setup at slow, hold at fast and slow
+# Corners: setup at slow, hold at fast and slow; typical for views alone
 set corner_names {slow fast}
 set corner_cells(slow) sg13g2_stdcell_slow_1p08V_125C
 set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
+set corner_cells(typ) sg13g2_stdcell_typ_1p20V_25C
 set corner_srams(slow) slow_1p08V_125C
 set corner_srams(fast) fast_1p32V_m55C
+set corner_srams(typ) typ_1p20V_25C
 
 # Wire values of the open flow's platform for this kit
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -37,6 +39,15 @@ proc read_kit_lefs {} {
     read_lef $::cell_lef
     foreach macro $::sram_macros {
         read_lef [macro_lef $macro]
+    }
+}
+
+# Read one corner alone, for a timing view of its own
+proc read_kit_corner {corner} {
+    define_corners $corner
+    read_liberty -corner $corner $::kit_dir/sg13g2_stdcell/lib/$::corner_cells($corner).lib
+    foreach macro $::sram_macros {
+        read_liberty -corner $corner $::kit_dir/sg13g2_sram/lib/${macro}_$::corner_srams($corner).lib
     }
 }
 

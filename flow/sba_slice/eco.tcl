@@ -3,6 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 set eco_from $::env(ECO_FROM)
 set eco_script $::env(ECO_SCRIPT)
+
+# Read the constraints against the built tree on a stage that has one
+set ::clock_tree_built [expr {$eco_from ni {2_floorplan 2_pdn 3_1_stitch 3_place}}]
 load_stage $eco_from
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

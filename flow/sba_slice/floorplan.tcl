@@ -95,11 +95,12 @@ if {[llength $data_banks] != 2 || [llength $parity_banks] != 2} {
 set data_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $data_banks]
 set parity_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $parity_banks]
 
-# Stack the column from the north-west corner. The SRAM pins are all on one
-# edge, so the lower bank of each pair is mirrored (MX) to face its partner
-# across the channel that holds the capture flops.
+# Stack the column from the north-west corner, a corridor in from the west
+# edge. The SRAM pins are all on one edge, so the lower bank of each pair is
+# mirrored (MX) to face its partner across the channel that holds the capture
+# flops.
 set core [$block getCoreArea]
-set column_x [microns [$core xMin]]
+set column_x [expr {[microns [$core xMin]] + $west_corridor}]
 set column_top [microns [$core yMax]]
 proc place_bank {inst x y orient} {
     set y [expr {$::track_pitch_y * floor($y / $::track_pitch_y)}]

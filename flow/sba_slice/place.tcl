@@ -35,9 +35,8 @@ check_supplies $supply_nets
 report_stage 3_place
 save_stage 3_place 1
 
-# Write the abstract for the top's floorplan
-file mkdir $build_dir/final
-write_abstract_lef -bloat_occupied_layers $build_dir/final/sba_slice.lef
+# Write an abstract for the top's early floorplans
+write_abstract_lef -bloat_occupied_layers $build_dir/3_place.lef
 
 # Write the netlist for the equivalence check, without the scan outputs,
 # which the RTL ties low. The database is saved, so the ports can go.

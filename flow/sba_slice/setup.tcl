@@ -5,6 +5,8 @@ source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/cells.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/clocks.tcl
+source $flow_dir/../tools/layout_hooks.tcl
 
 set design sba_slice
 set build_dir $::env(SLICE_BUILD)
@@ -29,14 +31,16 @@ set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Macro column
-# The data channel carries about 360 nets east to the logic column, against
-# 22 tracks in each 7.2 um of channel height, so it is 130 um tall; at 70 um
-# global routing overflowed along it.
+# About 500 nets leave the data channel, half of them for the south band
+# around the lower data bank, against about 22 tracks in each 7.2 um of
+# channel height. The channel is 170 um tall, and a corridor of 48 um west of
+# the column gives the west half of the channel a way south of its own.
 set macro_halo_x 12.0
 set macro_halo_y 10.0
-set data_channel 130.0
+set data_channel 170.0
 set parity_channel 60.0
 set pair_gap 20.0
+set west_corridor 48.0
 
 # Pins on the south edge, in this order west to east, the clock in the middle
 set pin_layer Metal4
@@ -68,10 +72,48 @@ set scan_enable_port scan_en
 set synchronizer_pattern {*sync*}
 
 # Clock tree
-# Hold is repaired with 0.1 ns to spare, for the SRAMs' input hold.
+# The SRAM clock pins are built 0.2 ns ahead of the flops, inside the
+# specification's 0.3 ns, to save hold buffers at their inputs. Hold is
+# repaired with 0.1 ns to spare, for the SRAMs' input hold. The skew bound
+# keeps the builder from spending skew on timing. Leaf clusters span up to
+# 100 um: at 60 um most leaf buffers drove two or three flops, and the tree
+# took 1,500 buffers against 1,000.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_max_skew 0.30
+set clock_cluster_diameter 100
+set clock_max_skew 0.20
+set sram_clock_lead 0.20
 set hold_margin 0.10
+set max_fanout 8
+
+# The specification's skew limits: 0.7 ns in the group, 0.5 ns among scan
+# flops, and SRAM clocks at most 0.3 ns ahead
+set clock_limits {flop_skew 0.5 skew 0.7 macro_lead 0.3}
+
+# Routing
+# Metal2 and Metal3 keep 40% and 30% of their global capacity for pin
+# access, the upper layers 15%. At 65% and 50% about 50 gcell edges at the
+# data channel's mouth stayed over the adjusted capacity. Detailed routing
+# starts only from a global route that meets setup within the slack floor
+# and leaves at most five gcell edges over the adjusted capacity. The router
+# stops its rounds with a few such edges where free tracks remain, while a
+# fault of the floorplan showed as 50 to 900.
+set route_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_slack_floor -0.05
+set route_overflow_allowance 5
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Finish
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Views
+# Each corner's timing view comes from the layout SDC without port drivers,
+# since a driving cell would be counted into every arc of the model. The
+# platform's extraction rules are nominal, so the slow and fast corners take
+# their wire capacitance 12% above and below them, as sign-off does, and the
+# resistance unchanged.
+set views_sdc [file dirname $sdc_file]/sba_slice_views.sdc
+array set rc_scale {slow {1.12 1.0} typ {1.0 1.0} fast {0.88 1.0}}

@@ -1,0 +1,71 @@
+# Slice hand-off views
+
+source [file dirname [info script]]/setup.tcl
+set view $::env(SLICE_VIEW)
+set final_dir $build_dir/final
+
+# Write the abstract from the finished layout
+if {$view eq "lef"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $final_dir/sba_slice.lef
+    puts "views: wrote $final_dir/sba_slice.lef"
+    exit
+}
+
+# Scale the extraction rules to the corner's wire values
+# The platform ships one nominal model, so each corner gets a copy with its
+# capacitance and resistance columns scaled.
+proc scaled_rules {source target capacitance resistance} {
+    set in [open $source]
+    set out [open $target w]
+    set kind ""
+    set in_table 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Metal \d+ (\w+)} $line -> word]} {
+            set kind $word
+        } elseif {[string match "DIST count*" $line]} {
+            set in_table 1
+        } elseif {[string match "END DIST*" $line]} {
+            set in_table 0
+        } elseif {$in_table && [llength $line] == 4} {
+            lassign $line first coupling fringe wire
+            if {$kind eq "RESOVER"} {
+                set line [list $first $coupling $fringe [expr {$wire * $resistance}]]
+            } else {
+                set line [list $first [expr {$coupling * $capacitance}] [expr {$fringe * $capacitance}] [expr {$wire * $resistance}]]
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# Load the finished layout with this corner alone
+# With several corners loaded, every view would take the slow corner's clock
+# to output and hide hold misses at the top.
+read_kit_corner $view
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints $views_sdc
+source $rc_file
+
+# Time the model without derates, since the top derates the slice's arcs
+# with its other cells
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Extract with the corner's wire values
+file mkdir $build_dir/rc
+lassign $rc_scale($view) capacitance resistance
+set rules $build_dir/rc/sba_slice_$view.rules
+scaled_rules $extraction_rules $rules $capacitance $resistance
+use_extraction_rules $rules
+extract_to_spef $final_dir/sba_slice_$view.spef
+extract_for_timing
+
+# Write the timing view
+write_timing_model -corner $view -library_name sba_slice_$view -cell_name sba_slice $final_dir/sba_slice_$view.lib
+report_clock_arrivals core_clk $report_dir/views_clock_$view.txt $clock_limits
+puts [format "views: %s corner, setup wns %.3f, hold wns %.3f ns, wrote sba_slice_%s.lib and .spef" \
+    $view [sta::worst_slack -max] [sta::worst_slack -min] $view]
