@@ -1,0 +1,95 @@
+# Loading of layouts and netlists
+
+set flow_dir [file normalize [file dirname [info script]]/../../flow]
+source $flow_dir/lib/kit.tcl
+
+proc require_file {path what} {
+    if {$path eq "" || ![file exists $path]} {
+        puts "FAIL: no $what ($path)"
+        exit 1
+    }
+}
+
+# Read the kit's views, the slice abstract where the level holds slices, and
+# the level's DEF
+proc load_level {def {slice_lef ""}} {
+    require_file $def "layout"
+    read_kit_lefs
+    if {$slice_lef ne ""} {
+        require_file $slice_lef "slice abstract"
+        read_lef $slice_lef
+    }
+    read_kit_corners
+    read_def $def
+    source $::rc_file
+    puts "load: read $def"
+}
+
+# Netlists and parasitics of the whole block, the slices kept as instances
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+proc check_block_inputs {} {
+    set inputs [list $::env(OWN_SLICE_NETLIST) "slice netlist" $::env(OWN_TOP_NETLIST) "top netlist"]
+    foreach corner $::corner_names {
+        set upper [string toupper $corner]
+        lappend inputs $::env(OWN_SLICE_SPEF_$upper) "slice parasitics at the $corner corner"
+        lappend inputs $::env(OWN_TOP_SPEF_$upper) "top parasitics at the $corner corner"
+    }
+    foreach {path what} $inputs {
+        require_file $path $what
+    }
+}
+
+proc read_block_netlists {} {
+    read_kit_corners
+    read_verilog $::env(OWN_SLICE_NETLIST)
+    read_verilog $::env(OWN_TOP_NETLIST)
+}
+
+# Link the block again for each mode, since a link drops the constraints and
+# parasitics of the mode before
+proc link_block {} {
+    link_design -hier sba_top
+    foreach corner $::corner_names {
+        set upper [string toupper $corner]
+        read_spef -corner $corner $::env(OWN_TOP_SPEF_$upper)
+        foreach slice $::slices {
+            read_spef -corner $corner -path $slice $::env(OWN_SLICE_SPEF_$upper)
+        }
+    }
+    sta::with_output_to_variable text {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        puts "FAIL: no count of unannotated drivers in the annotation report"
+        exit 1
+    }
+    puts "load: linked sba_top with [llength $::slices] slices, parasitics read for $::corner_names, $unannotated drivers without them"
+}
+
+proc mode_constraints {mode} {
+    set folder constraints
+    if {[info exists ::env(OWN_SDC_DIR)] && $::env(OWN_SDC_DIR) ne ""} {
+        set folder $::env(OWN_SDC_DIR)
+    }
+    return $folder/sba_top_$mode.sdc
+}
+
+# Read one mode's constraints, on the built tree or on ideal clocks before it
+proc load_mode {mode} {
+    set sdc [mode_constraints $mode]
+    require_file $sdc "constraints of mode $mode"
+    if {$::env(OWN_CLOCK_TREE)} {
+        set ::clock_tree_built 1
+    }
+    utl::teeStringBegin
+    read_sdc $sdc
+    set log [utl::teeStringEnd]
+    set misses [regexp -all -inline -line {^.*WARNING STA-.*(?:not found|nothing|left out).*$} $log]
+    if {[llength $misses] > 0} {
+        puts "FAIL: [llength $misses] names in the constraints of $mode match nothing, first: [lindex $misses 0]"
+        exit 1
+    }
+    if {$::env(OWN_CLOCK_TREE)} {
+        set_propagated_clock [all_clocks]
+    }
+    puts "load: mode $mode from $sdc, clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+}
