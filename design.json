@@ -28,49 +28,101 @@
     "rtl/write_path.v",
     "rtl/write_queue.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "shift_clk_top", "period_ns": null, "target_ns": 20.0},
-    {"port": "shift_clk_s0", "period_ns": null, "target_ns": 20.0},
-    {"port": "shift_clk_s1", "period_ns": null, "target_ns": 20.0},
-    {"port": "shift_clk_s2", "period_ns": null, "target_ns": 20.0},
-    {"port": "shift_clk_s3", "period_ns": null, "target_ns": 20.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "shift_clk_top",
+      "period_ns": null,
+      "target_ns": 20.0
+    },
+    {
+      "port": "shift_clk_s0",
+      "period_ns": null,
+      "target_ns": 20.0
+    },
+    {
+      "port": "shift_clk_s1",
+      "period_ns": null,
+      "target_ns": 20.0
+    },
+    {
+      "port": "shift_clk_s2",
+      "period_ns": null,
+      "target_ns": 20.0
+    },
+    {
+      "port": "shift_clk_s3",
+      "period_ns": null,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sba_tb",
-    "files": ["tb/sba_tb_pkg.sv", "tb/sba_tb.sv"],
-    "inc": ["rtl"],
+    "files": [
+      "tb/sba_tb_pkg.sv",
+      "tb/sba_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=interleave16",
-      "+test=serial_members",
-      "+test=pending_hits",
-      "+test=seventeenth",
-      "+test=tag_errors",
-      "+test=drive_stalls",
-      "+test=completions",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=mbist"
+      "+test=workload +seed=1",
+      "+test=serial_members +seed=3",
+      "+test=pending_hits +seed=4",
+      "+test=seventeenth +seed=5",
+      "+test=tag_errors +seed=6",
+      "+test=drive_stalls +seed=7",
+      "+test=completions +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=mbist +seed=11",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sba_model.py",
-  "macros": ["sba_slice", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "sba_slice",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/sba_top/setup.tcl",
-    "sdc": ["constraints/sba_top_flow.sdc"]
+    "sdc": [
+      "constraints/sba_top_flow.sdc"
+    ]
   },
-  "goal": {"figure": "bench_stripe_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_stripe_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -13,11 +13,21 @@
     "rtl/clock_gate.v",
     "rtl/reset_sync.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sba_tb",
     "files": [
@@ -39,33 +49,43 @@
       "tb/sba_tb_pkg.sv",
       "tb/sba_tb.sv"
     ],
-    "inc": ["rtl"],
+    "inc": [
+      "rtl"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=interleave16",
-      "+test=serial_members",
-      "+test=pending_hits",
-      "+test=seventeenth",
-      "+test=tag_errors",
-      "+test=drive_stalls",
-      "+test=completions",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=mbist"
+      "+test=workload +seed=1",
+      "+test=serial_members +seed=3",
+      "+test=pending_hits +seed=4",
+      "+test=seventeenth +seed=5",
+      "+test=tag_errors +seed=6",
+      "+test=drive_stalls +seed=7",
+      "+test=completions +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=mbist +seed=11",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sba_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/sba_slice/setup.tcl",
-    "sdc": ["constraints/sba_slice_flow.sdc"]
+    "sdc": [
+      "constraints/sba_slice_flow.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -145,7 +145,8 @@ APB3 register port (north edge):
    * - ``apb_pready``
      - out
      - 1
-     - Always high: every access completes without wait states
+     - High except while the APB domain is in reset: every access completes
+       without wait states once the domain is out of reset
    * - ``apb_pslverr``
      - out
      - 1
@@ -375,6 +376,11 @@ ends, the core domain is halted: ``host_ready`` stays low and completions are
 dropped as stale until software writes ``CMD.RESUME``. Software writes RESUME
 once the drive has no writes outstanding from before the reset. The first
 RESUME after power-up is part of normal start-up.
+
+The APB domain leaves reset on the second ``apb_pclk`` edge after
+``apb_presetn`` rises, because the reset is released through a synchronizer.
+Until then ``apb_pready`` is low, so an access started in the first cycle
+after the reset ends waits one or two cycles and then completes as usual.
 
 ``apb_presetn`` resets the APB domain alone: ``CTRL``, ``IRQ_MASK`` and the
 mirror of core status. ``irq`` is low while it is asserted. A command still

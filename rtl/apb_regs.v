@@ -12,7 +12,7 @@ module apb_regs (
     input  wire [31:0] apb_pwdata,
     // verilator lint_on UNUSEDSIGNAL
     output reg  [31:0] apb_prdata,
-    output wire        apb_pready,
+    output reg         apb_pready,
     output reg         apb_pslverr,
     output reg         irq,
 
@@ -51,6 +51,8 @@ module apb_regs (
     wire [9:0]  word;
     wire        mapped;
     wire        handshake_write;
+    wire        late_setup;
+    wire        complete;
     reg  [31:0] read_value;
     reg         refused;
 
@@ -95,9 +97,12 @@ module apb_regs (
     assign mbist_result = mirror[62:47];
 
     // Decode in the setup phase, so that read data and errors come from flops in the access phase
-    assign apb_pready = 1'b1;
     assign setup = apb_psel & ~apb_penable;
     assign access = apb_psel & apb_penable;
+    assign complete = access & apb_pready;
+
+    // An access phase whose setup phase fell in reset is decoded late, with one wait state
+    assign late_setup = access & ~apb_pready;
     assign word = apb_paddr[11:2];
     assign mapped = (word <= ADDR_MBIST_RESULT);
     assign handshake_write = apb_pwrite & ((word == ADDR_CMD) | (word == ADDR_ERR));
@@ -124,16 +129,24 @@ module apb_regs (
         endcase
     end
 
+    // Hold ready low until the reset synchronizer has let the domain go
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            apb_pready <= 1'b0;
+        else
+            apb_pready <= 1'b1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
             refused <= 1'b0;
-        end else if (setup) begin
+        end else if (setup | late_setup) begin
             apb_prdata <= apb_pwrite ? 32'd0 : read_value;
             apb_pslverr <= ~mapped | (handshake_write & command_busy);
             refused <= ~mapped | (handshake_write & command_busy);
-        end else if (access) begin
+        end else if (complete) begin
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
         end
@@ -147,15 +160,15 @@ module apb_regs (
             irq_mask_done <= 1'b0;
             command_request <= 1'b0;
         end else begin
-            if (access & apb_pwrite & ~refused & (word == ADDR_CTRL))
+            if (complete & apb_pwrite & ~refused & (word == ADDR_CTRL))
                 mbist_inject <= apb_pwdata[0];
 
-            if (access & apb_pwrite & ~refused & (word == ADDR_IRQ_MASK)) begin
+            if (complete & apb_pwrite & ~refused & (word == ADDR_IRQ_MASK)) begin
                 irq_mask_err <= apb_pwdata[8:0];
                 irq_mask_done <= apb_pwdata[16];
             end
 
-            if (access & ~refused & handshake_write)
+            if (complete & ~refused & handshake_write)
                 command_request <= 1'b1;
             else if (command_request & command_seen)
                 command_request <= 1'b0;
@@ -164,7 +177,7 @@ module apb_regs (
 
     // Hold the command word while it crosses; an APB reset alone leaves it for the core side to read
     always @(posedge clk) begin
-        if (access & ~refused & handshake_write)
+        if (complete & ~refused & handshake_write)
             command_held <= {(word == ADDR_ERR), apb_pwdata[31:16], apb_pwdata[8:0]};
     end
 

@@ -62,12 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are swapped in after the floorplan and stitched after placement, and the slices' come with their layout"
 
-# APB ready
-[[allow]]
-what = "constant_output"
-names = ["apb_pready"]
-reason = "every APB access completes without wait states, so apb_pready is tied high"
-
 # Unused APB input bits
 [[allow]]
 what = "unread_input"
