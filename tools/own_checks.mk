@@ -189,3 +189,11 @@ own-bad-inputs: $(OWN_CELL_MODELS)
 	@$(call own_expect_fail,python3 scripts/own/ir_summary.py --results $(OWN_IR) --signoff-report tests/cases/own/ir_heavy_workload.json \
 	    --activity $(OWN_FUNC_ACTIVITY) --table $(OWN_BAD)/ir_summary.txt,a 2 W workload,at 2500.0 mW)
 	@echo "PASS: every check failed on its bad input"
+
+# Sustained rate over host orders that the sign-off bench list leaves out
+RATE_RUNS ?= test=interleave16,seed=2 test=workload,seed=21 test=workload,seed=22 \
+    test=workload,seed=23 test=workload,seed=24 test=workload,seed=25
+.PHONY: rate-check
+rate-check: $(OWN_CELL_MODELS)
+	@python3 scripts/own/rate_check.py --memory-models $(OWN_MEMORY_MODELS) --cell-models $(OWN_CELL_MODELS) \
+	    --simulator $(SIM_HOOK) --work $(OWN)/rate $(foreach run,$(RATE_RUNS),--run $(run))

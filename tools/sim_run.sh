@@ -6,6 +6,7 @@ top=""
 list=""
 log=""
 options=()
+plusargs=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --top) top="$2"; shift 2 ;;
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
         --log) log="$2"; shift 2 ;;
         --define) options+=("+define+$2"); shift 2 ;;
         --include) options+=("+incdir+$2"); shift 2 ;;
+        --plusarg) plusargs+=("$2"); shift 2 ;;
         *) echo "sim_run.sh: unknown argument $1" >&2; exit 2 ;;
     esac
 done
@@ -26,4 +28,4 @@ fi
 cache="$(dirname "$log")/sim_cache"
 mkdir -p "$cache"
 mapfile -t sources < <(grep -v '^\s*$' "$list")
-poppy sim --top "$top" --threads 4 --build-threads 4 --cache "$cache" "${options[@]}" "${sources[@]}" > "$log" 2>&1
+poppy sim --top "$top" --threads 4 --build-threads 4 --cache "$cache" "${options[@]}" "${sources[@]}" "${plusargs[@]}" > "$log" 2>&1
