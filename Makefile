@@ -27,6 +27,10 @@ content_stamp = $(shell mkdir -p $(dir $(1)) && hash=$$( { echo '$(2)'; cat $(2)
 .DEFAULT_GOAL := help
 .PHONY: help
 help:
+	@echo "Project:"
+	@echo "  ci               the checks that run on every landing"
+	@echo "  signoff          every level to GDS, sign-off, then the project's own checks"
+	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
@@ -270,3 +274,25 @@ doc/images/sba_slice_route.png: $(SLICE_ROUTE_PICTURE)
 # Top
 include flow/sba_top/top.mk
 include tools/own_checks.mk
+
+# Continuous integration: function at both levels, the slice through
+# placement with its checks, and the top's constraints on its netlist
+.PHONY: ci ci-function early-top
+ci: ci-function ci-slice early-top xcheck
+
+ci-function:
+	@signoff lock
+	@signoff run signoff/sba_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_slice
+	@signoff run signoff/sba_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top
+
+early-top: $(TOP_NETLIST)
+	@echo "sign-off: early checks on $(TOP_NETLIST)"
+	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST)
+
+# Sign-off of every level from the sources, slice first, then the
+# project's own checks; run with -k so that one miss does not hide the rest
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory signoff-slice
+	@$(MAKE) --no-print-directory views-slice signoff-top
+	@$(MAKE) --no-print-directory -k own-checks rate-check
