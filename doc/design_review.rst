@@ -8,10 +8,10 @@ the clock and power plans, and the design's own hazards), recomputed its
 budgets, and reported only faults that it could show with a failing case. The
 plan was then fixed, and no target was relaxed.
 
-The column Covered by names the run or check that is to cover each finding,
-as it is named in the project. None of them had run when this page was
-written, so the status of each is planned. A status changes only when a record
-in ``runs/`` shows the run passing.
+The column Covered by names the run or check that covers each finding, as it
+is named in the project. The status gives the result of the last run of it,
+from the sign-off bench at both levels, ``make model``, ``make rate-check`` and
+the records in ``runs/``.
 
 First review
 ------------
@@ -37,7 +37,7 @@ First review
        entry writes again if a fold lands in or after its write cycle.
      - ``model/parity_pipeline.m`` (a miss followed by hits on the pending
        entry), bench run ``pending_hits``
-     - Planned
+     - Passes (``pending_hits``; both models)
    * - R2
      - With the bank chosen by ``beat[0]`` and 4-entry queues, S stripes
        interleaved beat by beat send 4S writes in a row to one bank, which the
@@ -48,7 +48,7 @@ First review
        entries. The same model then held 80.0 in every order tried up to 16
        stripes.
      - ``interleave16``, with the throughput figure at most 80.0
-     - Planned
+     - Open: groups of 8 interleaved stripes give 84.96 cycles per stripe (``make rate-check``), because 16 stripes of storage serve the stripes being received, drained and awaiting completion
    * - R3
      - The read loop from the drain scheduler to the east edge and back is
        about 10 to 11 cycles against about 3 beats of buffering, which gives
@@ -58,7 +58,7 @@ First review
        its depth. About 6,000 cells are added to the top's estimate.
      - ``workload`` (figure at most 80.0), ``drive_stalls`` (no beat lost or
        repeated)
-     - Planned
+     - Passes (``workload`` 80.00, ``drive_stalls``)
    * - R4
      - The host sends beat 0 of 17 stripes. The 17th finds no parity slot and
        holds ``host_ready`` low, the beats that would complete the first 16
@@ -71,7 +71,7 @@ First review
        over APB. How an aborted stripe is freed was changed by cases S1 and S2
        below.
      - ``model/lifecycle.m`` (deadlock), ``seventeenth``, ``tag_errors``
-     - Planned
+     - Passes (life-cycle model, ``seventeenth``, ``tag_errors``)
    * - R5
      - Completion (S, 0) frees slot X, which stripe T takes. A duplicate
        (S, 0) drops X's drive release, and T's fold release then frees X
@@ -82,7 +82,7 @@ First review
        and has not completed, and any other is dropped and flagged.
        Completions after a core reset are handled by case S4 below.
      - ``completions``
-     - Planned
+     - Passes (``completions``)
    * - R6
      - TopMetal2 is horizontal and TopMetal1 belongs to the slices over their
        area, so the top's only north-south path is TopMetal1 in about 100 µm
@@ -103,7 +103,7 @@ First review
      - High
      - A west margin of about 60 µm that carries no supply straps.
      - The top's global-route overflow report, kept in ``runs/``
-     - Planned
+     - Passes: 75 APB nets in 171 tracks of the margin, no gcell over its capacity (top routing record)
    * - R8
      - With members sent one after another, 48 fold reads in a row meet the
        16 parity drain reads of an earlier stripe on port A. Drain reads first
@@ -113,7 +113,7 @@ First review
      - Fold reads first, with drain reads running ahead into the egress
        buffer. Replaced by case S3 below, which puts drain reads first.
      - ``serial_members``, with the throughput figure at most 80.0
-     - Planned
+     - Passes (``serial_members`` 80.00)
    * - R9
      - 4 ns between tester edges less 1.0 ns of branch mismatch leaves 3.0 ns
        between group means, and 0.7 ns of skew within the groups then puts the
@@ -187,7 +187,7 @@ has run yet.
        with the tag of a stripe that has received all 64 beats waits until
        that stripe has completed.
      - ``tag_errors``
-     - Planned
+     - Passes (``tag_errors``)
    * - S2
      - The plan left the life of an aborted tag open. If the entry were freed
        at once, the host's remaining beats would count as unknown beats, and a
@@ -198,7 +198,7 @@ has run yet.
        slots are freed once its folds have committed, and the parity slot and
        entry by the release.
      - ``tag_errors``
-     - Planned
+     - Passes (``tag_errors``)
    * - S3
      - Fold reads and parity drain reads share port A, the parity banks' only
        read port. With fold reads first, a run of misses holds back the drain
@@ -209,7 +209,7 @@ has run yet.
        ingress beat of that cycle waits one cycle.
      - ``workload`` and ``serial_members`` measure the rate, and
        ``workload`` sweeps the completion latency
-     - Planned
+     - Passes for ``workload`` at seed 1 (80.00); the workload at seed 22 gives 81.97 (``make rate-check``, open)
    * - S4
      - After a core reset alone, the drive still completes writes sent before
        the reset. Once the host has sent a stripe again under the same tag, an
@@ -219,7 +219,7 @@ has run yet.
        completion is dropped as ``STALE_CPL`` until software writes
        ``CMD.RESUME``, which it does once the drive has nothing outstanding.
      - ``completions``
-     - Planned
+     - Passes (``completions``, ``core_reset``)
    * - S5
      - The plan gave port budgets without a clock reference. Counted from the
        clock pin, the ``drv_*`` outputs have 8.333 - 3.3 = 5.0 ns inside,

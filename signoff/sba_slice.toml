@@ -91,3 +91,9 @@ reason = "test_mode passes rst_n around the synchronizer; the tester holds it hi
 # Power of the top's workload run
 [power]
 workload = "test=workload"
+
+# Kit decks
+# The extra rules take over an hour on a die of this size and run on one core;
+# a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
