@@ -90,7 +90,7 @@ reason = "test_mode passes rst_n around the synchronizer; the tester holds it hi
 
 # Power of the top's workload run
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Kit decks
 # The extra rules take over an hour on a die of this size and run on one core;
