@@ -49,6 +49,7 @@ help:
 	@echo "  signoff-slice    the sign-off command on the finished slice"
 	@echo "  eco-slice        a change on a saved stage (ECO_SCRIPT, ECO_FROM)"
 	@echo "  tool-versions    versions of the tools, for tools/README.rst"
+	@echo "  help-top         the top's targets"
 
 .PHONY: tool-versions
 tool-versions:

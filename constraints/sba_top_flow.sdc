@@ -33,18 +33,49 @@ foreach launch $shift_clocks {
     }
 }
 
+# Add hold margin into the slices
+# Sign-off's extraction reads the trunks' double-width wires at the default
+# width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
+# 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
+# slice in test modes keep that much more hold here, with some to spare.
+set slice_hold_margin {shift_clk_s0 0.05 shift_clk_s1 0.08 shift_clk_s2 0.15 shift_clk_s3 0.20}
+foreach {capture extra} $slice_hold_margin {
+    foreach launch $shift_clocks {
+        set base [expr {$launch eq $capture ? 0.05 : 0.25}]
+        set_clock_uncertainty -hold [expr {$base + $extra}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
 # Time the ports in functional and test terms
 source [file join [file dirname [info script]] sba_top_interface.sdc]
 source [file join [file dirname [info script]] sba_top_test_ports.sdc]
 set_input_delay {*}$tester -max 5.0 [get_ports scan_en]
+
+# Bound the broadcast scan inputs as shift does
+# With the shift clocks aligned here, scan_in_slice would have a whole period
+# to reach slices 0 to 2. In shift it changes up to 5 ns after the slice 3
+# edge and is taken at the slice 0 edge 8 ns after that edge, so its latest
+# change counts 17 ns after the aligned edge, which leaves every slice the
+# 3 ns that slice 0 has. Hold repair then can't pad these nets past shift.
+set_input_delay {*}$broadcast -add_delay -max 17.0 [get_ports scan_in_slice*]
 set_input_delay {*}$tester -min 0.0 [get_ports scan_en]
 
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]
 
+# Keep the core reset's bound in hand
+# The bound counts from the registers' mean clock arrival and ignores the
+# capture clock, so every ns of insertion comes off it. Sign-off's extraction
+# puts the tree about 0.3 ns later than the layout's, and there the reset
+# missed slice 3's rst_n by 0.043 ns, so layout bounds it 0.4 ns tighter.
+set_max_delay 7.933 -ignore_clock_latency -from [get_ports core_rst_n]
+
 # Bound test mode
 # test_mode is static in every mode. It selects the group clocks and the reset
-# bypass, so its paths are bounded by one core period with no hold check.
-set_input_delay {*}$core_outside 0.0 [get_ports test_mode]
+# bypass, so its paths are bounded by one core period with no hold check. Its
+# delay counts from the clock port, not from the registers' mean arrival,
+# because test_mode selects the very clocks that set that arrival, and the
+# timer then cuts a loop through the group muxes.
+set_input_delay -clock core_clk 0.0 [get_ports test_mode]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

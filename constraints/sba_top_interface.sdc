@@ -20,7 +20,8 @@ set_output_delay {*}$core_outside -max 3.3 $drive_outputs
 set_output_delay {*}$core_outside -min 0.0 $drive_outputs
 
 # Time APB and the interrupt, north edge
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+source [file join [file dirname [info script]] sba_top_apb_bits.sdc]
+set apb_inputs [get_ports $apb_read_names]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs

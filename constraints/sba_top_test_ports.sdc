@@ -6,7 +6,8 @@ source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival shift_clk_top]
 
 # Time the ports of the top group
-set top_inputs [get_ports {host_valid host_data* host_stripe* host_member* host_beat* drv_ready cpl_valid cpl_stripe* cpl_member* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* mbist_start scan_in_top*}]
+source [file join [file dirname [info script]] sba_top_apb_bits.sdc]
+set top_inputs [get_ports [concat {host_valid host_data* host_stripe* host_member* host_beat* drv_ready cpl_valid cpl_stripe* cpl_member* mbist_start scan_in_top*} $apb_read_names]]
 set top_outputs [get_ports {host_ready drv_valid drv_data* drv_stripe* drv_member* drv_beat* cpl_ready apb_prdata* apb_pready apb_pslverr irq mbist_done mbist_fail scan_out_top*}]
 set_input_delay {*}$tester -add_delay -max 5.0 $top_inputs
 set_input_delay {*}$tester -add_delay -min 0.0 $top_inputs

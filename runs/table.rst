@@ -166,3 +166,84 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - not run
      - 819,154 cells and 4 slices of 1,603,195
      - top_floorplan
+   * - Top, first tree through the group muxes, stand-in slice timing
+     - clock tree, constraint check failed
+     - 0.455
+     - 0.00
+     - 0.050
+     - not routed
+     - not run
+     - not saved
+     - top_clock_tree
+   * - Top, slice views, script trunks, top tree in two calls, 60 um clusters
+     - global route
+     - 0.484
+     - 0.00
+     - 0.062
+     - 1,358 edges, all with free tracks
+     - not run
+     - 1,076,739 cells and 4 slices
+     - top_clock_tree
+   * - Top, 200 um clusters, upper tree nets on Metal4 and Metal5
+     - detailed route, 160 markers
+     - 0.818
+     - 0.00
+     - 0.059
+     - 843 edges, all with free tracks
+     - 160
+     - 935,788 cells and 4 slices
+     - top_clock_tree, top_route
+   * - Top, VSS jumpers 2 um clear of the slices
+     - GDS, sign-off of slack, electrical and clocks
+     - 0.818 (flow), -0.129 (sign-off)
+     - 0.00 (flow)
+     - 0.059 (flow), -0.156 (sign-off)
+     - 843 edges, all with free tracks
+     - 0
+     - 935,788 cells and 4 slices
+     - top_route, top_signoff
+   * - Top, kit via resistance, clock port buffers, broadcast scan bound
+     - GDS, sign-off of slack, electrical and clocks
+     - 0.132 (flow), -0.009 (sign-off)
+     - 0.00 (flow)
+     - 0.080 (flow), -0.115 (sign-off)
+     - 1,552 edges, all with free tracks
+     - 0
+     - 942,343 cells and 4 slices
+     - top_signoff
+   * - Top, no wide rule on the top tree, LEF wire resistance, setup margin
+     - GDS, sign-off of slack, electrical and clocks
+     - 0.230 (flow), met (sign-off)
+     - 0.00
+     - 0.080 (flow), -0.137 (sign-off)
+     - 309 edges, all with free tracks
+     - 0
+     - 909,395 cells and 4 slices
+     - top_signoff
+   * - Top, corners summed in balancing, hold margin into the slices
+     - GDS, sign-off of slack, electrical and clocks
+     - 0.112 (flow), met (sign-off)
+     - 0.00
+     - 0.081 (flow), met (sign-off)
+     - 330 edges, all with free tracks
+     - 0
+     - 923,303 cells and 4 slices
+     - top_clock_tree, top_signoff
+   * - Top, branch balance on sign-off's extraction, new RTL of apb_regs and host_ingress
+     - GDS, whole sign-off
+     - 0.107 (flow), -0.043 (sign-off)
+     - 0.00
+     - 0.065 (flow), met (sign-off)
+     - 459 edges, all with free tracks
+     - 0
+     - 944,123 cells and 4 slices
+     - top_route, top_signoff
+   * - Top, chains not ending on APB flops, core reset bound 0.4 ns in hand
+     - GDS, sign-off of timing, power and IR
+     - 0.105 (flow), 0.039 (sign-off)
+     - 0.00
+     - 0.040 (flow), 0.007 (sign-off)
+     - 773 edges, all with free tracks
+     - 0
+     - 908,519 cells and 4 slices
+     - top_clock_tree, top_route, top_signoff

@@ -111,8 +111,15 @@ reason = "each word is held from its request until the acknowledge returns, and 
 # Power of the workload run, fed at the north taps
 # Tap centres on the north edge, five a net, as the top's power grid script
 # reports them in build/sba_top/reports/power_taps.txt. Copy them again when
-# the floorplan moves.
+# the floorplan moves. The workload is named as the bench names its runs,
+# seed included.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal2", 469.80, 1730.23], ["TopMetal2", 1504.52, 1730.23], ["TopMetal2", 2464.52, 1730.23], ["TopMetal2", 3439.24, 1730.23], ["TopMetal2", 4413.96, 1730.23]]
 sources.VSS = [["TopMetal2", 619.80, 1730.23], ["TopMetal2", 1594.52, 1730.23], ["TopMetal2", 2569.24, 1730.23], ["TopMetal2", 3589.24, 1730.23], ["TopMetal2", 4563.96, 1730.23]]
+
+# Kit decks
+# The extra rules take over an hour on a die of this size and run on one core;
+# a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

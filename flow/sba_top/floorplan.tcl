@@ -8,8 +8,7 @@ read_lef $slice_lef
 read_top_corners
 read_verilog $netlist
 link_design $design
-read_constraints $sdc_file
-apply_timing_budget
+time_top_stage
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -85,10 +85,11 @@ foreach strap $vdd_straps {
 }
 
 # VSS straps stop short of the VDD bus and pass under it on TopMetal1 to the
-# VSS bus. The jumper starts north of the slice, since TopMetal1 over the
-# slice is the slice's own.
+# VSS bus. The jumper starts a strap clearance north of the slice, since the
+# slice's abstract blocks TopMetal1 over its whole outline and the layer asks
+# 1.64 um of spacing. At 1 um the router's check found each jumper too close.
 set vss_strap_top [expr {$vdd_bus_bottom - $wide_spacing}]
-set jumper_bottom [expr {$slice_top + 1.0}]
+set jumper_bottom [expr {$slice_top + $strap_clearance}]
 set jumper_top [expr {$vss_bus_bottom + $bus_width / 2}]
 if {$vss_strap_top - $jumper_bottom < 2.0} {
     utl::error FLW 54 "the gap over the slices leaves no overlap for the VSS jumpers"

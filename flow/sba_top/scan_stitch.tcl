@@ -37,9 +37,15 @@ proc serpentine {flops eastward} {
 }
 
 # A synchronizer stage, or a flop that loads a constant, must not end a chain,
-# because the scan output would then follow a crossing or a tie
+# because the scan output would then follow a crossing or a tie. Nor may an
+# APB flop: outside scan test the scan outputs are timed against the core
+# clock, so an APB flop there reads as a crossing into the core domain.
+set apb_clock_net [[[$block findInst [dict get $group_muxes apb]] findITerm X] getNet]
 proc ends_badly {inst} {
     if {[string match $::synchronizer_pattern [$inst getName]]} {
+        return 1
+    }
+    if {[[$inst findITerm CLK] getNet] eq $::apb_clock_net} {
         return 1
     }
     set net [[$inst findITerm D] getNet]

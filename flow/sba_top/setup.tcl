@@ -5,6 +5,7 @@ source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/cells.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/../tools/layout_hooks.tcl
 
 set design sba_top
 set build_dir $::env(TOP_BUILD)
@@ -73,12 +74,73 @@ set place_density 0.60
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 
-# Clock tree
+# Clock tree of the top group
+# Leaf clusters may span 200 um. At 60 um most leaf buffers drove two or
+# three flops, and the leaves took 12.7% of the cell area.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set hold_margin 0.05
+set clock_cluster_diameter 200
+set clock_upper_layers Metal4-Metal5
+set clock_max_skew 0.25
+set clock_gate_cell sg13g2_slgcp_1
+set hold_margin 0.08
+set clock_port_buffer sg13g2_buf_8
+set clock_ports {core_clk apb_pclk shift_clk_top shift_clk_s0 shift_clk_s1 shift_clk_s2 shift_clk_s3}
+
+# Group muxes and the slices' trunks
+set group_muxes {
+    top    u_clock_reset.u_top_mux.u_cell
+    apb    u_clock_reset.u_apb_mux.u_cell
+    slice0 u_clock_reset.u_slice0_mux.u_cell
+    slice1 u_clock_reset.u_slice1_mux.u_cell
+    slice2 u_clock_reset.u_slice2_mux.u_cell
+    slice3 u_clock_reset.u_slice3_mux.u_cell
+}
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 1000.0
+set trunk_first_gap 20.0
+set trunk_layers Metal4-Metal5
+set trunk_rows_below_lanes 3
+
+# Balancing: buffers after a group mux delay its branch in steps of about
+# 0.1 ns at the slow corner
+set pad_buffer sg13g2_buf_4
+set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set pad_tolerance 0.04
+
+# Derates of the timing budget, applied to the slice's own insertion too
+set derate_early 0.95
+set derate_late 1.05
+
+# Group limits of the specification, shift clocks 4 ns apart
+set stagger_spacing 4.0
+set stagger_gap_min 3.0
+set group_mean_match 0.3
+set group_shift_skew_max 0.5
+set insertion_max 5.1
+
+# Routing
+# Metal2 and Metal3 lose most of their global capacity to pin access. A
+# detailed route starts only from a global route within the slack floor.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_slack_floor -0.05
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set route_setup_margin 0.10
+
+# Extract wire resistance from the technology LEF, not from the rules. With
+# the rules' values, long top nets read half the resistance that sign-off's
+# extraction gives them (cpl_stripe[11], 769 against 1,577 ohms); from the LEF
+# they read within 21% of it.
+set extraction_options {-lef_res}
+set west_margin_layers {Metal2 Metal4 TopMetal1}
+
+# Finish
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill
+# cells go in.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Scan, top group
 set scan_chains 24
@@ -96,11 +158,28 @@ proc read_top_corners {} {
     }
 }
 
+# Give each via layer the kit's resistance a cut. The platform's wire values
+# set 2 ohms against the kit's 20 on Via1 to Via4, and sign-off extracts with
+# the kit's; with the platform's, the clock trunk to slice 3 read 0.17 ns
+# early at the fast corner.
+proc use_kit_vias {} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+            set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+        }
+    }
+}
+
+proc time_top_stage {} {
+    read_constraints $::sdc_file
+    apply_timing_budget
+    use_kit_vias
+}
+
 proc load_top_stage {name} {
     read_top_corners
     read_db $::build_dir/$name.odb
-    read_constraints $::sdc_file
-    apply_timing_budget
+    time_top_stage
     puts "stage: loaded $name"
 }
 

@@ -117,7 +117,21 @@ def write_lef(path, bits, width, height, strap_width, strap_pitch):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_liberty(path, ports, corner, setup, hold, clock_to_out, pin_cap):
+def read_insertion(report, corner):
+    """Earliest and latest clock arrival inside the slice at one corner."""
+    earliest = []
+    latest = []
+    for line in report.read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 7 and fields[1] == corner and fields[2] in ("flops", "macros"):
+            earliest.append(float(fields[4]))
+            latest.append(float(fields[6]))
+    if not earliest:
+        raise SystemExit(f"{report} gives no clock arrivals at the {corner} corner")
+    return min(earliest), max(latest)
+
+
+def write_liberty(path, ports, corner, setup, hold, clock_to_out, pin_cap, insertion):
     name, process, voltage, temperature = corner
     lines = [
         f"library (sba_slice_standin_{name}) {{",
@@ -186,7 +200,14 @@ def write_liberty(path, ports, corner, setup, hold, clock_to_out, pin_cap):
     for name, direction, width in ports:
         if name == "clk":
             lines += ["    pin (clk) {", "      direction : input ;", "      clock : true ;",
-                      f"      capacitance : {pin_cap:.4f} ;", "    }"]
+                      f"      capacitance : {pin_cap:.4f} ;"]
+            if insertion:
+                for kind, value in zip(("min_clock_tree_path", "max_clock_tree_path"), insertion):
+                    lines += ["      timing () {", "        timing_sense : positive_unate ;",
+                              f"        timing_type : {kind} ;"]
+                    lines += table("cell_rise", value) + table("cell_fall", value)
+                    lines.append("      }")
+            lines.append("    }")
         elif width == 1:
             lines += [f"    pin ({name}) {{"] + pin_body(name, direction) + ["    }"]
         else:
@@ -207,6 +228,7 @@ def main():
     parser.add_argument("--height", type=float, default=1311.66)
     parser.add_argument("--strap-width", type=float, default=4.0)
     parser.add_argument("--strap-pitch", type=float, default=60.0)
+    parser.add_argument("--clock-report", type=Path)
     args = parser.parse_args()
 
     # Read the slice's ports from its RTL
@@ -218,13 +240,22 @@ def main():
     write_lef(args.lef, bits, args.width, args.height, args.strap_width, args.strap_pitch)
     print(f"slice stand-in: wrote {args.lef} ({args.width:.2f} x {args.height:.2f} um)")
 
+    # Take the slice's clock insertion from its clock tree report, where the
+    # slice flow has built one, so that the top's tree can be balanced to it
+    insertion = {"slow": None, "fast": None}
+    if args.clock_report:
+        for corner in insertion:
+            insertion[corner] = read_insertion(args.clock_report, corner)
+            print(f"slice stand-in: clock insertion at {corner} {insertion[corner][0]:.3f} "
+                  f"to {insertion[corner][1]:.3f} ns, from {args.clock_report}")
+
     # Inputs are taken to meet a slice register 1 ns after the pin, outputs leave
     # 2 ns after the clock pin, which leaves room for the slice's own tree. The
     # fast corner takes half of each.
     write_liberty(args.slow_lib, ports, ("slow_1p08V_125C", 1.0, 1.08, 125.0),
-                  setup=1.0, hold=0.2, clock_to_out=2.0, pin_cap=0.005)
+                  setup=1.0, hold=0.2, clock_to_out=2.0, pin_cap=0.005, insertion=insertion["slow"])
     write_liberty(args.fast_lib, ports, ("fast_1p32V_m40C", 1.0, 1.32, -40.0),
-                  setup=0.5, hold=0.1, clock_to_out=1.0, pin_cap=0.005)
+                  setup=0.5, hold=0.1, clock_to_out=1.0, pin_cap=0.005, insertion=insertion["fast"])
     print(f"slice stand-in: wrote {args.slow_lib} and {args.fast_lib}")
 
 

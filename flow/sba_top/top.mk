@@ -60,11 +60,14 @@ views-top:
 	@echo "views: slice abstract $(TOP_SLICE_LEF)"
 	@echo "views: slice timing $(TOP_SLICE_LIB_SLOW) and $(TOP_SLICE_LIB_FAST)"
 
-# Stand-in slice views, pins and size as the slice's RTL and plan give them
-$(STANDIN_LEF) $(STANDIN_LIB_SLOW) $(STANDIN_LIB_FAST) &: rtl/sba_slice.v rtl/sba_defs.vh $(TOP_FLOW)/slice_standin.py
+# Stand-in slice views, pins and size as the slice's RTL and plan give them,
+# clock insertion as the slice's clock tree report gives it
+SLICE_CLOCK_REPORT = $(SLICE_BUILD)/reports/4_cts_clock.txt
+$(STANDIN_LEF) $(STANDIN_LIB_SLOW) $(STANDIN_LIB_FAST) &: rtl/sba_slice.v rtl/sba_defs.vh $(TOP_FLOW)/slice_standin.py $(SLICE_CTS)
 	@mkdir -p $(TOP_WORK)
 	python3 $(TOP_FLOW)/slice_standin.py --rtl rtl/sba_slice.v --defines rtl/sba_defs.vh \
-	    --lef $(STANDIN_LEF) --slow-lib $(STANDIN_LIB_SLOW) --fast-lib $(STANDIN_LIB_FAST)
+	    --lef $(STANDIN_LEF) --slow-lib $(STANDIN_LIB_SLOW) --fast-lib $(STANDIN_LIB_FAST) \
+	    --clock-report $(SLICE_CLOCK_REPORT)
 
 # Synthesis of the top's own logic, then its cell count without buffers and ties
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(TOP_SLICE_LIB_SLOW)
@@ -103,5 +106,145 @@ $(TOP_PICTURE): $(TOP_PLACE_DEF) $(TOP_FLOW)/picture.tcl $(FLOW_LIB)/kit.tcl
 	@mkdir -p $(dir $@)
 	@echo "picture: $@"
 	PICTURE_DEF=$(TOP_PLACE_DEF) PICTURE_PNG=$@ PICTURE_KIT=$(FLOW_LIB)/kit.tcl PICTURE_SLICE_LEF=$(TOP_SLICE_LEF) \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# Clock tree, routing and finish
+TOP_CTS = $(TOP_BUILD)/3_cts.odb
+TOP_GRT = $(TOP_BUILD)/4_1_grt.odb
+TOP_ROUTE = $(TOP_BUILD)/4_2_route.odb
+TOP_ROUTE_DEF = $(TOP_BUILD)/4_2_route.def
+TOP_BALANCE = $(TOP_BUILD)/4_3_balance.odb
+TOP_ROUTE_SPEF = $(TOP_BUILD)/parasitics/4_2_route.spef
+TOP_FINAL_SPEF = $(TOP_BUILD)/parasitics/5_final.spef
+TOP_FINAL_ODB = $(TOP_BUILD)/5_final.odb
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_DEF = $(TOP_FINAL)/sba_top.def
+TOP_FINAL_NETLIST = $(TOP_FINAL)/sba_top.v
+TOP_GDS = $(TOP_FINAL)/sba_top.gds
+TOP_ROUTE_PICTURE = $(TOP_BUILD)/pictures/sba_top_route.png
+TOP_DOC_PICTURE = doc/images/sba_top.png
+
+TOP_CTS_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/cts, \
+    $(TOP_LAYOUT_COMMON) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/groups.tcl)
+TOP_GRT_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/grt, \
+    $(TOP_LAYOUT_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/groups.tcl)
+TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/route, \
+    $(TOP_LAYOUT_COMMON) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/groups.tcl)
+TOP_EXTRACT_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/extract, $(TOP_FLOW)/extract.tcl $(FLOW_LIB)/kit.tcl)
+TOP_BALANCE_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/balance, \
+    $(TOP_LAYOUT_COMMON) $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/groups.tcl)
+TOP_FINISH_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/finish, \
+    $(TOP_LAYOUT_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/groups.tcl)
+TOP_GDS_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/gds, scripts/merge_gds.py)
+
+.PHONY: clock-top grt-top route-top finish-top signoff-top stagger-top help-top
+clock-top: $(TOP_CTS)
+grt-top: $(TOP_GRT)
+route-top: $(TOP_BALANCE)
+finish-top: $(TOP_GDS)
+picture-top: $(TOP_DOC_PICTURE)
+
+help-top:
+	@echo "Top flow:"
+	@echo "  synth-top        synthesis of sba_top against the slice's timing view"
+	@echo "  floorplan-top    floorplan, scan swap and power grid"
+	@echo "  place-top        placement with the top group's scan chains"
+	@echo "  clock-top        group trees and slice trunks, balanced, then setup and hold repair"
+	@echo "  grt-top          slice antenna diodes, global route, timing repair on the routes"
+	@echo "  route-top        detailed route, repair on extracted wires, branch balance on sign-off's extraction"
+	@echo "  finish-top       fill, final DEF and netlist, GDS merged with the slice's"
+	@echo "  signoff-top      the sign-off command on the finished top"
+	@echo "  stagger-top      clock groups and shift gaps on the final layout, extracted as sign-off does"
+	@echo "  picture-top      pictures of the placed and the routed top, the latter for doc/images"
+	@echo "  views-top        the slice views in use"
+
+# Trees behind the group muxes, the slices' trunks, balancing and repair
+$(TOP_CTS): $(TOP_PLACE) $(TOP_CTS_STAMP)
+	@echo "layout: clock tree of sba_top"
+	$(call run_pnr,$(TOP_FLOW)/clock.tcl,$(TOP_LOGS)/3_cts.log) || { tail -20 $(TOP_LOGS)/3_cts.log; exit 1; }
+	@grep -E '^(clock|stage)' $(TOP_LOGS)/3_cts.log
+
+# Antenna diodes at the slices, global route with the west margin's count, and
+# timing repair; detailed routing follows only from a route that nearly meets
+# timing
+$(TOP_GRT): $(TOP_CTS) $(TOP_GRT_STAMP)
+	@echo "layout: global route of sba_top"
+	$(call run_pnr,$(TOP_FLOW)/global_route.tcl,$(TOP_LOGS)/4_1_grt.log) || { tail -20 $(TOP_LOGS)/4_1_grt.log; exit 1; }
+	@grep -E '^(antenna|west margin|clock|utilization|stage)|GRT-9010|GRT-9011' $(TOP_LOGS)/4_1_grt.log
+
+$(TOP_ROUTE) $(TOP_ROUTE_DEF) &: $(TOP_GRT) $(TOP_ROUTE_STAMP)
+	@echo "layout: detailed route of sba_top"
+	$(call run_pnr,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/4_2_route.log) || { tail -20 $(TOP_LOGS)/4_2_route.log; exit 1; }
+	@grep -E '^(route|clock|utilization|stage)' $(TOP_LOGS)/4_2_route.log
+
+# Extraction as sign-off makes it, from a routed DEF
+extract_as_signoff = EXTRACT_KIT=$(FLOW_LIB)/kit.tcl EXTRACT_SLICE_LEF=$(TOP_SLICE_LEF) EXTRACT_DEF=$(1) \
+    EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SPEF=$(2) \
+    openroad -no_init -no_splash -threads 4 -exit $(TOP_FLOW)/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(TOP_ROUTE_SPEF): $(TOP_ROUTE_DEF) $(TOP_EXTRACT_STAMP)
+	@mkdir -p $(dir $@)
+	@echo "extract: $@"
+	@$(call extract_as_signoff,$(TOP_ROUTE_DEF),$@,$(TOP_LOGS)/4_2_extract.log)
+
+# Branch balance on that extraction, with the new nets routed
+$(TOP_BALANCE): $(TOP_ROUTE) $(TOP_ROUTE_SPEF) $(TOP_BALANCE_STAMP)
+	@echo "layout: branch balance of sba_top"
+	TOP_BALANCE_SPEF=$(TOP_ROUTE_SPEF) $(call run_pnr,$(TOP_FLOW)/balance.tcl,$(TOP_LOGS)/4_3_balance.log) \
+	    || { tail -20 $(TOP_LOGS)/4_3_balance.log; exit 1; }
+	@grep -E '^(balance|clock|utilization|stage)' $(TOP_LOGS)/4_3_balance.log
+
+# Fill, final DEF and netlist
+$(TOP_FINAL_ODB) $(TOP_DEF) $(TOP_FINAL_NETLIST) &: $(TOP_BALANCE) $(TOP_FINISH_STAMP)
+	@echo "layout: finish of sba_top"
+	$(call run_pnr,$(TOP_FLOW)/finish.tcl,$(TOP_LOGS)/5_final.log) || { tail -20 $(TOP_LOGS)/5_final.log; exit 1; }
+	@grep -E '^(finish|clock|utilization|stage)' $(TOP_LOGS)/5_final.log
+
+# GDS merged with the layouts of the cells and of the slice
+TOP_CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SLICE_GDS)
+TOP_MERGE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(TOP_SLICE_LEF)
+$(TOP_GDS): $(TOP_DEF) $(TOP_GDS_STAMP) $(SLICE_GDS)
+	@echo "layout: GDS of sba_top"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$(TOP_DEF) -rd out=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$(TOP_MERGE_LEFS)" -rd cells="$(TOP_CELL_GDS)" > $(TOP_LOGS)/5_gds.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/5_gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(TOP_LOGS)/5_gds.log
+
+# Sign-off of the finished top, every check; the slice's own whole run must
+# have passed first, since the top's check of levels reads it
+signoff-top: $(TOP_NETLIST) $(TOP_DEF) $(TOP_GDS)
+	@echo "sign-off: signoff/sba_top.toml"
+	@signoff run signoff/sba_top.toml
+
+# Clock groups and shift gaps on the final layout, extracted as sign-off does
+$(TOP_FINAL_SPEF): $(TOP_DEF) $(TOP_EXTRACT_STAMP)
+	@mkdir -p $(dir $@)
+	@echo "extract: $@"
+	@$(call extract_as_signoff,$(TOP_DEF),$@,$(TOP_LOGS)/5_extract.log)
+
+TOP_STAGGER_SPEF ?= $(TOP_FINAL_SPEF)
+TOP_STAGGER_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/stagger, \
+    $(TOP_FLOW)/stagger.tcl $(TOP_FLOW)/groups.tcl)
+stagger-top: $(TOP_FINAL_ODB) $(TOP_STAGGER_SPEF) $(TOP_STAGGER_STAMP)
+	@echo "check: clock groups of sba_top on $(TOP_STAGGER_SPEF)"
+	@TOP_STAGGER_SPEF=$(TOP_STAGGER_SPEF) $(call run_pnr,$(TOP_FLOW)/stagger.tcl,$(TOP_LOGS)/stagger.log) \
+	    || { grep -E '^(stagger|clock group)|FLW' $(TOP_LOGS)/stagger.log; exit 1; }
+	@grep -E '^(stagger|clock group)' $(TOP_LOGS)/stagger.log
+
+# Picture of the routed top, clock wiring shown, for the documents
+$(TOP_ROUTE_PICTURE): $(TOP_DEF) $(TOP_FLOW)/picture.tcl $(FLOW_LIB)/kit.tcl
+	@mkdir -p $(dir $@)
+	@echo "picture: $@"
+	PICTURE_DEF=$(TOP_DEF) PICTURE_PNG=$@ PICTURE_KIT=$(FLOW_LIB)/kit.tcl PICTURE_SLICE_LEF=$(TOP_SLICE_LEF) \
+	PICTURE_WIDTH=1200 PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture_route.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/picture_route.log; exit 1; }
+
+# Committed copy of the routed picture, reduced to 64 colours
+$(TOP_DOC_PICTURE): $(TOP_ROUTE_PICTURE)
+	@command -v pngquant > /dev/null || { echo "picture: pngquant is missing (Debian package pngquant)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@pngquant --force --output $@ 64 $<
+	@echo "picture: $@"
