@@ -44,27 +44,27 @@
     },
     {
       "port": "shift_clk_top",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     },
     {
       "port": "shift_clk_s0",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     },
     {
       "port": "shift_clk_s1",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     },
     {
       "port": "shift_clk_s2",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     },
     {
       "port": "shift_clk_s3",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     }
   ],
@@ -102,7 +102,8 @@
       "+test=core_reset +seed=9",
       "+test=apb_reset +seed=10",
       "+test=mbist +seed=11",
-      "+test=resets +seed=12"
+      "+test=resets +seed=12",
+      "+test=test_mode +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,7 +66,8 @@
       "+test=core_reset +seed=9",
       "+test=apb_reset +seed=10",
       "+test=mbist +seed=11",
-      "+test=resets +seed=12"
+      "+test=resets +seed=12",
+      "+test=test_mode +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -121,6 +121,10 @@ module sba_tb;
 
   longint cycle = 0;
   bit checks_on = 1'b0;
+  bit core_clock_on = 1'b1;
+  bit apb_clock_on = 1'b1;
+  bit shift_clocks_on = 1'b0;
+  bit apb_on_shift = 1'b0;
   int reset_check_from = 1;
   int reset_edges = 0;
 
@@ -389,32 +393,74 @@ module sba_tb;
 
   int irq_mask_value = 0;
 
+  // In test mode the APB flops run on shift_clk_top, so the master follows it
+  task automatic apb_rise();
+    if (apb_on_shift) @(posedge shift_clk_top);
+    else @(posedge apb_pclk);
+  endtask
+
+  task automatic apb_fall();
+    if (apb_on_shift) @(negedge shift_clk_top);
+    else @(negedge apb_pclk);
+  endtask
+
   // Drive on the falling edge and sample on the rising edge, so that the
   // master never races the slave's registers.
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit slverr, input bit aligned = 1'b0);
     int waits = 0;
     int waits_allowed;
-    if (!aligned) @(negedge apb_pclk);
-    waits_allowed = (apb_run_edges < 3) ? 2 : 0;
+    if (!aligned) apb_fall();
+    waits_allowed = (apb_run_edges < 3 && !apb_on_shift) ? 2 : 0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
-    @(negedge apb_pclk);
+    apb_fall();
     apb_penable = 1'b1;
-    @(posedge apb_pclk);
+    apb_rise();
     while (apb_pready !== 1'b1 && waits < 8) begin
       waits++;
-      @(posedge apb_pclk);
+      apb_rise();
     end
     if (waits > waits_allowed) fail($sformatf("apb_pready low for %0d cycles at address 0x%03h", waits, address));
     if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown at address 0x%03h", address));
     if (!write && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at address 0x%03h", address));
     rdata = apb_prdata;
     slverr = apb_pslverr;
-    @(negedge apb_pclk);
+    apb_fall();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // Two writes with no idle cycle between them. The second must be refused,
+  // because CMD_BUSY is high from the first, and must leave the first
+  // command as it was written.
+  task automatic write_pair(input bit [11:0] first_address, input bit [31:0] first_data,
+                            input bit [11:0] second_address, input bit [31:0] second_data);
+    apb_fall();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = first_address;
+    apb_pwdata = first_data;
+    apb_fall();
+    apb_penable = 1'b1;
+    apb_rise();
+    if (apb_pready !== 1'b1) fail($sformatf("apb_pready low in the first of two writes to 0x%03h", first_address));
+    if (apb_pslverr !== 1'b0) fail($sformatf("first of two writes to 0x%03h answered with pslverr", first_address));
+    apb_fall();
+    apb_penable = 1'b0;
+    apb_paddr = second_address;
+    apb_pwdata = second_data;
+    apb_fall();
+    apb_penable = 1'b1;
+    apb_rise();
+    if (apb_pready !== 1'b1) fail($sformatf("apb_pready low in the second of two writes to 0x%03h", second_address));
+    if (apb_pslverr !== 1'b1) fail($sformatf("write to 0x%03h right after a CMD write was not refused with pslverr", second_address));
+    apb_fall();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -435,7 +481,7 @@ module sba_tb;
   endtask
 
   task automatic apb_cycles(int count);
-    repeat (count) @(posedge apb_pclk);
+    repeat (count) apb_rise();
   endtask
 
   // Wait two mirror refreshes with margin
@@ -959,6 +1005,7 @@ module sba_tb;
     bit [15:0] tag_c;
     bit [15:0] tag_d;
     bit [15:0] tag_e;
+    bit [15:0] tag_f;
     bit [15:0] tag_x;
     bit [15:0] sweep [16];
     bit [31:0] data;
@@ -1086,6 +1133,41 @@ module sba_tb;
     wait_cmd_idle("CMD write while an ERR write crosses");
     model.err_expect &= ~9'h020;
     check_err("CMD write refused while an ERR write crosses");
+
+    // Follow CMD writes at once by refused writes, at five phases of the core clock
+    note("tag_errors: CMD writes followed by refused writes");
+    for (int k = 0; k < 5; k++) begin
+      wait_cmd_idle("CMD write pair");
+      apb_cycles(k);
+      write_pair(REG_CMD, {tag_b, 16'h0} | CMD_ABORT, REG_CMD, {tag_b, 16'h0} | CMD_RELEASE);
+      wait_cmd_idle("CMD write pair");
+      model.abort(tag_b);
+    end
+    check_err("aborts of an unknown tag, each followed by a refused release");
+    clear_err(9'h010);
+
+    // Abort and release in one write, abort twice, and complete an aborted stripe
+    note("tag_errors: ABORT with RELEASE, a second abort, a completion of an aborted stripe");
+    tag_f = fresh_tag();
+    plan = new(tag_f);
+    plan.partial(0, 3);
+    queue_plan(plan);
+    wait_host_idle(200, "stripe to abort with a release");
+    command({tag_f, 16'h0} | CMD_ABORT | CMD_RELEASE, "abort with a release");
+    model.abort(tag_f);
+    model.err_expect[ERR_RELEASE_REFUSED] = 1;
+    check_err("ABORT and RELEASE in one write");
+    check_slots("ABORT and RELEASE in one write");
+    clear_err(9'h020);
+    abort_tag(tag_f);
+    check_err("abort of an aborted stripe");
+    clear_err(9'h010);
+    inject_completion(tag_f, 3'd0);
+    wait_completions(100, "completion of an aborted stripe");
+    check_err("completion of an aborted stripe");
+    clear_err(9'h004);
+    release_tag(tag_f);
+    check_slots("aborted stripe released");
 
     // Release the aborted stripes and send them again
     note("tag_errors: release and send again");
@@ -1593,6 +1675,10 @@ module sba_tb;
     transfers_before = host_transfers;
     settle();
     expect_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST running");
+
+    // Start again while the test runs, which must not restart it
+    cycles(1000);
+    command(CMD_MBIST_START, "MBIST start while the test runs");
     wait_mbist_done(started, "MBIST");
     if (mbist_fail !== 1'b0) fail("mbist_fail high with no fault injected");
     cycles(300);
@@ -1651,10 +1737,158 @@ module sba_tb;
     write_reg(REG_CTRL, 32'h0);
     core_reset_pulse("after MBIST with injection");
     expect_status_bit(STATUS_MBIST_DONE, 1'b0, "after core reset");
+    expect_status_bit(STATUS_MBIST_FAIL, 1'b0, "after core reset");
+    read_reg(REG_MBIST_RESULT, data);
+    if (data != 0) fail($sformatf("MBIST_RESULT reads 0x%08h after a core reset, expected 0", data));
     note("mbist: traffic after MBIST and core reset");
     queue_mixed(6);
     wait_traffic(6 * 400, "traffic after MBIST");
     final_checks("end of mbist");
+  endtask
+
+  task automatic shift_cycles(int count);
+    repeat (count) @(negedge shift_clk_top);
+  endtask
+
+  // Offer one completion by hand while the core clock is stopped
+  task automatic test_mode_completion(bit [15:0] tag, bit [2:0] member);
+    int waited = 0;
+    @(negedge shift_clk_top);
+    cpl_valid = 1'b1;
+    cpl_stripe = tag;
+    cpl_member = member;
+    @(posedge shift_clk_top);
+    while (cpl_ready !== 1'b1 && waited < 20) begin
+      waited++;
+      @(posedge shift_clk_top);
+    end
+    if (cpl_ready !== 1'b1) fail("completion not taken in test mode");
+    else void'(model.completion(tag, member));
+    @(negedge shift_clk_top);
+    cpl_valid = 1'b0;
+  endtask
+
+  // Offer one host beat by hand while the core clock is stopped
+  task automatic test_mode_beat(bit [15:0] tag, bit [1:0] member, bit [3:0] beat);
+    int waited = 0;
+    HostBeat offered = new(tag, member, beat, rng_host.beat_data(), 0);
+    @(negedge shift_clk_top);
+    host_valid = 1'b1;
+    host_stripe = tag;
+    host_member = member;
+    host_beat = beat;
+    host_data = offered.data;
+    @(posedge shift_clk_top);
+    while (host_ready !== 1'b1 && waited < 40) begin
+      waited++;
+      @(posedge shift_clk_top);
+    end
+    if (host_ready !== 1'b1) fail("host beat not taken in test mode 40 cycles after RESUME");
+    else model.host_accept(offered, cycle);
+    @(negedge shift_clk_top);
+    host_valid = 1'b0;
+  endtask
+
+  task automatic run_test_mode();
+    bit [31:0] data;
+    bit slverr;
+    bit [15:0] tag_bad;
+    bit [15:0] tag_x;
+    bit [15:0] tag_y;
+    startup();
+    cpl_latency_min = 8;
+    cpl_latency_max = 40;
+    tag_bad = fresh_tag();
+    tag_x = fresh_tag();
+    tag_y = fresh_tag();
+
+    // Leave a tag error and ERR_INFO behind
+    note("test_mode: traffic and a tag error before test mode");
+    queue_beat(tag_bad, 1, 0);
+    queue_beat(tag_bad, 1, 2);
+    queue_mixed(3);
+    wait_host_idle(2000, "traffic before test mode");
+    wait_traffic(3 * 400, "traffic before test mode");
+    check_err("tag error before test mode");
+
+    // Stop the functional clocks, enter test mode and reset both domains
+    note("test_mode: core_clk and apb_pclk stopped, test_mode high, both resets asserted");
+    core_clock_on = 1'b0;
+    apb_clock_on = 1'b0;
+    #40;
+    assert_core_reset();
+    apb_presetn = 1'b0;
+    irq_mask_value = 0;
+    test_mode = 1'b1;
+    apb_on_shift = 1'b1;
+    shift_clocks_on = 1'b1;
+    shift_cycles(4);
+    if (host_ready !== 1'b0) fail("host_ready is not low during core reset in test mode");
+    if (cpl_ready !== 1'b0) fail("cpl_ready is not low during core reset in test mode");
+    if (drv_valid !== 1'b0) fail("drv_valid is not low during core reset in test mode");
+    if (apb_pready !== 1'b0) fail("apb_pready is not low during APB reset in test mode");
+    if (irq !== 1'b0) fail("irq is not low during APB reset in test mode");
+
+    // Release both resets and access APB in the first cycle. The reset
+    // synchronizers are bypassed, so no wait state is allowed.
+    note("test_mode: resets released, ID read in the first shift cycle");
+    apb_presetn = 1'b1;
+    core_rst_n = 1'b1;
+    apb_access(1'b0, REG_ID, 32'h0, data, slverr, 1'b1);
+    if (slverr || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reset in test mode: 0x%08h pslverr %b", data, slverr));
+
+    // The core domain also leaves reset at once, so cpl_ready is high by the
+    // second shift edge, where a synchronizer would hold it low for a third
+    if (cpl_ready !== 1'b1) fail("cpl_ready low two shift edges after the core reset ended in test mode");
+
+    // Read core status through the mirror, which crosses on shift_clk_top alone
+    settle();
+    expect_status_bit(STATUS_HALTED, 1'b1, "after core reset in test mode");
+    expect_status_bit(STATUS_CMD_BUSY, 1'b0, "after core reset in test mode");
+    read_reg(REG_ERR_INFO, data);
+    if (data != 0) fail($sformatf("ERR_INFO reads 0x%08h after a core reset, expected 0", data));
+    check_err("after core reset in test mode");
+    check_slots("after core reset in test mode", 0);
+
+    // Follow a CMD write at once by a refused write, which must not replace it
+    note("test_mode: CMD write followed by a refused write with no idle cycle");
+    write_pair(REG_CMD, {tag_x, 16'h0} | CMD_ABORT, REG_CMD, {tag_y, 16'h0} | CMD_RELEASE);
+    wait_cmd_idle("CMD write and a refused write in test mode");
+    model.abort(tag_x);
+    check_err("abort of an unknown tag in test mode");
+    write_pair(REG_CMD, {tag_y, 16'h0} | CMD_RELEASE, REG_ERR, 32'h0000_0010);
+    wait_cmd_idle("CMD write and a refused ERR write in test mode");
+    model.release_tag(tag_y);
+    check_err("release of an unknown tag in test mode");
+    clear_err(9'h030);
+
+    // Resume, then take a completion and a beat of unknown stripes
+    note("test_mode: RESUME, an unknown completion and an unknown beat");
+    write_reg(REG_IRQ_MASK, 32'h0000_0006);
+    resume("RESUME in test mode");
+    settle();
+    expect_status_bit(STATUS_HALTED, 1'b0, "after RESUME in test mode");
+    test_mode_completion(tag_x, 3'd1);
+    test_mode_beat(tag_y, 2'd3, 4'd7);
+    check_err("unknown completion and beat in test mode");
+    clear_err(9'h006);
+    check_err("errors cleared in test mode");
+
+    // Leave test mode through a reset of both domains
+    note("test_mode: test_mode low, functional clocks restarted");
+    shift_clocks_on = 1'b0;
+    #40;
+    apb_on_shift = 1'b0;
+    assert_core_reset();
+    apb_presetn = 1'b0;
+    test_mode = 1'b0;
+    core_clock_on = 1'b1;
+    apb_clock_on = 1'b1;
+    startup();
+    queue_mixed(4);
+    wait_traffic(4 * 400, "traffic after test mode");
+    final_checks("end of test_mode");
   endtask
 
   // Run selection and watchdog
@@ -1676,11 +1910,28 @@ module sba_tb;
     rng_drive = new(longint'(seed) * 3 + 2);
     rng_cpl = new(longint'(seed) * 3 + 3);
 
+    // Stop a clock only in its low phase
     fork
-      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(period_ns / 2.0);
+        if (core_clock_on || core_clk) core_clk = ~core_clk;
+      end
       begin
         #3.7;
-        forever #10.0 apb_pclk = ~apb_pclk;
+        forever begin
+          #10.0;
+          if (apb_clock_on || apb_pclk) apb_pclk = ~apb_pclk;
+        end
+      end
+      forever begin
+        #10.0;
+        if (shift_clocks_on || shift_clk_top) begin
+          shift_clk_top = ~shift_clk_top;
+          shift_clk_s0 = shift_clk_top;
+          shift_clk_s1 = shift_clk_top;
+          shift_clk_s2 = shift_clk_top;
+          shift_clk_s3 = shift_clk_top;
+        end
       end
       begin
         #(watchdog_us(test_name) * 1000.0);
@@ -1703,6 +1954,7 @@ module sba_tb;
       "apb_reset": run_apb_reset();
       "mbist": run_mbist();
       "resets": run_resets();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
