@@ -354,10 +354,17 @@ core area.
 
 The four macros stand in one column, in facing pairs. The two data banks turn
 their pin edges toward a shared channel, and the two parity banks do the same
-below them. The capture flops sit in these channels. The column is 784.5 µm
-wide and holds 656.6 µm of macros in height. A logic column of about 385 µm
-beside it and a band along the south edge hold the rest of the logic. The slice
-has 210 signal pins, all on its 1,170 µm south edge.
+above them. The capture flops sit in these channels. The column is 784.5 µm
+wide and holds 656.6 µm of macros in height. A logic column beside it and a
+band along the south edge hold the rest of the logic. The slice has 210 signal
+pins, all on its south edge.
+
+The first synthesis (13,316 cells, 251,225 µm² before scan) replaced the
+estimates. The flow derives a core of 1,185.12 x 1,326.78 µm and a die of
+1,194.72 x 1,341.90 µm at 53%. Routing then widened the data channel to
+170 µm, because about 500 nets leave it, and moved the column 48 µm in from
+the west edge, which leaves a logic column of about 337 µm (record *Slice
+data channel*). The routed slice is at 52.98% utilization.
 
 Top outline
 ~~~~~~~~~~~
