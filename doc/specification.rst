@@ -769,13 +769,25 @@ page was written.
 Open points
 -----------
 
-These weaknesses were found by reasoning while the specification was written.
-None has been tested.
+These weaknesses were found by reasoning while the specification was written,
+or by the runs named with them.
 
 * At the target rate the slices' command slot is fully used, by 64 write
   commands and 16 parity reads per 80 cycles. The rate then holds only while
   ingress loses no other slot, and a gap in host traffic lowers it directly.
-  The ``workload`` and ``serial_members`` runs measure it.
+  ``workload`` (seed 1) and ``serial_members`` measure 80.00, but
+  ``make rate-check`` measures 81.97 for the workload at seed 22 and 84.96
+  for groups of 8 interleaved stripes. The 16 stripes of storage also serve
+  stripes that are draining or waiting for completions, so a steady
+  interleave of 16 stripes cannot reach the rate at all.
+* The in-flight table never holds more than four live entries. A fold lives
+  in it from its match to its commit (two to four cycles), but the top counts
+  outstanding folds from issue to report, about 10 cycles, and stops at
+  ``INFLIGHT_ENTRIES``. Entries 5 to 15 and most of the issue-order logic
+  therefore never work, which a probe of every bench run and a cycle model of
+  the stated rules both showed. A count of the slice's own occupancy would let
+  the table shrink. The size parameter was kept at its planned 16, so this is
+  open.
 * The write queues hold a run of 16 writes to one bank. Some legal host orders
   make longer runs (member 0 sending its even beats while member 1, one beat
   ahead, sends its odd beats), which stall ingress for a while. The
