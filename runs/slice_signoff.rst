@@ -154,3 +154,20 @@ SRAMs are the kit's black boxes in DRC and LVS. Equivalence and the RTL check
 compared the netlists with ``scan_en`` and ``test_mode`` at 0, so the scan
 chains were not compared. The shift stagger, the scan shift simulation and
 the hold cell share are the project's own checks and were not run here.
+
+Third run
+---------
+
+The third whole run took the same layout with the bench of eleven sign-off
+runs plus ``test_mode``, the power workload named with its seed, and the
+kit's extra DRC rules left out (``[decks] extra_rules = false``, as a release
+above 10,000 cells does). It ended::
+
+    OPEN  mutants      0 of 2 items passed, 1234 s
+            fail all: 60 % (at least 85), 18 of 30 caught
+            fail control: 40 % (at least 70), 8 of 20 caught
+    SIGNOFF OPEN sba_slice (not signed off): 27 passed; open: mutants
+
+Bench, coverage and gatesim pass, and so do power (24.2 mW), IR drop, DRC
+and LVS. The figures are those of the second run. The survivors are listed in
+``signoff/pending`` with their cause.
