@@ -239,7 +239,7 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 944,123 cells and 4 slices
      - top_route, top_signoff
    * - Top, chains not ending on APB flops, core reset bound 0.4 ns in hand
-     - GDS, sign-off of timing, power and IR
+     - GDS, whole sign-off OPEN (mutants, levels)
      - 0.105 (flow), 0.039 (sign-off)
      - 0.00
      - 0.040 (flow), 0.007 (sign-off)
