@@ -295,5 +295,5 @@ early-top: $(TOP_NETLIST)
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory signoff-slice
-	@$(MAKE) --no-print-directory views-slice signoff-top
+	@$(MAKE) --no-print-directory views-slice signoff-top spef-top
 	@$(MAKE) --no-print-directory -k own-checks rate-check

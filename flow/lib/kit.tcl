@@ -27,6 +27,35 @@ set corner_srams(typ) typ_1p20V_25C
 # Wire values of the open flow's platform for this kit
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# Scale the extraction rules to the corner's wire values
+# The platform ships one nominal model, so each corner gets a copy with its
+# capacitance and resistance columns scaled.
+proc scaled_rules {source target capacitance resistance} {
+    set in [open $source]
+    set out [open $target w]
+    set kind ""
+    set in_table 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Metal \d+ (\w+)} $line -> word]} {
+            set kind $word
+        } elseif {[string match "DIST count*" $line]} {
+            set in_table 1
+        } elseif {[string match "END DIST*" $line]} {
+            set in_table 0
+        } elseif {$in_table && [llength $line] == 4} {
+            lassign $line first coupling fringe wire
+            if {$kind eq "RESOVER"} {
+                set line [list $first $coupling $fringe [expr {$wire * $resistance}]]
+            } else {
+                set line [list $first [expr {$coupling * $capacitance}] [expr {$fringe * $capacitance}] [expr {$wire * $resistance}]]
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
 proc macro_lef {macro} {
     if {[file exists $::platform_lef_dir/$macro.lef]} {
         return $::platform_lef_dir/$macro.lef

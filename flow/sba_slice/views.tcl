@@ -12,35 +12,6 @@ if {$view eq "lef"} {
     exit
 }
 
-# Scale the extraction rules to the corner's wire values
-# The platform ships one nominal model, so each corner gets a copy with its
-# capacitance and resistance columns scaled.
-proc scaled_rules {source target capacitance resistance} {
-    set in [open $source]
-    set out [open $target w]
-    set kind ""
-    set in_table 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^Metal \d+ (\w+)} $line -> word]} {
-            set kind $word
-        } elseif {[string match "DIST count*" $line]} {
-            set in_table 1
-        } elseif {[string match "END DIST*" $line]} {
-            set in_table 0
-        } elseif {$in_table && [llength $line] == 4} {
-            lassign $line first coupling fringe wire
-            if {$kind eq "RESOVER"} {
-                set line [list $first $coupling $fringe [expr {$wire * $resistance}]]
-            } else {
-                set line [list $first [expr {$coupling * $capacitance}] [expr {$fringe * $capacitance}] [expr {$wire * $resistance}]]
-            }
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
 # Load the finished layout with this corner alone
 # With several corners loaded, every view would take the slow corner's clock
 # to output and hide hold misses at the top.

@@ -38,7 +38,7 @@ TOP_LAYOUT_COMMON = $(TOP_FLOW)/setup.tcl $(sort $(wildcard $(FLOW_LIB)/*.tcl)) 
     $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc)
 
 TOP_SYNTH_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/synth, \
-    $(TOP_DESIGN) $(TOP_RTL) $(wildcard $(TOP_INCLUDE)/*.vh) $(wildcard $(dir $(TOP_SDC))*.sdc) tools/synth.tcl $(FLOW_LIB)/cells.tcl \
+    $(TOP_RTL) $(wildcard $(TOP_INCLUDE)/*.vh) $(wildcard $(dir $(TOP_SDC))*.sdc) tools/synth.tcl $(FLOW_LIB)/cells.tcl \
     $(wildcard $(TOP_SLICE_LIB_SLOW)))
 TOP_VIEWS_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/views, \
     $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST))
@@ -223,6 +223,22 @@ $(TOP_FINAL_SPEF): $(TOP_DEF) $(TOP_EXTRACT_STAMP)
 	@mkdir -p $(dir $@)
 	@echo "extract: $@"
 	@$(call extract_as_signoff,$(TOP_DEF),$@,$(TOP_LOGS)/5_extract.log)
+
+# Each corner's parasitics of the final layout, for the project's own checks
+TOP_CORNER_SPEFS = $(foreach corner,slow typ fast,$(TOP_FINAL)/sba_top_$(corner).spef)
+top_cap_scale.slow = 1.12
+top_cap_scale.typ = 1.0
+top_cap_scale.fast = 0.88
+TOP_CORNER_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/corner_spef, $(TOP_FLOW)/corner_spef.tcl $(FLOW_LIB)/kit.tcl)
+$(TOP_FINAL)/sba_top_%.spef: $(TOP_DEF) $(TOP_CORNER_STAMP)
+	@echo "extract: $@"
+	@EXTRACT_KIT=$(FLOW_LIB)/kit.tcl EXTRACT_SLICE_LEF=$(TOP_SLICE_LEF) EXTRACT_DEF=$(TOP_DEF) \
+	EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SPEF=$@ EXTRACT_CAP_SCALE=$(top_cap_scale.$*) \
+	    $(call run_pnr,$(TOP_FLOW)/corner_spef.tcl,$(TOP_LOGS)/5_extract_$*.log) || { tail -20 $(TOP_LOGS)/5_extract_$*.log; exit 1; }
+	@grep -E '^extract:' $(TOP_LOGS)/5_extract_$*.log
+
+.PHONY: spef-top
+spef-top: $(TOP_CORNER_SPEFS)
 
 TOP_STAGGER_SPEF ?= $(TOP_FINAL_SPEF)
 TOP_STAGGER_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/stagger, \
