@@ -17,21 +17,16 @@ set_output_delay {*}$tester -add_delay -min 0.0 $top_outputs
 # Time the broadcast scan inputs
 # scan_in_slice feeds chain k of all four slices, which shift 4 ns apart. The
 # tester changes it after the last group's edge, so it counts from slice 3's
-# clock.
-set broadcast [at_mean_arrival shift_clk_s3]
+# clock. The slices' ports count from the shift clock's edge at the block's
+# pin, not from a mean arrival. The top reads the slices as timing models,
+# with no register of their groups outside them, and the flat netlist is
+# timed the same way, so that both hold the same tester waveform.
+set broadcast [list -clock shift_clk_s3]
 set_input_delay {*}$broadcast -add_delay -max 5.0 [get_ports scan_in_slice*]
 set_input_delay {*}$broadcast -add_delay -min 0.0 [get_ports scan_in_slice*]
 
-# Time each slice's scan outputs on its own clock
-set slice0_tester [at_mean_arrival shift_clk_s0]
-set_output_delay {*}$slice0_tester -add_delay -max 5.0 [get_ports scan_out_s0*]
-set_output_delay {*}$slice0_tester -add_delay -min 0.0 [get_ports scan_out_s0*]
-set slice1_tester [at_mean_arrival shift_clk_s1]
-set_output_delay {*}$slice1_tester -add_delay -max 5.0 [get_ports scan_out_s1*]
-set_output_delay {*}$slice1_tester -add_delay -min 0.0 [get_ports scan_out_s1*]
-set slice2_tester [at_mean_arrival shift_clk_s2]
-set_output_delay {*}$slice2_tester -add_delay -max 5.0 [get_ports scan_out_s2*]
-set_output_delay {*}$slice2_tester -add_delay -min 0.0 [get_ports scan_out_s2*]
-set slice3_tester [at_mean_arrival shift_clk_s3]
-set_output_delay {*}$slice3_tester -add_delay -max 5.0 [get_ports scan_out_s3*]
-set_output_delay {*}$slice3_tester -add_delay -min 0.0 [get_ports scan_out_s3*]
+# Time each slice's scan outputs on its own clock, at the pin as well
+foreach slice {0 1 2 3} {
+    set_output_delay -clock shift_clk_s$slice -add_delay -max 5.0 [get_ports scan_out_s$slice*]
+    set_output_delay -clock shift_clk_s$slice -add_delay -min 0.0 [get_ports scan_out_s$slice*]
+}

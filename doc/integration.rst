@@ -39,9 +39,9 @@ insertion delay, of at most 5.1 ns from the ``core_clk`` pin to the far
 slice's SRAMs at the slow corner. You must therefore balance the chip's clock
 tree to that insertion delay, so that the registers on the chip side of each
 port see the same clock edge as the block's registers. The same holds for
-``apb_pclk``, and for the tester's data edges against the shift clocks. The
-measured insertion will be recorded in ``runs/`` once the clock tree has been
-built. The port budgets themselves are in *Raintree-SBA specification*
+``apb_pclk``, and for the tester's data edges against ``shift_clk_top``. The
+slices' scan ports are the exception, as described under the tester waveform
+below. The measured insertion is in ``runs/own_checks.rst``. The port budgets themselves are in *Raintree-SBA specification*
 (section Timing budgets).
 
 Shift clocks and the tester waveform
@@ -88,8 +88,9 @@ A pattern is applied in four steps:
    last shift edge.
 4. Raise ``scan_en`` in another tester cycle without clock pulses.
 
-Counted from each group's clock at its registers, the scan data must be timed
-as follows:
+The top group's scan data counts from its clock at its registers, as the
+functional ports do. The slices' groups have no register outside the slices,
+so their scan data counts from the shift clock's edge at the block's pin:
 
 * ``scan_in_top`` changes within 5 ns after the top's edge.
 * ``scan_in_slice`` feeds all four slices, so it changes only after the slice
