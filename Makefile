@@ -201,7 +201,26 @@ $(SLICE_ABSTRACT): $(SLICE_FINAL_ODB) $(SLICE_VIEWS_STAMP)
 	@SLICE_VIEW=lef $(call run_pnr,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_lef.log) || { tail -20 $(SLICE_LOGS)/views_lef.log; exit 1; }
 	@grep -aE '^views' $(SLICE_LOGS)/views_lef.log
 
-$(SLICE_FINAL)/sba_slice_%.lib $(SLICE_FINAL)/sba_slice_%.spef &: $(SLICE_FINAL_ODB) $(SLICE_VIEWS_STAMP)
+# Each corner's parasitics of a finished level, from the extraction that
+# sign-off uses, since the router's own reads vias and long nets at lower
+# resistance. $(1): DEF, $(2): slice abstract or nothing, $(3): corner,
+# $(4): SPEF, $(5): log
+corner_cap_scale.slow = 1.12
+corner_cap_scale.typ = 1.0
+corner_cap_scale.fast = 0.88
+extract_corner = EXTRACT_KIT=$(FLOW_LIB)/kit.tcl EXTRACT_DEF=$(1) EXTRACT_SLICE_LEF=$(2) \
+    EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SPEF=$(4) EXTRACT_CAP_SCALE=$(corner_cap_scale.$(3)) \
+    openroad -no_init -no_splash -threads 4 -exit flow/corner_spef.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }; \
+    grep -E '^extract:' $(5)
+CORNER_SPEF_INPUTS = flow/corner_spef.tcl $(FLOW_LIB)/kit.tcl
+
+SLICE_SPEF_STAMP := $(call content_stamp,$(SLICE_BUILD)/stamps/spef, $(CORNER_SPEF_INPUTS))
+$(SLICE_FINAL)/sba_slice_%.spef: $(SLICE_DEF) $(SLICE_SPEF_STAMP)
+	@echo "extract: $@"
+	@$(call extract_corner,$(SLICE_DEF),,$*,$@,$(SLICE_LOGS)/views_extract_$*.log)
+
+# Each corner's timing view, timed on that corner's parasitics
+$(SLICE_FINAL)/sba_slice_%.lib: $(SLICE_FINAL_ODB) $(SLICE_FINAL)/sba_slice_%.spef $(SLICE_VIEWS_STAMP)
 	@echo "views: $* corner of sba_slice"
 	@SLICE_VIEW=$* $(call run_pnr,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_$*.log) || { tail -20 $(SLICE_LOGS)/views_$*.log; exit 1; }
 	@grep -aE '^(views|clock)' $(SLICE_LOGS)/views_$*.log

@@ -36,9 +36,11 @@ foreach launch $shift_clocks {
 # Add hold margin into the slices
 # Sign-off's extraction reads the trunks' double-width wires at the default
 # width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
-# 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
-# slice in test modes keep that much more hold here, with some to spare.
-set slice_hold_margin {shift_clk_s0 0.05 shift_clk_s1 0.08 shift_clk_s2 0.15 shift_clk_s3 0.20}
+# 0.10 and 0.16 ns later than the layout's extraction does. On top of that,
+# flat timing of the final netlists read hold into the slices up to 0.09 ns
+# worse than the slices' timing models give it. Paths into each slice in
+# test modes keep both here, with some to spare.
+set slice_hold_margin {shift_clk_s0 0.15 shift_clk_s1 0.18 shift_clk_s2 0.25 shift_clk_s3 0.30}
 foreach {capture extra} $slice_hold_margin {
     foreach launch $shift_clocks {
         set base [expr {$launch eq $capture ? 0.05 : 0.25}]

@@ -111,9 +111,5 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Views
 # Each corner's timing view comes from the layout SDC without port drivers,
-# since a driving cell would be counted into every arc of the model. The
-# platform's extraction rules are nominal, so the slow and fast corners take
-# their wire capacitance 12% above and below them, as sign-off does, and the
-# resistance unchanged.
+# since a driving cell would be counted into every arc of the model.
 set views_sdc [file dirname $sdc_file]/sba_slice_views.sdc
-array set rc_scale {slow {1.12 1.0} typ {1.0 1.0} fast {0.88 1.0}}

@@ -19,24 +19,17 @@ read_kit_corner $view
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints $views_sdc
-source $rc_file
 
 # Time the model without derates, since the top derates the slice's arcs
 # with its other cells
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# Extract with the corner's wire values
-file mkdir $build_dir/rc
-lassign $rc_scale($view) capacitance resistance
-set rules $build_dir/rc/sba_slice_$view.rules
-scaled_rules $extraction_rules $rules $capacitance $resistance
-use_extraction_rules $rules
-extract_to_spef $final_dir/sba_slice_$view.spef
-extract_for_timing
+# Time on the corner's parasitics, extracted as sign-off extracts them
+read_spef $final_dir/sba_slice_$view.spef
 
 # Write the timing view
 write_timing_model -corner $view -library_name sba_slice_$view -cell_name sba_slice $final_dir/sba_slice_$view.lib
 report_clock_arrivals core_clk $report_dir/views_clock_$view.txt $clock_limits
-puts [format "views: %s corner, setup wns %.3f, hold wns %.3f ns, wrote sba_slice_%s.lib and .spef" \
+puts [format "views: %s corner, setup wns %.3f, hold wns %.3f ns, wrote sba_slice_%s.lib" \
     $view [sta::worst_slack -max] [sta::worst_slack -min] $view]

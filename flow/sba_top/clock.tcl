@@ -157,7 +157,7 @@ foreach slice [slice_insts] {
 # Report the groups as built, then repair setup and hold at both corners
 estimate_parasitics -placement
 report_groups $report_dir/3_cts_groups_tree.txt
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

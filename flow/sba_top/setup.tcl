@@ -128,7 +128,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_slack_floor -0.05
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set route_setup_margin 0.10
+# Flat timing of the final netlists read the top's own paths up to 0.15 ns
+# slower than sign-off did on the same parasitics, so setup is repaired to
+# that much more than sign-off needs.
+set route_setup_margin 0.25
 
 # Extract wire resistance from the technology LEF, not from the rules. With
 # the rules' values, long top nets read half the resistance that sign-off's

@@ -224,21 +224,12 @@ $(TOP_FINAL_SPEF): $(TOP_DEF) $(TOP_EXTRACT_STAMP)
 	@echo "extract: $@"
 	@$(call extract_as_signoff,$(TOP_DEF),$@,$(TOP_LOGS)/5_extract.log)
 
-# Each corner's parasitics of the final layout, for the project's own checks.
-# They come from the same extraction as sign-off's, since the router's own
-# reads about 2% more capacitance.
+# Each corner's parasitics of the final layout, for the project's own checks
 TOP_CORNER_SPEFS = $(foreach corner,slow typ fast,$(TOP_FINAL)/sba_top_$(corner).spef)
-top_cap_scale.slow = 1.12
-top_cap_scale.typ = 1.0
-top_cap_scale.fast = 0.88
-TOP_CORNER_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/corner_spef, $(TOP_FLOW)/corner_spef.tcl $(FLOW_LIB)/kit.tcl)
+TOP_CORNER_STAMP := $(call content_stamp,$(TOP_BUILD)/stamps/corner_spef, $(CORNER_SPEF_INPUTS))
 $(TOP_FINAL)/sba_top_%.spef: $(TOP_DEF) $(TOP_CORNER_STAMP)
 	@echo "extract: $@"
-	@EXTRACT_KIT=$(FLOW_LIB)/kit.tcl EXTRACT_SLICE_LEF=$(TOP_SLICE_LEF) EXTRACT_DEF=$(TOP_DEF) \
-	EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SPEF=$@ EXTRACT_CAP_SCALE=$(top_cap_scale.$*) \
-	    openroad -no_init -no_splash -threads 4 -exit $(TOP_FLOW)/corner_spef.tcl > $(TOP_LOGS)/5_extract_$*.log 2>&1 \
-	    || { tail -20 $(TOP_LOGS)/5_extract_$*.log; exit 1; }
-	@grep -E '^extract:' $(TOP_LOGS)/5_extract_$*.log
+	@$(call extract_corner,$(TOP_DEF),$(TOP_SLICE_LEF),$*,$@,$(TOP_LOGS)/5_extract_$*.log)
 
 .PHONY: spef-top
 spef-top: $(TOP_CORNER_SPEFS)

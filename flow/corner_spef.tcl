@@ -1,13 +1,15 @@
-# Corner parasitics of the finished top
+# Corner parasitics of a finished level
 
 source $::env(EXTRACT_KIT)
 read_kit_lefs
-read_lef $::env(EXTRACT_SLICE_LEF)
+if {$::env(EXTRACT_SLICE_LEF) ne ""} {
+    read_lef $::env(EXTRACT_SLICE_LEF)
+}
 read_def $::env(EXTRACT_DEF)
 
 # Scale the rules to the corner
 # The kit's rules are nominal. The slow and fast corners take capacitance 12%
-# above and below them with the resistance unchanged, as the slice's views do.
+# above and below them with the resistance unchanged, as sign-off does.
 set scale $::env(EXTRACT_CAP_SCALE)
 set rules [file rootname $::env(EXTRACT_SPEF)].rules
 scaled_rules $::env(EXTRACT_RULES) $rules $scale 1.0
