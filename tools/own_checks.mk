@@ -42,6 +42,15 @@ own_pnr = $(call run_pnr,$(1),$(2)); status=$$?; \
     if [ $$status -ne 0 ] && ! tail -n 3 $(2) | grep -q '^FAIL'; then echo "FAIL: $(notdir $(1)) stopped with code $$status (see $(2))"; fi; \
     test $$status -eq 0
 
+# The same under OpenROAD, for the static IR drop. laypnr's power grid
+# analysis read about twice the drop that sign-off's reads on the same grid
+# (top, func: 25.0 and 37.5 mV at 290 mW against OpenROAD's 12.6 and 20.1 mV
+# at 308 mW; sign-off 6.6 and 8.2 mV at 155 mW).
+own_open = openroad -no_init -no_splash -threads 4 -exit -log $(2) $(1) > /dev/null; status=$$?; \
+    grep -aE '^(load|ir|PASS|FAIL)' $(2); \
+    if [ $$status -ne 0 ] && ! tail -n 3 $(2) | grep -q '^FAIL'; then echo "FAIL: $(notdir $(1)) stopped with code $$status (see $(2))"; fi; \
+    test $$status -eq 0
+
 # Write a level's netlist and estimated parasitics from its layout
 # $(1): level
 own_write_views = $(if $(call own_final,$(1)),true,\
@@ -141,7 +150,7 @@ ir-check:
 	    case $$spef in *estimate_typ.spef) spef= ;; esac; \
 	    OWN_LEVEL=$$level OWN_MODE=$$mode OWN_ACTIVITY=$$activity OWN_DEF=$$def OWN_SPEF=$$spef OWN_SLICE_LEF=$(OWN_SLICE_LEF) \
 	    OWN_REPORTS=$(OWN_IR) OWN_RESULTS=$(OWN_IR)/$${level}_$$mode.result OWN_SLICE_RESULTS=$(OWN_IR)/slice_$$mode.result \
-	    $(call own_pnr,scripts/own/ir_level.tcl,$(OWN_IR)/$${level}_$$mode.log) || exit 1; \
+	    $(call own_open,scripts/own/ir_level.tcl,$(OWN_IR)/$${level}_$$mode.log) || exit 1; \
 	done
 	@python3 scripts/own/ir_summary.py --results $(OWN_IR) --signoff-report $(OWN_WORKLOAD_REPORT) \
 	    --activity $(OWN_FUNC_ACTIVITY) --table $(OWN_IR)/ir_summary.txt
