@@ -63,7 +63,7 @@ proc write_sources {net voltage file} {
     set count 0
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            set size [expr {min([$box dx], [$box dy]) / double($dbu)}]
+            set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
             puts $sources [format "%.3f, %.3f, %.3f, %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $size $voltage]
             incr count
