@@ -294,6 +294,7 @@ doc/images/sba_slice_route.png: $(SLICE_ROUTE_PICTURE)
 # Top
 include flow/sba_top/top.mk
 include tools/own_checks.mk
+include scripts/own/group_paths.mk
 
 # Continuous integration: function at both levels, the slice through
 # placement with its checks, and the top's constraints on its netlist
@@ -315,4 +316,4 @@ early-top: $(TOP_NETLIST)
 signoff:
 	@$(MAKE) --no-print-directory signoff-slice
 	@$(MAKE) --no-print-directory views-slice signoff-top spef-top
-	@$(MAKE) --no-print-directory -k own-checks rate-check
+	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check

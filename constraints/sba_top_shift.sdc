@@ -35,7 +35,8 @@ source [file join [file dirname [info script]] sba_top_test_ports.sdc]
 # to another's ends at the D pin of a scan flop or the enable of a clock gate,
 # which scan_en = 1 leaves unused. Capture mode times these paths with aligned
 # clocks. The second edge keeps the 4 ns stagger from standing as their setup
-# budget, and -hold 1 leaves the hold check where it was.
+# budget, and -hold 1 leaves the hold check where it was. make group-paths
+# proves on the final netlists that these paths end only at such pins.
 set_multicycle_path -setup 2 -from [get_clocks shift_clk_top] -to [get_clocks {shift_clk_s0 shift_clk_s1 shift_clk_s2 shift_clk_s3}]
 set_multicycle_path -hold 1 -from [get_clocks shift_clk_top] -to [get_clocks {shift_clk_s0 shift_clk_s1 shift_clk_s2 shift_clk_s3}]
 # The same holds from the slices back to the top group.
