@@ -36,11 +36,12 @@ foreach launch $shift_clocks {
 # Add hold margin into the slices
 # Sign-off's extraction reads the trunks' double-width wires at the default
 # width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
-# 0.10 and 0.16 ns later than the layout's extraction does. On top of that,
-# flat timing of the final netlists read hold into the slices up to 0.09 ns
-# worse than the slices' timing models give it. Paths into each slice in
-# test modes keep both here, with some to spare.
-set slice_hold_margin {shift_clk_s0 0.15 shift_clk_s1 0.18 shift_clk_s2 0.25 shift_clk_s3 0.30}
+# 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
+# slice in test modes keep that much more hold here, with some to spare.
+# Slice 3, which takes the broadcast scan inputs on the edge at which they
+# change, keeps 0.05 ns more, since flat timing of the final netlists read
+# that hold 0.08 ns worse than the slice's timing model gives it.
+set slice_hold_margin {shift_clk_s0 0.05 shift_clk_s1 0.08 shift_clk_s2 0.15 shift_clk_s3 0.25}
 foreach {capture extra} $slice_hold_margin {
     foreach launch $shift_clocks {
         set base [expr {$launch eq $capture ? 0.05 : 0.25}]
@@ -61,6 +62,12 @@ set_input_delay {*}$tester -max 5.0 [get_ports scan_en]
 # 3 ns that slice 0 has. Hold repair then can't pad these nets past shift.
 set_input_delay {*}$broadcast -add_delay -max 17.0 [get_ports scan_in_slice*]
 set_input_delay {*}$tester -min 0.0 [get_ports scan_en]
+
+# Hold the broadcast scan inputs against slice 3 alone
+# In shift, slices 0 to 2 take them 4 to 12 ns before the slice 3 edge at
+# which they change, and capture leaves them unused, so only slice 3 has a
+# hold check on them that the aligned clocks here stand for.
+set_false_path -hold -from [get_ports scan_in_slice*] -to [get_clocks {shift_clk_s0 shift_clk_s1 shift_clk_s2}]
 
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]
