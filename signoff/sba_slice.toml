@@ -88,6 +88,19 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode passes rst_n around the synchronizer; the tester holds it high in shift and drives it as timed data in capture"
 
+# Slice bench at its own ports, for coverage and mutants
+[[extra_bench]]
+top = "sba_slice_tb"
+files = ["tb/sba_slice_tb.sv"]
+plusargs = [
+    "+test=folds +seed=1",
+    "+test=queues +seed=2",
+    "+test=resets +seed=3",
+    "+test=bist +seed=4",
+    "+test=folds +seed=5",
+    "+test=resets +seed=6",
+]
+
 # Power of the top's workload run
 [power]
 workload = "test=workload,seed=1"
