@@ -38,10 +38,11 @@ foreach launch $shift_clocks {
 # width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
 # 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
 # slice in test modes keep that much more hold here, with some to spare.
-# Slice 3, which takes the broadcast scan inputs on the edge at which they
-# change, keeps 0.05 ns more, since flat timing of the final netlists read
-# that hold 0.08 ns worse than the slice's timing model gives it.
-set slice_hold_margin {shift_clk_s0 0.05 shift_clk_s1 0.08 shift_clk_s2 0.15 shift_clk_s3 0.25}
+# Flat timing of the final netlists read hold into the slices up to 0.03 ns
+# worse than the slices' timing models give it, and 0.08 ns on slice 3's
+# broadcast scan inputs, which it takes on the edge at which they change, so
+# each slice keeps 0.05 ns more.
+set slice_hold_margin {shift_clk_s0 0.10 shift_clk_s1 0.13 shift_clk_s2 0.20 shift_clk_s3 0.25}
 foreach {capture extra} $slice_hold_margin {
     foreach launch $shift_clocks {
         set base [expr {$launch eq $capture ? 0.05 : 0.25}]
@@ -51,6 +52,13 @@ foreach {capture extra} $slice_hold_margin {
 
 # Time the ports in functional and test terms
 source [file join [file dirname [info script]] sba_top_interface.sdc]
+
+# Keep hold margin at the core clock's outputs
+# Flat timing counts the ports from the mean arrival over every register of
+# the block, the slices' included, which lies up to 0.03 ns after the mean
+# over the top's own at the fast corner. A scan output fed straight from a
+# register missed hold by 0.02 ns there.
+set_output_delay {*}$core_outside -min -0.1 [concat [get_ports host_ready] $drive_outputs $mbist_outputs $scan_outputs]
 source [file join [file dirname [info script]] sba_top_test_ports.sdc]
 set_input_delay {*}$tester -max 5.0 [get_ports scan_en]
 
