@@ -10,6 +10,30 @@ proc require_file {path what} {
     }
 }
 
+# Read each corner's Liberty as sign-off reads it: the flow platform's copy
+# where it has one, else the kit's. The platform holds revision 0.1.3 of the
+# standard cells, the kit 0.1.4, whose pin capacitance ranges made the top's
+# worst functional path 0.14 ns slower than sign-off's on the same SPEF.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+proc signoff_liberty {file} {
+    set copy $::platform_lib_dir/[file tail $file]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    return $file
+}
+
+proc read_check_corners {} {
+    define_corners {*}$::corner_names
+    foreach corner $::corner_names {
+        read_liberty -corner $corner [signoff_liberty $::kit_dir/sg13g2_stdcell/lib/$::corner_cells($corner).lib]
+        foreach macro $::sram_macros {
+            read_liberty -corner $corner [signoff_liberty $::kit_dir/sg13g2_sram/lib/${macro}_$::corner_srams($corner).lib]
+        }
+    }
+}
+
 # Read the kit's views, the slice abstract where the level holds slices, and
 # the level's DEF
 proc load_level {def {slice_lef ""}} {
@@ -19,7 +43,7 @@ proc load_level {def {slice_lef ""}} {
         require_file $slice_lef "slice abstract"
         read_lef $slice_lef
     }
-    read_kit_corners
+    read_check_corners
     read_def $def
     source $::rc_file
     puts "load: read $def"
@@ -41,7 +65,7 @@ proc check_block_inputs {} {
 }
 
 proc read_block_netlists {} {
-    read_kit_corners
+    read_check_corners
     read_verilog $::env(OWN_SLICE_NETLIST)
     read_verilog $::env(OWN_TOP_NETLIST)
 }
