@@ -295,11 +295,12 @@ doc/images/sba_slice_route.png: $(SLICE_ROUTE_PICTURE)
 include flow/sba_top/top.mk
 include tools/own_checks.mk
 include scripts/own/group_paths.mk
+include scripts/own/inflight_proof/proof.mk
 
 # Continuous integration: function at both levels, the slice through
 # placement with its checks, and the top's constraints on its netlist
 .PHONY: ci ci-function early-top
-ci: ci-function ci-slice early-top xcheck
+ci: ci-function ci-slice early-top xcheck inflight-proof
 
 ci-function:
 	@signoff lock

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# In-flight proof job
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+JOB = Path("scripts/own/inflight_proof/inflight.sby")
+TOOLS = ["sby", "yosys", "yosys-smtbmc", "yices-smt2"]
+COVERS = 2
+
+
+def fail(reason):
+    print(f"FAIL: {reason}")
+    sys.exit(1)
+
+
+def claim_text(source, line, limit):
+    path = ROOT / "scripts/own/inflight_proof" / source
+    text = path.read_text().splitlines()[int(line) - 1].strip()
+    text = re.sub(r"^assert\s*\(|\);$", "", text)
+    return text.replace("LIMIT", limit)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad"])
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    # Check the tools
+    missing = [tool for tool in TOOLS if shutil.which(tool) is None]
+    if missing:
+        fail(f"{args.task}: not found on PATH: {' '.join(missing)}")
+
+    # Run the task from the top of the repository, where the job's paths start
+    work = Path(args.work)
+    (ROOT / work.parent).mkdir(parents=True, exist_ok=True)
+    log_path = work.parent / f"{args.task}.log"
+    print(f"inflight: task {args.task} started, log {log_path}", flush=True)
+    start = time.time()
+    command = ["sby", "-f", "-d", str(work), str(JOB), args.task]
+    with open(ROOT / log_path, "w") as log:
+        job = subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = job.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            # Stop the solvers too, which sby starts in the same session
+            os.killpg(job.pid, signal.SIGTERM)
+            job.wait()
+            fail(f"{args.task}: no answer within {args.timeout} s")
+    seconds = time.time() - start
+
+    # Show what the engines reported
+    log_text = (ROOT / log_path).read_text(errors="replace")
+    for line in log_text.splitlines():
+        if re.search(r"summary: |Temporal induction|DONE", line) and "Elapsed" not in line:
+            print("inflight: " + re.sub(r"^SBY \S+ \[[^]]*\] ", "", line), flush=True)
+    print(f"inflight: task {args.task} took {seconds:.0f} s", flush=True)
+
+    script = ROOT / work / "model" / "design.ys"
+    limit = re.search(r"-G LIMIT=(\d+)", script.read_text()) if script.exists() else None
+    limit = limit.group(1) if limit else "LIMIT"
+    status_path = ROOT / work / "status"
+    status = status_path.read_text().split()[0] if status_path.exists() else "MISSING"
+
+    # Judge a counterexample first, since the bad task expects one
+    failed = re.search(r"failed assertion \S+ at (\S+?)\.sv:(\d+)\.\S+ step (\d+)", log_text)
+    if status == "FAIL" and code == 2 and failed:
+        source, line, step = failed.groups()
+        trace = re.search(r"counterexample trace(?: \[\w+\])?: (\S+)", log_text)
+        where = f", trace {trace.group(1)}" if trace else ""
+        fail(f"{args.task}: counterexample to {claim_text(source + '.sv', line, limit)} "
+             f"at step {step}, in half clock cycles from reset ({source}.sv line {line}){where}")
+
+    if status != "PASS" or code != 0:
+        fail(f"{args.task}: no verdict, status {status}, exit code {code} (see {log_path})")
+
+    if args.task == "prove":
+        if "successful proof by k-induction" not in log_text:
+            fail("prove: passed without a k-induction proof")
+        print(f"PASS: prove: at most {limit} in-flight entries live and none above entry {limit}, "
+              "by k-induction, for every input sequence after reset")
+    elif args.task == "reach":
+        reached = len(re.findall(r"reached cover statement", log_text))
+        if reached != COVERS:
+            fail(f"reach: {reached} of {COVERS} cover statements reached")
+        print(f"PASS: reach: {limit} live entries, and a live entry {limit}, are reached from reset")
+    else:
+        print(f"PASS: bad: no counterexample to at most {limit} live entries, so the job missed its fault")
+
+
+if __name__ == "__main__":
+    main()
