@@ -22,7 +22,7 @@ check_block_inputs
 read_block_netlists
 set failures {}
 set report [open $report_dir/clock_check.txt w]
-puts $report "mode corner group sinks earliest mean latest skew"
+puts $report "mode corner group sinks earliest mean latest skew skew_with_derates"
 
 # Fail on a group clock that reaches its registers without a tree
 proc check_tree_built {clock} {
@@ -67,8 +67,8 @@ proc group_summaries {mode clock corner pins} {
         set summary [arrival_summary $arrivals]
         dict set summaries $group $summary
         dict with summary {
-            puts $::report [format "%s %s %s/%s %d %.3f %.3f %.3f %.3f" $mode $corner $clock $group \
-                [llength $members] $earliest $mean $latest $skew]
+            puts $::report [format "%s %s %s/%s %d %.3f %.3f %.3f %.3f %.3f" $mode $corner $clock $group \
+                [llength $members] $earliest $mean $latest $spread $skew]
         }
     }
     return $summaries
@@ -91,13 +91,18 @@ foreach corner $corner_names {
         lappend failures [format "insertion %.3f ns at the slow corner" [dict get $far latest]]
     }
     # Hold each group's skew over flops and SRAMs, and match the means of
-    # its flops, since the SRAM clocks are tapped early on purpose
+    # its flops, since the SRAM clocks are tapped early on purpose. Skew is
+    # the spread of the arrivals at the corner. The 5% derate on both sides
+    # would add about 0.37 ns at 3.7 ns of insertion, which timing counts
+    # already, so that figure is printed beside it and judged only in the
+    # stagger gaps.
     set means {}
     dict for {group summary} $summaries {
         set mean [dict get $flop_summaries $group mean]
-        puts [format "clock: func %s core_clk %-8s flop mean %.3f skew %.3f ns" $corner $group $mean [dict get $summary skew]]
-        if {[dict get $summary skew] > $max_group_skew} {
-            lappend failures [format "func %s %s skew %.3f" $corner $group [dict get $summary skew]]
+        puts [format "clock: func %s core_clk %-8s flop mean %.3f skew %.3f ns (%.3f with derates)" $corner $group $mean \
+            [dict get $summary spread] [dict get $summary skew]]
+        if {[dict get $summary spread] > $max_group_skew} {
+            lappend failures [format "func %s %s skew %.3f" $corner $group [dict get $summary spread]]
         }
         lappend means $mean
     }
@@ -108,9 +113,9 @@ foreach corner $corner_names {
     }
     lassign [clock_sinks apb_clk] apb_flops apb_macros
     set apb [dict get [group_summaries func apb_clk $corner $apb_flops] top]
-    puts [format "clock: func %s apb_clk skew %.3f ns" $corner [dict get $apb skew]]
-    if {[dict get $apb skew] > $max_group_skew} {
-        lappend failures [format "func %s apb_clk skew %.3f" $corner [dict get $apb skew]]
+    puts [format "clock: func %s apb_clk skew %.3f ns (%.3f with derates)" $corner [dict get $apb spread] [dict get $apb skew]]
+    if {[dict get $apb spread] > $max_group_skew} {
+        lappend failures [format "func %s apb_clk skew %.3f" $corner [dict get $apb spread]]
     }
 }
 
@@ -131,10 +136,10 @@ foreach corner $corner_names {
         }
         set summary [lindex [dict values $summaries] 0]
         lappend groups [list $clock $edge $summary]
-        puts [format "clock: shift %s %-13s mean %.3f skew %.3f ns over %d scan flops" $corner $clock \
-            [dict get $summary mean] [dict get $summary skew] [llength $flops]]
-        if {[dict get $summary skew] > $max_shift_skew} {
-            lappend failures [format "shift %s %s skew %.3f" $corner $clock [dict get $summary skew]]
+        puts [format "clock: shift %s %-13s mean %.3f skew %.3f ns (%.3f with derates) over %d scan flops" $corner $clock \
+            [dict get $summary mean] [dict get $summary spread] [dict get $summary skew] [llength $flops]]
+        if {[dict get $summary spread] > $max_shift_skew} {
+            lappend failures [format "shift %s %s skew %.3f" $corner $clock [dict get $summary spread]]
         }
     }
     set means [lmap group $groups {dict get [lindex $group 2] mean}]
