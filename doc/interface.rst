@@ -279,6 +279,12 @@ to 15, members 1, 2 and 3 likewise, then the parity member (4) beats 0 to 15.
 Beats of different stripes never interleave. The parity beat is the XOR of
 the four data beats of the same number.
 
+The first drive beat of a stripe transfers at most 23 ``core_clk`` cycles
+after its last host beat, if no other stripe is draining or waiting to drain,
+``drv_ready`` stays high, and no further host beat is taken in that time.
+Host beats taken in that time can add cycles, because their folds compete for
+the parity banks' write ports.
+
 The drive returns one completion per segment, members 0 to 4. A completion is
 accepted (``cpl_ready`` high) in every cycle in which the core domain is not in
 reset. It is applied only if its stripe is in the table and its member has

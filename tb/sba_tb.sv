@@ -188,6 +188,9 @@ module sba_tb;
 
   int drv_ready_percent = 100;
   int drv_budget = -1;
+  longint drive_busy_cycle = 0;
+  int drain_latency_checked = 0;
+  longint drain_latency_longest = 0;
   Stripe monitor_stripe = null;
   int monitor_member = 0;
   int monitor_beat = 0;
@@ -199,6 +202,7 @@ module sba_tb;
     if (core_rst_n !== 1'b1) begin
       drv_held = 1'b0;
       monitor_stripe = null;
+      drive_busy_cycle = cycle;
     end else if (checks_on) begin
       if ($isunknown(drv_valid)) fail("drv_valid is unknown");
       if (drv_valid === 1'b1 && $isunknown({drv_data, drv_stripe, drv_member, drv_beat}))
@@ -214,6 +218,11 @@ module sba_tb;
 
       drv_held = (drv_valid === 1'b1 && drv_ready !== 1'b1);
       drv_held_payload = {drv_data, drv_stripe, drv_member, drv_beat};
+
+      // Note the last edge at which the drive port was not idle and ready
+      if (drv_valid !== 1'b0 || drv_ready !== 1'b1) drive_busy_cycle = cycle;
+    end else begin
+      drive_busy_cycle = cycle;
     end
 
     drv_ready <= (drv_budget != 0) && (drv_ready_percent >= 100 || rng_drive.below(100) < drv_ready_percent);
@@ -234,6 +243,7 @@ module sba_tb;
       monitor_member = 0;
       monitor_beat = 0;
       if (monitor_stripe == null) return;
+      check_drain_latency(monitor_stripe);
     end
 
     // Check order and tag
@@ -276,6 +286,19 @@ module sba_tb;
     end else begin
       monitor_beat++;
     end
+  endfunction
+
+  // Hold the drain latency to its bound where nothing else can delay it: no
+  // host beat taken and the drive port idle and ready since the last beat
+  function automatic void check_drain_latency(Stripe stripe);
+    longint latency = cycle - stripe.full_cycle;
+    if (stripe.full_cycle < 0 || drive_busy_cycle >= stripe.full_cycle) return;
+    if (model.taken_beats() != stripe.full_taken) return;
+    drain_latency_checked++;
+    if (latency > drain_latency_longest) drain_latency_longest = latency;
+    if (latency > DRAIN_LATENCY_MAX)
+      fail($sformatf("%s: first drive beat %0d cycles after its last host beat, above %0d",
+                     stripe.name(), latency, DRAIN_LATENCY_MAX));
   endfunction
 
   // Completion responder
@@ -821,6 +844,7 @@ module sba_tb;
     note($sformatf("beats accepted %0d, dropped %0d; stripes drained %0d; drive beats %0d; completions applied %0d, bad %0d, stale %0d",
                    model.accepted_beats, model.dropped_beats, model.drain_list.size(), drive_beats,
                    model.applied_completions, model.bad_completions, model.stale_completions));
+    note($sformatf("drain latency checked on %0d stripes, longest %0d cycles", drain_latency_checked, drain_latency_longest));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
@@ -903,6 +927,7 @@ module sba_tb;
   task automatic run_pending_hits();
     Plan plans [$];
     Plan plan;
+    int checked_before;
     startup();
     cpl_latency_min = 4;
     cpl_latency_max = 40;
@@ -930,6 +955,24 @@ module sba_tb;
       queue_plans(plans, 1);
     end
     wait_traffic(40 * 400, "pending-hit traffic");
+
+    // Send stripes one at a time, so that each drains with both ports idle
+    note("pending_hits: eight stripes one at a time, each within the drain latency bound");
+    checked_before = drain_latency_checked;
+    for (int s = 0; s < 8; s++) begin
+      plan = make_plan(fresh_tag());
+      case (s % 3)
+        0: plan.strided(1, s % 4);
+        1: plan.strided(16, s % 4);
+        default: plan.member_ahead(s % 4, 1 + s % 4);
+      endcase
+      plan.gap_at = 0;
+      plan.gap_cycles = 3 * s;
+      queue_plan(plan);
+      wait_traffic(600, "stripe sent alone");
+    end
+    if (drain_latency_checked - checked_before != 8)
+      fail($sformatf("drain latency checked on %0d of 8 stripes sent alone", drain_latency_checked - checked_before));
     final_checks("end of pending_hits");
   endtask
 

@@ -43,6 +43,10 @@ package sba_tb_pkg;
   localparam int SEGMENT_SLOTS = 64;
   localparam int TABLE_ENTRIES = 16;
 
+  // Last host beat to first drive beat with both ports otherwise idle: fold
+  // commit 8 cycles, fold report 2, drain queue 3, read path 10
+  localparam int DRAIN_LATENCY_MAX = 23;
+
   // Completion outcomes
   localparam int CPL_APPLIED = 0;
   localparam int CPL_BAD     = 1;
@@ -196,6 +200,7 @@ package sba_tb_pkg;
     bit done [5];
     int done_count;
     longint full_cycle;
+    int full_taken;
     longint drain_cycle;
 
     function new(int serial, bit [15:0] tag);
@@ -208,6 +213,7 @@ package sba_tb_pkg;
       drained = 0;
       done_count = 0;
       full_cycle = -1;
+      full_taken = -1;
       drain_cycle = -1;
       for (int m = 0; m < 4; m++) next_beat[m] = 0;
       for (int m = 0; m < 5; m++) begin
@@ -347,7 +353,15 @@ package sba_tb_pkg;
       stripe.next_beat[beat.member]++;
       stripe.received++;
       accepted_beats++;
-      if (stripe.full()) stripe.full_cycle = cycle;
+      if (stripe.full()) begin
+        stripe.full_cycle = cycle;
+        stripe.full_taken = taken_beats();
+      end
+    endfunction
+
+    // Beats that crossed the host port, kept or dropped
+    function int taken_beats();
+      return accepted_beats + dropped_beats;
     endfunction
 
     // Find the stripe that starts draining and check the drain order. Stripes
