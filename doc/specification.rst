@@ -533,7 +533,8 @@ Timing budgets
    * - ``mbist_*``
      - 4 ns outside, minimum 0
    * - Every port in shift and capture
-     - 5 ns outside, minimum 0
+     - 5 ns outside, minimum 0; the slices' scan ports from the shift
+       clock's edge at the pin (see Open points)
    * - Port drive and load
      - ``sg13g2_buf_4``, 20 fF
    * - Hold buffers
@@ -653,7 +654,9 @@ Every chain lies inside one group, so no chain crosses a stagger and no
 lock-up latch is needed. The top's chains include its APB flops, which shift
 on ``shift_clk_top``. The one net that crosses groups in shift is each
 ``scan_in_slice`` bit, which fans out to all four slices and must meet hold at
-each slice's edge. The slice's ``scan_out`` is tied low in the RTL and the
+slice 3's edge, on which it changes, and setup at slice 0's next edge. In
+capture ``scan_en`` is 0 and the scan inputs reach only the scan flops' scan
+inputs, so capture leaves them untimed. The slice's ``scan_out`` is tied low in the RTL and the
 chains are stitched in layout.
 
 Resets
@@ -784,10 +787,19 @@ or by the runs named with them.
   in it from its match to its commit (two to four cycles), but the top counts
   outstanding folds from issue to report, about 10 cycles, and stops at
   ``INFLIGHT_ENTRIES``. Entries 5 to 15 and most of the issue-order logic
-  therefore never work, which a probe of every bench run and a cycle model of
-  the stated rules both showed. A count of the slice's own occupancy would let
-  the table shrink. The size parameter was kept at its planned 16, so this is
-  open.
+  therefore never work. ``make inflight-proof`` proves by k-induction on the
+  parity engine, with every input free after reset, that no more than four
+  entries are live and none above entry 4. A count of the slice's own
+  occupancy would let the table shrink. The size parameter was kept at its
+  planned 16, so this is open, and the mutants that fall in those entries
+  survive every bench.
+* The slices' scan ports are timed from the shift clock's edge at the
+  block's pin, not from a mean arrival at registers. The specification's
+  limits time every port in shift and capture from the mean arrival, which
+  the top-level sign-off cannot take for the slices' groups, since their
+  registers sit inside the slices' timing models. Flat timing found that the
+  two readings differ by the slices' insertion (3.3 ns at the slow corner),
+  and the integration notes now give the tester the pin-referenced waveform.
 * The write queues hold a run of 16 writes to one bank. Some legal host orders
   make longer runs (member 0 sending its even beats while member 1, one beat
   ahead, sends its odd beats), which stall ingress for a while. The
