@@ -40,9 +40,9 @@ set test_controls [get_ports {scan_en core_rst_n apb_presetn}]
 set_input_delay {*}$tester -max 5.0 $test_controls
 set_input_delay {*}$tester -min 0.0 $test_controls
 
-# Leave the scan inputs out of capture
+# Leave the scan inputs' hold out of capture
 # scan_en is 0 in capture, so every scan flop takes D. The scan input ports
 # reach nothing but the scan inputs of scan flops whose scan enable is the
 # scan_en port, which make group-paths proves on the final netlists. Shift
-# mode times these ports.
-set_false_path -from [get_ports {scan_in_top* scan_in_slice*}]
+# mode times their hold; setup stays as the bound of these paths.
+set_false_path -hold -from [get_ports {scan_in_top* scan_in_slice*}]

@@ -168,7 +168,7 @@ check_placement -verbose
 # Repair timing on the routed wires, at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

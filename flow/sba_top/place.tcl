@@ -21,7 +21,7 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup
 
 # Legalize

@@ -133,6 +133,11 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # that much more than sign-off needs.
 set route_setup_margin 0.25
 
+# Sign-off reads wire capacitance 12% above nominal at the slow corner, and a
+# port buffer on drv_stripe[15] drove 303.5 fF there against its 300 fF
+# limit, so repair keeps 15% of each limit in hand.
+set cap_margin 15
+
 # Extract wire resistance from the technology LEF, not from the rules. With
 # the rules' values, long top nets read half the resistance that sign-off's
 # extraction gives them (cpl_stripe[11], 769 against 1,577 ohms); from the LEF
