@@ -40,9 +40,10 @@ set test_controls [get_ports {scan_en core_rst_n apb_presetn}]
 set_input_delay {*}$tester -max 5.0 $test_controls
 set_input_delay {*}$tester -min 0.0 $test_controls
 
-# Leave the scan inputs' hold out of capture
-# scan_en is 0 in capture, so every scan flop takes D. The scan input ports
-# reach nothing but the scan inputs of scan flops whose scan enable is the
-# scan_en port, which make group-paths proves on the final netlists. Shift
-# mode times their hold; setup stays as the bound of these paths.
-set_false_path -hold -from [get_ports {scan_in_top* scan_in_slice*}]
+# Hold the scan inputs steady through capture
+# The tester holds them from the cycle in which scan_en falls to the cycle in
+# which it rises (integration notes, scan protocol). scan_en is 0 there, so
+# every scan flop takes D, and the scan inputs reach nothing but the scan
+# inputs of scan flops whose scan enable is scan_en, which make group-paths
+# proves on the final netlists. Shift mode times these ports.
+set_case_analysis 0 [get_ports {scan_in_top* scan_in_slice*}]

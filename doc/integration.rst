@@ -88,6 +88,9 @@ A pattern is applied in four steps:
    last shift edge.
 4. Raise ``scan_en`` in another tester cycle without clock pulses.
 
+Hold ``scan_in_top`` and ``scan_in_slice`` steady from the cycle of step 2 to
+the cycle of step 4. The capture mode's constraints take them as constant.
+
 The top group's scan data counts from its clock at its registers, as the
 functional ports do. The slices' groups have no register outside the slices,
 so their scan data counts from the shift clock's edge at the block's pin:

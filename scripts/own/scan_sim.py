@@ -156,6 +156,12 @@ def main():
     random.seed(args.seed)
     stimulus = {port: [[random.randint(0, 1) for _ in module.port_bits(port)] for _ in kinds] for port in input_ports}
 
+    # Hold the scan inputs from the cycle in which scan_en falls to the cycle
+    # in which it rises
+    for port in input_ports:
+        for cycle in range(capture_cycle - 1, capture_cycle + 2):
+            stimulus[port][cycle] = list(stimulus[port][capture_cycle - 2])
+
     # Name every flop on a chain for the capture snapshot
     flop_order = [flop for _, _, flops, _ in chains for flop, _ in flops]
     flop_order = list(dict.fromkeys(flop_order))
