@@ -51,6 +51,7 @@ proc load_level {def {slice_lef ""}} {
 
 # Netlists and parasitics of the whole block, the slices kept as instances
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set max_unannotated 500
 
 proc check_block_inputs {} {
     set inputs [list $::env(OWN_SLICE_NETLIST) "slice netlist" $::env(OWN_TOP_NETLIST) "top netlist"]
@@ -87,6 +88,14 @@ proc link_block {} {
         exit 1
     }
     puts "load: linked sba_top with [llength $::slices] slices, parasitics read for $::corner_names, $unannotated drivers without them"
+
+    # Fail on parasitics that do not belong to these netlists. About 260
+    # drivers, the ports' and the ties', have no wire; a SPEF left from an
+    # earlier layout left 2,852 without parasitics and misread every path.
+    if {$unannotated > $::max_unannotated} {
+        puts "FAIL: $unannotated drivers have no parasitics (at most $::max_unannotated), so the SPEF files do not match the netlists"
+        exit 1
+    }
 }
 
 proc mode_constraints {mode} {
