@@ -95,7 +95,8 @@ First review
        then estimated near 0.4% at 1.0 times the workload.
      - The sign-off ``ir`` check at both levels, and the project's IR script
        at 1.25 times the workload and in shift
-     - Planned
+     - Passes: 0.676% at the top and 0.044% in the slice (sign-off); 1.56%
+       with both levels at 1.25 times the shift power (``make ir-check``)
    * - R7
      - The 84 APB nets need 84 vertical tracks over 1,310 µm, and a 20 µm west
        margin has about 56 after the usual global-route adjustments, before
@@ -125,7 +126,8 @@ First review
        group. 0.2 ns of pad and tester skew is given to the chip and held as
        extra uncertainty between the shift clocks in capture.
      - The project's stagger script at both corners, on the routed design
-     - Planned
+     - Passes: gaps of at least 3.444 ns (slow) and 3.603 ns (fast), means
+       within 0.152 ns, shift skew at most 0.216 ns (``make clock-check``)
    * - R10
      - With shift edges at 0 to 16 ns and an aligned capture edge at 20 ns,
        slice 3's flops get 4 ns, less than an SRAM's clock-to-output. A later
@@ -137,7 +139,9 @@ First review
        edge.
      - The scan shift simulation, which follows this protocol, and
        capture-mode timing
-     - Planned
+     - Passes in the scan shift simulation of the final netlists and in
+       sign-off's capture mode; flat timing misses capture by 11 ps of setup
+       on ``scan_en`` and 9 ps of hold (open)
    * - R11
      - The requirements bring the clocks from the chip's clock pad, but the
        block needs five shift clocks with edges 4 ns apart and can't meet its
@@ -150,14 +154,16 @@ First review
        the tester waveform.
      - *Raintree-SBA integration notes*, and the scan shift simulation with
        the five waveforms
-     - Notes written, simulation planned
+     - Passes: 56 chains of the final netlists shift at the staggered
+       waveform (``make scan-sim-top``)
    * - R12
      - The plan quoted 0.85 ns of SRAM input hold, which is the address pins'
        figure. Data and mask pins need 1.0 to 1.2 ns at the slow corner.
      - Minor
      - Figures corrected. SRAM clock pins may be tapped up to 0.3 ns early.
      - The project's hold-buffer share script, in every mode
-     - Planned
+     - Passes: hold cells 5.49% of the top's cell area and 1.61% of the
+       slice's (``make area-check``); SRAM hold met at sign-off
 
 Second review
 -------------

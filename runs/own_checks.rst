@@ -49,7 +49,16 @@ You run every check with ``make own-checks``, or one at a time:
    * - ``ir-check``
      - Static drop per rail, top and slice added, in func and shift
      - 2% of 1.2 V
-   * - ``own-bad-inputs``
+   * - ``group-paths``
+     - Paths between shift groups and from the scan inputs, on the final
+       netlists
+     - only scan flop D pins and clock gate enables under ``scan_en``
+       between groups, only scan inputs from the scan input ports
+   * - ``inflight-proof``
+     - Live entries of the slice's in-flight table, by k-induction on the
+       parity engine's RTL
+     - at most 4, none above entry 4
+   * - ``own-bad-inputs``, ``group-paths-bad``, ``inflight-proof-bad``
      - Each check on an input made to fail it
      - every check fails for the fault put in
 
@@ -105,15 +114,20 @@ then. The SRAMs run on the kit's behavioural models.
 **Flat timing.** Both netlists are linked with the slices kept as instances,
 the top's parasitics are read, and the slice's for each of ``u_slice0`` to
 ``u_slice3``. Each mode's top-level constraints are read in turn, with the
-clocks propagated once both levels have a tree. Reports per mode and corner
-are kept with the worst paths.
+clocks propagated once both levels have a tree. The Liberty is the one that
+sign-off reads, the flow platform's copy where it has one. The check fails
+when more than 500 drivers have no parasitics, since the SPEF files then
+belong to another layout. Reports per mode and corner are kept with the worst
+paths.
 
 **Clock check.** In the flat session, each register's clock arrival is read at
 both corners. Groups are the top and each slice. In func the skew counts
 flops and SRAM clock pins, and the means count flops, because the SRAM clocks
 are tapped early on purpose. In shift the skew counts the scan flops of each
 group, and the gap runs from one group's latest arrival to the next group's
-earliest, slice 3 to the top's edge of the next cycle included. The check
+earliest, slice 3 to the top's edge of the next cycle included. Skew is the
+spread of the arrivals at one corner, and the span with the 5% derate on
+both sides is printed beside it; the gaps take the derated arrivals. The check
 fails at once when either level has no clock tree.
 
 **Area check.** Hold cells are the repair's cells named ``hold`` and every
@@ -137,8 +151,12 @@ follows its current, each mode's drops are scaled by the basis over that
 mode's computed power, and the two levels' worst drops are added. The voltage
 files and summaries of both modes are kept in the check's folder.
 
-Results on the current layouts
-------------------------------
+Results on the placed top
+-------------------------
+
+These were the checks' first runs. The runs on the final layouts of both
+levels, and what they changed, are in the record *Project checks on the
+final layouts*.
 
 The slice had reached its final stage, with extracted parasitics, and the top
 its placement, laid out on an earlier slice abstract. The figures come from

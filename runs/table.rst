@@ -247,3 +247,39 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 908,519 cells and 4 slices
      - top_clock_tree, top_route, top_signoff
+   * - Top, setup margin 0.25, 0.1 ns more test-mode hold into every slice
+     - global route, stopped before detailed routing
+     - 0.028 (flow)
+     - 0.00
+     - -0.007 (flow)
+     - not recorded
+     - not routed
+     - not recorded
+     - final_checks
+   * - Top, broadcast hold against slice 3 alone, scan inputs out of capture
+     - GDS, flat timing and clock checks
+     - 0.125 (flow), -0.135 (flat, kit Liberty)
+     - 0.00
+     - 0.080 (flow), -0.066 (flat, kit Liberty)
+     - not recorded
+     - 0
+     - 913,750 cells and 4 slices
+     - final_checks
+   * - Top, 0.05 ns more hold into each slice, 0.1 ns at the outputs
+     - GDS, whole sign-off FAIL (electrical, constrained, record)
+     - 0.094 (flow), 0.439 (sign-off)
+     - 0.00
+     - 0.080 (flow), met (sign-off)
+     - not recorded
+     - 0
+     - 923,348 cells and 4 slices
+     - final_checks
+   * - Top, 15% capacitance margin, only the scan inputs' hold out of capture
+     - GDS, whole sign-off (record Final layouts)
+     - 0.075 (flow)
+     - 0.00
+     - 0.080 (flow)
+     - 628 edges, all with free tracks
+     - 0
+     - 919,044 cells and 4 slices
+     - final_checks
