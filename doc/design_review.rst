@@ -239,5 +239,91 @@ has run yet.
      - Port budgets in sign-off timing, and *Raintree-SBA integration notes*
      - Notes written, timing planned
 
+Review of change P1
+-------------------
+
+After the first full pass, the design as built was read against the
+requirements. Two findings led to one change of the parity banks' port A.
+
+* Rate. A parity drain read took the slices' command slot and the host beat
+  waited a cycle, so ingress had exactly 64 write slots in every 80 cycles.
+  The workload at seed 22 measured 81.97 cycles per stripe against 80.0
+  (``make rate-check``).
+* Dead logic. The top limited folds outstanding from issue to report (about
+  10 cycles) to 16, while a fold lives 2 to 4 cycles in the slice's table.
+  ``make inflight-proof`` showed at most 4 live entries and none above entry
+  4, so entries 5 to 15 and their issue-order logic never worked, and the
+  mutants in them survived every bench.
+
+Change P1 lets a write command share its cycle with a parity drain read. Port
+A serves the drain read first, then the oldest entry whose fold read is
+waiting, then a miss in the slice command register. A miss whose read can't
+issue waits in its pending entry. The top holds a copy of the table's control
+and holds ingress only when the table would overflow. The change was reviewed
+once, by reading the requirements, the specification, the microarchitecture
+and the change. That review found no case in which the change loses or
+double-counts a fold, and it reported the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - P1-1
+     - Depth 16, drive ready. Cycles 0 to 15 carry a parity burst while 16
+       misses wait. From cycle 16 port A serves one read a cycle, and a served
+       entry stays live 4 more cycles, so about 11 reads still wait when
+       stripe R's last beat (a miss) arrives at cycle 30 and the host stops.
+       R's first drive beat comes about 34 cycles after its last host beat,
+       against the interface's 23.
+     - Medium
+     - The bound becomes 23 cycles plus one for each fold read waiting ahead
+       (at most the depth less one), in *Raintree-SBA interface*, section
+       Drive egress and completions.
+     - The top bench's drain-latency check, which reads the waiting count
+       from the top's table copy
+     - Pending RTL
+   * - P1-2
+     - Idle block, one miss. If only live entries could use port A, the
+       command in the slice command register would read in stage 4 and commit
+       at the start of stage 9, against the 8 cycles of the requirements.
+     - Medium
+     - A miss in stage 3 takes port A itself when no drain read and no older
+       waiting read want it, and its entry opens with the read issued.
+     - The slice bench's uncontended-fold timing, and the top bench's fold
+       latency check
+     - Pending RTL
+   * - P1-3
+     - Depth 8, members sent one after another. A registered count from the
+       slice holds each command from issue to the report's return, about 9
+       cycles against 4 of table life, so ingress takes about 8 beats per 9
+       cycles and stops during the burst, under 60 beats per 80 cycles.
+     - Medium
+     - The top models the slice table's allocation and retirement with the
+       same control logic, fed with the same commands ahead of the slices.
+     - ``make inflight-proof`` (no overflow for any host input), the
+       parity-pipeline model's full-table hold, ``make rate-check``
+     - Pending RTL
+   * - P1-4
+     - Under exact modelling, 16 reads waiting after a burst plus about 4
+       entries in progress need about 20 entries, and port B order can leave
+       18 live at depth 16. Each entry adds about 81 flops and about
+       7,000 µm². At depth 22 the 8 chains hold about 459 flops each, over
+       450.
+     - Medium
+     - Depth derived from the burst and the port B order, checked by a reach
+       cover on every entry, chosen nearest the planned slice size with
+       chains at or under 450, and the slice and top outlines derived again
+       from it (*Raintree-SBA specification*, section In-flight parity
+       table).
+     - ``make inflight-proof`` reach covers, the depth runs in the
+       specification, the area check
+     - Pending RTL
+
 Weaknesses found later by reasoning, and not yet reviewed, are listed in
 *Raintree-SBA specification*, section Open points.

@@ -234,8 +234,8 @@ and beat.
 * The beat carries the tag of a stripe that has received all 64 beats and has
   not completed. It waits until that stripe has completed and then opens a new
   stripe under the same tag.
-* A parity drain read takes the slices' command slot in that cycle, or the
-  slices' write queues or in-flight parity table are full (see Flow control).
+* The slices' write queues are full, or the beat's parity fold would open an
+  entry of the in-flight parity table while every entry is live.
 
 ``host_ready`` is driven from a register, so it can fall one cycle after the
 condition arises. The block holds the beat that arrived in that cycle in its
@@ -258,8 +258,9 @@ Aborted stripes
 An aborted stripe keeps its table entry and tag, and every later beat with its
 tag is accepted and dropped, until software releases it with
 ``CMD.RELEASE``. Its segment slots are freed once all folds that it started
-have committed. Its parity slot and table entry are freed by the release, or
-once those folds have committed if the release comes first.
+have committed. Its parity slot and table entry are freed once the release
+has come and every fold that it started has committed, in whichever order
+the two happen.
 Software must see that the host has stopped sending the stripe before it
 releases the tag, and can then have the host send the stripe again from the
 start.
@@ -280,10 +281,13 @@ Beats of different stripes never interleave. The parity beat is the XOR of
 the four data beats of the same number.
 
 The first drive beat of a stripe transfers at most 23 ``core_clk`` cycles
-after its last host beat, if no other stripe is draining or waiting to drain,
-``drv_ready`` stays high, and no further host beat is taken in that time.
-Host beats taken in that time can add cycles, because their folds compete for
-the parity banks' write ports.
+after its last host beat, plus one cycle for each parity fold read that is
+waiting in the in-flight table when that beat is taken, if no other stripe is
+draining or waiting to drain, ``drv_ready`` stays high, and no further host
+beat is taken in that time. Fold reads wait only after a parity drain burst,
+and at most ``SBA_INFLIGHT_ENTRIES`` - 1 of them can be ahead. Host beats
+taken in that time can add cycles, because their folds compete for the parity
+banks' ports.
 
 The drive returns one completion per segment, members 0 to 4. A completion is
 accepted (``cpl_ready`` high) in every cycle in which the core domain is not in
@@ -303,9 +307,9 @@ Sustained rate
 ~~~~~~~~~~~~~~
 
 With ``drv_ready`` always high and the host always ready to send, the block
-moves one stripe per 80 cycles, bounded by its 80 egress beats. Ingress is
-at its limit too, because the 16 parity drain reads of a stripe take 16 of
-every 80 command slots from the 64 host beats. The figure is
+moves one stripe per 80 cycles, bounded by its 80 egress beats. Ingress
+carries a stripe's 64 beats in 64 of those 80 cycles, because parity drain
+reads share cycles with write commands. The figure is
 measured at the drive port as the cycles between the first beat of stripe k
 and that of stripe k+32, divided by 32, in steady state. It must be at most
 80.0.
@@ -326,8 +330,8 @@ Meeting on one resource
    * - Ingress write and egress read on one data bank in one cycle
      - The read goes first; the write waits in the bank's write queue.
    * - Fold read and parity drain read on one parity port
-     - The drain read goes first; the beat waits (``host_ready`` low for that
-       cycle's command slot).
+     - The drain read goes first. The beat is taken, and its fold read waits
+       in the in-flight table until port A is free, oldest first.
    * - A completion and the drain of the same segment
      - A completion that arrives before the segment has left in full is
        dropped as ``BAD_CPL``. This includes a completion taken in the cycle

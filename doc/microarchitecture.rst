@@ -156,12 +156,12 @@ crosses the boundary without a register at each end.
 Timing of the command bus
 -------------------------
 
-The top can issue a write command and a data read command in the same cycle,
-on their own buses. A parity read command never goes with a write command,
-because a write command's fold read and a parity drain read would both use the
-parity bank's port A in the same cycle. The top's arbitration gives the cycle
-to the parity read, so ingress has 64 write slots in every 80 cycles, exactly
-what one stripe per 80 cycles needs.
+The top can issue a write command and a read command, data or parity, in the
+same cycle, on their own buses. When a parity drain read and a write
+command's fold read want the parity bank's port A in one cycle, the drain
+read takes the port and the fold read waits in its pending entry of the
+in-flight table. Ingress therefore has all 80 command slots of a stripe, 16
+more than one stripe per 80 cycles needs.
 
 Host beat to committed fold, without contention. A stage is the cycle in
 which the named register holds the beat or its effect:
@@ -184,7 +184,8 @@ which the named register holds the beat or its effect:
    * - 3
      - slice command register
      - match against the in-flight table; a miss drives the parity read on
-       port A; the data bank serves a read or the oldest queued write
+       port A unless a drain read or a waiting read takes it; the data bank
+       serves a read or the oldest queued write
    * - 4
      - in-flight entry (hit or first)
      - SRAM access time; write register for port B loaded from the entry
@@ -200,8 +201,9 @@ which the named register holds the beat or its effect:
      - the miss's write lands at the end of this cycle
 
 A fold has committed when its write has landed: by the start of stage 6 for a
-hit or a first-member beat, and of stage 8 for a miss, which is the
-specification's bound of 8 cycles from the host beat. A read command sampled
+hit or a first-member beat, and of stage 8 for a miss that reads in stage 3,
+which is the specification's bound of 8 cycles from the host beat. A miss
+whose read waits commits one cycle later for each cycle it waits. A read command sampled
 into the slice command register in stage 3 gives ``rd_lane`` from the lane
 output register in stage 6, 3 cycles after the slice sampled it. The credit
 loop from a read issued in stage 0 to its beat leaving the egress buffer is
@@ -231,17 +233,22 @@ In-flight parity table
 ----------------------
 
 The table has ``SBA_INFLIGHT_ENTRIES`` entries. Each holds a parity word
-address, a 64-bit value, and the flags pending (waiting for the bank word),
-dirty (a fold since the write was issued) and writing (a write is in flight).
-A parity word has at most one live entry.
+address, a 64-bit value, a count of folds not yet carried by a write, and the
+flags pending (waiting for the bank word), read waiting (its bank read not yet
+issued) and writing (a write is in flight). A parity word has at most one live
+entry.
 
 * A write command is compared with every live entry.
 * On a match the entry's value is XORed with the lane and written back into
   the same entry in that cycle, and the entry becomes dirty.
 * On a miss with ``wr_first`` the lane opens a new entry, dirty.
-* On a miss without ``wr_first`` the lane opens a pending entry and reads the
-  parity word on port A. The bank word is XORed into the entry once, when it
-  returns. Hits in between fold into the entry as usual.
+* On a miss without ``wr_first`` the lane opens a pending entry, which needs
+  the parity word from port A. Port A serves, in order, a parity drain read,
+  the oldest entry whose read is waiting, and then this miss. A miss that gets
+  the port reads in stage 3 and its entry opens with the read issued;
+  otherwise the entry opens with its read waiting. The bank word is XORed into
+  the entry once, two cycles after its read issues. Hits in between fold into
+  the entry as usual.
 * An entry that is dirty and not pending issues a write of its current value on
   port B and clears dirty; when the write lands, the entry retires unless it is
   dirty again, in which case it writes again. One write is issued per cycle,
@@ -249,7 +256,9 @@ A parity word has at most one live entry.
 * Each landed write reports ``st_fold_valid`` with the parity slot and the
   number of folds it carried that no earlier write had carried.
 * The engine never reads a parity word on port A in the cycle in which port B
-  writes it, because a word with a live entry is never read.
+  writes it. A pending entry is never eligible to write, and a drain reads
+  only a stripe whose folds have all committed, so a word being written has
+  no read outstanding.
 
 These rules of the table were settled by the parity-pipeline model:
 
@@ -265,12 +274,15 @@ These rules of the table were settled by the parity-pipeline model:
 * The top queues a stripe for drain from folds reported as committed, never
   from folds issued.
 
-The top counts outstanding folds as folds issued less folds reported by slice
-0, and issues a write command only while that count is below
-``SBA_INFLIGHT_ENTRIES``. Each live entry holds at least one uncommitted fold,
-so the slice table cannot overflow. The count includes the command and report
-pipelines (about 10 cycles at one beat a cycle), so with 16 entries the host
-never waits on it, and with 8 it does.
+The top holds a copy of the table's control logic, the same module without
+the 64-bit values, in ``host_ingress``. It is fed in stage 0 with the write
+commands and parity drain reads that the slices will see in stage 3, so in
+every cycle it holds the state that the slices' tables will hold three cycles
+later. A beat whose command would miss while every modelled entry is live is
+held (``host_ready`` low), so the slices' tables never overflow. A hit or a
+beat that finds a free entry never waits. The copy also gives the number of
+fold reads waiting, which sets the drain-latency bound in *Raintree-SBA
+interface* (section Drive egress and completions).
 
 Top pipeline and tables
 -----------------------
@@ -287,8 +299,8 @@ Top pipeline and tables
   per slot (drive, fold).
 * ``drain_sched``: FIFO of ready stripes, the 80-read sequence, credits equal
   to the egress buffer's free entries less reads in flight. It issues a read
-  command in stage 0 when it has a credit; parity reads take the command slot
-  from ingress.
+  command in stage 0 when it has a credit. Parity reads go beside ingress's
+  write commands.
 * ``drive_egress``: return spine register, east capture, 16-beat buffer with
   a sideband FIFO of tags, output register, and the completion port.
 * ``apb_regs``: APB3 slave, ``CTRL``, ``IRQ_MASK``, the mirror, and the

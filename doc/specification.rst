@@ -202,18 +202,21 @@ macros at ``{parity slot, beat}``. Port A reads and port B writes.
      - 128
      - against 160 port-cycles (two ports for 80 cycles)
 
-Port A carries 64 accesses in 80 cycles and port B 64. A fold read and a
-drain read can't share port A in one cycle, and the drain read goes first. The
-top gives the slices' command slot to the parity read and holds that cycle's
-ingress beat (``host_ready`` low) for one cycle, because a fold read only
-starts from a write command that misses. Data reads go to the data banks and
-may share a cycle with a write command.
+Port A carries 64 accesses in 80 cycles and port B 64. Port A serves, in each
+cycle, the parity drain read first, then the oldest entry of the in-flight
+table whose fold read is waiting, then a miss in the slice command register.
+A write command may share its cycle with a parity drain read. Its fold read,
+if it misses, then waits in its pending entry, and later folds to that word
+hit the entry as usual. The bank word is XORed in once, when its read
+returns. Ingress therefore keeps all 80 command slots of a stripe, and the
+host waits only when the in-flight table would overflow (section In-flight
+parity table).
 
-This order protects egress, which sets the rate. With fold reads first, a run
-of 48 misses (members sent one after another) would hold back the parity
-reads, empty the egress buffer and cost egress up to 16 cycles per stripe.
-With drain reads first the cost moves to ingress, which has 16 idle slots per
-stripe at the target rate.
+The drain read goes first because egress sets the rate. With fold reads
+first, a run of 48 misses (members sent one after another) would hold back
+the parity reads, empty the egress buffer and cost egress up to 16 cycles per
+stripe. With drain reads first the cost moves into the table, whose depth
+covers the waiting reads of one parity burst.
 
 The two-port macro has no same-address protection. A word with a live entry
 is not read, so port A can't read the word that port B is writing, and a
@@ -260,35 +263,43 @@ Folds into one parity word follow back to back through a one-cycle loop:
 address match against all live entries, the forwarding select, and the XOR
 into the entry. Pipelining can't remove this hazard, because a fold stays
 outstanding until its write lands. The table depth ``INFLIGHT_ENTRIES``
-(``SBA_INFLIGHT_ENTRIES``) is therefore set by the fold window.
+(``SBA_INFLIGHT_ENTRIES``) is therefore set by how long entries live.
 
 From the stage table in *Raintree-SBA microarchitecture* (section Timing of
 the command bus), a fold without contention has committed by the start of
 stage 6 for a hit or a first fold and of stage 8 for a miss, so at most 8
-cycles after its host beat. The top limits outstanding folds, counted as folds
-issued less folds reported by slice 0, to ``INFLIGHT_ENTRIES``. Its count also
-spans the report's way back (``st_fold_valid`` and the top's register), so a
-fold stays in the count for about 10 cycles.
+cycles after its host beat. A miss in the slice command register reads port
+A in that cycle when no drain read and no waiting read want it, so an
+uncontended miss keeps this bound. A miss that finds port A busy waits in its
+pending entry, and commits one cycle later for each read served ahead of it.
 
-.. list-table::
-   :header-rows: 1
+The top holds a copy of the table's control (addresses, live, pending, read
+waiting, writing, fold counts, age order, allocation and retirement), fed with
+the same write commands and parity drain reads a fixed number of cycles before
+the slices see them. The slices' decisions never depend on lane data, so the
+copy is exact, and the top holds a host beat only when it would open an entry
+while every entry is live. A count of folds from issue to report would not do,
+because it holds each fold for about 10 cycles against 2 to 5 cycles of real
+table life, and would stop ingress during every parity burst.
 
-   * - Depth
-     - Effect (estimate)
-   * - 8
-     - Accepted. The count reaches its limit after 8 beats in a row, ingress
-       drops to about 8 beats per 10 cycles, and the stripe rate falls.
-   * - 16
-     - Planned. About 10 folds are outstanding at one beat per cycle, which
-       leaves 6 entries for write-port contention and rewrites, so the host
-       does not wait on the count.
-   * - 24
-     - Accepted. Wider match and forwarding select in the one-cycle loop, with
-       no gain in rate.
+The depth follows from the parity burst. A stripe's 16 parity drain reads
+take port A for 16 cycles in a row. With the host sending a beat every cycle
+and every beat a miss (members 1 to 3 sent one after another), 16 entries
+open with their reads waiting. About 4 entries are already in progress when
+the burst starts (a hit or first fold lives 2 to 4 cycles, an uncontended
+miss 5). After the burst port A serves one waiting read per cycle, oldest
+first, and a served entry stays live 4 more cycles while its bank word
+returns and its write lands. Writes leave on port B one per cycle in order of
+opening, so an entry whose fold arrives during its own write stays live for a
+second write. The host therefore never waits at about 20 entries, and at 16
+the table can fill during a burst.
 
-An entry holds an 8-bit address, a 64-bit value and its flags, about 76
-flops. At 16 entries the table is about 1,200 flops of the slice. The RTL must
-work at any depth from 8 to 24. Only the planned depth is run in the bench.
+Each entry holds an 8-bit address, a 64-bit value and its flags, about 81
+flops and about 7,000 µm² placed, about 0.45% of the slice core. The slice's
+scan chains (8) must stay at or under 450 flops each. The RTL works at any
+depth from 8 to 24. Among the depths at which the host never waits on the
+table in the workload, the one nearest the planned 14,000 cells per slice is
+chosen.
 
 Egress
 ------
