@@ -296,6 +296,7 @@ include flow/sba_top/top.mk
 include tools/own_checks.mk
 include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
+include scripts/handoff.mk
 
 # Continuous integration: function at both levels, the slice through
 # placement with its checks, and the top's constraints on its netlist
