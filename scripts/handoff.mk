@@ -36,4 +36,4 @@ handoff:
 	    --signoff-config signoff/sba_slice.toml --signoff-config signoff/sba_top.toml \
 	    --signoff-report sba_slice $(BUILD)/signoff/sba_slice/report.json \
 	    --signoff-report sba_top $(BUILD)/signoff/sba_top/report.json \
-	    --ir-results $(OWN_IR) --ir-workload-report $(OWN_WORKLOAD_REPORT) --ir-activity $(OWN_FUNC_ACTIVITY)
+	    --pins-def $(TOP_DEF) --ir-results $(OWN_IR) --ir-workload-report $(OWN_WORKLOAD_REPORT) --ir-activity $(OWN_FUNC_ACTIVITY)

@@ -77,6 +77,37 @@ def ir_log(name):
     return "top_shift.log" if name.endswith(".vsrc") else name
 
 
+def pin_table(def_file):
+    """Signal pins of a layout by port, edge and layer."""
+    text = Path(def_file).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    width, height = (int(value) for value in re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M).groups())
+    start = text.index("\nPINS ")
+    ports = {}
+    for entry in text[start:text.index("\nEND PINS", start)].split(";")[1:]:
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name or "+ SPECIAL" in entry:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if not layer or not place:
+            raise SystemExit(f"FAIL: {def_file}: pin {name.group(1)} has no layer or place")
+        x, y = (int(value) for value in place.groups())
+        edges = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(edges, key=edges.get)
+        port = re.sub(r"\\?\[\d+\\?\]$", "", name.group(1))
+        row = ports.setdefault((edge, port), {"layers": {}, "along": []})
+        row["layers"][layer.group(1)] = row["layers"].get(layer.group(1), 0) + 1
+        row["along"].append((y if edge in ("west", "east") else x) / units)
+    lines = [f"# signal pins of {def_file}, die {width / units:.2f} x {height / units:.2f} um",
+             "# along: y for the west and east edges, x for the north and south edges",
+             "edge\tport\tpins\tlayers\talong_um"]
+    for (edge, port), row in sorted(ports.items()):
+        layers = " ".join(f"{layer}:{count}" for layer, count in sorted(row["layers"].items()))
+        lines.append(f"{edge}\t{port}\t{len(row['along'])}\t{layers}\t{min(row['along']):.2f}-{max(row['along']):.2f}")
+    return "\n".join(lines) + "\n"
+
+
 def make_state(make, target):
     """Whether make would rebuild a view for this checkout."""
     result = subprocess.run([make, "-q", "--no-print-directory", target], capture_output=True, text=True)
@@ -96,8 +127,15 @@ def main():
     parser.add_argument("--ir-results", required=True)
     parser.add_argument("--ir-workload-report", required=True)
     parser.add_argument("--ir-activity", required=True)
+    parser.add_argument("--pins-def", required=True)
     parser.add_argument("--make", default="make")
     args = parser.parse_args()
+
+    # Remove the earlier hand-off, so that a failed run never leaves one behind
+    out = Path(args.out)
+    partial = out.with_name(out.name + ".partial")
+    shutil.rmtree(out, ignore_errors=True)
+    shutil.rmtree(partial, ignore_errors=True)
 
     # Gather every source file first, so that nothing is copied from a partial build
     views = [(dest, Path(source), target, log, True) for dest, source, target, log in args.view]
@@ -117,11 +155,11 @@ def main():
             constraints.append((path, f"sourced by {Path(sdc).name}"))
 
     missing = [(dest, source, target) for dest, source, target, _, _ in views if not source.is_file()]
+    if not Path(args.pins_def).is_file():
+        missing.append(("reports/pins.txt", Path(args.pins_def), "finish-top"))
     for dest, source, target in missing:
         print(f"handoff: missing {source} for {dest}, made by make {target}")
-    # Remove an earlier hand-off too, so that it is never taken for this one
     if missing:
-        shutil.rmtree(args.out, ignore_errors=True)
         print(f"FAIL: {len(missing)} of {len(views)} views missing, so no hand-off was written")
         return 1
 
@@ -135,16 +173,14 @@ def main():
             signed.setdefault(path, []).append((level, digest))
 
     # Copy into a fresh folder, then put it in place
-    out = Path(args.out)
-    partial = out.with_name(out.name + ".partial")
-    shutil.rmtree(partial, ignore_errors=True)
     rows = []
     for dest, source, target, log, judged_by_make in views:
         print(f"handoff: {dest} from {source}")
         (partial / dest).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, partial / dest)
         state = make_state(args.make, str(source)) if judged_by_make else "-"
-        rows.append((dest, source, f"make {target}", f"{log} {stamp(log)}" if Path(log).is_file() else f"{log} (no log)", state))
+        rows.append((dest, source, f"make {target}", f"{log} {stamp(log)}" if Path(log).is_file() else f"{log} (no log)", state,
+                     partial / dest))
 
     changed = set(git("status", "--porcelain", "--untracked-files=no", "--", "constraints").splitlines())
     seen = set()
@@ -157,7 +193,13 @@ def main():
         (partial / dest).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(sdc, partial / dest)
         state = "modified" if any(line.endswith(sdc) for line in changed) else "committed"
-        rows.append((dest, Path(sdc), role, "checkout", state))
+        rows.append((dest, Path(sdc), role, "checkout", state, partial / dest))
+
+    # List the top's signal pins by edge and layer
+    print(f"handoff: reports/pins.txt from {args.pins_def}")
+    (partial / "reports" / "pins.txt").write_text(pin_table(args.pins_def))
+    rows.append(("reports/pins.txt", Path(args.pins_def), "make handoff", f"{args.pins_def} {stamp(args.pins_def)}",
+                 make_state(args.make, args.pins_def), Path(args.pins_def)))
 
     # Add the block's IR summary, with the power basis that scales each mode
     print(f"handoff: ir/ir_basis.txt from the results in {ir_folder}")
@@ -174,7 +216,7 @@ def main():
     (partial / "ir" / "ir_summary_again.txt").unlink()
     if again != (partial / "ir" / "ir_summary.txt").read_text():
         raise SystemExit("FAIL: the IR check's summary table differs from its own results; run make ir-check again")
-    rows.append(("ir/ir_basis.txt", Path("scripts/own/ir_summary.py"), "handoff", "this run", "-"))
+    rows.append(("ir/ir_basis.txt", Path("scripts/own/ir_summary.py"), "make handoff", "this run", "-", None))
     print(f"handoff: IR {ir_verdict}")
 
     # Write the manifest
@@ -189,21 +231,21 @@ def main():
         *[f"# the SDC files source {path}, the sign-off command's SDC procedures, which are not part of the hand-off"
           for path in sorted(external)],
         "# make: current = make would not rebuild the view from this checkout, stale = it would",
-        "# signed off: the levels whose sign-off run read this exact file",
+        "# signed off: the levels whose sign-off run read this exact file, or the layout that a report was drawn from",
         "file\tbytes\tsha256\tsource\tmade by\trun\tmake\tsigned off",
     ]
-    for dest, source, made_by, run, state in rows:
+    for dest, source, made_by, run, state, judged_file in rows:
         digest = sha256(partial / dest)
-        judged = signed.get(str(source), [])
+        judged = signed.get(str(source), []) if judged_file else []
+        judged_digest = digest if judged_file == partial / dest else (sha256(judged_file) if judged else None)
         if not judged:
             signed_off = "-"
         else:
-            signed_off = ", ".join(level if level_digest == digest else f"not {level} (changed since)"
+            signed_off = ", ".join(level if level_digest == judged_digest else f"not {level} (changed since)"
                                    for level, level_digest in judged)
         lines.append("\t".join([dest, str((partial / dest).stat().st_size), digest, str(source), made_by, run, state, signed_off]))
     (partial / "manifest.tsv").write_text("\n".join(lines) + "\n")
 
-    shutil.rmtree(out, ignore_errors=True)
     partial.rename(out)
     stale = sum(1 for row in rows if row[4] in ("stale", "modified"))
     total = sum((out / row[0]).stat().st_size for row in rows)
