@@ -1,18 +1,131 @@
 Raintree-SBA integration notes
 ==============================
 
-Raintree-SBA is handed to the chip as one hard block, ``sba_top``, with an
-outline of about 4,820 x 1,640 µm (estimate). It holds four placements of the
-hardened slice ``sba_slice`` and 16 SRAMs. Host ingress enters on the west
-edge, drive egress and completions leave on the east edge, APB is on the north
-edge at the west end, and the clock, reset, test and MBIST pins are at the
-southwest corner. *Raintree-SBA specification* (section Floorplan) gives the
-pin counts per edge, and *Raintree-SBA interface* gives every port and
-register.
+Raintree-SBA is handed to the chip as one hard block, ``sba_top``. It holds
+four placements of the hardened slice ``sba_slice`` in a row along its north
+side and a spine of logic along its south edge, with 16 SRAMs inside the
+slices. Host ingress enters on the west edge, drive egress and completions
+leave on the east edge, APB enters on the north edge at the west end, and the
+clock, reset, test and memory test pins sit at the west end of the south
+edge. Supply enters at ten TopMetal2 taps on the north edge.
 
-This page lists what the chip must provide around the block. Nothing had been
-built or signed off when it was written, so check the results table in the
-README before you rely on a figure here.
+Figures marked *(final layouts)* come from the layouts of the record *Project
+checks on the final layouts*: both levels built by ``make signoff`` in a clean
+clone at commit a016ce6, with the top's sign-off and the project's checks
+rerun on the same layouts at commit 392074e. A new layout of either level
+replaces them, and the hand-off manifest names the layout behind every file.
+Figures without the mark are fixed by the specification or the RTL.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the finished layouts into
+``build/handoff`` and writes ``manifest.tsv`` beside them. The manifest gives
+every file's size and SHA-256, the commit of the checkout and whether it had
+uncommitted changes, the make target and log of the run that made the file,
+whether make would rebuild the file from that checkout, and which level's
+sign-off read that exact file. The target builds nothing. When a view is
+missing it names the target that makes it and stops without writing a
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+     - Made by
+   * - ``gds``
+     - ``sba_top.gds`` with the four slices, SRAMs and cells merged in, and
+       ``sba_slice.gds``
+     - ``make finish-top``, ``make finish-slice``
+   * - ``lef``
+     - ``sba_slice.lef``, the slice abstract
+     - ``make abstract-slice``
+   * - ``lib``
+     - ``sba_slice_slow.lib``, ``_typ`` and ``_fast``, timing models of the
+       slice at the three corners
+     - ``make views-slice``
+   * - ``netlist``
+     - ``sba_top.v`` and ``sba_slice.v``, the final gate netlists with the
+       scan chains stitched; ``u_slice0`` to ``u_slice3`` in the top are
+       instances of ``sba_slice``
+     - ``make finish-top``, ``make finish-slice``
+   * - ``spef``
+     - ``sba_top_slow.spef``, ``_typ`` and ``_fast``, and the same for
+       ``sba_slice``, extracted as sign-off extracts
+     - ``make spef-top``, ``make views-slice``
+   * - ``sdc``
+     - The four mode files of each level (func, shift, capture, mbist)
+       exactly as the sign-off configurations list them, and the files that
+       they source
+     - the checkout
+   * - ``ir``
+     - Static IR reports of both levels in func and shift, the summed table
+       and its power basis (``ir_basis.txt``)
+     - ``make ir-check``
+   * - ``reports``
+     - Signal pins by edge and layer (``pins.txt``), clock arrivals and
+       stagger gaps (``clock_check.txt``), and the sign-off report of each
+       level
+     - ``make handoff``, ``make clock-check``, sign-off
+
+The hand-off holds no abstract or timing model of ``sba_top`` itself. Time
+the block flat from its netlists and SPEF files, with the slice's Liberty for
+``u_slice0`` to ``u_slice3``.
+
+The SDC files source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), which are not part of the hand-off. Their one
+procedure in use, ``at_mean_arrival CLOCK``, returns ``-clock CLOCK`` and,
+once the clock tree is built, a ``-reference_pin`` at the register whose
+arrival lies nearest the mean of the clock's registers in the top. If you
+read the files without it, define ``at_mean_arrival`` to return
+``-clock CLOCK``, and add the mean arrival of the table under Clocks to each
+input delay and subtract it from each output delay of that clock.
+
+Outline and pins
+----------------
+
+The die is 4,919.04 x 1,732.92 µm and each slice 1,194.72 x 1,341.90 µm
+*(final layouts)*. Signal pins use Metal2 to Metal5 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position *(final layouts)*
+   * - west
+     - ``host_*``
+     - 280
+     - Metal3 189, Metal5 91
+     - y = 81.9 to 301.1 µm
+   * - east
+     - ``drv_*``, ``cpl_*``
+     - 302
+     - Metal3 215, Metal5 87
+     - y = 15.5 to 282.7 µm
+   * - north
+     - ``apb_*``, ``irq``
+     - 84
+     - Metal2 44, Metal4 40
+     - x = 4.3 to 55.2 µm
+   * - south, west end
+     - clocks, resets, ``test_mode``, ``scan_*``, ``shift_clk_*``,
+       ``mbist_*``
+     - 100
+     - Metal2 56, Metal4 44
+     - x = 4.3 to 239.5 µm
+   * - north
+     - ``VDD``, ``VSS``
+     - 5 taps each
+     - TopMetal2
+     - see Supply
+
+``reports/pins.txt`` in the hand-off gives each port's pin count, layers and
+span. The block draws its supply buses and straps on TopMetal2 and its
+signals on Metal1 to TopMetal1, so you must route nothing over it.
 
 Clocks and port timing
 ----------------------
@@ -20,32 +133,80 @@ Clocks and port timing
 .. list-table::
    :header-rows: 1
 
-   * - Clock input
+   * - Clock
+     - Port
      - Frequency
-     - Used in
+     - Mean arrival at the top's registers, slow / typical / fast
+       *(final layouts)*
    * - ``core_clk``
+     - ``core_clk``
      - 120 MHz
-     - functional operation and MBIST
-   * - ``apb_pclk``
+     - 3.829 / 2.387 / 1.574 ns
+   * - ``apb_clk``
+     - ``apb_pclk``
      - 50 MHz, asynchronous to ``core_clk``
-     - functional operation and MBIST
-   * - ``shift_clk_top``, ``shift_clk_s0`` to ``shift_clk_s3``
+     - 3.967 / 2.457 / 1.650 ns
+   * - ``shift_clk_top``
+     - ``shift_clk_top``
      - 50 MHz
-     - scan shift and capture
+     - 3.825 / 2.378 / 1.572 ns
+   * - ``shift_clk_s0`` to ``shift_clk_s3``
+     - same names
+     - 50 MHz
+     - ports count from the edge at the pin
 
-Port budgets count from the block's mean clock arrival at its registers, not
-from the clock pin. The block's five clock branches are balanced to one
-insertion delay, of at most 5.1 ns from the ``core_clk`` pin to the far
-slice's SRAMs at the slow corner. You must therefore balance the chip's clock
-tree to that insertion delay, so that the registers on the chip side of each
-port see the same clock edge as the block's registers. The same holds for
-``apb_pclk``, and for the tester's data edges against ``shift_clk_top``. The
-slices' scan ports are the exception, as described under the tester waveform
-below. The measured insertion is in ``runs/own_checks.rst``. The port budgets themselves are in *Raintree-SBA specification*
-(section Timing budgets).
+The mean arrivals are the top's sign-off figures (``clock_arrival_*``). The
+five branches of ``core_clk`` are balanced to one insertion. The slices' means
+lie 0.146 ns or less from the top's at the slow corner, and the latest
+arrival at the far slice's SRAMs is 3.678 ns at the slow corner and
+1.744 ns at the fast one, against the specification's 5.1 ns
+(``make clock-check``, *final layouts*).
 
-Shift clocks and the tester waveform
-------------------------------------
+Port delays count from the block's mean clock arrival, not from the clock
+pin. You must balance the chip's clock tree so that the chip's registers at
+each port see their clock at the block's clock pin plus the mean arrival
+above, at every corner. The budgets themselves are in *Raintree-SBA
+specification* (section Timing budgets) and in the SDC files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Reference
+   * - ``host_*``, ``drv_*``, ``cpl_*``, ``mbist_*``, idle ``scan_in_top``,
+       ``scan_in_slice`` and ``scan_out_*``
+     - func, mbist
+     - ``core_clk``
+     - mean arrival
+   * - ``apb_*``, ``irq``
+     - func, mbist
+     - ``apb_clk``
+     - mean arrival
+   * - every functional port, ``scan_in_top``, ``scan_out_top``
+     - shift, capture
+     - ``shift_clk_top``
+     - mean arrival
+   * - ``scan_en``, ``core_rst_n``, ``apb_presetn``
+     - capture
+     - ``shift_clk_top``
+     - mean arrival
+   * - ``scan_in_slice``
+     - shift
+     - ``shift_clk_s3``
+     - edge at the pin
+   * - ``scan_out_s0`` to ``scan_out_s3``
+     - shift, capture
+     - ``shift_clk_s0`` to ``shift_clk_s3``
+     - edge at the pin
+
+Every input is driven by ``sg13g2_buf_4`` and every output sees 20 fF in the
+constraints, so your drivers and loads must be no weaker and no heavier. In
+scan test ``core_clk`` and ``apb_pclk`` must be held low.
+
+Scan test
+---------
 
 The block shifts in five groups (the top and slices 0 to 3), each on its own
 shift clock, so that no two groups switch together. The chip must bring the
@@ -76,13 +237,62 @@ aligns them.
      - aligned
 
 Pad and tester skew between any two of these inputs must stay within 0.2 ns
-at the block's pins. The block uses the rest of the 1 ns between its 3.0 ns
-minimum gap and the 4 ns spacing.
+at the block's pins. The block uses the rest of the 1 ns between the 3.0 ns
+minimum gap and the 4 ns spacing. The narrowest gap measured is 3.444 ns at
+the slow corner and 3.603 ns at the fast one (``make clock-check``,
+*final layouts*).
 
-A pattern is applied in four steps:
+The edges are not made on chip because sg13g2 delay cells are 2.24 times
+slower at the slow corner than at the fast one. A delay chain that gives 4 ns
+steps at one corner gives steps that either overlap or wrap past the 20 ns
+period at the other, and a faster reference clock would change the 50 MHz
+shift clock.
+
+Chains
+~~~~~~
+
+Chain j of the top runs from ``scan_in_top[j]`` to ``scan_out_top[j]``.
+Chain k of every slice takes ``scan_in_slice[k]``, and slice n's copy ends at
+``scan_out_sn[k]``, so the four slices shift the same stimulus and return
+their own responses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Chains
+     - Scan inputs
+     - Scan outputs
+     - Flops *(final layouts)*
+     - Longest chain *(final layouts)*
+   * - top
+     - ``shift_clk_top``
+     - 24
+     - ``scan_in_top[23:0]``
+     - ``scan_out_top[23:0]``
+     - 9,368
+     - 391
+   * - slice n (0 to 3)
+     - ``shift_clk_sn``
+     - 8
+     - ``scan_in_slice[7:0]``, shared
+     - ``scan_out_sn[7:0]``
+     - 3,054 each
+     - 382
+
+The block has 56 chains and 21,584 scan flops. A pattern therefore shifts for
+391 cycles, 7.82 µs at 50 MHz *(final layouts)*. Every chain lies inside one
+group, so no chain crosses the stagger.
+
+Tester waveform and protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold ``test_mode`` at 1 for the whole test. A pattern is applied in four
+steps:
 
 1. Shift with ``scan_en`` high and the staggered clocks, for as many cycles as
-   the longest chain (at most 450).
+   the longest chain.
 2. Lower ``scan_en`` in a tester cycle without clock pulses.
 3. Pulse all five clocks together once, at least 20 ns after the last group's
    last shift edge.
@@ -102,14 +312,9 @@ so their scan data counts from the shift clock's edge at the block's pin:
 * ``scan_out_top`` and ``scan_out_s0`` to ``scan_out_s3`` are strobed from
   15 ns after their group's edge until that group's next edge.
 
-The edges are not made on chip because sg13g2 delay cells are 2.24 times
-slower at the slow corner than at the fast one. A delay chain that gives 4 ns
-steps at one corner gives steps that either overlap or wrap past the 20 ns
-period at the other, and a faster reference clock would change the 50 MHz
-shift clock.
-
 In test mode the block's reset synchronizers are bypassed, so ``core_rst_n``
-must be under tester control and held high while the chains shift.
+and ``apb_presetn`` must be under tester control. Hold them high while the
+chains shift. In capture they are timed as data against ``shift_clk_top``.
 
 Resets
 ------
@@ -117,19 +322,22 @@ Resets
 The two resets are independent. While the logic behind a port is in reset,
 that port accepts no transfer.
 
-``core_rst_n`` may be asserted at any time. It clears all stripes, segments
-and folds in flight, stops a memory test, and keeps the APB registers. After
-its release the block is halted. ``host_ready`` stays low and completions are
-dropped as stale. To restart:
+``core_rst_n`` may be asserted at any time, without a clock. Each of the five
+groups releases it on the second ``core_clk`` edge after it rises. It clears
+all stripes, segments and folds in flight, stops a memory test, and keeps the
+APB registers. After its release the block is halted, so ``host_ready``
+stays low and completions are dropped as stale. To restart:
 
 1. Release ``core_rst_n``.
 2. Wait until the drive has no writes outstanding from before the reset.
-3. Write ``CMD.RESUME``. The host port opens again.
+3. Write ``CMD.RESUME``. The command reaches the core domain in about 10 APB
+   cycles, while ``STATUS.CMD_BUSY`` reads 1, and the host port opens again.
 
 The first ``CMD.RESUME`` after power-up is part of normal start-up.
 
 ``apb_presetn`` resets the APB domain alone (``CTRL``, ``IRQ_MASK`` and the
-status mirror). ``irq`` is low while it is asserted, and a command still
+status mirror), and the domain leaves reset on the second ``apb_pclk`` edge
+after it rises. ``irq`` is low while it is asserted, and a command still
 crossing to the core domain is dropped. Host and drive traffic go on.
 
 Host and drive rules
@@ -143,7 +351,8 @@ accept beats and return completions without waiting for more host traffic.
 
 The drive returns one completion per segment, after the segment has left the
 block in full. A completion that arrives earlier, or twice, is dropped and
-flagged in ``ERR.BAD_CPL``.
+flagged in ``ERR.BAD_CPL``. *Raintree-SBA interface* gives every rule at the
+ports and registers.
 
 Memory test
 -----------
@@ -154,64 +363,104 @@ is once all stripes have completed or been released, or after a core reset.
 1. Write ``CMD.MBIST_START``, or raise ``mbist_start`` (sampled on
    ``core_clk``). While a stripe holds an entry, the start is refused and
    ``ERR.MBIST_REFUSED`` is set.
-2. Wait for ``mbist_done``, about 5,200 core cycles (43 µs at 120 MHz).
+2. Wait for ``mbist_done``, which rises 5,131 ``core_clk`` cycles after the
+   start (42.8 µs at 120 MHz).
 3. Read ``mbist_fail``, or ``MBIST_RESULT`` for the failing SRAMs.
 4. Assert and release ``core_rst_n``, then write ``CMD.RESUME``.
 
-The test overwrites every SRAM, and the host port stays closed from the start
-of the test until the core reset. ``CTRL.MBIST_INJECT`` makes the test report
-the data bank 0 SRAMs as failing, to check the failure path.
+The cycle count was measured by ``make mbist-gates`` on the final netlists of
+both levels and by the bench's MBIST run on the RTL. The test overwrites
+every SRAM, and the host port stays closed from the start of the test until
+the core reset. ``CTRL.MBIST_INJECT`` makes the test report the data bank 0
+SRAMs as failing (``MBIST_RESULT`` = 0x1111), to check the failure path.
 
 Supply
 ------
 
-VDD and VSS each enter at five TopMetal2 taps on the north edge, which you
-connect to the chip's core ring. The block uses TopMetal2 for its supply
-buses and straps and Metal1 to TopMetal1 for signals, so the chip routes
-nothing over it.
-
-The block's static IR budget is 2% per rail at 1.25 times the larger of the
-sustained workload and shift at 50% toggle, counted from the taps. The drop
-in the chip's ring up to the taps comes on top and belongs to the chip's
-budget. The hand-off includes the block's IR reports for functional operation
-and for shift.
-
-Hand-off views
---------------
-
-The Makefile builds these views from a clean checkout. None had been built when
-this page was written.
+VDD and VSS each enter at five taps on the north edge, which you connect to
+the chip's core ring. Each tap is a TopMetal2 rectangle of 40.0 x 5.38 µm
+whose centre lies 2.69 µm inside the north edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - The top's layout, merged with the slice and the SRAM macros
-   * - LEF
-     - The top's abstract: outline, pins, supply taps and obstructions
-   * - Liberty
-     - Timing model of the top, at the slow and the fast corner
-   * - Netlist
-     - Verilog of the top and the slice, with the scan chains stitched
-   * - SPEF
-     - Parasitics of the top and the slice, at each corner
-   * - SDC
-     - One file per mode: func, shift, capture and mbist
-   * - IR reports
-     - Static drop of the top and the slice, in functional operation and in
-       shift
-   * - Slice abstract
-     - LEF and Liberty of ``sba_slice``
+   * - Net
+     - Tap centres, x from the west edge *(final layouts)*
+   * - ``VDD``
+     - 469.80, 1,504.52, 2,464.52, 3,439.24, 4,413.96 µm
+   * - ``VSS``
+     - 619.80, 1,594.52, 2,569.24, 3,589.24, 4,563.96 µm
 
-Slice abstract
-~~~~~~~~~~~~~~
+The block's static IR budget is 2% per rail at 1.25 times the larger of the
+sustained workload and shift at 50% toggle, counted from the taps. The IR
+analysis held all five taps of a net at the ideal supply voltage, so the ring
+must feed every tap and keep the taps of one net at one voltage. The drop in
+the ring up to the taps comes on top of the block's and belongs to the chip's
+budget.
 
-You need the slice abstract only to read the top's netlist with its hierarchy,
-where ``u_slice0`` to ``u_slice3`` are instances of ``sba_slice``. The slice
-is about 1,170 x 1,310 µm (estimate), with all 210 signal pins on its south
-edge. Its signals use Metal1 to Metal5, and its supply pins are TopMetal1
-straps, which the top joins to its TopMetal2 straps. The slice's Liberty
-times the top's paths to the slice ports. Paths inside the slice are checked
-in the slice's sign-off run and in a flat timing run across the hierarchy.
+.. list-table::
+   :header-rows: 1
+
+   * - Case *(final layouts)*
+     - Power
+     - Current per net at 1.2 V
+   * - Sustained workload (sign-off power of the workload run)
+     - 155.2 mW
+     - 129 mA
+   * - Shift at 50% toggle (IR analysis)
+     - 236.0 mW
+     - 197 mA
+   * - Functional at 10% activity per cycle (IR analysis)
+     - 332.0 mW
+     - 277 mA
+   * - IR basis: 1.25 x the larger of workload and shift
+     - 295.0 mW
+     - 246 mA
+
+Each mode's analysis is scaled to the basis, and the drops of the two levels
+are added. The worst is 18.74 mV (1.56%) on VSS in func and 15.05 mV (1.25%)
+on VDD in shift (``make ir-check``, *final layouts*). The largest drops lie at
+the west end of the spine, farthest from the taps. How the current divides
+among the taps was not analysed.
+
+Sign-off status
+---------------
+
+The block is not signed off. Both levels end SIGNOFF OPEN, with only items of
+``signoff/pending`` failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run *(final layouts)*
+     - Commit
+     - Verdict
+     - Open
+   * - ``signoff run signoff/sba_slice.toml``
+     - a016ce6
+     - OPEN, 28 checks passed
+     - mutants, 22 of 30 caught and 11 of 20 in control logic
+   * - ``signoff run signoff/sba_top.toml --record``
+     - 392074e
+     - OPEN, 28 checks passed
+     - mutants (23 of 30), and levels while the slice is open
+   * - ``make own-checks``, ``make group-paths``, ``make inflight-proof``
+     - 392074e
+     - all pass but flat timing
+     - flat timing in capture misses by 11 ps of setup on ``scan_en`` into
+       slice 1 and 9 ps of hold from the spine into slice 0, which sign-off
+       passes with the slices as timing models
+   * - ``make rate-check``
+     - 392074e
+     - FAIL
+     - 84.96 cycles per stripe for groups of 8 interleaved stripes and 81.97
+       for the workload at seed 22, against 80.0
+
+Timing in every mode at the slow, typical and fast corners, DRC of the main
+rules, LVS, antennas and the IR drop of each level pass in both sign-off runs.
+The kit's extra DRC rules were not run.
+
+The capture constraints changed at commit 392074e, after the top was laid out,
+so make takes the top's views as stale against later checkouts. The top's
+layout was not rebuilt for that change, and its sign-off at 392074e read the
+new constraints.
