@@ -282,11 +282,13 @@ double-counts a fold, and it reported the findings below.
        R's first drive beat comes about 34 cycles after its last host beat,
        against the interface's 23.
      - Medium
-     - The bound becomes 23 cycles plus one for each fold read waiting ahead
-       (at most the depth less one), in *Raintree-SBA interface*, section
-       Drive egress and completions.
-     - The top bench's drain-latency check, which reads the waiting count
-       from the top's table copy
+     - The bound becomes 23 cycles plus one for each entry live ahead of the
+       stripe's last fold (at most the depth less one), counted in the top's
+       copy of the table, in *Raintree-SBA interface*, section Drive egress
+       and completions. P1-R1 below widened the count from waiting reads to
+       every older live entry.
+     - The top bench's drain-latency check, which reads the count from the
+       top's table copy
      - Pending RTL
    * - P1-2
      - Idle block, one miss. If only live entries could use port A, the
@@ -324,6 +326,63 @@ double-counts a fold, and it reported the findings below.
      - ``make inflight-proof`` reach covers, the depth runs in the
        specification, the area check
      - Pending RTL
+
+The documents with the change written in (specification, microarchitecture
+and interface) were then read against the requirements before the RTL, by a
+reviewer who had no part in the change's detailed design. It found no case
+that loses or double-counts a fold, reads and writes one parity word in one
+cycle, overflows the table or deadlocks, and reported these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - P1-R1
+     - Depth 16. A parity burst holds port A for 16 cycles while misses of
+       three open stripes arrive one per cycle, then stripe Q sends 8 first
+       folds and stripe R's last beat (a miss) arrives. Port B writes oldest
+       first, so Q's and R's writes wait behind the entries served after the
+       burst, and R's fold commits 11 cycles after its read, not 3. A bound
+       that counts only waiting reads is then 6 to 9 cycles short.
+     - Medium
+     - Count every older live entry, on either port, in the commit delay and
+       in the drain-latency bound, taken from the top's copy of the table in
+       the cycle the beat's command enters it.
+     - Bench case for this sequence, and the top bench's drain-latency check
+     - Pending RTL
+   * - P1-R2
+     - The documents chose the depth by a rule but gave no number, the
+       microarchitecture still gave 16, and the scan section still budgeted
+       the table at 1,200 flops. About 20 entries take the slice's
+       utilization from 52.98% to about 54.8%.
+     - Medium
+     - Record the chosen depth with its synthesis count, chain length and
+       the slice and top outlines derived again from it.
+     - The depth runs and outlines in *Raintree-SBA specification*
+     - Pending RTL
+   * - P1-R3
+     - Statements left from before the change contradicted it (command slot
+       fully used, at most 4 live entries, release without a fold check, "a
+       word with a live entry is not read", table life of 5 cycles, dirty no
+       longer defined).
+     - Minor
+     - Each statement corrected in the documents.
+     - Reading of the documents
+     - Fixed
+   * - P1-R4
+     - The interface promised 80 cycles per stripe for every host order,
+       while orders with many stripes open at once are bound by storage.
+     - Minor
+     - State the host orders and completion latency under which 80.0 holds,
+       derived from 16 stripes of storage against 16 x 80 cycles.
+     - ``make rate-check`` at the condition's edge and beyond it
+     - Pending
 
 Weaknesses found later by reasoning, and not yet reviewed, are listed in
 *Raintree-SBA specification*, section Open points.

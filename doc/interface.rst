@@ -281,11 +281,14 @@ Beats of different stripes never interleave. The parity beat is the XOR of
 the four data beats of the same number.
 
 The first drive beat of a stripe transfers at most 23 ``core_clk`` cycles
-after its last host beat, plus one cycle for each parity fold read that is
-waiting in the in-flight table when that beat is taken, if no other stripe is
+after its last host beat, plus one cycle for each entry of the in-flight
+parity table that is live ahead of that beat's fold, if no other stripe is
 draining or waiting to drain, ``drv_ready`` stays high, and no further host
-beat is taken in that time. Fold reads wait only after a parity drain burst,
-and at most ``SBA_INFLIGHT_ENTRIES`` - 1 of them can be ahead. Host beats
+beat is taken in that time. The count is taken from the top's copy of the
+table in the cycle in which the beat's command enters it, and it is at most
+``SBA_INFLIGHT_ENTRIES`` - 1. Entries are live ahead of a fold mainly after a
+parity drain burst, when fold reads and then their writes queue on the parity
+banks' ports. Host beats
 taken in that time can add cycles, because their folds compete for the parity
 banks' ports.
 

@@ -202,8 +202,10 @@ which the named register holds the beat or its effect:
 
 A fold has committed when its write has landed: by the start of stage 6 for a
 hit or a first-member beat, and of stage 8 for a miss that reads in stage 3,
-which is the specification's bound of 8 cycles from the host beat. A miss
-whose read waits commits one cycle later for each cycle it waits. A read command sampled
+which is the specification's bound of 8 cycles from the host beat. Under
+contention a fold commits at most one cycle later for each older live entry,
+because a waiting read and a waiting write each let one older entry go per
+cycle. A read command sampled
 into the slice command register in stage 3 gives ``rd_lane`` from the lane
 output register in stage 6, 3 cycles after the slice sampled it. The credit
 loop from a read issued in stage 0 to its beat leaving the egress buffer is
@@ -235,8 +237,8 @@ In-flight parity table
 The table has ``SBA_INFLIGHT_ENTRIES`` entries. Each holds a parity word
 address, a 64-bit value, a count of folds not yet carried by a write, and the
 flags pending (waiting for the bank word), read waiting (its bank read not yet
-issued) and writing (a write is in flight). A parity word has at most one live
-entry.
+issued) and writing (a write is in flight). An entry is dirty while its count
+is not zero. A parity word has at most one live entry.
 
 * A write command is compared with every live entry.
 * On a match the entry's value is XORed with the lane and written back into

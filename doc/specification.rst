@@ -218,9 +218,10 @@ the parity reads, empty the egress buffer and cost egress up to 16 cycles per
 stripe. With drain reads first the cost moves into the table, whose depth
 covers the waiting reads of one parity burst.
 
-The two-port macro has no same-address protection. A word with a live entry
-is not read, so port A can't read the word that port B is writing, and a
-stripe is drained only after all its folds have committed.
+The two-port macro has no same-address protection. A fold read is issued
+only for a pending entry, and a pending entry never writes, so port A can't
+read the word that port B is writing. A stripe is drained only after all its
+folds have committed.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -270,8 +271,12 @@ the command bus), a fold without contention has committed by the start of
 stage 6 for a hit or a first fold and of stage 8 for a miss, so at most 8
 cycles after its host beat. A miss in the slice command register reads port
 A in that cycle when no drain read and no waiting read want it, so an
-uncontended miss keeps this bound. A miss that finds port A busy waits in its
-pending entry, and commits one cycle later for each read served ahead of it.
+uncontended miss keeps this bound. Under contention a fold waits behind
+older entries on either port: a miss whose read finds port A busy waits in
+its pending entry, and an entry ready to write waits on port B behind older
+entries that are ready too. A fold therefore commits at most one cycle later
+for each older live entry, which is the bound that *Raintree-SBA interface*
+gives for the drain latency.
 
 The top holds a copy of the table's control (addresses, live, pending, read
 waiting, writing, fold counts, age order, allocation and retirement), fed with
@@ -279,15 +284,15 @@ the same write commands and parity drain reads a fixed number of cycles before
 the slices see them. The slices' decisions never depend on lane data, so the
 copy is exact, and the top holds a host beat only when it would open an entry
 while every entry is live. A count of folds from issue to report would not do,
-because it holds each fold for about 10 cycles against 2 to 5 cycles of real
+because it holds each fold for about 10 cycles against 2 to 4 cycles of real
 table life, and would stop ingress during every parity burst.
 
 The depth follows from the parity burst. A stripe's 16 parity drain reads
 take port A for 16 cycles in a row. With the host sending a beat every cycle
 and every beat a miss (members 1 to 3 sent one after another), 16 entries
 open with their reads waiting. About 4 entries are already in progress when
-the burst starts (a hit or first fold lives 2 to 4 cycles, an uncontended
-miss 5). After the burst port A serves one waiting read per cycle, oldest
+the burst starts (a hit or first fold lives 2 cycles, an uncontended miss
+4). After the burst port A serves one waiting read per cycle, oldest
 first, and a served entry stays live 4 more cycles while its bank word
 returns and its write lands. Writes leave on port B one per cycle in order of
 opening, so an entry whose fold arrives during its own write stays live for a
@@ -786,24 +791,11 @@ Open points
 These weaknesses were found by reasoning while the specification was written,
 or by the runs named with them.
 
-* At the target rate the slices' command slot is fully used, by 64 write
-  commands and 16 parity reads per 80 cycles. The rate then holds only while
-  ingress loses no other slot, and a gap in host traffic lowers it directly.
-  ``workload`` (seed 1) and ``serial_members`` measure 80.00, but
-  ``make rate-check`` measures 81.97 for the workload at seed 22 and 84.96
-  for groups of 8 interleaved stripes. The 16 stripes of storage also serve
-  stripes that are draining or waiting for completions, so a steady
-  interleave of 16 stripes cannot reach the rate at all.
-* The in-flight table never holds more than four live entries. A fold lives
-  in it from its match to its commit (two to four cycles), but the top counts
-  outstanding folds from issue to report, about 10 cycles, and stops at
-  ``INFLIGHT_ENTRIES``. Entries 5 to 15 and most of the issue-order logic
-  therefore never work. ``make inflight-proof`` proves by k-induction on the
-  parity engine, with every input free after reset, that no more than four
-  entries are live and none above entry 4. A count of the slice's own
-  occupancy would let the table shrink. The size parameter was kept at its
-  planned 16, so this is open, and the mutants that fall in those entries
-  survive every bench.
+* The 16 stripes of storage serve stripes being received, drained and
+  waiting for completions. Host orders that keep many stripes open at once,
+  or a long completion latency, are therefore bound by storage rather than by
+  egress (``make rate-check`` measures 84.96 cycles per stripe for groups of
+  8 interleaved stripes on the RTL before change P1).
 * The slices' scan ports are timed from the shift clock's edge at the
   block's pin, not from a mean arrival at registers. The specification's
   limits time every port in shift and capture from the mean arrival, which
@@ -818,11 +810,6 @@ or by the runs named with them.
 * The stagger budget takes 0.5 ns of group skew once for the pair of groups.
   A group whose arrivals bunch at one end of its spread uses more on one side,
   so the measured gap, not the budget, is the check.
-* An aborted stripe's parity slot is freed by ``CMD.RELEASE``. If a release
-  could land before the stripe's last folds commit, a new stripe in that slot
-  would fold into the old entry. The APB path keeps the two apart by tens of
-  core cycles, but the RTL should also free the slot only when the stripe's
-  folds issued equal its folds committed.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
 * The top's cell estimate with the egress buffer is about 22,000, and 1.5
