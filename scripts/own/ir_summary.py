@@ -88,10 +88,25 @@ def main():
             if total > limit_mv:
                 misses.append(f"{mode} {net} {100 * total / 1000 / SUPPLY_V:.2f}%")
 
+    # Report each mode at 1.25 times its own power too, for the hand-off
+    own_rows = []
+    own_power = {"func": basis_workload, "shift": block["shift"]}
+    for mode in ("func", "shift"):
+        scale = MARGIN * own_power[mode] / block[mode]
+        for net in ("VDD", "VSS"):
+            top = 1000 * runs[("top", mode)][f"drop_{net}"] * scale
+            slice_drop = 1000 * runs[("slice", mode)][f"drop_{net}"] * scale
+            own_rows.append((mode, net, scale, top, slice_drop, top + slice_drop))
+            print(f"ir: {mode:5} {net} at {MARGIN} x its own {1000 * own_power[mode]:.1f} mW: top {top:.2f} mV + "
+                  f"slice {slice_drop:.2f} mV = {top + slice_drop:.2f} mV, "
+                  f"{100 * (top + slice_drop) / 1000 / SUPPLY_V:.2f}%")
+
     with open(args.table, "w") as table:
-        table.write("mode net scale top_mv slice_mv total_mv total_pct\n")
-        for mode, net, scale, top, slice_drop, total in rows:
-            table.write(f"{mode} {net} {scale:.3f} {top:.3f} {slice_drop:.3f} {total:.3f} {100 * total / 1000 / SUPPLY_V:.3f}\n")
+        table.write("basis mode net scale top_mv slice_mv total_mv total_pct\n")
+        for name, table_rows in (("common", rows), ("own", own_rows)):
+            for mode, net, scale, top, slice_drop, total in table_rows:
+                table.write(f"{name} {mode} {net} {scale:.3f} {top:.3f} {slice_drop:.3f} {total:.3f} "
+                            f"{100 * total / 1000 / SUPPLY_V:.3f}\n")
 
     worst = max(row[5] for row in rows)
     summary = f"worst {100 * worst / 1000 / SUPPLY_V:.2f}% against {LIMIT_PCT}% at {1000 * basis:.1f} mW"
