@@ -1042,6 +1042,82 @@ module sba_tb;
     final_checks("end of seventeenth");
   endtask
 
+  // Release a stripe in the cycles after its tag error, while the folds of
+  // its last beats are still in flight. Fifteen stripes hold the other table
+  // entries, so the stripe waiting behind the release takes the released
+  // entry as soon as it is free. The APB write starts 0 to RELEASE_SWEEP - 1
+  // cycles after the stripe's first beat is offered, so that the release lands
+  // at every distance from the abort. A release that lands before the abort is
+  // refused and written again.
+  localparam int RELEASE_SWEEP = 20;
+
+  task automatic release_race();
+    bit [15:0] holders [15];
+    bit [15:0] victim;
+    bit [15:0] follower;
+    bit [31:0] err;
+    int landed = 0;
+    int errors_before = error_count;
+    Plan plan;
+
+    note("tag_errors: release right after a tag error, folds in flight, a stripe waiting for the entry");
+    for (int s = 0; s < 15; s++) begin
+      holders[s] = fresh_tag();
+      queue_beat(holders[s], 0, 0);
+    end
+    wait_host_idle(200, "stripes holding 15 entries");
+
+    for (int offset = 0; offset < RELEASE_SWEEP; offset++) begin
+      victim = fresh_tag();
+      follower = fresh_tag();
+
+      // Open the stripe, let beat 0 of member 1 miss, and fold members 2 and 3 into its pending entry
+      wait_cmd_idle("release after a tag error");
+      queue_beat(victim, 0, 0);
+      queue_beat(victim, 1, 0, 8);
+      queue_beat(victim, 2, 0);
+      queue_beat(victim, 3, 0);
+      queue_beat(victim, 2, 2);
+      plan = new(follower);
+      plan.strided(1, 0);
+      queue_plan(plan);
+      cycles(offset);
+      write_reg(REG_CMD, {victim, 16'h0} | CMD_RELEASE);
+      wait_cmd_idle("release after a tag error");
+
+      // A release ahead of the tag error is refused; write it again
+      read_reg(REG_ERR, err);
+      if (err[ERR_RELEASE_REFUSED]) begin
+        clear_err(9'h021);
+        release_tag(victim);
+      end else begin
+        if (landed == 0) note($sformatf("tag_errors: the release lands after the tag error from %0d cycles on", offset));
+        landed++;
+        model.release_tag(victim);
+        clear_err(9'h001);
+      end
+      wait_host_idle(1000, "stripe after the released entry");
+      wait_drained(follower, 1000, "stripe after the released entry");
+      wait_completions(400, "completions of the stripe after the released entry");
+      cycles(4);
+      if (error_count != errors_before) break;
+    end
+    note($sformatf("tag_errors: %0d of %0d releases landed after the tag error", landed, RELEASE_SWEEP));
+    if (landed == 0 || landed == RELEASE_SWEEP)
+      fail($sformatf("the release sweep did not cross the tag error (%0d of %0d landed after it)", landed, RELEASE_SWEEP));
+
+    // Finish the stripes that held the table
+    for (int s = 0; s < 15; s++) begin
+      plan = new(holders[s]);
+      for (int b = 1; b < 16; b++) plan.order.push_back(b);
+      for (int m = 1; m < 4; m++) begin
+        for (int b = 0; b < 16; b++) plan.order.push_back(m * 16 + b);
+      end
+      queue_plan(plan);
+    end
+    wait_traffic(15 * 400, "stripes that held the table");
+  endtask
+
   task automatic run_tag_errors();
     bit [15:0] tag_a;
     bit [15:0] tag_b;
@@ -1263,6 +1339,7 @@ module sba_tb;
     end
     queue_plans(plans, 4);
     wait_traffic(16 * 400, "16 stripes sent again");
+    release_race();
     final_checks("end of tag_errors");
   endtask
 
