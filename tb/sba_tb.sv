@@ -306,6 +306,7 @@ module sba_tb;
   Completion cpl_queue [$];
   Completion cpl_current = null;
   bit manual_tags [bit [15:0]];
+  localparam int CPL_JITTER = 16;
   int cpl_latency_min = 8;
   int cpl_latency_max = 64;
   bit cpl_sweep = 1'b0;
@@ -330,7 +331,7 @@ module sba_tb;
     if (manual_tags.exists(tag)) return;
     if (cpl_sweep) latency = cpl_latency_min + (6 * model.drain_list.size()) % (cpl_latency_max - cpl_latency_min + 1);
     else latency = rng_cpl.between(cpl_latency_min, cpl_latency_max);
-    latency += rng_cpl.below(16);
+    latency += rng_cpl.below(CPL_JITTER);
     entry = new(tag, member, cycle + latency);
     insert_completion(entry);
     if (cpl_twice) begin
@@ -850,16 +851,38 @@ module sba_tb;
     $finish;
   endtask
 
-  task automatic check_rate(string label, int first, int span, bit figure);
+  task automatic check_rate(string label, int first, int span, bit figure, int open_stripes = 2);
     real rate = model.rate(first, span);
     if (rate < 0.0) begin
       fail($sformatf("%s: only %0d stripes drained, %0d needed", label, model.drain_cycles.size(), first + span + 1));
       return;
     end
+
+    // Report an order beyond the storage bound without judging it
+    if (!within_storage(open_stripes, completion_max())) begin
+      $display("%s_beyond_storage %0.2f", label, rate);
+      note($sformatf("%s: %0d stripes partly sent and completions within %0d cycles are beyond the storage bound",
+                     label, open_stripes, completion_max()));
+      return;
+    end
     if (figure) $display("FIGURE %s %0.2f", label, rate);
     else $display("%s %0.2f", label, rate);
-    if (rate > 80.0) fail($sformatf("%s is %0.2f cycles per stripe, above 80.0", label, rate));
+    if (rate > real'(STRIPE_CYCLES))
+      fail($sformatf("%s is %0.2f cycles per stripe, above %0d.0", label, rate, STRIPE_CYCLES));
   endtask
+
+  // Longest time from a segment's last drive beat to its completion's transfer
+  function automatic int completion_max();
+    return cpl_latency_max + CPL_JITTER;
+  endfunction
+
+  // Take completion latencies from the command line, for the rate check
+  function automatic void latency_plusargs();
+    int value;
+    if ($value$plusargs("cpl_min=%d", value)) cpl_latency_min = value;
+    if ($value$plusargs("cpl_max=%d", value)) cpl_latency_max = value;
+    if (cpl_latency_max < cpl_latency_min) cpl_latency_max = cpl_latency_min;
+  endfunction
 
   // Runs
 
@@ -868,7 +891,9 @@ module sba_tb;
     cpl_sweep = 1'b1;
     cpl_latency_min = 8;
     cpl_latency_max = 200;
-    note("workload: 48 stripes in mixed orders, drive always ready, completion latency swept");
+    latency_plusargs();
+    note($sformatf("workload: 48 stripes in mixed orders, drive always ready, completion latency swept from %0d to %0d",
+                   cpl_latency_min, completion_max()));
     queue_mixed(48);
     wait_traffic(48 * 240, "workload");
     check_rate("stripe_cycles", 8, 32, 1'b1);
@@ -881,6 +906,7 @@ module sba_tb;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 48;
+    latency_plusargs();
 
     // Send 16 stripes interleaved beat by beat
     note("interleave16: 16 stripes interleaved beat by beat");
@@ -903,24 +929,60 @@ module sba_tb;
     end
 
     wait_traffic(56 * 400, "interleaved traffic");
-    check_rate("stripe_cycles_interleave16", 0, 15, 1'b0);
-    check_rate("stripe_cycles_interleave8", 24, 24, 1'b0);
+    check_rate("stripe_cycles_interleave16", 0, 15, 1'b0, 1);
+    check_rate("stripe_cycles_interleave8", 24, 24, 1'b0, 8);
     final_checks("end of interleave16");
+  endtask
+
+  // Groups of S stripes interleaved beat by beat, for the rate check
+  task automatic run_interleave_groups();
+    Plan plans [$];
+    Plan plan;
+    int group = 7;
+    int groups;
+    startup();
+    cpl_latency_min = 8;
+    cpl_latency_max = 48;
+    latency_plusargs();
+    void'($value$plusargs("group=%d", group));
+    groups = (64 + group - 1) / group;
+    note($sformatf("interleave_groups: %0d groups of %0d interleaved stripes, completions within %0d cycles",
+                   groups, group, completion_max()));
+
+    // Alternate stripe-minor and member-minor orders
+    for (int g = 0; g < groups; g++) begin
+      plans.delete();
+      for (int s = 0; s < group; s++) begin
+        plan = make_plan(fresh_tag());
+        plan.strided(1, rng_host.below(4));
+        plans.push_back(plan);
+      end
+      queue_plans(plans, (g % 2 == 0) ? 1 : 4);
+    end
+    wait_traffic(groups * group * 240 + completion_max(), "interleaved groups");
+
+    // Leave out the first 24 stripes and the last group, which no later group follows
+    check_rate($sformatf("stripe_cycles_interleave%0d", group), 24, groups * group - 24 - group, 1'b0, group);
+    final_checks("end of interleave_groups");
   endtask
 
   task automatic run_serial_members();
     Plan plan;
+    int stripes = 40;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 64;
-    note("serial_members: 40 stripes, members one after another");
-    for (int s = 0; s < 40; s++) begin
+    latency_plusargs();
+    void'($value$plusargs("stripes=%d", stripes));
+    note($sformatf("serial_members: %0d stripes, members one after another, completions within %0d cycles",
+                   stripes, completion_max()));
+    for (int s = 0; s < stripes; s++) begin
       plan = make_plan(fresh_tag());
       plan.strided(16, s % 4);
       queue_plan(plan);
     end
-    wait_traffic(40 * 240, "serial traffic");
-    check_rate("stripe_cycles_serial_members", 8, 24, 1'b0);
+    wait_traffic(stripes * 240 + completion_max(), "serial traffic");
+    check_rate("stripe_cycles_serial_members", 8, stripes - 16, 1'b0, 1);
     final_checks("end of serial_members");
   endtask
 
@@ -2065,6 +2127,7 @@ module sba_tb;
       "workload": run_workload();
       "interleave16": run_interleave16();
       "serial_members": run_serial_members();
+      "interleave_groups": run_interleave_groups();
       "pending_hits": run_pending_hits();
       "seventeenth": run_seventeenth();
       "tag_errors": run_tag_errors();

@@ -47,6 +47,20 @@ package sba_tb_pkg;
   // commit 8 cycles, fold report 2, drain queue 3, read path 10
   localparam int DRAIN_LATENCY_MAX = 23;
 
+  // A stripe holds its table entry from its first host beat to its last
+  // completion. At one stripe per 80 cycles the 16 entries hold the stripes
+  // that entered in the last 16 x 80 cycles, so a stripe that lives longer
+  // makes storage, not egress, bound the rate. With S stripes partly sent at
+  // once, the last of a group is received over S x 80 cycles, waits
+  // (S - 1) x 80 for the group's earlier stripes to drain, then takes the
+  // drain latency, its own 80 beats and the completion latency.
+  localparam int STRIPE_CYCLES = 80;
+
+  function automatic bit within_storage(int open_stripes, int completion_cycles);
+    int life = 2 * STRIPE_CYCLES * open_stripes + DRAIN_LATENCY_MAX + completion_cycles;
+    return life <= TABLE_ENTRIES * STRIPE_CYCLES;
+  endfunction
+
   // Completion outcomes
   localparam int CPL_APPLIED = 0;
   localparam int CPL_BAD     = 1;

@@ -10,29 +10,45 @@ from pathlib import Path
 
 RATE_LIMIT = 80.0
 FIGURE = re.compile(r"^(?:FIGURE )?(stripe_cycles\w*) ([0-9.]+)\s*$")
+SUMMARY = re.compile(r"^BENCH FAIL: \d+ errors$")
+BEYOND = "_beyond_storage"
 
 
-def run(args, sources, plusargs, work):
+def read_runs(path):
+    runs = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split(",")
+        if not words[0].startswith("test=") or any("=" not in word or " " in word for word in words):
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        runs.append(words)
+    return runs
+
+
+def run(args, sources, words, work):
     work.mkdir(parents=True, exist_ok=True)
     (work / "sources.txt").write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
     command = [str(Path(args.simulator).resolve()), "--top", args.top, "--list", "sources.txt", "--log", "sim.log",
                "--define", "FUNCTIONAL", "--include", str(Path("rtl").resolve())]
-    for word in plusargs.split() + [f"+period_ns={args.period}"]:
-        command += ["--plusarg", word]
+    for word in words + [f"period_ns={args.period}"]:
+        command += ["--plusarg", "+" + word]
     try:
         result = subprocess.run(command, cwd=work, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         return None, [], f"ran past {args.timeout} s"
     log = (work / "sim.log").read_text(errors="replace").splitlines() if (work / "sim.log").exists() else []
+    if result.returncode not in (0, 1):
+        return None, [], f"the simulator ended with code {result.returncode}"
     figures = []
     for line in log:
         match = FIGURE.match(line.strip())
         if match:
             figures.append((match.group(1), float(match.group(2))))
-    verdict = "BENCH PASS" if any(line.strip() == "BENCH PASS" for line in log[-5:]) else "BENCH FAIL"
-    if result.returncode not in (0, 1):
-        return None, figures, f"simulator ended with code {result.returncode}"
-    return verdict, figures, ""
+    failures = [line.strip() for line in log if line.startswith("BENCH FAIL")]
+    passed = any(line.strip() == "BENCH PASS" for line in log[-5:])
+    return passed, figures, failures
 
 
 def main():
@@ -42,46 +58,63 @@ def main():
     parser.add_argument("--cell-models", nargs="*", default=[])
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--run", action="append", required=True, help="one bench run, as test=NAME,seed=N")
+    parser.add_argument("--runs", required=True, help="file of bench runs, one a line as test=NAME,seed=N,...")
     parser.add_argument("--period", default="8.333")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    # Collect the RTL and the bench
+    # Collect the RTL, the bench and the runs
     design = json.loads(Path(args.design).read_text())
     args.top = design["bench"]["top"]
     sources = design["files"] + design["bench"]["files"] + args.memory_models + args.cell_models
-    missing = [source for source in sources if not Path(source).is_file()]
+    missing = [source for source in sources + [args.runs] if not Path(source).is_file()]
     if missing:
-        print(f"FAIL: missing source {missing[0]}")
+        print(f"FAIL: missing file {missing[0]}")
+        return 1
+    try:
+        runs = read_runs(args.runs)
+    except ValueError as problem:
+        print(f"FAIL: {problem}")
+        return 1
+    if not runs:
+        print(f"FAIL: {args.runs} lists no run")
         return 1
 
-    # Run each host order and collect its rate figures
+    # Run each host order; judge its figures unless they are beyond the storage bound
     misses = []
-    for run_name in args.run:
-        plusargs = " ".join("+" + word for word in run_name.split(","))
-        name = re.sub(r"[^A-Za-z0-9]+", "_", plusargs).strip("_")
-        print(f"rate: {plusargs}", flush=True)
-        verdict, figures, problem = run(args, sources, plusargs, Path(args.work) / name)
-        if verdict is None:
-            print(f"FAIL: {plusargs}: {problem}")
+    judged = 0
+    reported = []
+    for words in runs:
+        name = ",".join(words)
+        print(f"rate: {name}", flush=True)
+        work = Path(args.work) / re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+        passed, figures, failures = run(args, sources, words, work)
+        if passed is None:
+            print(f"FAIL: {name}: {failures}")
             return 1
         if not figures:
-            print(f"FAIL: {plusargs}: the run printed no rate figure")
+            print(f"FAIL: {name}: the run printed no rate figure (see {work / 'sim.log'})")
             return 1
         for figure, value in figures:
+            if figure.endswith(BEYOND):
+                print(f"rate:   {figure} {value:.2f} (beyond the storage bound, not judged)", flush=True)
+                reported.append(f"{name} {figure} {value:.2f}")
+                continue
+            judged += 1
             state = "ok" if value <= RATE_LIMIT else "over"
             print(f"rate:   {figure} {value:.2f} ({state})", flush=True)
             if value > RATE_LIMIT:
-                misses.append(f"{plusargs} {figure} {value:.2f}")
-        if verdict != "BENCH PASS" and not any(value > RATE_LIMIT for _, value in figures):
-            print(f"FAIL: {plusargs}: the bench failed for a reason other than its rate (see {Path(args.work) / name / 'sim.log'})")
+                misses.append(f"{name} {figure} {value:.2f}")
+        other = [line for line in failures if "cycles per stripe" not in line and not SUMMARY.match(line)]
+        if other or not (passed or failures):
+            print(f"FAIL: {name}: the bench failed for a reason other than its rate: {(other or ['no verdict'])[0]}")
             return 1
 
+    print(f"rate: {judged} figures judged, {len(reported)} beyond the storage bound reported")
     if misses:
         print(f"FAIL: above {RATE_LIMIT} cycles per stripe: " + "; ".join(misses))
         return 1
-    print(f"PASS: every run at most {RATE_LIMIT} cycles per stripe")
+    print(f"PASS: every order within the storage bound at most {RATE_LIMIT} cycles per stripe")
     return 0
 
 
