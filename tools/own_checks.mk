@@ -199,10 +199,9 @@ own-bad-inputs: $(OWN_CELL_MODELS)
 	    --activity $(OWN_FUNC_ACTIVITY) --table $(OWN_BAD)/ir_summary.txt,a 2 W workload,at 2500.0 mW)
 	@echo "PASS: every check failed on its bad input"
 
-# Sustained rate over host orders that the sign-off bench list leaves out
-RATE_RUNS ?= test=interleave16,seed=2 test=workload,seed=21 test=workload,seed=22 \
-    test=workload,seed=23 test=workload,seed=24 test=workload,seed=25
+# Sustained rate over the host orders of tests/cases/rate_runs.txt
+RATE_RUNS ?= tests/cases/rate_runs.txt
 .PHONY: rate-check
 rate-check: $(OWN_CELL_MODELS)
 	@python3 scripts/own/rate_check.py --memory-models $(OWN_MEMORY_MODELS) --cell-models $(OWN_CELL_MODELS) \
-	    --simulator $(SIM_HOOK) --work $(OWN)/rate $(foreach run,$(RATE_RUNS),--run $(run))
+	    --simulator $(SIM_HOOK) --work $(OWN)/rate --runs $(RATE_RUNS)
