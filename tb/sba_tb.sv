@@ -876,11 +876,18 @@ module sba_tb;
     return cpl_latency_max + CPL_JITTER;
   endfunction
 
-  // Take completion latencies from the command line, for the rate check
-  function automatic void latency_plusargs();
+  // Take completion latencies from the command line, for the rate check;
+  // +cpl_bound=N puts the longest N cycles past the storage bound of the
+  // run's order, or before it when N is negative
+  function automatic void latency_plusargs(int open_stripes);
     int value;
-    if ($value$plusargs("cpl_min=%d", value)) cpl_latency_min = value;
     if ($value$plusargs("cpl_max=%d", value)) cpl_latency_max = value;
+    if ($value$plusargs("cpl_bound=%d", value)) begin
+      cpl_latency_max = storage_latency_limit(open_stripes) + value - CPL_JITTER;
+      if (cpl_latency_max < 0) cpl_latency_max = 0;
+      cpl_latency_min = cpl_latency_max;
+    end
+    if ($value$plusargs("cpl_min=%d", value)) cpl_latency_min = value;
     if (cpl_latency_max < cpl_latency_min) cpl_latency_max = cpl_latency_min;
   endfunction
 
@@ -891,7 +898,7 @@ module sba_tb;
     cpl_sweep = 1'b1;
     cpl_latency_min = 8;
     cpl_latency_max = 200;
-    latency_plusargs();
+    latency_plusargs(2);
     note($sformatf("workload: 48 stripes in mixed orders, drive always ready, completion latency swept from %0d to %0d",
                    cpl_latency_min, completion_max()));
     queue_mixed(48);
@@ -906,7 +913,7 @@ module sba_tb;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 48;
-    latency_plusargs();
+    latency_plusargs(8);
 
     // Send 16 stripes interleaved beat by beat
     note("interleave16: 16 stripes interleaved beat by beat");
@@ -943,8 +950,8 @@ module sba_tb;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 48;
-    latency_plusargs();
     void'($value$plusargs("group=%d", group));
+    latency_plusargs(group);
     groups = (64 + group - 1) / group;
     note($sformatf("interleave_groups: %0d groups of %0d interleaved stripes, completions within %0d cycles",
                    groups, group, completion_max()));
@@ -972,7 +979,7 @@ module sba_tb;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 64;
-    latency_plusargs();
+    latency_plusargs(1);
     void'($value$plusargs("stripes=%d", stripes));
     note($sformatf("serial_members: %0d stripes, members one after another, completions within %0d cycles",
                    stripes, completion_max()));

@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "sba_defs.vh"
+
 package sba_tb_pkg;
 
   // Register map
@@ -51,14 +53,19 @@ package sba_tb_pkg;
   // completion. At one stripe per 80 cycles the 16 entries hold the stripes
   // that entered in the last 16 x 80 cycles, so a stripe that lives longer
   // makes storage, not egress, bound the rate. With S stripes partly sent at
-  // once, the last of a group is received over S x 80 cycles, waits
-  // (S - 1) x 80 for the group's earlier stripes to drain, then takes the
-  // drain latency, its own 80 beats and the completion latency.
+  // once, the last of a group is received in 64 x S cycles at one beat a
+  // cycle, waits (S - 1) x 80 for the group's earlier stripes to drain, then
+  // takes the drain latency with every fold read waiting ahead of its own,
+  // its 80 beats and the completion latency.
   localparam int STRIPE_CYCLES = 80;
+  localparam int DRAIN_LATENCY_WORST = DRAIN_LATENCY_MAX + `SBA_INFLIGHT_ENTRIES - 1;
+
+  function automatic int storage_latency_limit(int open_stripes);
+    return TABLE_ENTRIES * STRIPE_CYCLES - (64 + STRIPE_CYCLES) * open_stripes - DRAIN_LATENCY_WORST;
+  endfunction
 
   function automatic bit within_storage(int open_stripes, int completion_cycles);
-    int life = 2 * STRIPE_CYCLES * open_stripes + DRAIN_LATENCY_MAX + completion_cycles;
-    return life <= TABLE_ENTRIES * STRIPE_CYCLES;
+    return completion_cycles <= storage_latency_limit(open_stripes);
   endfunction
 
   // Completion outcomes
