@@ -306,6 +306,7 @@ module sba_tb;
   Completion cpl_queue [$];
   Completion cpl_current = null;
   bit manual_tags [bit [15:0]];
+  localparam int CPL_JITTER = 16;
   int cpl_latency_min = 8;
   int cpl_latency_max = 64;
   bit cpl_sweep = 1'b0;
@@ -330,7 +331,7 @@ module sba_tb;
     if (manual_tags.exists(tag)) return;
     if (cpl_sweep) latency = cpl_latency_min + (6 * model.drain_list.size()) % (cpl_latency_max - cpl_latency_min + 1);
     else latency = rng_cpl.between(cpl_latency_min, cpl_latency_max);
-    latency += rng_cpl.below(16);
+    latency += rng_cpl.below(CPL_JITTER);
     entry = new(tag, member, cycle + latency);
     insert_completion(entry);
     if (cpl_twice) begin
@@ -850,16 +851,45 @@ module sba_tb;
     $finish;
   endtask
 
-  task automatic check_rate(string label, int first, int span, bit figure);
+  task automatic check_rate(string label, int first, int span, bit figure, int open_stripes = 2);
     real rate = model.rate(first, span);
     if (rate < 0.0) begin
       fail($sformatf("%s: only %0d stripes drained, %0d needed", label, model.drain_cycles.size(), first + span + 1));
       return;
     end
+
+    // Report an order beyond the storage bound without judging it
+    if (!within_storage(open_stripes, completion_max())) begin
+      $display("%s_beyond_storage %0.2f", label, rate);
+      note($sformatf("%s: %0d stripes partly sent and completions within %0d cycles are beyond the storage bound",
+                     label, open_stripes, completion_max()));
+      return;
+    end
     if (figure) $display("FIGURE %s %0.2f", label, rate);
     else $display("%s %0.2f", label, rate);
-    if (rate > 80.0) fail($sformatf("%s is %0.2f cycles per stripe, above 80.0", label, rate));
+    if (rate > real'(STRIPE_CYCLES))
+      fail($sformatf("%s is %0.2f cycles per stripe, above %0d.0", label, rate, STRIPE_CYCLES));
   endtask
+
+  // Longest time from a segment's last drive beat to its completion's transfer
+  function automatic int completion_max();
+    return cpl_latency_max + CPL_JITTER;
+  endfunction
+
+  // Take completion latencies from the command line, for the rate check;
+  // +cpl_bound=N puts the longest N cycles past the storage bound of the
+  // run's order, or before it when N is negative
+  function automatic void latency_plusargs(int open_stripes);
+    int value;
+    if ($value$plusargs("cpl_max=%d", value)) cpl_latency_max = value;
+    if ($value$plusargs("cpl_bound=%d", value)) begin
+      cpl_latency_max = storage_latency_limit(open_stripes) + value - CPL_JITTER;
+      if (cpl_latency_max < 0) cpl_latency_max = 0;
+      cpl_latency_min = cpl_latency_max;
+    end
+    if ($value$plusargs("cpl_min=%d", value)) cpl_latency_min = value;
+    if (cpl_latency_max < cpl_latency_min) cpl_latency_max = cpl_latency_min;
+  endfunction
 
   // Runs
 
@@ -868,7 +898,9 @@ module sba_tb;
     cpl_sweep = 1'b1;
     cpl_latency_min = 8;
     cpl_latency_max = 200;
-    note("workload: 48 stripes in mixed orders, drive always ready, completion latency swept");
+    latency_plusargs(2);
+    note($sformatf("workload: 48 stripes in mixed orders, drive always ready, completion latency swept from %0d to %0d",
+                   cpl_latency_min, completion_max()));
     queue_mixed(48);
     wait_traffic(48 * 240, "workload");
     check_rate("stripe_cycles", 8, 32, 1'b1);
@@ -881,6 +913,7 @@ module sba_tb;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 48;
+    latency_plusargs(8);
 
     // Send 16 stripes interleaved beat by beat
     note("interleave16: 16 stripes interleaved beat by beat");
@@ -903,24 +936,60 @@ module sba_tb;
     end
 
     wait_traffic(56 * 400, "interleaved traffic");
-    check_rate("stripe_cycles_interleave16", 0, 15, 1'b0);
-    check_rate("stripe_cycles_interleave8", 24, 24, 1'b0);
+    check_rate("stripe_cycles_interleave16", 0, 15, 1'b0, 1);
+    check_rate("stripe_cycles_interleave8", 24, 24, 1'b0, 8);
     final_checks("end of interleave16");
+  endtask
+
+  // Groups of S stripes interleaved beat by beat, for the rate check
+  task automatic run_interleave_groups();
+    Plan plans [$];
+    Plan plan;
+    int group = 7;
+    int groups;
+    startup();
+    cpl_latency_min = 8;
+    cpl_latency_max = 48;
+    void'($value$plusargs("group=%d", group));
+    latency_plusargs(group);
+    groups = (64 + group - 1) / group;
+    note($sformatf("interleave_groups: %0d groups of %0d interleaved stripes, completions within %0d cycles",
+                   groups, group, completion_max()));
+
+    // Alternate stripe-minor and member-minor orders
+    for (int g = 0; g < groups; g++) begin
+      plans.delete();
+      for (int s = 0; s < group; s++) begin
+        plan = make_plan(fresh_tag());
+        plan.strided(1, rng_host.below(4));
+        plans.push_back(plan);
+      end
+      queue_plans(plans, (g % 2 == 0) ? 1 : 4);
+    end
+    wait_traffic(groups * group * 240 + completion_max(), "interleaved groups");
+
+    // Leave out the first 24 stripes and the last group, which no later group follows
+    check_rate($sformatf("stripe_cycles_interleave%0d", group), 24, groups * group - 24 - group, 1'b0, group);
+    final_checks("end of interleave_groups");
   endtask
 
   task automatic run_serial_members();
     Plan plan;
+    int stripes = 40;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 64;
-    note("serial_members: 40 stripes, members one after another");
-    for (int s = 0; s < 40; s++) begin
+    latency_plusargs(1);
+    void'($value$plusargs("stripes=%d", stripes));
+    note($sformatf("serial_members: %0d stripes, members one after another, completions within %0d cycles",
+                   stripes, completion_max()));
+    for (int s = 0; s < stripes; s++) begin
       plan = make_plan(fresh_tag());
       plan.strided(16, s % 4);
       queue_plan(plan);
     end
-    wait_traffic(40 * 240, "serial traffic");
-    check_rate("stripe_cycles_serial_members", 8, 24, 1'b0);
+    wait_traffic(stripes * 240 + completion_max(), "serial traffic");
+    check_rate("stripe_cycles_serial_members", 8, stripes - 16, 1'b0, 1);
     final_checks("end of serial_members");
   endtask
 
@@ -1040,6 +1109,82 @@ module sba_tb;
     if (host_transfers == transfers_before) fail("no beat taken 200 cycles after the first stripe completed");
     wait_traffic(17 * 400, "stripes after the wait");
     final_checks("end of seventeenth");
+  endtask
+
+  // Release a stripe in the cycles after its tag error, while the folds of
+  // its last beats are still in flight. Fifteen stripes hold the other table
+  // entries, so the stripe waiting behind the release takes the released
+  // entry as soon as it is free. The APB write starts 0 to RELEASE_SWEEP - 1
+  // cycles after the stripe's first beat is offered, so that the release lands
+  // at every distance from the abort. A release that lands before the abort is
+  // refused and written again.
+  localparam int RELEASE_SWEEP = 20;
+
+  task automatic release_race();
+    bit [15:0] holders [15];
+    bit [15:0] victim;
+    bit [15:0] follower;
+    bit [31:0] err;
+    int landed = 0;
+    int errors_before = error_count;
+    Plan plan;
+
+    note("tag_errors: release right after a tag error, folds in flight, a stripe waiting for the entry");
+    for (int s = 0; s < 15; s++) begin
+      holders[s] = fresh_tag();
+      queue_beat(holders[s], 0, 0);
+    end
+    wait_host_idle(200, "stripes holding 15 entries");
+
+    for (int offset = 0; offset < RELEASE_SWEEP; offset++) begin
+      victim = fresh_tag();
+      follower = fresh_tag();
+
+      // Open the stripe, let beat 0 of member 1 miss, and fold members 2 and 3 into its pending entry
+      wait_cmd_idle("release after a tag error");
+      queue_beat(victim, 0, 0);
+      queue_beat(victim, 1, 0, 8);
+      queue_beat(victim, 2, 0);
+      queue_beat(victim, 3, 0);
+      queue_beat(victim, 2, 2);
+      plan = new(follower);
+      plan.strided(1, 0);
+      queue_plan(plan);
+      cycles(offset);
+      write_reg(REG_CMD, {victim, 16'h0} | CMD_RELEASE);
+      wait_cmd_idle("release after a tag error");
+
+      // A release ahead of the tag error is refused; write it again
+      read_reg(REG_ERR, err);
+      if (err[ERR_RELEASE_REFUSED]) begin
+        clear_err(9'h021);
+        release_tag(victim);
+      end else begin
+        if (landed == 0) note($sformatf("tag_errors: the release lands after the tag error from %0d cycles on", offset));
+        landed++;
+        model.release_tag(victim);
+        clear_err(9'h001);
+      end
+      wait_host_idle(1000, "stripe after the released entry");
+      wait_drained(follower, 1000, "stripe after the released entry");
+      wait_completions(400, "completions of the stripe after the released entry");
+      cycles(4);
+      if (error_count != errors_before) break;
+    end
+    note($sformatf("tag_errors: %0d of %0d releases landed after the tag error", landed, RELEASE_SWEEP));
+    if (landed == 0 || landed == RELEASE_SWEEP)
+      fail($sformatf("the release sweep did not cross the tag error (%0d of %0d landed after it)", landed, RELEASE_SWEEP));
+
+    // Finish the stripes that held the table
+    for (int s = 0; s < 15; s++) begin
+      plan = new(holders[s]);
+      for (int b = 1; b < 16; b++) plan.order.push_back(b);
+      for (int m = 1; m < 4; m++) begin
+        for (int b = 0; b < 16; b++) plan.order.push_back(m * 16 + b);
+      end
+      queue_plan(plan);
+    end
+    wait_traffic(15 * 400, "stripes that held the table");
   endtask
 
   task automatic run_tag_errors();
@@ -1263,6 +1408,7 @@ module sba_tb;
     end
     queue_plans(plans, 4);
     wait_traffic(16 * 400, "16 stripes sent again");
+    release_race();
     final_checks("end of tag_errors");
   endtask
 
@@ -1988,6 +2134,7 @@ module sba_tb;
       "workload": run_workload();
       "interleave16": run_interleave16();
       "serial_members": run_serial_members();
+      "interleave_groups": run_interleave_groups();
       "pending_hits": run_pending_hits();
       "seventeenth": run_seventeenth();
       "tag_errors": run_tag_errors();

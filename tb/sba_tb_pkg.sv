@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "sba_defs.vh"
+
 package sba_tb_pkg;
 
   // Register map
@@ -46,6 +48,25 @@ package sba_tb_pkg;
   // Last host beat to first drive beat with both ports otherwise idle: fold
   // commit 8 cycles, fold report 2, drain queue 3, read path 10
   localparam int DRAIN_LATENCY_MAX = 23;
+
+  // A stripe holds its table entry from its first host beat to its last
+  // completion. At one stripe per 80 cycles the 16 entries hold the stripes
+  // that entered in the last 16 x 80 cycles, so a stripe that lives longer
+  // makes storage, not egress, bound the rate. With S stripes partly sent at
+  // once, the last of a group is received in 64 x S cycles at one beat a
+  // cycle, waits (S - 1) x 80 for the group's earlier stripes to drain, then
+  // takes the drain latency with every fold read waiting ahead of its own,
+  // its 80 beats and the completion latency.
+  localparam int STRIPE_CYCLES = 80;
+  localparam int DRAIN_LATENCY_WORST = DRAIN_LATENCY_MAX + `SBA_INFLIGHT_ENTRIES - 1;
+
+  function automatic int storage_latency_limit(int open_stripes);
+    return TABLE_ENTRIES * STRIPE_CYCLES - (64 + STRIPE_CYCLES) * open_stripes - DRAIN_LATENCY_WORST;
+  endfunction
+
+  function automatic bit within_storage(int open_stripes, int completion_cycles);
+    return completion_cycles <= storage_latency_limit(open_stripes);
+  endfunction
 
   // Completion outcomes
   localparam int CPL_APPLIED = 0;
