@@ -11,6 +11,7 @@
     "rtl/drive_egress.v",
     "rtl/host_ingress.v",
     "rtl/inflight_entry.v",
+    "rtl/inflight_table.v",
     "rtl/lockstep_check.v",
     "rtl/mbist_ctrl.v",
     "rtl/parity_engine.v",

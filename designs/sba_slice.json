@@ -6,6 +6,7 @@
     "rtl/write_queue.v",
     "rtl/parity_engine.v",
     "rtl/inflight_entry.v",
+    "rtl/inflight_table.v",
     "rtl/read_path.v",
     "rtl/bist_collar.v",
     "rtl/sram_sp_512x64.v",

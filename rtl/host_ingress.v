@@ -46,9 +46,6 @@ module host_ingress (
     input  wire         read_bank,
     input  wire [8:0]   read_addr,
 
-    input  wire         fold_valid,
-    input  wire [2:0]   fold_count,
-
     output reg          command_wr_valid,
     output reg          command_wr_bank,
     output reg  [8:0]   command_wr_addr,
@@ -113,9 +110,13 @@ module host_ingress (
     wire         dequeue1;
     wire         queue_room;
 
-    reg  [5:0]   outstanding;
-    wire [5:0]   folds_committed;
-    wire         fold_room;
+    wire [7:0]   write_paddr;
+    wire         write_first;
+    wire         model_match;
+    wire         model_full;
+    wire         table_room;
+    wire [INFLIGHT-1:0] model_waiting;
+    reg  [4:0]   reads_waiting;
 
     // Take a beat into the port register, or the skid register behind it
     assign accept = host_valid & host_ready;
@@ -202,8 +203,7 @@ module host_ingress (
     assign write_hit = lookup_hit & lookup_open & lookup_expected & (~beat_zero | slot_valid);
     assign write_new = ~lookup_hit & beat_zero & entry_valid & slot_valid;
 
-    // A parity drain read takes the command slot from the write
-    assign command_slot_free = ~(read_valid & read_parity) & fold_room & queue_room;
+    assign command_slot_free = table_room & queue_room;
 
     assign write_issue = active & (write_hit | write_new) & command_slot_free;
     assign stripe_open = write_issue & ~lookup_hit;
@@ -247,20 +247,52 @@ module host_ingress (
     assign snapshot0 = enqueue_count0 + {3'd0, ~bank};
     assign snapshot1 = enqueue_count1 + {3'd0, bank};
 
-    // Limit folds not yet committed to the slices' in-flight table
-    assign folds_committed = fold_valid ? {3'd0, fold_count} : 6'd0;
-    assign fold_room = (outstanding < INFLIGHT);
+    // Form the command
+    assign write_slot = beat_zero ? slot_index : lookup_slot;
+    assign write_entry = lookup_hit ? lookup_entry : entry_index;
+    assign write_paddr = {write_entry, port_beat};
+    assign write_first = ~lookup_hit | lookup_first;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            outstanding <= 6'd0;
-        else
-            outstanding <= outstanding + {5'd0, write_issue} - folds_committed;
+    // Model the slices' in-flight tables three cycles ahead of their command registers.
+    // The slices decide nothing on lane data, so this copy holds exactly their state.
+    inflight_table #(
+        .ENTRIES(INFLIGHT)
+    ) u_table_model (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .command_valid (write_issue),
+        .command_paddr (write_paddr),
+        .command_first (write_first),
+        .drain_read_en (read_valid & read_parity),
+        .any_match     (model_match),
+        .table_full    (model_full),
+        .miss          (),
+        .claim         (),
+        .hit           (),
+        .word_due      (),
+        .issue         (),
+        .fold_read_en  (),
+        .fold_read_addr(),
+        .live          (),
+        .waiting       (model_waiting),
+        .entry_folds   (),
+        .entry_addr    ()
+    );
+
+    // Hold a beat that would open an entry in a full table
+    assign table_room = model_match | ~model_full;
+
+    // Count fold reads waiting for port A
+    always @* begin : count_waiting
+        integer i;
+
+        reads_waiting = 5'd0;
+        for (i = 0; i < INFLIGHT; i = i + 1)
+            reads_waiting = reads_waiting + {4'd0, model_waiting[i]};
     end
 
     // Load the command register
-    assign write_slot = beat_zero ? slot_index : lookup_slot;
-    assign write_entry = lookup_hit ? lookup_entry : entry_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -277,8 +309,8 @@ module host_ingress (
             command_wr_valid <= write_issue;
             command_wr_bank <= bank;
             command_wr_addr <= {write_slot, port_beat[3:1]};
-            command_wr_paddr <= {write_entry, port_beat};
-            command_wr_first <= ~lookup_hit | lookup_first;
+            command_wr_paddr <= write_paddr;
+            command_wr_first <= write_first;
             command_rd_valid <= read_valid;
             command_rd_parity <= read_parity;
             command_rd_bank <= read_bank;

@@ -7,62 +7,48 @@ module inflight_entry (
     input  wire        claim,
     input  wire        open,
     input  wire        open_pending,
+    input  wire        open_waiting,
     input  wire        fold,
     input  wire        merge,
+    input  wire        grant,
     input  wire        issue,
     input  wire [7:0]  command_paddr,
-    input  wire [63:0] command_lane,
-    input  wire [63:0] bank_word,
     output wire        match,
     output wire        eligible,
     output reg         live,
+    output reg         read_waiting,
     output reg  [2:0]  folds,
-    output reg  [7:0]  addr,
-    output reg  [63:0] value
+    output reg  [7:0]  addr
 );
 
     reg         pending;
     reg         writing;
     wire        dirty;
     wire        retire;
-    wire        load;
-    wire        value_clk;
-    wire [63:0] fold_term;
-    wire [63:0] merge_term;
+    wire        addr_clk;
 
     // Compare with the command
     assign match = live & (addr == command_paddr);
 
-    // Gate the value unless it takes a lane or a bank word
-    assign load = claim | fold | merge;
-
-    clock_gate u_value_gate (
+    // Load the address with every command that the entry is offered
+    clock_gate u_addr_gate (
         .clk        (clk),
-        .enable     (load),
+        .enable     (claim),
         .test_enable(scan_en),
-        .gated_clk  (value_clk)
+        .gated_clk  (addr_clk)
     );
 
-    // Load the command, or fold in the lane and the bank word
-    assign fold_term = fold ? command_lane : 64'd0;
-    assign merge_term = merge ? bank_word : 64'd0;
-
-    always @(posedge value_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge addr_clk or negedge rst_n) begin
+        if (!rst_n)
             addr <= 8'd0;
-            value <= 64'd0;
-        end else if (claim) begin
+        else
             addr <= command_paddr;
-            value <= command_lane;
-        end else begin
-            value <= value ^ fold_term ^ merge_term;
-        end
     end
 
     // Count folds that no issued write carries yet
     assign dirty = (folds != 3'd0);
 
-    // Offer a write when dirty and not waiting; only a live entry is ever dirty
+    // Offer a write when dirty and not waiting for the bank word; only a live entry is ever dirty
     assign eligible = dirty & ~pending & ~writing;
 
     always @(posedge clk or negedge rst_n) begin
@@ -83,6 +69,7 @@ module inflight_entry (
         if (!rst_n) begin
             live <= 1'b0;
             pending <= 1'b0;
+            read_waiting <= 1'b0;
             writing <= 1'b0;
         end else begin
             if (open)
@@ -94,6 +81,11 @@ module inflight_entry (
                 pending <= open_pending;
             else if (merge)
                 pending <= 1'b0;
+
+            if (open)
+                read_waiting <= open_waiting;
+            else if (grant)
+                read_waiting <= 1'b0;
 
             writing <= issue;
         end

@@ -26,29 +26,17 @@ module parity_engine #(
     output reg         table_overflow
 );
 
-    localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
-
-    wire [ENTRIES-1:0]    match;
-    wire [ENTRIES-1:0]    eligible;
-    wire [ENTRIES-1:0]    live;
+    wire                  table_full;
+    wire                  miss;
+    wire [ENTRIES-1:0]    claim;
+    wire [ENTRIES-1:0]    hit;
+    wire [ENTRIES-1:0]    word_due;
+    wire [ENTRIES-1:0]    issue;
+    wire                  fold_read_en;
+    wire [7:0]            fold_read_addr;
     wire [ENTRIES*3-1:0]  entry_folds;
     wire [ENTRIES*8-1:0]  entry_addr;
     wire [ENTRIES*64-1:0] entry_value;
-
-    reg  [ENTRIES-1:0]    free_select;
-    wire [ENTRIES-1:0]    claim;
-    wire [ENTRIES-1:0]    hit;
-    wire [ENTRIES-1:0]    open;
-    wire                  miss;
-    wire                  table_full;
-    wire                  fold_read;
-
-    reg  [ENTRIES-1:0]    word_requested;
-    reg  [ENTRIES-1:0]    word_due;
-
-    reg  [PAIRS-1:0]      opened_before;
-    reg  [PAIRS-1:0]      opened_before_next;
-    reg  [ENTRIES-1:0]    issue;
 
     reg  [7:0]            selected_addr;
     reg  [63:0]           selected_value;
@@ -59,119 +47,65 @@ module parity_engine #(
     reg  [63:0]           write_data;
     reg  [2:0]            write_folds;
 
-    // Bit of the age matrix for entries first < second
-    function automatic integer pair_index;
-        input integer first;
-        input integer second;
-        begin
-            pair_index = first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
-        end
-    endfunction
+    // Table control, shared with the top's model of it
+    inflight_table #(
+        .ENTRIES(ENTRIES)
+    ) u_table (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .command_valid (command_valid),
+        .command_paddr (command_paddr),
+        .command_first (command_first),
+        .drain_read_en (drain_read_en),
+        .any_match     (),
+        .table_full    (table_full),
+        .miss          (miss),
+        .claim         (claim),
+        .hit           (hit),
+        .word_due      (word_due),
+        .issue         (issue),
+        .fold_read_en  (fold_read_en),
+        .fold_read_addr(fold_read_addr),
+        .live          (),
+        .waiting       (),
+        .entry_folds   (entry_folds),
+        .entry_addr    (entry_addr)
+    );
 
-    // Table entries
+    // Entry values
     genvar e;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : entry
-            inflight_entry u_entry (
-                .clk          (clk),
-                .rst_n        (rst_n),
-                .scan_en      (scan_en),
-                .claim        (claim[e]),
-                .open         (open[e]),
-                .open_pending (~command_first),
-                .fold         (hit[e]),
-                .merge        (word_due[e]),
-                .issue        (issue[e]),
-                .command_paddr(command_paddr),
-                .command_lane (command_lane),
-                .bank_word    (bank_word),
-                .match        (match[e]),
-                .eligible     (eligible[e]),
-                .live         (live[e]),
-                .folds        (entry_folds[e*3 +: 3]),
-                .addr         (entry_addr[e*8 +: 8]),
-                .value        (entry_value[e*64 +: 64])
+            wire        value_clk;
+            wire [63:0] fold_term;
+            wire [63:0] merge_term;
+            reg  [63:0] value;
+
+            // Gate the value unless it takes a lane or a bank word
+            clock_gate u_value_gate (
+                .clk        (clk),
+                .enable     (claim[e] | hit[e] | word_due[e]),
+                .test_enable(scan_en),
+                .gated_clk  (value_clk)
             );
+
+            // Load the command, or fold in the lane and the bank word
+            assign fold_term = hit[e] ? command_lane : 64'd0;
+            assign merge_term = word_due[e] ? bank_word : 64'd0;
+
+            always @(posedge value_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 64'd0;
+                else if (claim[e])
+                    value <= command_lane;
+                else
+                    value <= value ^ fold_term ^ merge_term;
+            end
+
+            assign entry_value[e*64 +: 64] = value;
         end
     endgenerate
-
-    // Find the lowest free entry
-    always @* begin : find_free
-        integer i;
-        reg     free_found;
-
-        free_select = {ENTRIES{1'b0}};
-        free_found = 1'b0;
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            free_select[i] = ~live[i] & ~free_found;
-            free_found = free_found | ~live[i];
-        end
-    end
-
-    // Match the command against every live entry
-    assign hit = match & {ENTRIES{command_valid}};
-    assign miss = command_valid & ~(|match);
-    assign table_full = &live;
-
-    // Load every command into the free entry, which goes live only on a miss.
-    // This keeps the match out of the 64-bit load path.
-    assign claim = free_select & {ENTRIES{command_valid}};
-    assign open = free_select & {ENTRIES{miss}};
-
-    // Read the bank word for a later member's miss
-    assign fold_read = miss & ~command_first & ~table_full;
-
-    // Follow the bank word to its entry
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_requested <= {ENTRIES{1'b0}};
-            word_due <= {ENTRIES{1'b0}};
-        end else begin
-            word_requested <= open & {ENTRIES{~command_first}};
-            word_due <= word_requested;
-        end
-    end
-
-    // Record which entry opened first
-    always @* begin : record_order
-        integer i;
-        integer j;
-
-        opened_before_next = opened_before;
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            for (j = i + 1; j < ENTRIES; j = j + 1) begin
-                if (open[j])
-                    opened_before_next[pair_index(i, j)] = 1'b1;
-                else if (open[i])
-                    opened_before_next[pair_index(i, j)] = 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            opened_before <= {PAIRS{1'b0}};
-        else
-            opened_before <= opened_before_next;
-    end
-
-    // Pick the oldest entry ready to write
-    always @* begin : pick_oldest
-        integer i;
-        integer j;
-        reg     blocked;
-
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            blocked = 1'b0;
-            for (j = 0; j < ENTRIES; j = j + 1) begin
-                if (j < i)
-                    blocked = blocked | (eligible[j] & opened_before[pair_index(j, i)]);
-                else if (j > i)
-                    blocked = blocked | (eligible[j] & ~opened_before[pair_index(i, j)]);
-            end
-            issue[i] = eligible[i] & ~blocked;
-        end
-    end
 
     // Select the picked entry
     always @* begin : select_entry
@@ -215,8 +149,8 @@ module parity_engine #(
     end
 
     // Drive the bank ports; drain reads take port A first
-    assign bank_read_en = drain_read_en | fold_read;
-    assign bank_read_addr = drain_read_en ? drain_read_addr : command_paddr;
+    assign bank_read_en = drain_read_en | fold_read_en;
+    assign bank_read_addr = drain_read_en ? drain_read_addr : fold_read_addr;
     assign bank_write_en = write_valid;
     assign bank_write_addr = write_addr;
     assign bank_write_data = write_data;

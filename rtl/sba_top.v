@@ -262,8 +262,6 @@ module sba_top (
         .read_parity      (read_parity),
         .read_bank        (read_bank),
         .read_addr        (read_addr),
-        .fold_valid       (fold_valid[0]),
-        .fold_count       (fold_count[2:0]),
         .command_wr_valid (command_wr_valid),
         .command_wr_bank  (command_wr_bank),
         .command_wr_addr  (command_wr_addr),
