@@ -2,9 +2,11 @@
 
 `timescale 1ns/1ps
 
+`include "sba_defs.vh"
+
 module sba_slice_tb;
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = `SBA_INFLIGHT_ENTRIES;
   localparam int QUEUE_DEPTH = 8;
 
   string test_name;
@@ -164,6 +166,7 @@ module sba_slice_tb;
   bit [7:0]  entry_addr [ENTRIES];
   bit [63:0] entry_value [ENTRIES];
   bit        entry_pending [ENTRIES];
+  bit        entry_waiting [ENTRIES];
   int        entry_folds [ENTRIES];
   bit        entry_writing [ENTRIES];
   longint    entry_opened [ENTRIES];
@@ -225,6 +228,8 @@ module sba_slice_tb;
   int        count_hits = 0;
   int        count_misses = 0;
   int        count_pending_hits = 0;
+  int        count_waiting_reads = 0;
+  int        count_shared_cycles = 0;
   int        count_reads = 0;
   int        count_parity_reads = 0;
   int        count_lanes_checked = 0;
@@ -248,6 +253,7 @@ module sba_slice_tb;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_live[i] = 1'b0;
       entry_pending[i] = 1'b0;
+      entry_waiting[i] = 1'b0;
       entry_folds[i] = 0;
       entry_writing[i] = 1'b0;
     end
@@ -324,8 +330,10 @@ module sba_slice_tb;
     bit        miss;
     bit        table_full;
     bit        fold_read;
+    bit        direct_read;
     bit        drain_read;
     bit [7:0]  port_a_addr;
+    int        granted;
     int        picked;
     bit [63:0] old_dout [3];
     bit        old_dout_known [3];
@@ -372,9 +380,22 @@ module sba_slice_tb;
     table_full = free < 0;
     hit = cw_valid && match >= 0;
     miss = cw_valid && match < 0;
-    fold_read = miss && !cw_first && !table_full;
     drain_read = cr_valid && cr_parity;
-    port_a_addr = drain_read ? cr_addr[7:0] : cw_paddr;
+
+    // Give port A to the drain read, then the oldest waiting fold read, then a new miss
+    granted = -1;
+    if (!drain_read) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_waiting[i] && (granted < 0 || entry_opened[i] < entry_opened[granted])) granted = i;
+      end
+    end
+    direct_read = !drain_read && granted < 0 && miss && !cw_first && !table_full;
+    fold_read = granted >= 0 || direct_read;
+    if (drain_read) port_a_addr = cr_addr[7:0];
+    else if (granted >= 0) port_a_addr = entry_addr[granted];
+    else port_a_addr = cw_paddr;
+    if (granted >= 0) count_waiting_reads++;
+    if (drain_read && cw_valid) count_shared_cycles++;
 
     // Pick the oldest entry that is ready to write
     picked = -1;
@@ -490,13 +511,19 @@ module sba_slice_tb;
         entry_folds[i] = 1;
         entry_live[i] = 1'b1;
         entry_pending[i] = !cw_first;
+        entry_waiting[i] = !cw_first && !direct_read;
         entry_opened[i] = ++open_serial;
-        word_requested[i] = !cw_first;
+        word_requested[i] = direct_read;
       end else begin
+        if (granted == i) begin
+          entry_waiting[i] = 1'b0;
+          word_requested[i] = 1'b1;
+        end
         if (fold) entry_value[i] ^= cw_lane;
         if (merge) entry_value[i] ^= old_captured[2];
         if (picked == i) entry_folds[i] = fold;
         else if (fold) entry_folds[i]++;
+        if (entry_folds[i] > 7) fail($sformatf("entry %0d holds %0d folds, more than its count can carry", i, entry_folds[i]));
         if (retire) entry_live[i] = 1'b0;
         if (merge) entry_pending[i] = 1'b0;
       end
@@ -664,9 +691,9 @@ module sba_slice_tb;
         location = 10'(rng.below(1024));
       end
       {rd_bank, rd_addr} = location;
-    end else if (!wr_valid && rng.chance(parity_percent)) begin
+    end else if (rng.chance(parity_percent)) begin
       word = rng.chance(70) ? working_words[rng.below(working_words.size())] : 8'(rng.below(256));
-      if (live_match(word) < 0) begin
+      if (word_free(word) && !(wr_valid && wr_paddr == word)) begin
         rd_valid = 1'b1;
         rd_parity = 1'b1;
         rd_addr = {1'b0, word};
@@ -822,8 +849,64 @@ module sba_slice_tb;
       settle("stripe");
     end
     read_back("after stripes");
-    if (count_pending_hits == 0 || most_live < 3 || count_parity_reads == 0)
-      fail("the traffic reached no hit on a pending entry, fewer than three live entries or no parity read");
+
+    // Drain read bursts beside later members' misses, whose reads wait in the table
+    note($sformatf("folds: drain read bursts beside a write every cycle, up to %0d live entries", ENTRIES));
+    for (int round = 0; round < 8; round++) begin
+      bit [7:0] round_words [$];
+      int       round_folds [$];
+      bit [7:0] word;
+      int       pick;
+      int burst = ENTRIES + rng.below(8);
+      int misses = 0;
+      for (int c = 0; c < burst + 6; c++) begin
+        idle_ports();
+
+        // Fold into a waiting entry, or miss on a new word while the table has room.
+        // A word takes at most three folds, as members 1 to 3 give it.
+        if (c < burst + (round == 0 ? 0 : 6)) begin
+          pick = round_words.size() > 0 ? rng.below(round_words.size()) : 0;
+          if (round_words.size() > 0 && round != 0 && round_folds[pick] < 3 && rng.chance(25)) begin
+            wr_valid = 1'b1;
+            wr_paddr = round_words[pick];
+            wr_first = 1'b0;
+            round_folds[pick]++;
+          end else if (misses < ENTRIES) begin
+            do word = 8'(rng.below(256)); while (word inside {round_words} || !word_free(word));
+            round_words.push_back(word);
+            round_folds.push_back(1);
+            misses++;
+            wr_valid = 1'b1;
+            wr_paddr = word;
+            wr_first = round != 0 && rng.chance(12);
+          end
+          if (wr_valid) begin
+            wr_bank = rng.below(2);
+            wr_addr = 9'(rng.below(512));
+            wr_lane = rng.next();
+          end
+        end
+
+        // Take port A with a drain read of another word
+        if (c < burst) begin
+          do word = 8'(rng.below(256)); while (word inside {round_words} || !word_free(word));
+          rd_valid = 1'b1;
+          rd_parity = 1'b1;
+          rd_addr = {1'b0, word};
+          count_parity_reads++;
+          count_reads++;
+        end
+        @(negedge clk);
+      end
+      idle_ports();
+      settle("drain burst");
+    end
+    read_back("after drain bursts");
+
+    if (count_pending_hits == 0 || most_live < ENTRIES || count_parity_reads == 0 || count_waiting_reads == 0 ||
+        count_shared_cycles == 0)
+      fail($sformatf("the traffic reached %0d hits on pending entries, %0d live entries, %0d parity reads, %0d waiting fold reads and %0d writes beside a drain read",
+                     count_pending_hits, most_live, count_parity_reads, count_waiting_reads, count_shared_cycles));
   endtask
 
   task automatic run_queues();
@@ -1041,6 +1124,7 @@ module sba_slice_tb;
 
     note($sformatf("writes %0d (first %0d, hits %0d of which %0d on pending entries, misses %0d), most live entries %0d",
                    count_writes, count_first, count_hits, count_pending_hits, count_misses, most_live));
+    note($sformatf("fold reads that waited %0d, writes beside a drain read %0d", count_waiting_reads, count_shared_cycles));
     note($sformatf("reads %0d (parity %0d), lanes checked %0d, read back %0d, fold reports %0d, queue overflows %0d, resets %0d, memory test operations %0d",
                    count_reads, count_parity_reads, count_lanes_checked, count_readback, count_reports, count_overflows, count_resets, count_bist_ops));
     if (error_count == 0) $display("BENCH PASS");
