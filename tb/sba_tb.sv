@@ -140,9 +140,11 @@ module sba_tb;
   HostBeat host_current = null;
   int host_gap_count = 0;
   int host_transfers = 0;
+  int host_waits = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b1 && checks_on && $isunknown(host_ready)) fail("host_ready is unknown");
+    if (core_rst_n === 1'b1 && host_valid === 1'b1 && host_ready !== 1'b1) host_waits++;
 
     // Take a transfer
     if (core_rst_n === 1'b1 && host_valid === 1'b1 && host_ready === 1'b1) begin
@@ -191,6 +193,8 @@ module sba_tb;
   longint drive_busy_cycle = 0;
   int drain_latency_checked = 0;
   longint drain_latency_longest = 0;
+  int drain_latency_longest_bound = 0;
+  longint drain_latency_margin = -1000;
   Stripe monitor_stripe = null;
   int monitor_member = 0;
   int monitor_beat = 0;
@@ -292,13 +296,19 @@ module sba_tb;
   // host beat taken and the drive port idle and ready since the last beat
   function automatic void check_drain_latency(Stripe stripe);
     longint latency = cycle - stripe.full_cycle;
+    int bound;
     if (stripe.full_cycle < 0 || drive_busy_cycle >= stripe.full_cycle) return;
     if (model.taken_beats() != stripe.full_taken) return;
+    bound = drain_latency_bound(stripe.window_beats);
     drain_latency_checked++;
-    if (latency > drain_latency_longest) drain_latency_longest = latency;
-    if (latency > DRAIN_LATENCY_MAX)
-      fail($sformatf("%s: first drive beat %0d cycles after its last host beat, above %0d",
-                     stripe.name(), latency, DRAIN_LATENCY_MAX));
+    if (latency > drain_latency_longest) begin
+      drain_latency_longest = latency;
+      drain_latency_longest_bound = bound;
+    end
+    if (latency - bound > drain_latency_margin) drain_latency_margin = latency - bound;
+    if (latency > bound)
+      fail($sformatf("%s: first drive beat %0d cycles after its last host beat, above %0d (%0d beats taken in the %0d cycles before it)",
+                     stripe.name(), latency, bound, stripe.window_beats, DRAIN_WINDOW));
   endfunction
 
   // Completion responder
@@ -845,7 +855,11 @@ module sba_tb;
     note($sformatf("beats accepted %0d, dropped %0d; stripes drained %0d; drive beats %0d; completions applied %0d, bad %0d, stale %0d",
                    model.accepted_beats, model.dropped_beats, model.drain_list.size(), drive_beats,
                    model.applied_completions, model.bad_completions, model.stale_completions));
-    note($sformatf("drain latency checked on %0d stripes, longest %0d cycles", drain_latency_checked, drain_latency_longest));
+    if (drain_latency_checked > 0)
+      note($sformatf("drain latency checked on %0d stripes, longest %0d cycles (bound %0d), closest %0d cycles under its bound",
+                     drain_latency_checked, drain_latency_longest, drain_latency_longest_bound, -drain_latency_margin));
+    else
+      note("drain latency checked on no stripe");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
@@ -993,6 +1007,193 @@ module sba_tb;
     final_checks("end of serial_members");
   endtask
 
+  // Parity burst cases
+
+  // Cycles from a parity drain read entering the ingress to its beat at the
+  // drive port, with drv_ready high
+  localparam int READ_TO_DRIVE = 10;
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) @(negedge core_clk);
+  endtask
+
+  // Send a stripe whole and return once its first beat has left the drive port
+  task automatic start_drain(bit [15:0] tag, output Stripe stripe);
+    Plan plan = new(tag);
+    int waited = 0;
+    plan.strided(16, 0);
+    queue_plan(plan);
+    stripe = null;
+    while (stripe == null || !stripe.draining) begin
+      if (waited >= 1000) begin
+        fail($sformatf("stripe 0x%04h for a parity burst not draining after 1000 cycles: %s", tag, state_text()));
+        stripe = null;
+        return;
+      end
+      stripe = model.oldest_full(tag);
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Return the cycle in which host beats must be queued so that the first
+  // enters the ingress with the stripe's first parity drain read
+  function automatic longint burst_start(Stripe stripe);
+    return stripe.drain_cycle + 64 - READ_TO_DRIVE - 2;
+  endfunction
+
+  task automatic queue_member(bit [15:0] tag, int member, int first, int last);
+    for (int b = first; b <= last; b++) queue_beat(tag, member, b);
+  endtask
+
+  // A parity burst holds port A for 16 cycles while misses of three open
+  // stripes arrive one per cycle. Stripe Q then sends first folds, and the
+  // last beat of stripe R, a miss, follows once the drive port is idle. R's
+  // fold waits behind older entries on both parity ports, and its first drive
+  // beat must still come within the drain latency bound.
+  task automatic burst_then_last_beat(int first_folds);
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_q = fresh_tag();
+    bit [15:0] tag_r = fresh_tag();
+    Stripe drain;
+    Stripe last;
+    longint start;
+    longint first_taken;
+    int transfers_before;
+    int checked_before;
+    Plan plan;
+    note($sformatf("pending_hits: 16 misses in a parity burst, %0d first folds, then the last beat of a stripe", first_folds));
+
+    // Open three stripes with member 0, and stripe R with all but its last beat
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    plan = new(tag_r);
+    plan.strided(16, 0);
+    void'(plan.order.pop_back());
+    queue_plan(plan);
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    // Send the misses into the drain stripe's parity burst
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    start = burst_start(drain);
+    if (cycle > start) fail($sformatf("parity burst %0d cycles too early for its misses", cycle - start));
+    wait_cycle(start);
+    transfers_before = host_transfers;
+    for (int k = 0; k < 16; k++) queue_beat(open_tags[k % 3], 1, k / 3);
+    queue_member(tag_q, 0, 0, first_folds - 1);
+
+    // Take the misses in 16 cycles, beside the drain reads
+    while (host_transfers == transfers_before && cycle < start + 20) cycles(1);
+    first_taken = cycle;
+    while (host_transfers - transfers_before < 16 && cycle < start + 40) cycles(1);
+    if (cycle - first_taken != 15)
+      fail($sformatf("16 host beats of a parity burst taken in %0d cycles", cycle - first_taken + 1));
+
+    // Send R's last beat once the drain stripe has left
+    wait_drained(drain.tag, 200, "stripe of the parity burst");
+    wait_host_idle(100, "first folds after the burst");
+    checked_before = drain_latency_checked;
+    queue_beat(tag_r, 3, 15);
+    wait_host_idle(100, "last beat after the burst");
+    wait_drained(tag_r, 400, "stripe whose last beat follows the burst");
+    last = model.drain_list[model.drain_list.size() - 1];
+    if (drain_latency_checked == checked_before)
+      fail("drain latency of the stripe after the parity burst was not checked");
+    else
+      note($sformatf("pending_hits: first drive beat %0d cycles after the last host beat, bound %0d",
+                     last.drain_cycle - last.full_cycle, drain_latency_bound(last.window_beats)));
+
+    // Finish the open stripes
+    queue_member(open_tags[0], 1, 6, 15);
+    queue_member(open_tags[1], 1, 5, 15);
+    queue_member(open_tags[2], 1, 5, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    queue_member(tag_q, 0, first_folds, 15);
+    for (int m = 1; m < 4; m++) queue_member(tag_q, m, 0, 15);
+    wait_traffic(6 * 400, "stripes of the parity burst");
+  endtask
+
+  // Three stripes receive their last beats, misses, during a parity burst,
+  // between misses of another stripe. Their fold reads wait and must go
+  // oldest first, so the three drain in the order of their last beats. Four
+  // misses just ahead of the burst free their entries during it, so that a
+  // later stripe takes a lower entry than an earlier one.
+  task automatic burst_oldest_first();
+    bit [15:0] filler = fresh_tag();
+    bit [15:0] lasts [3];
+    Stripe drain;
+    Plan plan;
+    note("pending_hits: three last beats wait in a parity burst and drain oldest first");
+    queue_member(filler, 0, 0, 15);
+    for (int s = 0; s < 3; s++) begin
+      lasts[s] = fresh_tag();
+      plan = new(lasts[s]);
+      plan.strided(16, 0);
+      void'(plan.order.pop_back());
+      queue_plan(plan);
+    end
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain) - 4);
+    queue_member(filler, 1, 0, 3);
+    queue_beat(lasts[0], 3, 15);
+    queue_member(filler, 1, 4, 5);
+    queue_beat(lasts[1], 3, 15);
+    queue_member(filler, 1, 6, 8);
+    queue_beat(lasts[2], 3, 15);
+    queue_member(filler, 1, 9, 15);
+
+    // Drain the three strictly in the order in which they were received
+    model.order_tolerance = 0;
+    wait_host_idle(100, "last beats in the burst");
+    for (int s = 0; s < 3; s++) wait_drained(lasts[s], 600, "stripe whose last beat waited in the burst");
+    model.order_tolerance = 64;
+    queue_member(filler, 2, 0, 15);
+    queue_member(filler, 3, 0, 15);
+    wait_traffic(6 * 400, "stripes of the parity burst");
+  endtask
+
+  // Misses arrive one per cycle from a parity burst on, until every entry of
+  // the in-flight table is live and ingress holds a beat. The write queues
+  // cannot fill, because no data bank is read during the burst and the
+  // misses change bank every third beat.
+  task automatic burst_full_table();
+    bit [15:0] open_tags [3];
+    Stripe drain;
+    int waits_before;
+    note("pending_hits: misses from a parity burst on until the in-flight table is full");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain));
+    waits_before = host_waits;
+    for (int k = 0; k < 48; k++) queue_beat(open_tags[k % 3], 1, k / 3);
+    wait_host_idle(200, "misses into a full table");
+    if (host_waits == waits_before) fail("host_ready never fell while misses filled the in-flight table");
+    else note($sformatf("pending_hits: host waited %0d cycles on a full in-flight table", host_waits - waits_before));
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    wait_traffic(4 * 400, "stripes of the full table");
+  endtask
+
   task automatic run_pending_hits();
     Plan plans [$];
     Plan plan;
@@ -1025,7 +1226,9 @@ module sba_tb;
     end
     wait_traffic(40 * 400, "pending-hit traffic");
 
-    // Send stripes one at a time, so that each drains with both ports idle
+    // Send stripes one at a time, so that each drains with both ports idle.
+    // Every other stripe holds its last beat back for the whole window, so
+    // that its bound is the bare 23 cycles.
     note("pending_hits: eight stripes one at a time, each within the drain latency bound");
     checked_before = drain_latency_checked;
     for (int s = 0; s < 8; s++) begin
@@ -1035,13 +1238,23 @@ module sba_tb;
         1: plan.strided(16, s % 4);
         default: plan.member_ahead(s % 4, 1 + s % 4);
       endcase
-      plan.gap_at = 0;
-      plan.gap_cycles = 3 * s;
+      if (s % 2 == 0) begin
+        plan.gap_at = 0;
+        plan.gap_cycles = 3 * s;
+      end else begin
+        plan.gap_at = 63;
+        plan.gap_cycles = DRAIN_WINDOW + s;
+      end
       queue_plan(plan);
-      wait_traffic(600, "stripe sent alone");
+      wait_traffic(600 + DRAIN_WINDOW, "stripe sent alone");
     end
     if (drain_latency_checked - checked_before != 8)
       fail($sformatf("drain latency checked on %0d of 8 stripes sent alone", drain_latency_checked - checked_before));
+
+    burst_then_last_beat(8);
+    burst_then_last_beat(0);
+    burst_oldest_first();
+    burst_full_table();
     final_checks("end of pending_hits");
   endtask
 

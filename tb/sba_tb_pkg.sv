@@ -49,6 +49,16 @@ package sba_tb_pkg;
   // commit 8 cycles, fold report 2, drain queue 3, read path 10
   localparam int DRAIN_LATENCY_MAX = 23;
 
+  // Each in-flight entry live ahead of the last beat's fold adds a cycle.
+  // Every such entry holds the fold of a host beat taken in the DRAIN_WINDOW
+  // cycles before the last beat, so those beats bound the count.
+  localparam int INFLIGHT_ENTRIES = `SBA_INFLIGHT_ENTRIES;
+  localparam int DRAIN_WINDOW = 5 * INFLIGHT_ENTRIES + 40;
+
+  function automatic int drain_latency_bound(int window_beats);
+    return DRAIN_LATENCY_MAX + ((window_beats < INFLIGHT_ENTRIES - 1) ? window_beats : INFLIGHT_ENTRIES - 1);
+  endfunction
+
   // A stripe holds its table entry from its first host beat to its last
   // completion. At one stripe per 80 cycles the 16 entries hold the stripes
   // that entered in the last 16 x 80 cycles, so a stripe that lives longer
@@ -58,7 +68,7 @@ package sba_tb_pkg;
   // takes the drain latency with every fold read waiting ahead of its own,
   // its 80 beats and the completion latency.
   localparam int STRIPE_CYCLES = 80;
-  localparam int DRAIN_LATENCY_WORST = DRAIN_LATENCY_MAX + `SBA_INFLIGHT_ENTRIES - 1;
+  localparam int DRAIN_LATENCY_WORST = DRAIN_LATENCY_MAX + INFLIGHT_ENTRIES - 1;
 
   function automatic int storage_latency_limit(int open_stripes);
     return TABLE_ENTRIES * STRIPE_CYCLES - (64 + STRIPE_CYCLES) * open_stripes - DRAIN_LATENCY_WORST;
@@ -222,6 +232,7 @@ package sba_tb_pkg;
     int done_count;
     longint full_cycle;
     int full_taken;
+    int window_beats;
     longint drain_cycle;
 
     function new(int serial, bit [15:0] tag);
@@ -235,6 +246,7 @@ package sba_tb_pkg;
       done_count = 0;
       full_cycle = -1;
       full_taken = -1;
+      window_beats = -1;
       drain_cycle = -1;
       for (int m = 0; m < 4; m++) next_beat[m] = 0;
       for (int m = 0; m < 5; m++) begin
@@ -272,6 +284,7 @@ package sba_tb_pkg;
     Stripe drain_list [$];
     int accepted_beats;
     int dropped_beats;
+    longint take_cycles [$];
     int applied_completions;
     int bad_completions;
     int stale_completions;
@@ -334,9 +347,17 @@ package sba_tb_pkg;
       end
     endfunction
 
+    // Count beats taken in the window before a cycle, and forget older ones
+    function int window_beats(longint cycle);
+      while (take_cycles.size() > 0 && take_cycles[0] < cycle - DRAIN_WINDOW) void'(take_cycles.pop_front());
+      return take_cycles.size();
+    endfunction
+
     // Apply a beat that crossed the host port
     function void host_accept(HostBeat beat, longint cycle);
       Stripe stripe = newest(beat.tag);
+      int recent = window_beats(cycle);
+      take_cycles.push_back(cycle);
 
       // Drop beats of an aborted stripe, and let a beat behind a fully
       // received stripe open the next one once that stripe completes
@@ -377,6 +398,7 @@ package sba_tb_pkg;
       if (stripe.full()) begin
         stripe.full_cycle = cycle;
         stripe.full_taken = taken_beats();
+        stripe.window_beats = recent;
       end
     endfunction
 
@@ -465,6 +487,7 @@ package sba_tb_pkg;
 
     function void core_reset();
       live.delete();
+      take_cycles.delete();
       err_expect = '0;
       halted = 1;
     endfunction
