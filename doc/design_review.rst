@@ -287,9 +287,11 @@ double-counts a fold, and it reported the findings below.
        copy of the table, in *Raintree-SBA interface*, section Drive egress
        and completions. P1-R1 below widened the count from waiting reads to
        every older live entry.
-     - The top bench's drain-latency check, which reads the count from the
-       top's table copy
-     - Pending RTL
+     - The top bench's drain-latency check at the ports in every run, with
+       N counted over the 5D + 40 cycles before the last beat. In
+       ``pending_hits`` a stripe whose last beat follows a burst of waiting
+       reads, with the host stopped, takes 27 cycles against 39
+     - Fixed
    * - P1-2
      - Idle block, one miss. If only live entries could use port A, the
        command in the slice command register would read in stage 4 and commit
@@ -354,8 +356,9 @@ cycle, overflows the table or deadlocks, and reported these findings.
      - Count every older live entry, on either port, in the commit delay and
        in the drain-latency bound, taken from the top's copy of the table in
        the cycle the beat's command enters it.
-     - Bench case for this sequence, and the top bench's drain-latency check
-     - Pending RTL
+     - The sequence in ``pending_hits`` at depth 17: R's first drive beat
+       comes 34 cycles after its last host beat, against a bound of 39
+     - Fixed
    * - P1-R2
      - The documents chose the depth by a rule but gave no number, the
        microarchitecture still gave 16, and the scan section still budgeted
@@ -381,8 +384,11 @@ cycle, overflows the table or deadlocks, and reported these findings.
      - Minor
      - State the host orders and completion latency under which 80.0 holds,
        derived from 16 stripes of storage against 16 x 80 cycles.
-     - ``make rate-check`` at the condition's edge and beyond it
-     - Pending
+     - ``make rate-check`` at commit a51fad1: 45 host orders within
+       144 x S + C <= 1,258 - D at 80.00 cycles per stripe, and two beyond
+       it at 85.44 and 83.18 (*Raintree-SBA specification*, section Storage
+       bound)
+     - Fixed
 
 Weaknesses found later by reasoning, and not yet reviewed, are listed in
 *Raintree-SBA specification*, section Open points.

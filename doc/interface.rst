@@ -280,17 +280,16 @@ to 15, members 1, 2 and 3 likewise, then the parity member (4) beats 0 to 15.
 Beats of different stripes never interleave. The parity beat is the XOR of
 the four data beats of the same number.
 
-The first drive beat of a stripe transfers at most 23 ``core_clk`` cycles
-after its last host beat, plus one cycle for each entry of the in-flight
-parity table that is live ahead of that beat's fold, if no other stripe is
-draining or waiting to drain, ``drv_ready`` stays high, and no further host
-beat is taken in that time. The count is taken from the top's copy of the
-table in the cycle in which the beat's command enters it, and it is at most
-``SBA_INFLIGHT_ENTRIES`` - 1. Entries are live ahead of a fold mainly after a
-parity drain burst, when fold reads and then their writes queue on the parity
-banks' ports. Host beats
-taken in that time can add cycles, because their folds compete for the parity
-banks' ports.
+The first drive beat of a stripe transfers at most 23 + min(D - 1, N)
+``core_clk`` cycles after its last host beat, if no other stripe is draining
+or waiting to drain, ``drv_ready`` stays high, and no further host beat is
+taken in that time. D is the depth of the in-flight parity table
+(``SBA_INFLIGHT_ENTRIES``, 17), and N is the number of host beats taken in the
+5D + 40 cycles (125 at depth 17) before the last host beat. Each of those
+beats can leave a fold in the table ahead of the last beat's fold, and each
+such fold can hold it back by a cycle on the parity banks' ports, mainly
+after a parity drain burst. With no host beat taken in the window the bound
+is 23 cycles.
 
 The drive returns one completion per segment, members 0 to 4. A completion is
 accepted (``cpl_ready`` high) in every cycle in which the core domain is not in
@@ -316,6 +315,17 @@ reads share cycles with write commands. The figure is
 measured at the drive port as the cycles between the first beat of stripe k
 and that of stripe k+32, divided by 32, in steady state. It must be at most
 80.0.
+
+The rate holds only while the 16 stripes of storage suffice for the host
+order, because a stripe keeps its storage from its first host beat until its
+last completion. With at most S stripes partly sent at any time, and every
+completion offered within C cycles of its segment's last drive beat, the
+block sustains one stripe per 80 cycles if 144 x S + C <= 1,258 - D, with D
+as above (1,241 at depth 17). For example, 8 stripes interleaved beat by beat
+need every completion within 89 cycles, and 9 or more stripes partly sent
+exceed the condition at any completion latency. Beyond it, storage and not
+egress bounds the rate. *Raintree-SBA specification* derives the condition
+(section Storage bound).
 
 Meeting on one resource
 -----------------------

@@ -122,6 +122,62 @@ interface* defines how the figure is measured (section Sustained rate).
 Both limits are reached at the same load. This is why the host may have at
 most 16 stripes partly sent, and why a beat that would start a 17th waits.
 
+Storage bound
+~~~~~~~~~~~~~
+
+A stripe holds its table entry and parity slot from its first host beat until
+its fifth completion. At one stripe per 80 cycles the 16 entries hold the
+stripes that entered in the last 16 x 80 = 1,280 cycles, so a stripe that
+lives longer than that makes storage, not egress, bound the rate. A stripe
+lives longest when the host keeps S stripes partly sent at once, for example
+S stripes interleaved beat by beat, and the last of them to drain is the one
+that counts. With D in-flight entries (``SBA_INFLIGHT_ENTRIES``) and C the
+completion latency from a segment's last drive beat to its completion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the last stripe's life
+     - Cycles
+   * - Receiving the S stripes at one beat a cycle
+     - 64 x S
+   * - Waiting for the other S - 1 stripes to drain
+     - 80 x (S - 1)
+   * - Drain latency with every other in-flight entry live ahead of its
+       last fold
+     - 23 + D - 1
+   * - Its own 80 drive beats
+     - 80
+   * - Its last completion
+     - C
+   * - Total, which must not exceed 1,280
+     - 144 x S + C + 22 + D
+
+The rate of one stripe per 80 cycles therefore needs 144 x S + C <= 1,258 - D,
+which is 1,241 at the chosen depth of 17. *Raintree-SBA interface* states
+the condition in its section Sustained rate.
+
+``make rate-check`` at commit a51fad1 ran the host orders of
+``tests/cases/rate_runs.txt`` on the RTL with change P1. Every one of the 45
+figures within the bound was 80.00 cycles per stripe: 32 seeds of the
+workload, members sent one after another, groups of 1 to 8 interleaved
+stripes with the completion latency at the bound's edge, and 16 stripes
+drained back to back. Two orders beyond the bound were reported and not
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order beyond the bound
+     - 144 x S + C
+     - Cycles per stripe
+   * - 8 stripes interleaved, completions 120 cycles past the bound
+     - 1,361
+     - 85.44
+   * - 9 stripes interleaved, completions within 64 cycles
+     - 1,360
+     - 83.18
+
 Memories
 --------
 
@@ -277,6 +333,23 @@ its pending entry, and an entry ready to write waits on port B behind older
 entries that are ready too. A fold therefore commits at most one cycle later
 for each older live entry, which is the bound that *Raintree-SBA interface*
 gives for the drain latency.
+
+The ports do not show which entries are live, so the interface counts the
+host beats taken in a window of W cycles before the stripe's last beat
+instead. W must cover the longest time for which a live entry can hold a fold
+that no landed write carries yet, counted from the host port. A beat reaches
+the top's copy of the table 1 cycle after it is taken, or up to 23 cycles
+later if ingress holds it while the table is full, because the oldest entry
+then needs at most the rest of a burst (16 cycles), its word (3) and two
+writes (4). The entry's read then waits for at most one parity burst (16)
+and the reads of the older entries (D - 1), and its bank word arrives 3
+cycles after the read. Its write waits for the older entries' writes. An
+older entry writes at most once for each fold that it takes, and a parity
+word takes four folds, so that wait is at most 4 x (D - 1) cycles. The
+entry's own write and retirement take 2. W is therefore 1 + 23 + 16 +
+(D - 1) + 3 + 4 x (D - 1) + 2 = 5D + 40, which is 125 at depth 17. The terms
+can overlap, so W is not tight, but every entry live ahead of the last fold
+then holds the fold of a different beat taken in the window.
 
 The top holds a copy of the table's control (addresses, live, pending, read
 waiting, writing, fold counts, age order, allocation and retirement), fed with
@@ -792,10 +865,12 @@ These weaknesses were found by reasoning while the specification was written,
 or by the runs named with them.
 
 * The 16 stripes of storage serve stripes being received, drained and
-  waiting for completions. Host orders that keep many stripes open at once,
-  or a long completion latency, are therefore bound by storage rather than by
-  egress (``make rate-check`` measures 84.96 cycles per stripe for groups of
-  8 interleaved stripes on the RTL before change P1).
+  waiting for completions. Host orders beyond the storage bound (section
+  Storage bound), with many stripes partly sent at once or a long completion
+  latency, are bound by storage rather than by egress. ``make rate-check``
+  at commit a51fad1 measures 85.44 cycles per stripe for groups of 8
+  interleaved stripes with completions 120 cycles past the bound, and 83.18
+  for groups of 9.
 * The slices' scan ports are timed from the shift clock's edge at the
   block's pin, not from a mean arrival at registers. The specification's
   limits time every port in shift and capture from the mean arrival, which

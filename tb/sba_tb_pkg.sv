@@ -65,7 +65,7 @@ package sba_tb_pkg;
   // makes storage, not egress, bound the rate. With S stripes partly sent at
   // once, the last of a group is received in 64 x S cycles at one beat a
   // cycle, waits (S - 1) x 80 for the group's earlier stripes to drain, then
-  // takes the drain latency with every fold read waiting ahead of its own,
+  // takes the drain latency with every other in-flight entry live ahead,
   // its 80 beats and the completion latency.
   localparam int STRIPE_CYCLES = 80;
   localparam int DRAIN_LATENCY_WORST = DRAIN_LATENCY_MAX + INFLIGHT_ENTRIES - 1;
