@@ -1163,15 +1163,21 @@ module sba_tb;
     wait_traffic(6 * 400, "stripes of the parity burst");
   endtask
 
-  // Misses arrive one per cycle from a parity burst on, until every entry of
-  // the in-flight table is live and ingress holds a beat. The write queues
-  // cannot fill, because no data bank is read during the burst and the
-  // misses change bank every third beat.
+  // Misses arrive one per cycle through a parity burst, then first folds of
+  // two new stripes, until every entry of the in-flight table is live and
+  // ingress holds beats. The write queues cannot fill, because no data bank
+  // is read during the burst and the misses change bank every third beat.
+  // Stripe Q opens among the misses, and its member 1 folds into Q's entry in
+  // the cycle after that entry's write, so the entry writes again. Q's
+  // member 2 then misses. The first folds wait on port B behind the older
+  // entries, and several of them are ready to write at once.
   task automatic burst_full_table();
     bit [15:0] open_tags [3];
+    bit [15:0] tag_q = fresh_tag();
+    bit [15:0] first_tags [2];
     Stripe drain;
     int waits_before;
-    note("pending_hits: misses from a parity burst on until the in-flight table is full");
+    note("pending_hits: misses and first folds from a parity burst on until the in-flight table is full");
     for (int s = 0; s < 3; s++) begin
       open_tags[s] = fresh_tag();
       queue_member(open_tags[s], 0, 0, 15);
@@ -1183,15 +1189,74 @@ module sba_tb;
     if (drain == null) return;
     wait_cycle(burst_start(drain));
     waits_before = host_waits;
-    for (int k = 0; k < 48; k++) queue_beat(open_tags[k % 3], 1, k / 3);
-    wait_host_idle(200, "misses into a full table");
-    if (host_waits == waits_before) fail("host_ready never fell while misses filled the in-flight table");
+    for (int k = 0; k < 16; k++) begin
+      queue_beat(open_tags[k % 3], 1, k / 3);
+      if (k == 8) queue_beat(tag_q, 0, 0);
+      if (k == 9) queue_beat(tag_q, 1, 0);
+    end
+    queue_beat(tag_q, 2, 0);
+    for (int s = 0; s < 2; s++) begin
+      first_tags[s] = fresh_tag();
+      queue_member(first_tags[s], 0, 0, 15);
+    end
+    wait_host_idle(300, "beats into a full table");
+    if (host_waits == waits_before) fail("host_ready never fell while the in-flight table filled");
     else note($sformatf("pending_hits: host waited %0d cycles on a full in-flight table", host_waits - waits_before));
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 6, 15);
+    queue_member(open_tags[1], 1, 5, 15);
+    queue_member(open_tags[2], 1, 5, 15);
     for (int s = 0; s < 3; s++) begin
       queue_member(open_tags[s], 2, 0, 15);
       queue_member(open_tags[s], 3, 0, 15);
     end
-    wait_traffic(4 * 400, "stripes of the full table");
+    for (int m = 0; m < 3; m++) queue_member(tag_q, m, 1, 15);
+    queue_member(tag_q, 3, 0, 15);
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 1; m < 4; m++) queue_member(first_tags[s], m, 0, 15);
+    end
+    wait_traffic(6 * 400, "stripes of the full table");
+  endtask
+
+  // Thirteen misses wait through a parity burst in entries 0 to 12. Three
+  // first folds then take entries 0 to 2 as their misses leave, and one more
+  // miss takes entry 3, so that the last miss of the burst, in entry 12, and
+  // this younger miss in a lower entry are the two reads left waiting. They
+  // must be read one after the other, oldest first.
+  task automatic burst_age_order();
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_z = fresh_tag();
+    Stripe drain;
+    note("pending_hits: a younger miss in a lower entry waits behind the last miss of a burst");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain));
+    for (int k = 0; k < 13; k++) queue_beat(open_tags[k % 3], 1, k / 3);
+    queue_beat(tag_z, 0, 0, 8);
+    queue_beat(tag_z, 0, 1);
+    queue_beat(tag_z, 0, 2);
+    queue_beat(open_tags[1], 1, 4);
+    wait_host_idle(200, "beats around the burst");
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 5, 15);
+    queue_member(open_tags[1], 1, 5, 15);
+    queue_member(open_tags[2], 1, 4, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    queue_member(tag_z, 0, 3, 15);
+    for (int m = 1; m < 4; m++) queue_member(tag_z, m, 0, 15);
+    wait_traffic(5 * 400, "stripes of the burst");
   endtask
 
   task automatic run_pending_hits();
@@ -1254,6 +1319,7 @@ module sba_tb;
     burst_then_last_beat(8);
     burst_then_last_beat(0);
     burst_oldest_first();
+    burst_age_order();
     burst_full_table();
     final_checks("end of pending_hits");
   endtask
