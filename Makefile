@@ -31,6 +31,7 @@ help:
 	@echo "  ci               the checks that run on every landing"
 	@echo "  signoff          every level to GDS, sign-off, then the project's own checks"
 	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
+	@echo "  top-cells        the top's cells and flops by unit, for the specification"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
@@ -296,6 +297,13 @@ include flow/sba_top/top.mk
 include tools/own_checks.mk
 include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
+
+# Cells and flops of each top unit, from the top's synthesized netlist
+.PHONY: top-cells
+top-cells: $(TOP_NETLIST)
+	@python3 scripts/top_cell_table.py --netlist $(TOP_NETLIST) \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --slice-rtl rtl/sba_slice.v --output doc/top_cells.inc
 
 # Continuous integration: function at both levels, the slice through
 # placement with its checks, and the top's constraints on its netlist
