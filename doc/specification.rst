@@ -320,6 +320,55 @@ the rate would be about 3 beats per 10 cycles, or 267 cycles per stripe
 (*Raintree-SBA design review*, R3). The buffer and its tag FIFO are about
 4,500 flops, and about 6,000 cells are added to the top's estimate for them.
 
+Top size
+--------
+
+The plan put the top at about 16,000 cells, and at about 22,000 with the egress
+buffer. Synthesis of the frozen RTL gives 28,013 standard cells, 9,368 of them
+flops, against the limit of 32,000. With four slices of 13,316 cells the block
+holds 81,277 cells after synthesis, where the plan expected about 72,000. You
+should plan on these figures for the top: about 28,000 cells and 9,400 flops
+after synthesis.
+
+The table counts by unit the synthesized netlist of the final layouts' run,
+made from a clean clone at commit a016ce6. A flop belongs to the unit that its
+name gives. A logic cell belongs to the unit whose flops it feeds or, when it
+feeds none, to the unit whose flops drive it. Cells that feed flops of several
+units are listed apart. Most of them are the stripe lookup of stage 0, which
+ingress, the stripe table, the allocator and the status logic share, and the
+fold release between the stripe table and the drain scheduler.
+
+.. include:: top_cells.inc
+
+The estimate was low for these reasons:
+
+* The egress buffer and its tags hold 4,528 flops, and its read port is a
+  16-to-1 multiplexer on every data and tag bit. With the east capture and
+  the output register (256 flops each), ``drive_egress`` has 9,100 cells
+  where the plan allowed 6,000.
+* Each stripe table entry keeps 116 flops (beat counts and slots per member,
+  folded bits per beat, folds issued and committed, write-queue snapshots),
+  so the table has 1,904 flops. Its lookup and fold bookkeeping make it the
+  largest unit, at 9,414 cells, with another 2,025 cells shared with its
+  neighbours.
+* Each slice has its own spine register of 175 flops for the command, the
+  returned lane and the status, so 700 flops in all, which the plan did not
+  count.
+* Clock gates (35), the memory test controller (231 cells), and the APB
+  registers with the core-side control (971 cells) are small.
+
+Synthesis keeps every register of the RTL, in its own polarity, so that
+sign-off's register check can follow the netlist. A trial synthesis without
+that setting gave 28,025 cells and 9,256 flops. It merged three of the four
+spine copies of the command fields (96 flops) and 12 other flops that equal
+another, and removed four constant ones, so keeping registers costs no cells
+here. Scan adds no cells either. The
+floorplan replaces each flop with a scan flop, which raises the flops' area
+from 49.0 to 63.5 µm² each but leaves the count. Layout then adds buffers
+along the 4.9 mm buses, the clock tree and hold delay cells. The routed top
+holds 42,696 cells, with 10,595 buffers, 1,480 delay cells and 853 antenna
+diodes.
+
 Floorplan
 ---------
 
@@ -814,9 +863,9 @@ or by the runs named with them.
   folds issued equal its folds committed.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* The top's cell estimate with the egress buffer is about 22,000, and 1.5
-  times that (33,000) exceeds the top's limit of 32,000. The slice keeps its
-  full margin (14,000 against 28,000).
+* The top synthesizes to 28,013 cells against its limit of 32,000, which
+  leaves 14% (section Top size). The slice keeps its full margin (13,316
+  against 28,000).
 * The scan chain counts and the outlines rest on the estimates above.
 * The IR shares are set at the workload. If shift at 50% toggle draws more,
   only the 1.25 times check in shift covers it.
