@@ -252,7 +252,7 @@ ci-slice: check-slice equiv-slice early-slice
 # The placed DEF serves sign-off's early run
 early-slice: $(SLICE_PLACE_DEF)
 	@echo "sign-off: early checks on $(SLICE_PLACE_DEF)"
-	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF)
+	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF) -j 4
 
 # Equivalence of the placed netlist, scan outputs off both sides. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
@@ -306,18 +306,32 @@ top-cells: $(TOP_NETLIST)
 	    --slice-rtl rtl/sba_slice.v --output doc/top_cells.inc
 
 # Continuous integration: function at both levels, the slice through
-# placement with its checks, and the top's constraints on its netlist
-.PHONY: ci ci-function early-top
-ci: ci-function ci-slice early-top xcheck inflight-proof
+# placement with its checks, and the top's constraints on its netlist.
+# The checks run three at a time. Each uses at most four cores (sign-off's
+# -j 4 and four threads for synthesis, layout, equivalence and simulation),
+# so CI stays within 12 of the machine's 15 cores. Output is kept together
+# for each check and printed when it ends.
+CI_JOBS = 3
+.PHONY: ci ci-checks ci-lock ci-function ci-function-slice ci-function-top early-top
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-function:
+ci-checks: ci-function ci-slice early-top xcheck inflight-proof
+
+ci-lock:
 	@signoff lock
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice: ci-lock
 	@signoff run signoff/sba_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_slice
+
+ci-function-top: ci-lock
 	@signoff run signoff/sba_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top
 
 early-top: $(TOP_NETLIST)
 	@echo "sign-off: early checks on $(TOP_NETLIST)"
-	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST)
+	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST) -j 4
 
 # Sign-off of every level from the sources, slice first, then the
 # project's own checks; run with -k so that one miss does not hide the rest
