@@ -31,6 +31,7 @@ help:
 	@echo "  ci               the checks that run on every landing"
 	@echo "  signoff          every level to GDS, sign-off, then the project's own checks"
 	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
+	@echo "  top-cells        the top's cells and flops by unit, for the specification"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
@@ -251,7 +252,7 @@ ci-slice: check-slice equiv-slice early-slice
 # The placed DEF serves sign-off's early run
 early-slice: $(SLICE_PLACE_DEF)
 	@echo "sign-off: early checks on $(SLICE_PLACE_DEF)"
-	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF)
+	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF) -j 4
 
 # Equivalence of the placed netlist, scan outputs off both sides. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
@@ -298,19 +299,40 @@ include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
 include scripts/handoff.mk
 
-# Continuous integration: function at both levels, the slice through
-# placement with its checks, and the top's constraints on its netlist
-.PHONY: ci ci-function early-top
-ci: ci-function ci-slice early-top xcheck inflight-proof
+# Cells and flops of each top unit, from the top's synthesized netlist
+.PHONY: top-cells
+top-cells: $(TOP_NETLIST)
+	@python3 scripts/top_cell_table.py --netlist $(TOP_NETLIST) \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --slice-rtl rtl/sba_slice.v --output doc/top_cells.inc
 
-ci-function:
+# Continuous integration: function at both levels, the slice through
+# placement with its checks, and the top's constraints on its netlist.
+# The checks run three at a time. Each uses at most four cores (sign-off's
+# -j 4 and four threads for synthesis, layout, equivalence and simulation),
+# so CI stays within 12 of the machine's 15 cores. Output is kept together
+# for each check and printed when it ends.
+CI_JOBS = 3
+.PHONY: ci ci-checks ci-lock ci-function ci-function-slice ci-function-top early-top
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: ci-function ci-slice early-top xcheck inflight-proof
+
+ci-lock:
 	@signoff lock
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice: ci-lock
 	@signoff run signoff/sba_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_slice
+
+ci-function-top: ci-lock
 	@signoff run signoff/sba_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top
 
 early-top: $(TOP_NETLIST)
 	@echo "sign-off: early checks on $(TOP_NETLIST)"
-	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST)
+	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST) -j 4
 
 # Sign-off of every level from the sources, slice first, then the
 # project's own checks; run with -k so that one miss does not hide the rest
