@@ -30,7 +30,7 @@ Addresses
    * - Parity word address
      - ``{parity slot, beat}``, 8 bits, in both halves of the parity bank
 
-Shared constants stand in ``rtl/sba_defs.vh``: ``SBA_INFLIGHT_ENTRIES`` (16),
+Shared constants stand in ``rtl/sba_defs.vh``: ``SBA_INFLIGHT_ENTRIES`` (17),
 ``SBA_SCAN_CHAINS_SLICE`` (8), ``SBA_SCAN_CHAINS_TOP`` (24),
 ``SBA_EGRESS_BEATS`` (16), ``SBA_WRITE_QUEUE`` (8).
 

@@ -304,7 +304,70 @@ flops and about 7,000 µm² placed, about 0.45% of the slice core. The slice's
 scan chains (8) must stay at or under 450 flops each. The RTL works at any
 depth from 8 to 24. Among the depths at which the host never waits on the
 table in the workload, the one nearest the planned 14,000 cells per slice is
-chosen.
+chosen. The table below gives, for each depth, the slice's cells and flops
+after synthesis (four SRAMs included), the flops per chain with 8 chains, and
+the cycles in which the top's copy of the table held ingress in the bench's
+workload (seeds 1 and 21 to 25), ``serial_members``, ``interleave16`` and
+``drive_stalls`` runs, from the RTL of change P1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cells
+     - Flops
+     - Per chain
+     - Cycles held (workload / serial / interleave16 / stalls)
+   * - 12
+     - 10,669
+     - 2,692
+     - 337
+     - 28 to 66 / 241 / 6 / 22
+   * - 14
+     - 12,002
+     - 2,879
+     - 360
+     - 22 to 58 / 162 / 0 / 6
+   * - 15
+     - 12,783
+     - 2,974
+     - 372
+     - 20 to 48 / 117 / 0 / 3
+   * - 16
+     - 13,400
+     - 3,070
+     - 384
+     - 0
+   * - 17
+     - 14,143
+     - 3,167
+     - 396
+     - 0
+   * - 18
+     - 14,883
+     - 3,265
+     - 408
+     - 0
+   * - 20
+     - 16,304
+     -
+     - 433
+     - not run
+   * - 22
+     - 17,664
+     -
+     - 458
+     - not run
+
+From 16 entries up the host never waits, and at most 16 entries were live
+with 16 reads waiting. The depth is 17, which gives 14,143 cells, nearest the
+planned 14,000, and one entry to spare over the measured peak. Chains hold
+about 396 flops. Depths of 22 and more would break the 450-flop chain limit.
+The one-cycle loop (address match, hit and the XOR into the entry) keeps
+4.55 ns of slack at the slow corner after synthesis at depth 17, against
+4.93 ns before the change; the closest path in the engine is the lowest-free
+search into the entries' load enables (0.159 ns with synthesis's wire
+estimate, against 0.137 ns before).
 
 Egress
 ------
@@ -709,7 +772,8 @@ from an SRAM output masks only the scan cell that captures it.
      - about 365
 
 A chain holds at most 450 flops and is sized with about 10% to spare, so
-about 405. The slice estimate is mainly the in-flight table (about 1,200),
+about 405. The slice estimate is mainly the in-flight table (about 1,200 at
+the planned 16 entries, about 1,380 at the chosen 17),
 the write queues (about 1,170) and the command, capture and output registers
 (about 450). The top's is mainly the egress buffer (about 4,500), the stripe
 table (about 1,900) and the port and spine registers (about 2,000). K and J
