@@ -34,15 +34,14 @@ foreach launch $shift_clocks {
 }
 
 # Add hold margin into the slices
-# Sign-off's extraction reads the trunks' double-width wires at the default
-# width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
-# 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
-# slice in test modes keep that much more hold here, with some to spare.
-# Flat timing of the final netlists read hold into the slices up to 0.03 ns
-# worse than the slices' timing models give it, and 0.08 ns on slice 3's
-# broadcast scan inputs, which it takes on the edge at which they change, so
-# each slice keeps 0.05 ns more.
-set slice_hold_margin {shift_clk_s0 0.10 shift_clk_s1 0.13 shift_clk_s2 0.20 shift_clk_s3 0.25}
+# The layout's extraction reads the trunks' double-width wires at their drawn
+# width, where sign-off's reads them at the layer's default width, and it
+# reads the top group's tree a little late. On the final layout sign-off's
+# extraction put the slices' clock pins 0.08, 0.10, 0.17 and 0.20 ns later
+# than the layout's did at the fast corner, counted against the top group's
+# mean. Paths into each slice in test modes keep that much more hold here,
+# with 0.02 to 0.03 ns to spare.
+set slice_hold_margin {shift_clk_s0 0.10 shift_clk_s1 0.12 shift_clk_s2 0.20 shift_clk_s3 0.23}
 foreach {capture extra} $slice_hold_margin {
     foreach launch $shift_clocks {
         set base [expr {$launch eq $capture ? 0.05 : 0.25}]

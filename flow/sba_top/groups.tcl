@@ -90,9 +90,9 @@ proc spread {pairs} {
 
 # Measure the five groups in shift, with test_mode held at 1, at every corner:
 # the top group's registers (APB flops included), and each slice's clock pin
-# plus the insertion that its view gives. The view is written without
-# derates, so the slice's share of the earliest and latest arrival is derated
-# here as the top derates the slice's other arcs. Returns
+# plus the insertion that its view gives. The view's clock tree paths carry
+# no derate, so the slice's share of the earliest and latest arrival is
+# derated here as the top derates the slice's other arcs. Returns
 # {corner {group {earliest mean latest lowest_midpoint highest_midpoint}}}.
 proc measure_groups {} {
     set_case_analysis 1 [get_ports test_mode]
