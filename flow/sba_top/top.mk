@@ -33,7 +33,6 @@ TOP_PLACE_DEF = $(TOP_BUILD)/2_place.def
 TOP_PICTURE = $(TOP_BUILD)/pictures/sba_top_place.png
 export TOP_BUILD TOP_NETLIST TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST
 
-TOP_SYNTH_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SLICE_LIB_SLOW)
 TOP_LAYOUT_COMMON = $(TOP_FLOW)/setup.tcl $(sort $(wildcard $(FLOW_LIB)/*.tcl)) \
     $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc)
 
@@ -70,18 +69,45 @@ $(STANDIN_LEF) $(STANDIN_LIB_SLOW) $(STANDIN_LIB_FAST) &: rtl/sba_slice.v rtl/sb
 	    --clock-report $(SLICE_CLOCK_REPORT)
 
 # Synthesis of the top's own logic, then its cell count without buffers and ties
+# $(1): output folder, $(2): slice timing view, $(3): log
+synth_top = SYNTH_TOP=sba_top SYNTH_OUT_DIR=$(1) FLOW_LIB=$(FLOW_LIB) \
+    SYNTH_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(2)" \
+    TECH_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef CELL_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    SYNTH_INCLUDE=$(TOP_INCLUDE) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+    $(call run_synth,$(3)) || { tail -20 $(3); exit 1; }; \
+    awk '$$1 ~ /^sg13g2_/ { cells++ } $$1 ~ /^sg13g2_(buf|tie)/ { aside++ } $$1 == "sba_slice" { slices++ } \
+        END { printf "synthesis: %d standard cells, %d logic cells without buffers and ties, %d slices\n", cells, cells - aside, slices }' $(1)/sba_top.v
+
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(TOP_SLICE_LIB_SLOW)
 	@test -f rtl/sba_top.v || { echo "synthesis: rtl/sba_top.v is missing"; exit 1; }
 	@test -f $(TOP_SDC) || { echo "synthesis: $(TOP_SDC) is missing"; exit 1; }
 	@mkdir -p $(TOP_LOGS)
 	@echo "synthesis: sba_top from $(words $(TOP_RTL)) RTL files, slice timing from $(TOP_SLICE_LIB_SLOW)"
-	SYNTH_TOP=sba_top SYNTH_OUT_DIR=$(TOP_BUILD)/synth FLOW_LIB=$(FLOW_LIB) \
-	SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
-	TECH_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef CELL_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	SYNTH_INCLUDE=$(TOP_INCLUDE) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	$(call run_synth,$(TOP_LOGS)/synth.log) || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
-	@awk '$$1 ~ /^sg13g2_/ { cells++ } $$1 ~ /^sg13g2_(buf|tie)/ { aside++ } $$1 == "sba_slice" { slices++ } \
-	    END { printf "synthesis: %d standard cells, %d logic cells without buffers and ties, %d slices\n", cells, cells - aside, slices }' $@
+	@$(call synth_top,$(TOP_BUILD)/synth,$(TOP_SLICE_LIB_SLOW),$(TOP_LOGS)/synth.log)
+
+# Both outlines from a new synthesis, without laying out the slice. The
+# slice's floorplan derives its outline from the slice's netlist; the top's
+# floorplan then derives the top's from a stand-in slice of that size, in a
+# folder of its own.
+OUTLINE_WORK = $(BUILD)/outline
+OUTLINE_SLICE_LEF = $(OUTLINE_WORK)/sba_slice_standin.lef
+OUTLINE_SLICE_SLOW = $(OUTLINE_WORK)/sba_slice_standin_slow.lib
+OUTLINE_SLICE_FAST = $(OUTLINE_WORK)/sba_slice_standin_fast.lib
+.PHONY: outline
+outline: $(SLICE_FLOORPLAN)
+	@rm -rf $(OUTLINE_WORK) && mkdir -p $(OUTLINE_WORK)/logs
+	@size=$$(sed -n 's/^outline: core .*, die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(SLICE_BUILD)/reports/outline.txt); \
+	    test -n "$$size" || { echo "outline: no die size in $(SLICE_BUILD)/reports/outline.txt"; exit 1; }; \
+	    set -- $$size; \
+	    python3 $(TOP_FLOW)/slice_standin.py --rtl rtl/sba_slice.v --defines rtl/sba_defs.vh --width $$1 --height $$2 \
+	        --lef $(OUTLINE_SLICE_LEF) --slow-lib $(OUTLINE_SLICE_SLOW) --fast-lib $(OUTLINE_SLICE_FAST)
+	@echo "synthesis: sba_top against the stand-in slice"
+	@$(call synth_top,$(OUTLINE_WORK)/synth,$(OUTLINE_SLICE_SLOW),$(OUTLINE_WORK)/logs/synth.log)
+	@TOP_BUILD=$(OUTLINE_WORK) TOP_NETLIST=$(OUTLINE_WORK)/synth/sba_top.v TOP_SLICE_LEF=$(OUTLINE_SLICE_LEF) \
+	    TOP_SLICE_LIB_SLOW=$(OUTLINE_SLICE_SLOW) TOP_SLICE_LIB_FAST=$(OUTLINE_SLICE_FAST) \
+	    $(call run_pnr,$(TOP_FLOW)/floorplan.tcl,$(OUTLINE_WORK)/logs/floorplan.log) || { tail -20 $(OUTLINE_WORK)/logs/floorplan.log; exit 1; }
+	@echo "sba_slice:" && cat $(SLICE_BUILD)/reports/outline.txt
+	@echo "sba_top:" && cat $(OUTLINE_WORK)/reports/outline.txt
 
 # Floorplan with the scan swap, then the power grid
 $(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_FLOORPLAN_STAMP) $(TOP_VIEWS_STAMP) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST)
@@ -158,6 +184,7 @@ help-top:
 	@echo "  stagger-top      clock groups and shift gaps on the final layout, extracted as sign-off does"
 	@echo "  picture-top      pictures of the placed and the routed top, the latter for doc/images"
 	@echo "  views-top        the slice views in use"
+	@echo "  outline          the slice's and the top's outlines from a new synthesis, without the slice's layout"
 
 # Trees behind the group muxes, the slices' trunks, balancing and repair
 $(TOP_CTS): $(TOP_PLACE) $(TOP_CTS_STAMP)
