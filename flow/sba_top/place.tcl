@@ -16,11 +16,117 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_tie_fanout [join $tie_low_cell /]
 repair_tie_fanout [join $tie_high_cell /]
 
+# Distribute scan_en from the south-west corner
+# Left to the timing-driven placement, which repairs as it places, scan_en
+# became 1,670 small buffers and inverters put down before their loads had
+# settled. Its path to slice 1 ran east to x = 3,195 um, back to the port and
+# east again, 6.8 ns at the slow corner. A trunk of buffers now runs east
+# along the middle of the spine. Each trunk buffer feeds the next one, a
+# buffer at the middle of the scan flops and clock gates in its stretch of the
+# spine, and a buffer below each slice pin in that stretch. The loads are
+# sorted by the first placement.
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set enable_net [[$port_buffer findITerm X] getNet]
+set die_width [microns [[$block getDieArea] dx]]
+set stretches [expr {int(ceil($die_width / $scan_enable_stretch))}]
+set stretch_width [expr {$die_width / $stretches}]
+set row_top 0
+foreach row [$block getRows] {
+    set row_top [expr {max($row_top, [[$row getBBox] yMax])}]
+}
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set lane_bottom [expr {[microns $row_top] - $lane_band_rows * $row_height}]
+set trunk_y [expr {$lane_bottom / 2}]
+
+# Sort the loads by stretch
+for {set index 0} {$index < $stretches} {incr index} {
+    set loads($index) {}
+    set slice_loads($index) {}
+}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set index [expr {min($stretches - 1, int([microns $x] / $stretch_width))}]
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend slice_loads($index) [list $pin [microns $x]]
+    } else {
+        lappend loads($index) [list $pin [microns $x] [microns $y]]
+    }
+}
+
+# Insert the stretch and slice buffers, then the trunk from the east end
+proc output_net {buffer} {
+    return [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+}
+set enable_cells {}
+set trunk_nets [list [get_nets [$enable_net getName]]]
+set stretch_nets {}
+set next_trunk {}
+for {set index [expr {$stretches - 1}]} {$index >= 0} {incr index -1} {
+    set feeds $next_trunk
+    if {[llength $loads($index)] > 0} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads($index) {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set count [llength $loads($index)]
+        set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap load $loads($index) {lindex $load 0}] \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+            -buffer_name scan_enable_stretch$index -net_name scan_enable_stretch$index]
+        lappend enable_cells $buffer
+        lappend stretch_nets [output_net $buffer]
+        lappend feeds [get_pins [get_full_name $buffer]/A]
+    }
+    foreach load $slice_loads($index) {
+        lassign $load pin x
+        set buffer [insert_buffer -buffer_cell $scan_enable_branch -load_pins $pin \
+            -location [list $x [expr {$lane_bottom - $row_height}]] \
+            -buffer_name scan_enable_slice -net_name scan_enable_slice]
+        lappend enable_cells $buffer
+        lappend feeds [get_pins [get_full_name $buffer]/A]
+    }
+    if {[llength $feeds] == 0} {
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $feeds \
+        -location [list [expr {($index + 0.5) * $stretch_width}] $trunk_y] \
+        -buffer_name scan_enable_trunk$index -net_name scan_enable_trunk$index]
+    lappend enable_cells $buffer
+    lappend trunk_nets [output_net $buffer]
+    set next_trunk [list [get_pins [get_full_name $buffer]/A]]
+}
+puts [format "scan enable: trunk of %d stretches of %.0f um at y = %.0f um, %d buffers" \
+    $stretches $stretch_width $trunk_y [llength $enable_cells]]
+
+# Keep the trunk and its buffers as built, the trunk on the upper layers.
+# The slice branches stay open to the antenna diodes of the global route.
+foreach buffer $enable_cells {
+    set_dont_touch $buffer
+}
+set_dont_touch $trunk_nets
+keep_net_layers $trunk_nets $scan_enable_layers
+
+# Hold the buffers in place and leave the stretches unbuffered while the
+# placement repairs, so that each stretch's tree is built on settled loads
+foreach buffer $enable_cells {
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
+}
+set_dont_touch $stretch_nets
+
 # Place again with the chains, timing-driven, the slices and muxes fixed
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+foreach buffer $enable_cells {
+    [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+}
+unset_dont_touch $stretch_nets
 
-# Repair slew, load and fanout, scan_en's tree among them, then setup
+# Repair slew, load and fanout, the stretches' scan_en trees among them, then setup
 repair_design -cap_margin $cap_margin
 repair_timing -setup
 
@@ -109,6 +215,7 @@ report_worst "register to slice" -from $flops -to $slice_inputs
 report_worst "slice to register" -from $slice_outputs -to $flop_data
 report_worst "input to register" -from [all_inputs] -to $flop_data
 report_worst "register to output" -from $flops -to [all_outputs]
+report_worst "scan enable to slices" -from [get_ports $scan_enable_port] -to [get_pins -of_objects [get_cells $slice_pattern] -filter "name == $scan_enable_port"]
 
 # Report where each unit's registers came to lie along the spine
 set spans [dict create]

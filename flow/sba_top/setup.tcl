@@ -74,6 +74,13 @@ set place_density 0.60
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 
+# Scan enable trunk along the spine, one stretch of the spine per trunk
+# buffer, on the layers of the clock trunks
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_branch sg13g2_buf_4
+set scan_enable_stretch 600.0
+set scan_enable_layers Metal4-Metal5
+
 # Clock tree of the top group
 # Leaf clusters may span 200 um. At 60 um most leaf buffers drove two or
 # three flops, and the leaves took 12.7% of the cell area.
