@@ -76,6 +76,16 @@ set_input_delay {*}$tester -min 0.0 [get_ports scan_en]
 # hold check on them that the aligned clocks here stand for.
 set_false_path -hold -from [get_ports scan_in_slice*] -to [get_clocks {shift_clk_s0 shift_clk_s1 shift_clk_s2}]
 
+# Keep hold margin on the broadcast scan inputs
+# They count from the clock's edge at the pin, not from the top group's mean,
+# and cross the whole block to slice 3. On the final layout sign-off's
+# extraction read that wire 0.13 ns faster than the layout's did, on top of
+# slice 3's later clock, and scan_in_slice[2] missed hold by 0.002 ns there.
+# A margin of 0.15 ns did not fit in the 3 ns that the layout gives them for
+# setup, slice 0's window in shift (-0.163 ns to slice 3 after detailed
+# routing), so they keep 0.05 ns.
+set_input_delay {*}$broadcast -add_delay -min -0.05 [get_ports scan_in_slice*]
+
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]
 
