@@ -8,6 +8,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Start only from a global route that nearly meets timing
+# The constraints are read again once the routes are estimated, since each
+# port's reference register is chosen when they are read, and chosen without
+# wires it put the core clock's outputs 0.011 ns apart from the reading with
+# them, which sign-off's resembles.
+estimate_parasitics -global_routing
+time_top_stage
 estimate_parasitics -global_routing
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
