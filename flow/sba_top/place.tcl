@@ -12,7 +12,24 @@ source [file dirname [info script]]/scan_stitch.tcl
 save_stage 2_1_stitch
 
 # Buffer every port and give tied pins their own ties
+# The port buffers are kept from the repairs, which took the one on
+# cpl_valid away in one run, and sign-off asks for a buffer at every port.
+# The resets' buffers drive whole trees and stay free to be sized: held at
+# sg13g2_buf_4, core_rst_n missed its bound into slice 3 by 0.24 ns.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set sized_ports {core_rst_n apb_presetn}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $sized_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $port_buffer_cell} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
 repair_tie_fanout [join $tie_low_cell /]
 repair_tie_fanout [join $tie_high_cell /]
 
