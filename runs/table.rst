@@ -283,3 +283,21 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 919,044 cells and 4 slices
      - final_checks
+   * - Top, scan_en trunk, views with derates, margins on sign-off's extraction
+     - GDS, sign-off of slack and electrical FAIL (port buffer on cpl_valid)
+     - 0.023 (flow), 0.050 (flat and sign-off)
+     - 0.00
+     - 0.077 (flow), 0.035 (flat), 0.034 (sign-off)
+     - 543 edges, all with free tracks
+     - 0
+     - 920,721 cells and 4 slices
+     - top_scan_enable
+   * - Top, the same with the port buffers kept
+     - GDS, sign-off of slack and electrical passed, flat timing passed
+     - 0.115 (flow), 0.387 (flat), 0.303 (sign-off)
+     - 0.00
+     - 0.081 (flow), 0.023 (flat), 0.057 (sign-off)
+     - 91 edges, all with free tracks
+     - 0
+     - 918,638 cells and 4 slices
+     - top_scan_enable
