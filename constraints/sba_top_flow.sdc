@@ -34,15 +34,14 @@ foreach launch $shift_clocks {
 }
 
 # Add hold margin into the slices
-# Sign-off's extraction reads the trunks' double-width wires at the default
-# width, so at the fast corner it puts the slices' clock pins 0.02, 0.04,
-# 0.10 and 0.16 ns later than the layout's extraction does. Paths into each
-# slice in test modes keep that much more hold here, with some to spare.
-# Flat timing of the final netlists read hold into the slices up to 0.03 ns
-# worse than the slices' timing models give it, and 0.08 ns on slice 3's
-# broadcast scan inputs, which it takes on the edge at which they change, so
-# each slice keeps 0.05 ns more.
-set slice_hold_margin {shift_clk_s0 0.10 shift_clk_s1 0.13 shift_clk_s2 0.20 shift_clk_s3 0.25}
+# The layout's extraction reads the trunks' double-width wires at their drawn
+# width, where sign-off's reads them at the layer's default width, and it
+# reads the top group's tree a little late. On the final layout sign-off's
+# extraction put the slices' clock pins 0.08, 0.10, 0.17 and 0.20 ns later
+# than the layout's did at the fast corner, counted against the top group's
+# mean. Paths into each slice in test modes keep that much more hold here,
+# with 0.02 to 0.03 ns to spare.
+set slice_hold_margin {shift_clk_s0 0.10 shift_clk_s1 0.12 shift_clk_s2 0.20 shift_clk_s3 0.23}
 foreach {capture extra} $slice_hold_margin {
     foreach launch $shift_clocks {
         set base [expr {$launch eq $capture ? 0.05 : 0.25}]
@@ -76,6 +75,16 @@ set_input_delay {*}$tester -min 0.0 [get_ports scan_en]
 # which they change, and capture leaves them unused, so only slice 3 has a
 # hold check on them that the aligned clocks here stand for.
 set_false_path -hold -from [get_ports scan_in_slice*] -to [get_clocks {shift_clk_s0 shift_clk_s1 shift_clk_s2}]
+
+# Keep hold margin on the broadcast scan inputs
+# They count from the clock's edge at the pin, not from the top group's mean,
+# and cross the whole block to slice 3. On the final layout sign-off's
+# extraction read that wire 0.13 ns faster than the layout's did, on top of
+# slice 3's later clock, and scan_in_slice[2] missed hold by 0.002 ns there.
+# A margin of 0.15 ns did not fit in the 3 ns that the layout gives them for
+# setup, slice 0's window in shift (-0.163 ns to slice 3 after detailed
+# routing), so they keep 0.05 ns.
+set_input_delay {*}$broadcast -add_delay -min -0.05 [get_ports scan_in_slice*]
 
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]
