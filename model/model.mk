@@ -43,7 +43,12 @@ MODEL_FAULTS := \
   pipeline-forward-only \
   pipeline-retire-on-landing \
   pipeline-drain-on-issue \
-  pipeline-fold-limit \
+  pipeline-youngest-first \
+  pipeline-read-under-drain \
+  pipeline-late-miss-read \
+  pipeline-merge-twice \
+  pipeline-write-while-pending \
+  pipeline-stale-hold \
   lifecycle-release-at-once \
   lifecycle-accept-unsent \
   lifecycle-early-resume \
@@ -57,8 +62,18 @@ fault_model_pipeline-retire-on-landing := parity_pipeline
 fault_edit_pipeline-retire-on-landing := -e 's/^  RETIRE_ON_LANDING: false;/  RETIRE_ON_LANDING: true;/'
 fault_model_pipeline-drain-on-issue := parity_pipeline
 fault_edit_pipeline-drain-on-issue := -e 's/^  DRAIN_ON_ISSUE: false;/  DRAIN_ON_ISSUE: true;/'
-fault_model_pipeline-fold-limit := parity_pipeline
-fault_edit_pipeline-fold-limit := -e 's/^  FOLD_LIMIT: 2;/  FOLD_LIMIT: 3;/'
+fault_model_pipeline-youngest-first := parity_pipeline
+fault_edit_pipeline-youngest-first := -e 's/^  YOUNGEST_FIRST: false;/  YOUNGEST_FIRST: true;/'
+fault_model_pipeline-read-under-drain := parity_pipeline
+fault_edit_pipeline-read-under-drain := -e 's/^  READ_UNDER_DRAIN: false;/  READ_UNDER_DRAIN: true;/'
+fault_model_pipeline-late-miss-read := parity_pipeline
+fault_edit_pipeline-late-miss-read := -e 's/^  LATE_MISS_READ: false;/  LATE_MISS_READ: true;/'
+fault_model_pipeline-merge-twice := parity_pipeline
+fault_edit_pipeline-merge-twice := -e 's/^  UNMARKED_READ: false;/  UNMARKED_READ: true;/'
+fault_model_pipeline-write-while-pending := parity_pipeline
+fault_edit_pipeline-write-while-pending := -e 's/^  WRITE_WHILE_PENDING: false;/  WRITE_WHILE_PENDING: true;/'
+fault_model_pipeline-stale-hold := parity_pipeline
+fault_edit_pipeline-stale-hold := -e 's/^  STALE_HOLD: false;/  STALE_HOLD: true;/'
 fault_model_lifecycle-release-at-once := lifecycle
 fault_edit_lifecycle-release-at-once := -e 's/^  RELEASE_AT_ONCE: false;/  RELEASE_AT_ONCE: true;/'
 fault_model_lifecycle-accept-unsent := lifecycle
