@@ -9,6 +9,7 @@ import sys
 from dataclasses import dataclass, field
 
 TABLE_ENTRIES = 16
+INFLIGHT_ENTRIES = 16
 SEGMENT_SLOTS = 64
 DATA_MEMBERS = 4
 PARITY_MEMBER = 4
@@ -58,7 +59,12 @@ ERR_BITS = 0x1FF
 IRQ_MASK_MBIST_DONE = 1 << 16
 IRQ_MASK_BITS = ERR_BITS | IRQ_MASK_MBIST_DONE
 
-DEFECTS = ("parity", "order", "duplicate", "tag", "limit")
+DEFECTS = ("parity", "order", "duplicate", "tag", "limit", "youngest", "late-miss")
+
+# Slice command register stage, counted from the host beat in stage 0
+COMMAND_STAGE = 3
+FOLD_COMMIT_CYCLES = 8
+DRAIN_LATENCY_CYCLES = 23
 
 
 class State(enum.Enum):
@@ -106,6 +112,162 @@ def parity_of(beats):
 
 def egress_bound_cycles(stripes):
     return stripes * EGRESS_CYCLES_PER_STRIPE
+
+
+def drain_latency_bound(reads_ahead):
+    return DRAIN_LATENCY_CYCLES + reads_ahead
+
+
+# In-flight parity table, cycle by cycle
+
+@dataclass
+class TableEntry:
+    address: int
+    order: int
+    waiting: bool
+    writing: bool = False
+    folds: int = 1
+
+
+@dataclass
+class TableCycle:
+    hit: int = None
+    opened: int = None
+    overflow: bool = False
+    read: int = None
+    merged: int = None
+    issued: int = None
+    landed: tuple = None
+
+
+class ParityTable:
+    """Control of one slice's in-flight table, without lane data.
+
+    One call of step() is one cycle of the slice command register (stage 3).
+    The top's table model runs the same rules three cycles earlier.
+    """
+
+    def __init__(self, entries=INFLIGHT_ENTRIES, defect=None):
+        self.size = entries
+        self.defect = defect
+        self.entries = [None] * entries
+        self.requested = None
+        self.due = None
+        self.write = None
+        self.opened = 0
+
+    def live(self):
+        return sum(1 for entry in self.entries if entry is not None)
+
+    @property
+    def reads_waiting(self):
+        return sum(1 for entry in self.entries if entry is not None and entry.waiting)
+
+    def full(self):
+        return all(entry is not None for entry in self.entries)
+
+    def match(self, address):
+        for index, entry in enumerate(self.entries):
+            if entry is not None and entry.address == address:
+                return index
+        return None
+
+    def pending(self, index):
+        return self.entries[index].waiting or index in (self.requested, self.due)
+
+    def would_hold(self, address):
+        return self.match(address) is None and self.full()
+
+    def step(self, write=None, drain=None):
+        """Run one cycle; write is (address, first) or None, drain an address or None."""
+        result = TableCycle()
+        before = [None if entry is None else TableEntry(**vars(entry)) for entry in self.entries]
+        eligible = [entry is not None and entry.folds > 0 and not entry.writing and not self.pending(index)
+                    for index, entry in enumerate(self.entries)]
+
+        # Match the write command
+        if write is not None:
+            address, first = write
+            result.hit = self.match(address)
+            if result.hit is not None:
+                self.entries[result.hit].folds += 1
+
+        # Land the port B write and retire its entry
+        if self.write is not None:
+            index, address, folds = self.write
+            result.landed = (address, folds)
+            self.entries[index].writing = False
+            if before[index].folds == 0 and result.hit != index:
+                self.entries[index] = None
+            self.write = None
+
+        # Advance the bank word
+        result.merged = self.due
+        self.due = self.requested
+        self.requested = None
+
+        # Open the lowest free entry on a miss
+        if write is not None and result.hit is None:
+            free = [index for index, entry in enumerate(before) if entry is None]
+            if not free:
+                result.overflow = True
+            else:
+                result.opened = free[0]
+                self.entries[free[0]] = TableEntry(address, self.opened, waiting=not first)
+                self.opened += 1
+
+        # Give port A to the drain read, else to the oldest waiting fold read
+        if drain is None:
+            waiting = [index for index, entry in enumerate(self.entries)
+                       if entry is not None and entry.waiting
+                       and not (self.defect == "late-miss" and index == result.opened)]
+            if waiting:
+                pick = max if self.defect == "youngest" else min
+                result.read = pick(waiting, key=lambda index: self.entries[index].order)
+                self.entries[result.read].waiting = False
+                self.requested = result.read
+
+        # Issue one port B write, oldest eligible entry first
+        ready = [index for index in range(self.size) if eligible[index]]
+        if ready:
+            index = min(ready, key=lambda index: before[index].order)
+            result.issued = index
+            self.write = (index, before[index].address, before[index].folds)
+            self.entries[index].writing = True
+            self.entries[index].folds = 1 if result.hit == index else 0
+        return result
+
+
+def parity_burst(entries, start=0, members=DATA_MEMBERS - 1, defect=None):
+    """Members after the first, sent one after another at one beat a cycle,
+    with a stripe's 16 parity drain reads starting at cycle start. Gives the
+    peak live entries, the peak reads waiting, the cycles the top holds a
+    beat, and the fold reads in the order they issued (by order of opening)."""
+    table = ParityTable(entries, defect)
+    beats = collections.deque(range(members * BEATS))
+    cycle = peak_live = peak_waiting = held = 0
+    reads = []
+    while beats or table.live():
+        write = None
+        if beats:
+            address = beats[0] % BEATS
+            if table.would_hold(address):
+                held += 1
+            else:
+                write = (address, False)
+                beats.popleft()
+        drain = 0x100 + cycle if start <= cycle < start + BEATS else None
+        result = table.step(write, drain)
+        if result.overflow:
+            raise AssertionError("in-flight table overflow")
+        if result.read is not None:
+            reads.append(table.entries[result.read].order)
+        peak_live = max(peak_live, table.live())
+        peak_waiting = max(peak_waiting, table.reads_waiting)
+        cycle += 1
+        if cycle > 1000:
+            raise AssertionError("the table does not empty")
+    return peak_live, peak_waiting, held, reads
 
 
 class Block:
@@ -669,6 +831,55 @@ def scenario_rate(defect):
     return errors
 
 
+def scenario_uncontended_miss(defect):
+    errors = []
+    table = ParityTable(defect=defect)
+
+    # Send a later member's beat to an idle block
+    landed = None
+    for stage in range(COMMAND_STAGE, COMMAND_STAGE + 12):
+        write = (5, False) if stage == COMMAND_STAGE else None
+        result = table.step(write)
+        if stage == COMMAND_STAGE:
+            expect(errors, result.read is not None and result.read == result.opened,
+                   "miss did not read port A at once")
+        if result.landed is not None:
+            landed = stage
+            expect(errors, result.landed == (5, 1), f"write reported {result.landed}")
+    expect(errors, landed is not None, "fold never committed")
+    if landed is not None:
+        expect(errors, landed + 1 <= FOLD_COMMIT_CYCLES,
+               f"fold committed {landed + 1} cycles after its host beat")
+    expect(errors, table.live() == 0, "entry did not retire")
+    return errors
+
+
+def scenario_parity_burst(defect):
+    errors = []
+
+    # Let fold reads wait behind 16 drain reads, then issue oldest first
+    peak_live, peak_waiting, held, reads = parity_burst(INFLIGHT_ENTRIES, 0, defect=defect)
+    expect(errors, peak_waiting == BEATS, f"{peak_waiting} fold reads waited, expected {BEATS}")
+    expect(errors, held == 0, f"host held {held} cycles at depth {INFLIGHT_ENTRIES}")
+    expect(errors, reads == sorted(reads), "fold reads did not issue oldest first")
+    expect(errors, drain_latency_bound(peak_waiting - 1) == DRAIN_LATENCY_CYCLES + BEATS - 1,
+           "drain-latency bound does not grow by one per read ahead")
+
+    # Hold the host only while a miss would find the table full
+    table = ParityTable(2, defect)
+    table.step((1, False), 0x100)
+    table.step((2, False), 0x101)
+    expect(errors, table.reads_waiting == 2, "misses beside drain reads did not wait")
+    expect(errors, table.would_hold(3) and not table.would_hold(1), "hold does not follow the full table")
+    result = table.step((1, False))
+    expect(errors, result.hit == 0 and result.read == 0, "hit on a waiting entry or oldest read lost")
+    for _ in range(12):
+        if table.step().overflow:
+            errors.append("in-flight table overflow")
+    expect(errors, table.live() == 0, "table did not empty")
+    return errors
+
+
 SCENARIOS = [
     ("two interleaved stripes", scenario_interleaved),
     ("tag error, abort and release", scenario_tag_error),
@@ -679,6 +890,8 @@ SCENARIOS = [
     ("release waits for folds in flight", scenario_release_waits),
     ("refused commands and memory test", scenario_commands),
     ("egress-bound rate", scenario_rate),
+    ("uncontended miss commits in 8 cycles", scenario_uncontended_miss),
+    ("fold reads wait behind a parity burst", scenario_parity_burst),
 ]
 
 
@@ -703,12 +916,25 @@ def self_test(defect):
     return failed == 0
 
 
+def burst_table(defect):
+    print("depth  peak live  peak waiting  cycles held")
+    for depth in range(8, 25):
+        rows = [parity_burst(depth, start, defect=defect) for start in range(DATA_MEMBERS * BEATS)]
+        print(f"{depth:5}  {max(row[0] for row in rows):9}  {max(row[1] for row in rows):12}"
+              f"  {max(row[2] for row in rows):11}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Raintree-SBA reference model")
     parser.add_argument("--self-test", action="store_true", help="run the built-in scenarios")
     parser.add_argument("--break", dest="defect", choices=DEFECTS,
                         help="build the model with a known defect, which the self-test must catch")
+    parser.add_argument("--burst", action="store_true",
+                        help="print the in-flight table's peak use behind a parity burst at each depth")
     arguments = parser.parse_args()
+    if arguments.burst:
+        burst_table(arguments.defect)
+        return 0
     if not arguments.self_test:
         parser.print_help()
         return 2
