@@ -194,11 +194,11 @@ class ParityTable:
 
         # Land the port B write and retire its entry
         if self.write is not None:
-            index, address, folds = self.write
-            result.landed = (address, folds)
-            self.entries[index].writing = False
-            if before[index].folds == 0 and result.hit != index:
-                self.entries[index] = None
+            landing, landing_address, folds = self.write
+            result.landed = (landing_address, folds)
+            self.entries[landing].writing = False
+            if before[landing].folds == 0 and result.hit != landing:
+                self.entries[landing] = None
             self.write = None
 
         # Advance the bank word
@@ -880,6 +880,40 @@ def scenario_parity_burst(defect):
     return errors
 
 
+def scenario_random_table(defect):
+    errors = []
+    generator = random.Random(9)
+    table = ParityTable(4, defect)
+    sent = reported = 0
+    reads = []
+
+    # Offer random beats and drain reads, held as the top holds them
+    for cycle in range(3000):
+        write = None
+        if cycle < 2900 and generator.random() < 0.8:
+            address = generator.randrange(8)
+            if not table.would_hold(address):
+                write = (address, generator.random() < 0.3)
+                sent += 1
+        drain = 0x100 if generator.random() < 0.3 else None
+        result = table.step(write, drain)
+        if result.overflow:
+            errors.append(f"in-flight table overflow at cycle {cycle}")
+            break
+        if result.read is not None:
+            reads.append(table.entries[result.read].order)
+        if result.landed is not None:
+            reported += result.landed[1]
+        addresses = [entry.address for entry in table.entries if entry is not None]
+        if len(addresses) != len(set(addresses)):
+            errors.append(f"two live entries for one word at cycle {cycle}")
+            break
+    expect(errors, table.live() == 0, "table did not empty")
+    expect(errors, reported == sent, f"{sent} folds sent, {reported} reported")
+    expect(errors, reads == sorted(reads), "fold reads did not issue oldest first")
+    return errors
+
+
 SCENARIOS = [
     ("two interleaved stripes", scenario_interleaved),
     ("tag error, abort and release", scenario_tag_error),
@@ -892,6 +926,7 @@ SCENARIOS = [
     ("egress-bound rate", scenario_rate),
     ("uncontended miss commits in 8 cycles", scenario_uncontended_miss),
     ("fold reads wait behind a parity burst", scenario_parity_burst),
+    ("random beats and drain reads", scenario_random_table),
 ]
 
 
