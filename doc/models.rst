@@ -10,7 +10,8 @@ engine cycle by cycle, as the microarchitecture describes it under "Timing of
 the command bus" and "In-flight parity table". Both run at the smallest size
 at which requests collide. ``model/sba_model.py`` is a transaction-level
 reference model of the whole block, written from the interface
-specification, for the testbench and for quick questions about outcomes.
+specification, for the testbench and for quick questions about outcomes,
+with a cycle model of the in-flight table beside it.
 
 Running the models
 ------------------
@@ -39,17 +40,18 @@ error for every one of them. You can run a single variant with
    * - lifecycle
      - 1,186,363
      - 12,371,439
-     - 178 s
+     - 185 s
      - no error, 13 covers hit
    * - parity_pipeline
-     - 4,788,515
-     - 6,873,205
-     - 86 s
-     - no error, 8 covers hit
+     - 806,964
+     - 2,664,971
+     - 128 s
+     - no error, 12 covers hit
 
-Most of the time goes to the liveness check, which took 110 of the 178 s for
-the life cycle and 67 of the 86 s for the pipeline. The two targets together
-took 7.5 minutes in that run.
+Most of the time goes to the liveness check, which took about 112 of the
+185 s for the life cycle and 110 of the 128 s for the pipeline. The two
+targets together took 13 minutes in that run, most of it compiling the 17
+checkers on a loaded machine. Every one of the 15 faulty variants failed.
 
 Life-cycle model
 ----------------
@@ -129,12 +131,28 @@ Parity-pipeline model
 ---------------------
 
 Each rule is one ``core_clk`` cycle in which the top issues a host beat, a
-parity drain read, or nothing. The command passes the top command register
-and the spine register and reaches the slice command register in stage 3. The
-model keeps the in-flight table with its pending, dirty and writing flags and
-an age for the oldest-first choice, the port A read with the SRAM output and
-capture registers, the port B write register, the parity banks, the slice
-status register and the top's count of outstanding folds.
+parity drain read, both, or nothing. A command passes the top command register
+and the spine register and reaches the slice command register in stage 3,
+where the write command and the drain read are handled together. The model
+keeps the in-flight table with each entry's address, fold count, read-waiting
+and writing flags and its age, the port A read through the SRAM output and
+the capture register, the port B write register, the parity banks, the slice
+status register and the top's table model.
+
+The table's control is written once and run twice, as in the RTL. The slice
+runs it on the command in its command register, and the top's table model
+runs it on the same command in stage 0, so the model is the slice's table
+three cycles ahead. The top holds a host beat only if the beat would open an
+entry while its table model has every entry live. A held beat goes to neither
+copy.
+
+Port A serves one read a cycle in this order: the parity drain read in the
+command register, the oldest entry whose fold read is waiting, and a miss in
+the command register. A miss that gets the port opens its entry with the read
+already issued. A miss that does not get it opens the entry with its read
+waiting, and later folds to that word hit the entry as usual. The bank word
+is merged once, two cycles after its read issues. An entry whose bank word is
+waiting, being read or in the capture register does not write.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -143,7 +161,7 @@ status register and the top's count of outstanding folds.
      - Model
      - Design
    * - data members
-     - 4
+     - 3
      - 4
    * - parity slots
      - 2
@@ -153,41 +171,61 @@ status register and the top's count of outstanding folds.
      - 16
    * - in-flight entries
      - 2
-     - 16 (8 to 24 accepted)
-   * - outstanding-fold limit
-     - 2
-     - ``SBA_INFLIGHT_ENTRIES``
+     - ``SBA_INFLIGHT_ENTRIES`` (8 to 24)
    * - lane width
-     - 5 bits
+     - 4 bits
      - 64 bits
 
-Member m's lane has bit m alone set, and the fifth bit marks whatever an
+Member m's lane has bit m alone set, and a fourth bit marks whatever an
 earlier stripe left in a bank word. The datapath is an XOR and no decision
 depends on lane data, so these lanes show any fold that is lost, applied twice
 or mixed with old bank content. Four parity words against two entries are the
-fewest at which the table can overflow, because a word has at most one live
-entry.
+fewest at which the table can fill and the top must hold, and two entries are
+the fewest at which one fold read can wait behind another. Members and parity
+slots are scalarsets, so the checker treats states that differ only by their
+names as one.
 
-The model checks that a ready stripe's parity words hold exactly the XOR of
-its lanes, that every fold sent is held in exactly one place (command
-registers, an entry, the write register, the status register or the top's
-committed count), that a word has at most one live entry, that the number of
-live entries never exceeds the top's count of outstanding folds, that port A
-never reads the word that port B writes in the same cycle, that a drain read
-never meets a live entry and returns the full parity, that the table never
-overflows, and that every stripe can drain. Covers confirm that the run
-reached a hit on a pending entry (design review finding R1), a fold in the
+Three members give every kind of beat the table meets: a first member, a
+miss, and a hit on the pending entry. A fourth member's beats are further
+hits and misses of the same kinds, and with four members the state space
+grows past the time limit (8.1 million states after 245 s, still unfinished,
+in a trial run), so the model is cut to three.
+
+The model checks that:
+
+* a ready stripe's parity words hold exactly the XOR of its lanes,
+* every fold sent is held in exactly one place (command registers, an entry,
+  the write register, the status register or the top's committed count),
+* a word has at most one live entry, and the table never overflows,
+* fold reads issue in order of opening, and port A is never idle while a fold
+  read waits,
+* port A never reads the word that port B writes in the same cycle,
+* a drain read never meets a live entry and returns the full parity,
+* a fold report always names an open stripe,
+* the top's table model equals the slice's table three cycles later,
+* every stripe can drain.
+
+The two port A checks together give the drain-latency rule of the interface.
+A fold read that opens behind n waiting reads issues after at most n cycles
+plus the drain reads that take the port meanwhile.
+
+Covers confirm that the run reached a hit on a pending entry (design review
+finding R1), a hit on an entry whose read is still waiting, a fold in the
 cycle its entry's write issues and in the cycle it lands, the bank word and a
-fold arriving together, two entries waiting for port B, a full table, a drain
-read during folds and the host held by the fold limit.
+fold arriving together, a write command beside a drain read, a miss waiting
+behind a drain read, a miss reading at once, every entry waiting for port A,
+a waiting read issued while a younger one waits, a drain read during folds,
+and a host beat held on a full table.
 
-The model leaves out the data banks and write queues, data drain reads (to the
-parity banks they are idle cycles), tag checks and aborts, and the other three
-slices, which run the same cycles. The top counts a fold report in the cycle
-after the write lands, the earliest it can; a longer return path only delays
-the top's decisions. A drained parity slot is reused as soon as its last
-parity read issues, sooner than completions allow, and any ready stripe may
-start its parity reads, which includes the in-order queue.
+The model leaves out the data banks and write queues, data drain reads (to
+the parity banks they are idle cycles), tag checks and aborts, and the other
+three slices, which run the same cycles. The top counts a fold report in the
+cycle after the write lands, the earliest it can. A longer return path only
+delays the top's decisions. A drained parity slot is reused as soon as its
+last parity read issues, sooner than completions allow, and any ready stripe
+may start its parity reads, which includes the in-order queue. The 8-cycle
+bound of an uncontended fold is not counted in the model. It follows from the
+stage table once a miss reads in stage 3, and the reference model checks it.
 
 Decisions
 ---------
@@ -227,6 +265,18 @@ The models forced these choices, which the specification must state:
     software has released it, or every beat of the new stripe is dropped.
 12. The block never waits for a segment slot, because 16 entries of 4 members
     use exactly 64 slots. The RTL may treat a missing slot as an error.
+13. Port A serves the parity drain read in the slice command register first,
+    then the oldest entry whose fold read waits, then a miss in the command
+    register. Fold reads therefore issue in order of opening, which the
+    drain-latency rule relies on.
+14. A miss that reads port A at once opens its entry with the read marked
+    issued. Otherwise the entry reads the word again and merges it twice.
+15. An entry whose bank word is waiting, in the SRAM or in the capture
+    register does not write. A write from it would land a value without the
+    bank word.
+16. The top decides a hold from its table model as it stands in the cycle of
+    the beat, with entries whose writes land in that cycle still live. A
+    model one cycle stale lets a beat overflow the table.
 
 Counterexamples
 ---------------
@@ -246,12 +296,10 @@ thread finds.
    * - ``pipeline-forward-only`` (``FORWARD_ONLY``): the plan as it stood before
        review finding R1, where every beat opens its own entry from the
        youngest match
-     - A ready stripe's parity is wrong. Two members send both beats at
-       cycles 0, 1, 7 and 9 and commit. A third member's beat 0 at cycle 15
-       misses and reads the bank, the fourth member's beat 0 at cycle 16 hits
-       the pending entry and opens a second entry without the bank word, and
-       beat 1 repeats this at cycles 23 and 24. The pending entry's write
-       lands last, and the fourth member's lane is lost.
+     - A ready stripe's parity is wrong. Three members send beat 1 at cycles
+       3, 6 and 7. The second misses after the first has committed and reads
+       the bank, and the third hits the pending entry and opens a second entry
+       without the bank word, so one lane is lost.
      - ``pending_hits``: one member sent ahead and the other three close
        behind.
    * - ``pipeline-retire-on-landing`` (``RETIRE_ON_LANDING``): retire ignores
@@ -263,15 +311,60 @@ thread finds.
        ahead and the others cover the landing cycle.
    * - ``pipeline-drain-on-issue`` (``DRAIN_ON_ISSUE``): a stripe is queued
        when its last fold issues
-     - A drain read meets a live entry. The last two beats of a stripe issue
-       at cycles 26 and 27 and the parity read follows at cycle 28.
+     - A fold is reported for a stripe that is no longer open. The last beat
+       of a stripe issues at cycle 7 and the stripe is queued at once, before
+       the reports of its earlier beats' folds have arrived.
      - ``workload`` and ``serial_members``, where the drive is always ready
        and a stripe drains as soon as the block allows.
-   * - ``pipeline-fold-limit`` (``FOLD_LIMIT`` 3 against 2 entries)
-     - The table overflows. First folds of three different words issue at
-       cycles 0, 1 and 2.
-     - None yet. It needs a build with 8 in-flight entries and beats to more
-       than 8 parity words back to back, with ``ERR.SLICE_OVERFLOW`` clear.
+   * - ``pipeline-youngest-first`` (``YOUNGEST_FIRST``): fold reads issue
+       youngest first
+     - Fold reads overtake. One stripe is sent in full at cycles 4 to 9 and
+       drains from cycle 16, while a second stripe is partly sent. At cycle
+       16 a later member's beat 0 of the second stripe goes beside the first
+       drain read, misses and waits. Its beat 1 at cycle 17 misses on a free
+       port and reads ahead of the waiting beat 0.
+     - New case: a miss beside a parity drain read and a miss to another
+       word in the next cycle. The slice's port A must read the first word
+       first, and the drain-latency check counts ``reads_waiting``.
+   * - ``pipeline-read-under-drain`` (``READ_UNDER_DRAIN``): a fold read is
+       issued while a drain read has port A
+     - A ready stripe's parity is wrong. A stripe is sent in full by cycle 6
+       and its drain reads go at cycles 14 and 16. A miss of the other stripe
+       at cycle 14, beside the first drain read, receives the drained word
+       through the address mux, and that stripe's parity is wrong when it is
+       ready after cycle 21.
+     - New case: write commands that miss in the cycles of a parity drain
+       burst, with the drained parity and the later stripe's parity both
+       checked.
+   * - ``pipeline-late-miss-read`` (``LATE_MISS_READ``): a miss never reads in
+       the cycle it opens (design review finding P1-2)
+     - Port A is idle while a fold read waits. One member sends beats 0 and 1
+       at cycles 0 and 2, and a later member's beat 0 at cycle 4 misses on an
+       idle port after the first entry has retired.
+     - New case: one later-member beat on an idle block, whose fold report
+       (``st_fold_valid``) must come 8 cycles after the host beat.
+   * - ``pipeline-merge-twice`` (``UNMARKED_READ``): a miss that reads at once
+       keeps its read marked waiting
+     - A ready stripe's parity is wrong. A member's beat 0 at cycle 0
+       commits, another member's beat 0 at cycle 3 misses on an idle port,
+       reads, reads again in the next cycle and merges the bank word twice.
+       The stripe completes at cycle 7.
+     - ``serial_members`` and ``pending_hits``, where later members miss on
+       an idle port.
+   * - ``pipeline-write-while-pending`` (``WRITE_WHILE_PENDING``): an entry may
+       write while its bank word is due
+     - A ready stripe's parity is wrong. A member sends beats 0 and 1 at
+       cycles 0 and 2, and another member's beat 0 at cycle 3 misses. Its
+       entry writes the lane alone before the bank word arrives.
+     - ``pending_hits``, a miss followed by hits on the pending entry.
+   * - ``pipeline-stale-hold`` (``STALE_HOLD``): the top holds from its table
+       model as it was one cycle earlier
+     - The table overflows. First beats to three different words go at
+       cycles 0, 1 and 2 against two entries.
+     - New case: at the RTL's depth, a parity drain burst beside misses to
+       more words than the table has entries. The top must hold exactly
+       while its table model is full, and ``ERR.SLICE_OVERFLOW`` stays
+       clear.
    * - ``lifecycle-release-at-once`` (``RELEASE_AT_ONCE``): release frees the
        entry with folds in flight
      - A fold is reported for a free parity slot. One beat opens a stripe,
@@ -372,13 +465,66 @@ state:
 * ``RESUME`` does not reopen the host port after a memory test. Only a core
   reset does.
 
-``python3 model/sba_model.py --self-test`` runs nine scenarios and prints PASS
-or FAIL for each: two stripes interleaved beat by beat, a tag error with abort
-and release, early, duplicate and unknown completions, a 17th stripe that
-waits, a stale completion after a core reset, a late duplicate after the tag
-is reused, a release that waits for folds, refused commands with a memory
-test, and the egress bound. The checks compare the drive beats with what was
-sent, not with the model's own state. ``--break NAME`` builds the model with
-a known defect (``parity``, ``order``, ``duplicate``, ``tag`` or ``limit``).
-Each was run and made the self-test fail with exit code 1, in 7, 7, 2, 2 and
-1 scenarios.
+The class ``ParityTable`` follows one slice's in-flight table cycle by
+cycle, without lane data, under the same rules as the parity-pipeline model.
+Each call of ``step(write, drain)`` is one cycle of the slice command register
+(stage 3), with a write command given as ``(address, first)`` and a parity
+drain read as an address, either of them optional. It returns the hit or
+opened entry, the entry that read port A, the merge, the write issued and the
+write that landed with its fold count. ``reads_waiting`` counts the fold reads
+waiting for port A, as the top's table model does, and ``would_hold(address)``
+tells whether the top holds a beat to that word. ``drain_latency_bound(n)``
+gives the interface's bound for a stripe whose last fold read waits behind n
+others.
+
+``parity_burst(entries, start)`` sends members 1 to 3 of a stripe one after
+another at one beat a cycle, every beat a miss, beside a 16-read parity burst
+that starts at cycle ``start``. It returns the peak of live entries and of
+waiting reads, the cycles in which the top holds a beat, and the order of the
+fold reads. ``python3 model/sba_model.py --burst`` prints the worst of these
+over every start for each depth from 8 to 24. This pattern alone is not the
+workload, so the depth itself is set from the bench.
+
+.. list-table:: ``--burst``, members sent one after another beside a parity burst
+   :header-rows: 1
+
+   * - Depth
+     - Peak live entries
+     - Peak reads waiting
+     - Cycles held
+   * - 8
+     - 8
+     - 8
+     - 13
+   * - 12
+     - 12
+     - 12
+     - 9
+   * - 15
+     - 15
+     - 15
+     - 6
+   * - 16 to 24
+     - 16
+     - 16
+     - 0
+
+At 16 entries and more the later members' beats hit the entries still
+waiting from member 1, so the table holds one entry per word.
+
+``python3 model/sba_model.py --self-test`` runs twelve scenarios and prints
+PASS or FAIL for each: two stripes interleaved beat by beat, a tag error with
+abort and release, early, duplicate and unknown completions, a 17th stripe
+that waits, a stale completion after a core reset, a late duplicate after the
+tag is reused, a release that waits for folds, refused commands with a memory
+test, the egress bound, an uncontended miss that must commit within 8 cycles
+of its host beat, fold reads that wait behind a parity burst and must
+issue oldest first, and 3,000 cycles of random beats and drain reads at a
+depth of 4, which must never overflow, never hold two entries for one word,
+and report every fold. The checks compare the drive beats with what was sent, not
+with the model's own state. ``--break NAME`` builds the model with a known
+defect (``parity``, ``order``, ``duplicate``, ``tag``, ``limit``,
+``youngest`` or ``late-miss``). Each was run and made the self-test fail with
+exit code 1, in 7, 7, 2, 2, 1, 2 and 1 scenarios. The random scenario also
+failed on an earlier draft of ``ParityTable`` that opened a miss at the
+address of a write landing in the same cycle.
