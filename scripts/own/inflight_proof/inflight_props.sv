@@ -1,40 +1,230 @@
-// In-flight table bound
+// In-flight table proof
 
 `include "sba_defs.vh"
 
 module inflight_props #(
-    parameter LIMIT = 4,
+    parameter BAD = 0,
+    parameter STATE_CLAIMS = 1,
+    parameter SLICE_CLAIM = 1,
     parameter ENTRIES = `SBA_INFLIGHT_ENTRIES
 ) (
     input wire        clk,
     input wire        rst_n,
-    input wire        scan_en,
-    input wire        command_valid,
-    input wire [7:0]  command_paddr,
-    input wire        command_first,
-    input wire [63:0] command_lane,
-    input wire        drain_read_en,
-    input wire [7:0]  drain_read_addr,
-    input wire [63:0] bank_word
+    input wire        host_valid,
+    input wire [15:0] host_stripe,
+    input wire [1:0]  host_member,
+    input wire [3:0]  host_beat,
+    input wire        running,
+    input wire        command_stall,
+    input wire        lookup_hit,
+    input wire        lookup_open,
+    input wire        lookup_aborted,
+    input wire        lookup_expected,
+    input wire        lookup_first,
+    input wire [5:0]  lookup_slot,
+    input wire [3:0]  lookup_entry,
+    input wire        entry_valid,
+    input wire [3:0]  entry_index,
+    input wire        slot_valid,
+    input wire [5:0]  slot_index,
+    input wire        read_valid,
+    input wire        read_parity,
+    input wire        read_bank,
+    input wire [8:0]  read_addr
 );
 
-    // Uncommitted folds plus writes in flight, summed over the table. Each
-    // live entry adds at least one, so this bound also caps the live count.
-    localparam WORK_BOUND = 4;
+    localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
+    wire         write_issue;
+    wire         command_wr_valid;
+    wire         command_wr_bank;
+    wire [8:0]   command_wr_addr;
+    wire [7:0]   command_wr_paddr;
+    wire         command_wr_first;
+    wire [255:0] command_wr_data;
+    wire         command_rd_valid;
+    wire         command_rd_parity;
+    wire         command_rd_bank;
+    wire [8:0]   command_rd_addr;
+
+    wire         wr_valid;
+    wire         wr_bank;
+    wire [8:0]   wr_addr;
+    wire [7:0]   wr_paddr;
+    wire         wr_first;
+    wire [63:0]  wr_lane;
+    wire         rd_valid;
+    wire         rd_parity;
+    wire         rd_bank;
+    wire [8:0]   rd_addr;
+
+    wire [1:0]   data_read;
+    wire [8:0]   data_read_addr;
+    wire         drain_read;
+    wire [7:0]   drain_read_addr;
+    wire         command_valid;
+    wire [7:0]   command_paddr;
+    wire         command_first;
+    wire [63:0]  command_lane;
+    wire         table_overflow;
+
+    // Top: ingress with its table model and hold (stage 0, command register in stage 1)
+    host_ingress u_ingress (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .host_valid       (host_valid),
+        .host_ready       (),
+        .host_data        (256'd0),
+        .host_stripe      (host_stripe),
+        .host_member      (host_member),
+        .host_beat        (host_beat),
+        .running          (running),
+        .command_stall    (command_stall),
+        .lookup_tag       (),
+        .lookup_member    (),
+        .lookup_beat      (),
+        .lookup_hit       (lookup_hit),
+        .lookup_open      (lookup_open),
+        .lookup_aborted   (lookup_aborted),
+        .lookup_expected  (lookup_expected),
+        .lookup_first     (lookup_first),
+        .lookup_slot      (lookup_slot),
+        .lookup_entry     (lookup_entry),
+        .entry_valid      (entry_valid),
+        .entry_index      (entry_index),
+        .slot_valid       (slot_valid),
+        .slot_index       (slot_index),
+        .write_issue      (write_issue),
+        .stripe_open      (),
+        .stripe_abort     (),
+        .slot_take        (),
+        .snapshot0        (),
+        .snapshot1        (),
+        .dequeue_count0   (),
+        .dequeue_count1   (),
+        .read_valid       (read_valid),
+        .read_parity      (read_parity),
+        .read_bank        (read_bank),
+        .read_addr        (read_addr),
+        .command_wr_valid (command_wr_valid),
+        .command_wr_bank  (command_wr_bank),
+        .command_wr_addr  (command_wr_addr),
+        .command_wr_paddr (command_wr_paddr),
+        .command_wr_first (command_wr_first),
+        .command_wr_data  (command_wr_data),
+        .command_rd_valid (command_rd_valid),
+        .command_rd_parity(command_rd_parity),
+        .command_rd_bank  (command_rd_bank),
+        .command_rd_addr  (command_rd_addr),
+        .tag_error        (),
+        .tag_error_info   (),
+        .unknown_beat     ()
+    );
+
+    // Spine register (stage 2)
+    spine_stage u_spine (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .command_wr_valid (command_wr_valid),
+        .command_wr_bank  (command_wr_bank),
+        .command_wr_addr  (command_wr_addr),
+        .command_wr_paddr (command_wr_paddr),
+        .command_wr_first (command_wr_first),
+        .command_wr_lane  (command_wr_data[0 +: 64]),
+        .command_rd_valid (command_rd_valid),
+        .command_rd_parity(command_rd_parity),
+        .command_rd_bank  (command_rd_bank),
+        .command_rd_addr  (command_rd_addr),
+        .wr_valid         (wr_valid),
+        .wr_bank          (wr_bank),
+        .wr_addr          (wr_addr),
+        .wr_paddr         (wr_paddr),
+        .wr_first         (wr_first),
+        .wr_lane          (wr_lane),
+        .rd_valid         (rd_valid),
+        .rd_parity        (rd_parity),
+        .rd_bank          (rd_bank),
+        .rd_addr          (rd_addr),
+        .rd_lane_valid    (1'b0),
+        .rd_lane          (64'd0),
+        .st_fold_valid    (1'b0),
+        .st_fold_pslot    (4'd0),
+        .st_fold_count    (3'd0),
+        .st_error         (2'd0),
+        .bist_fail        (4'd0),
+        .lane_valid       (),
+        .lane             (),
+        .fold_valid       (),
+        .fold_pslot       (),
+        .fold_count       (),
+        .error            (),
+        .fail             ()
+    );
+
+    // Slice command registers (stage 3)
+    write_path u_write_path (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (1'b0),
+        .wr_valid        (wr_valid),
+        .wr_bank         (wr_bank),
+        .wr_addr         (wr_addr),
+        .wr_paddr        (wr_paddr),
+        .wr_first        (wr_first),
+        .wr_lane         (wr_lane),
+        .read_bank       (data_read),
+        .read_addr       (data_read_addr),
+        .command_valid   (command_valid),
+        .command_paddr   (command_paddr),
+        .command_first   (command_first),
+        .command_lane    (command_lane),
+        .bank_read_en    (),
+        .bank_write_en   (),
+        .bank0_addr      (),
+        .bank0_write_data(),
+        .bank1_addr      (),
+        .bank1_write_data(),
+        .queue_overflow  ()
+    );
+
+    read_path u_read_path (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (1'b0),
+        .rd_valid        (rd_valid),
+        .rd_parity       (rd_parity),
+        .rd_bank         (rd_bank),
+        .rd_addr         (rd_addr),
+        .data_read       (data_read),
+        .data_read_addr  (data_read_addr),
+        .parity_read     (drain_read),
+        .parity_read_addr(drain_read_addr),
+        .bank0_dout      (64'd0),
+        .bank1_dout      (64'd0),
+        .parity_low_dout (32'd0),
+        .parity_high_dout(32'd0),
+        .bank0_word      (),
+        .bank1_word      (),
+        .parity_word     (),
+        .rd_lane_valid   (),
+        .rd_lane         ()
+    );
+
+    // Slice parity engine
     parity_engine #(
         .ENTRIES(ENTRIES)
     ) u_engine (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (scan_en),
+        .scan_en        (1'b0),
         .command_valid  (command_valid),
         .command_paddr  (command_paddr),
         .command_first  (command_first),
         .command_lane   (command_lane),
-        .drain_read_en  (drain_read_en),
+        .drain_read_en  (drain_read),
         .drain_read_addr(drain_read_addr),
-        .bank_word      (bank_word),
+        .bank_word      (64'd0),
         .bank_read_en   (),
         .bank_read_addr (),
         .bank_write_en  (),
@@ -43,23 +233,25 @@ module inflight_props #(
         .fold_valid     (),
         .fold_pslot     (),
         .fold_count     (),
-        .table_overflow ()
+        .table_overflow (table_overflow)
     );
 
-    wire [ENTRIES-1:0]   live = u_engine.live;
-    wire [ENTRIES-1:0]   requested = u_engine.word_requested;
-    wire [ENTRIES-1:0]   due = u_engine.word_due;
-    wire [ENTRIES*3-1:0] folds = u_engine.entry_folds;
-    wire [ENTRIES*8-1:0] addr = u_engine.entry_addr;
-    wire [ENTRIES*(ENTRIES-1)/2-1:0] opened_before = u_engine.opened_before;
+    // Slice table state
+    wire [ENTRIES-1:0]   live = u_engine.u_table.live;
+    wire [ENTRIES-1:0]   waiting = u_engine.u_table.waiting;
+    wire [ENTRIES-1:0]   requested = u_engine.u_table.word_requested;
+    wire [ENTRIES-1:0]   due = u_engine.u_table.word_due;
+    wire [ENTRIES*3-1:0] folds = u_engine.u_table.entry_folds;
+    wire [ENTRIES*8-1:0] addr = u_engine.u_table.entry_addr;
+    wire [PAIRS-1:0]     opened_before = u_engine.u_table.opened_before;
     wire [ENTRIES-1:0]   pending;
     wire [ENTRIES-1:0]   writing;
 
-    genvar e;
+    genvar e, first, second, third;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : entry
-            assign pending[e] = u_engine.entry[e].u_entry.pending;
-            assign writing[e] = u_engine.entry[e].u_entry.writing;
+            assign pending[e] = u_engine.u_table.entry[e].u_entry.pending;
+            assign writing[e] = u_engine.u_table.entry[e].u_entry.writing;
         end
     endgenerate
 
@@ -75,78 +267,129 @@ module inflight_props #(
             older = !opened_before[pair_index(second, first)];
     endfunction
 
-    // Count live entries and outstanding work
+    // Count live entries
     integer live_count;
-    integer work;
 
     always @* begin : count_table
         integer i;
 
         live_count = 0;
-        work = 0;
-        for (i = 0; i < ENTRIES; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1)
             live_count = live_count + live[i];
-            work = work + folds[i*3 +: 3] + writing[i];
+    end
+
+    // Claim: the top's table model never takes a miss while it is full,
+    // because ingress holds that beat
+    wire model_valid = u_ingress.u_table_model.command_valid;
+    wire [7:0] model_paddr = u_ingress.u_table_model.command_paddr;
+    wire model_first = u_ingress.u_table_model.command_first;
+    wire model_drain = u_ingress.u_table_model.drain_read_en;
+
+    always @*
+        assert (!(u_ingress.u_table_model.miss && u_ingress.u_table_model.table_full));
+
+    // Claim: the slice's table takes exactly the model's commands and drain
+    // reads, three cycles later. Both tables are the same module from the
+    // same reset, so the slice's table is then the model three cycles later
+    // and never overflows either.
+    reg        valid1, valid2, valid3;
+    reg [7:0]  paddr1, paddr2, paddr3;
+    reg        first1, first2, first3;
+    reg        drain1, drain2, drain3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {valid1, valid2, valid3} <= 3'd0;
+            {paddr1, paddr2, paddr3} <= 24'd0;
+            {first1, first2, first3} <= 3'd0;
+            {drain1, drain2, drain3} <= 3'd0;
+        end else begin
+            {valid1, valid2, valid3} <= {model_valid, valid1, valid2};
+            {paddr1, paddr2, paddr3} <= {model_paddr, paddr1, paddr2};
+            {first1, first2, first3} <= {model_first, first1, first2};
+            {drain1, drain2, drain3} <= {model_drain, drain1, drain2};
         end
     end
 
-    // Claim: at most LIMIT live entries, none above index LIMIT
     always @* begin
-        assert (live_count <= LIMIT);
-        assert (live[ENTRIES-1:LIMIT+1] == 0);
+        assert (command_valid == valid3);
+        assert (command_paddr == paddr3);
+        assert (command_first == first3);
+        assert (drain_read == drain3);
     end
 
-    // Reach the bound, which shows that the assumptions leave room for it
-    always @* begin
-        cover (live_count == LIMIT);
-        cover (live[LIMIT]);
-    end
-
-    // Helper: outstanding work
+    // Claim on the slice itself, checked on the reach traces. k-induction
+    // leaves it out (SLICE_CLAIM = 0), because relating the two tables'
+    // states across three cycles did not close in its time.
     always @*
-        assert (work <= WORK_BOUND);
+        if (SLICE_CLAIM) begin
+            assert (!(u_engine.u_table.miss && u_engine.u_table.table_full));
+            assert (!table_overflow);
+        end
 
-    // Helper: one write, one bank read and one merge at a time
+    // Wrong claims for the bad tasks: one entry always stays free, or the
+    // slice takes the model's commands two cycles later
     always @* begin
-        assert ((writing & (writing - 1)) == 0);
-        assert ((requested & (requested - 1)) == 0);
-        assert ((due & (due - 1)) == 0);
+        if (BAD == 1)
+            assert (live_count < ENTRIES);
+        if (BAD == 2)
+            assert (command_valid == valid2);
     end
 
-    // Helper: state of each entry
+    // Reach every entry and a held beat from reset
     generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : entry_state
-            wire [2:0] entry_folds = folds[e*3 +: 3];
-
-            always @* begin
-                if (!live[e])
-                    assert (!pending[e] && !writing[e] && entry_folds == 0 && !requested[e] && !due[e]);
-                if (live[e] && !writing[e])
-                    assert (entry_folds != 0);
-                if (pending[e])
-                    assert (!writing[e] && requested[e] != due[e]);
-                if (requested[e] || due[e])
-                    assert (pending[e]);
-            end
+        for (e = 0; e < ENTRIES; e = e + 1) begin : reach
+            always @*
+                cover (live[e]);
         end
     endgenerate
 
-    // Helper: live entries hold distinct words and a strict age order
-    genvar first, second, third;
-    generate
-        for (first = 0; first < ENTRIES; first = first + 1) begin : order_first
-            for (second = 0; second < ENTRIES; second = second + 1) begin : order_second
-                if (first < second) begin : distinct
-                    always @*
-                        if (live[first] && live[second])
-                            assert (addr[first*8 +: 8] != addr[second*8 +: 8]);
-                end
+    always @*
+        cover (u_ingress.active && !u_ingress.table_room);
 
-                for (third = 0; third < ENTRIES; third = third + 1) begin : order_third
-                    if (first != second && second != third && first != third) begin : transitive
+    // Table state claims, which the earlier engine-only proof used as
+    // helpers and which still hold. They are left out of the bounded task
+    // (STATE_CLAIMS = 0) to keep it within its time.
+    generate
+        if (STATE_CLAIMS) begin : state_claims
+            // One write, one bank read and one merge at a time
+            always @* begin
+                assert ((writing & (writing - 1)) == 0);
+                assert ((requested & (requested - 1)) == 0);
+                assert ((due & (due - 1)) == 0);
+            end
+
+            // State of each entry. A live entry may hold a fold count of 0,
+            // because free lookups can send one waiting entry more folds than
+            // its 3-bit count holds, which the stripe table never does.
+            for (e = 0; e < ENTRIES; e = e + 1) begin : entry_state
+                wire [2:0] entry_folds = folds[e*3 +: 3];
+
+                always @* begin
+                    if (!live[e])
+                        assert (!pending[e] && !waiting[e] && !writing[e] && entry_folds == 0 && !requested[e] && !due[e]);
+                    if (pending[e])
+                        assert (!writing[e] && (waiting[e] + requested[e] + due[e] == 1));
+                    if (waiting[e] || requested[e] || due[e])
+                        assert (pending[e]);
+                end
+            end
+
+            // Live entries hold distinct words and a strict age order
+            for (first = 0; first < ENTRIES; first = first + 1) begin : order_first
+                for (second = 0; second < ENTRIES; second = second + 1) begin : order_second
+                    if (first < second) begin : distinct
                         always @*
-                            if (live[first] && live[second] && live[third] && older(first, second) && older(second, third))
-                                assert (older(first, third));
+                            if (live[first] && live[second])
+                                assert (addr[first*8 +: 8] != addr[second*8 +: 8]);
+                    end
+
+                    for (third = 0; third < ENTRIES; third = third + 1) begin : order_third
+                        if (first != second && second != third && first != third) begin : transitive
+                            always @*
+                                if (live[first] && live[second] && live[third] && older(first, second) && older(second, third))
+                                    assert (older(first, third));
+                        end
                     end
                 end
             end

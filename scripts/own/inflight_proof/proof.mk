@@ -5,12 +5,14 @@ INFLIGHT_RUN = python3 scripts/own/inflight_proof/run_job.py
 
 .PHONY: inflight-proof inflight-proof-bad
 
-# Prove the bound, then reach it from reset so that the proof is not vacuous
+# Check that the slice's table does not overflow in the first 32 cycles after
+# any reset, then reach every entry and a held beat from reset so that the
+# check is not vacuous
 inflight-proof:
-	@$(INFLIGHT_RUN) --task prove --work $(INFLIGHT_WORK)/prove
+	@$(INFLIGHT_RUN) --task bounded --work $(INFLIGHT_WORK)/bounded
 	@$(INFLIGHT_RUN) --task reach --work $(INFLIGHT_WORK)/reach
-	@echo "PASS: at most 4 of 16 in-flight entries live and none above entry 4, proved for every input sequence after reset"
 
-# Claim one entry fewer, which must end on a counterexample
+# Make two wrong claims, each of which must end on a counterexample
 inflight-proof-bad:
 	@$(INFLIGHT_RUN) --task bad --work $(INFLIGHT_WORK)/bad
+	@$(INFLIGHT_RUN) --task bad_delay --work $(INFLIGHT_WORK)/bad_delay

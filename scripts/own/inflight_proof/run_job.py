@@ -13,8 +13,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 JOB = Path("scripts/own/inflight_proof/inflight.sby")
+DEFINES = ROOT / "rtl/sba_defs.vh"
 TOOLS = ["sby", "yosys", "yosys-smtbmc", "yices-smt2"]
-COVERS = 2
+BAD_CLAIMS = {
+    "bad": ("live_count < ENTRIES", "one entry always stays free"),
+    "bad_delay": ("command_valid == valid2", "the slice takes the model's commands two cycles later"),
+}
 
 
 def fail(reason):
@@ -22,16 +26,22 @@ def fail(reason):
     sys.exit(1)
 
 
-def claim_text(source, line, limit):
+def claim_text(source, line):
     path = ROOT / "scripts/own/inflight_proof" / source
     text = path.read_text().splitlines()[int(line) - 1].strip()
-    text = re.sub(r"^assert\s*\(|\);$", "", text)
-    return text.replace("LIMIT", limit)
+    return re.sub(r"^assert\s*\(|\);$", "", text)
+
+
+def table_entries():
+    found = re.search(r"`define\s+SBA_INFLIGHT_ENTRIES\s+(\d+)", DEFINES.read_text())
+    if not found:
+        fail(f"no SBA_INFLIGHT_ENTRIES in {DEFINES.relative_to(ROOT)}")
+    return int(found.group(1))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad"])
+    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad", "bad_delay"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -66,9 +76,7 @@ def main():
             print("inflight: " + re.sub(r"^SBY \S+ \[[^]]*\] ", "", line), flush=True)
     print(f"inflight: task {args.task} took {seconds:.0f} s", flush=True)
 
-    script = ROOT / work / "model" / "design.ys"
-    limit = re.search(r"-G LIMIT=(\d+)", script.read_text()) if script.exists() else None
-    limit = limit.group(1) if limit else "LIMIT"
+    entries = table_entries()
     status_path = ROOT / work / "status"
     status = status_path.read_text().split()[0] if status_path.exists() else "MISSING"
 
@@ -76,10 +84,15 @@ def main():
     failed = re.search(r"failed assertion \S+ at (\S+?)\.sv:(\d+)\.\S+ step (\d+)", log_text)
     if status == "FAIL" and code == 2 and failed:
         source, line, step = failed.groups()
+        claim = claim_text(source + ".sv", line)
         trace = re.search(r"counterexample trace(?: \[\w+\])?: (\S+)", log_text)
         where = f", trace {trace.group(1)}" if trace else ""
-        fail(f"{args.task}: counterexample to {claim_text(source + '.sv', line, limit)} "
-             f"at step {step}, in half clock cycles from reset ({source}.sv line {line}){where}")
+        message = (f"counterexample to {claim} at step {step}, in half clock cycles from reset "
+                   f"({source}.sv line {line}){where}")
+        if args.task in BAD_CLAIMS and claim == BAD_CLAIMS[args.task][0]:
+            print(f"PASS: {args.task}: the wrong claim that {BAD_CLAIMS[args.task][1]} fails, {message}")
+            return
+        fail(f"{args.task}: {message}")
 
     if status != "PASS" or code != 0:
         fail(f"{args.task}: no verdict, status {status}, exit code {code} (see {log_path})")
@@ -87,15 +100,19 @@ def main():
     if args.task == "prove":
         if "successful proof by k-induction" not in log_text:
             fail("prove: passed without a k-induction proof")
-        print(f"PASS: prove: at most {limit} in-flight entries live and none above entry {limit}, "
-              "by k-induction, for every input sequence after reset")
+        print(f"PASS: prove: the top's {entries}-entry table model never takes a miss while full, and the "
+              "slice's table takes exactly its commands and drain reads three cycles later, by k-induction, "
+              "for every input sequence after reset")
     elif args.task == "reach":
-        reached = len(re.findall(r"reached cover statement", log_text))
-        if reached != COVERS:
-            fail(f"reach: {reached} of {COVERS} cover statements reached")
-        print(f"PASS: reach: {limit} live entries, and a live entry {limit}, are reached from reset")
+        covers = entries + 1
+        reached = len(set(re.findall(r"Reached cover statement in step \d+ at .*\((\S+)\)", log_text)))
+        if reached != covers:
+            fail(f"reach: {reached} of {covers} cover statements reached")
+        print(f"PASS: reach: each of the {entries} entries is live, and the top holds a beat, "
+              "on traces from reset")
     else:
-        print(f"PASS: bad: no counterexample to at most {limit} live entries, so the job missed its fault")
+        fail(f"{args.task}: no counterexample to the wrong claim that {BAD_CLAIMS[args.task][1]}, "
+             "so the job missed its fault")
 
 
 if __name__ == "__main__":
