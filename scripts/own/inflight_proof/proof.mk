@@ -5,11 +5,11 @@ INFLIGHT_RUN = python3 scripts/own/inflight_proof/run_job.py
 
 .PHONY: inflight-proof inflight-proof-bad
 
-# Check that the slice's table does not overflow in the first 32 cycles after
-# any reset, then reach every entry and a held beat from reset so that the
-# check is not vacuous
+# Prove that the top holds every beat that would overflow its table model and
+# that the slice's table takes the model's commands three cycles later, then
+# reach every entry and a held beat from reset so that neither is vacuous
 inflight-proof:
-	@$(INFLIGHT_RUN) --task bounded --work $(INFLIGHT_WORK)/bounded
+	@$(INFLIGHT_RUN) --task prove --work $(INFLIGHT_WORK)/prove
 	@$(INFLIGHT_RUN) --task reach --work $(INFLIGHT_WORK)/reach
 
 # Make two wrong claims, each of which must end on a counterexample
