@@ -411,6 +411,82 @@ states on the model's own limit, because the drive then owes two completions
 of the same name. It is not part of ``make model-faults``, so decision 8 rests
 on the acceptance rule and not on a complete run.
 
+In-flight table proof
+---------------------
+
+``make inflight-proof`` checks the RTL of the in-flight table with
+SymbiYosys and the yices solver (``scripts/own/inflight_proof/``). The
+harness joins the host ingress with the top's table model and its hold, the
+spine register, the slice's write and read paths, which hold the slice
+command registers, and the parity engine. Every host, stripe-table lookup and
+drain-scheduler input is free in every cycle, and reset is free after the
+first step, so no rule of the host port or the stripe table is assumed. Scan
+enable is held low, because in shift the table holds scan data. One reset
+reaches every part of the harness, as it does in the block once each group's
+synchronizer has released it.
+
+.. list-table:: Tasks
+   :header-rows: 1
+
+   * - Task
+     - Claim
+     - Method
+   * - ``prove``
+     - The top's table model never takes a miss while every entry is live,
+       and the slice's table receives exactly the model's write commands and
+       parity drain reads three cycles later.
+     - k-induction, depth 12 half cycles
+   * - ``reach``
+     - Each entry is live, and the top holds a beat, on traces from reset.
+       The slice's table does not overflow on these traces, and the table
+       state claims below hold on them.
+     - cover, depth 50 half cycles
+   * - ``bad``, ``bad_delay`` (``make inflight-proof-bad``)
+     - Wrong claims that one entry always stays free, and that the slice
+       takes the model's commands two cycles later. Each must end on a
+       counterexample.
+     - bounded model check, k-induction
+
+Both tables are the same module with the same reset, so a slice table that
+receives the model's inputs three cycles later is the model three cycles
+later, and it never overflows because the model never does. That step is not
+proved by the tool. k-induction on the equality of the two tables' states,
+through copies of the table that follow the command stage by stage, found no
+answer in 10 to 20 minutes at depths of 8, 12 and 20 half cycles, and neither
+did property-directed reachability in 10 minutes. A bounded check from reset
+stalled at the first step at which the table can be full (step 42), so the
+slice's own overflow flag is checked only on the reach traces.
+
+The table state claims are: one write, one bank read and one merge at a
+time, a free entry holds no flag and no fold, a pending entry waits for
+exactly one of the read, the SRAM and the capture register and is not
+writing, live entries hold different words, and the age order is
+transitive. They were helpers of the earlier proof and still hold on every
+trace checked, but they are not proved by induction. A live entry may hold a
+fold count of 0 under free lookups, because eight folds to one waiting entry
+overflow its 3-bit count. The stripe table never sends a word more than four
+folds, so this does not arise in the block, and the claim is left out.
+
+.. list-table:: Results of one run of each task
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - ``prove``
+     - proved by k-induction
+     - 7 s
+   * - ``reach``
+     - all 17 covers reached (entry 15 live at step 42), no claim failed on
+       the traces
+     - 343 s
+   * - ``bad``
+     - counterexample at step 42, every entry live
+     - 27 s
+   * - ``bad_delay``
+     - counterexample at step 8
+     - 7 s
+
 Reference model
 ---------------
 
