@@ -69,6 +69,13 @@ set max_signal_layer Metal5
 set scan_chains 8
 set scan_max_length 450
 set scan_enable_port scan_en
+
+# Scan enable trunk north from the pin, one band of the core's height per
+# trunk buffer, on the upper signal layers, and a tree in each band's part
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_leaf sg13g2_buf_4
+set scan_enable_band 450.0
+set scan_enable_layers Metal4-Metal5
 set synchronizer_pattern {*sync*}
 
 # Clock tree
