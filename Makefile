@@ -158,7 +158,7 @@ $(SLICE_PDN): $(SLICE_FLOORPLAN) $(SLICE_PDN_STAMP)
 $(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_PLACED_LEF) $(SLICE_EQUIV_NETLIST) &: $(SLICE_PDN) $(SLICE_PLACE_STAMP)
 	@echo "layout: placement of sba_slice"
 	@$(call run_pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_LOGS)/3_place.log) || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
-	@grep -aE '^(scan|chain|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
+	@grep -aE '^(scan|chain|trunk|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
 
 # Clock tree
 $(SLICE_CTS): $(SLICE_PLACE) $(SLICE_CTS_STAMP)

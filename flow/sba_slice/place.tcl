@@ -13,100 +13,132 @@ save_stage 3_1_stitch
 # Buffer every port, the new scan ports too
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
-# Distribute scan_en from its pin
+# Distribute scan_en and the reset by trunks
 # Left to the timing-driven placement, which repairs as it places, scan_en
 # became about 580 small buffers and inverters put down before their loads
 # had settled, and its path to the data channel's capture flops ran through
-# 22 of them, 6.8 ns at the slow corner. A trunk of buffers now runs north
-# from the pin through the logic column. The first placement sorts the loads
-# into bands across the core, each split at the macro column's east edge,
-# and each trunk buffer feeds the next one and a buffer at the middle of each
-# part of its band.
+# 22 of them, 6.8 ns at the slow corner. The reset tree behind the reset
+# synchronizer's test bypass grew the same way, 19 buffers and 4.5 ns to an
+# entry's flop, which set the slice's reset input 3.7 ns ahead of the clock.
+# Each net now gets a trunk of buffers north through the logic column, at
+# its pin where the pin lies east of the column's middle. The first
+# placement sorts the loads into bands across the core, each split at the
+# macro column's east edge, and each trunk buffer feeds the next one and a
+# buffer at the middle of each part of its band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
-set enable_net [[$port_buffer findITerm X] getNet]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-set bands [expr {int(ceil($core_height / $scan_enable_band))}]
+set bands [expr {int(ceil($core_height / $trunk_band))}]
 set band_height [expr {$core_height / $bands}]
-set trunk_x [expr {[[[$block findBTerm $scan_enable_port] getBBox] xMin] / double($dbu)}]
 set column_edge 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set column_edge [expr {max($column_edge, [[$inst getBBox] xMax] / double($dbu))}]
     }
 }
+set column_middle [expr {($column_edge + [$core xMax] / double($dbu)) / 2}]
 
-# Sort the loads by band and side
-for {set band 0} {$band < $bands} {incr band} {
-    set loads($band,west) {}
-    set loads($band,east) {}
-}
-foreach iterm [$enable_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
+proc distribute_by_trunk {net pin_x name} {
+    global bands band_height core_bottom column_edge column_middle dbu trunk_buffer
+    set trunk_x [expr {max($pin_x, $column_middle)}]
+
+    # Sort the loads by band and side
+    for {set band 0} {$band < $bands} {incr band} {
+        set loads($band,west) {}
+        set loads($band,east) {}
     }
-    lassign [$iterm getAvgXY] found x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    set band [expr {min($bands - 1, int(($y - $core_bottom) / $band_height))}]
-    set side [expr {$x < $column_edge ? "west" : "east"}]
-    lappend loads($band,$side) [list [sta::db_to_sta_pin $iterm] $x $y]
-}
-
-# Insert each part's buffer at the load nearest the part's middle, which
-# always lies in a row, then the trunk from the north band down
-set enable_cells {}
-set trunk_nets [list [get_nets [$enable_net getName]]]
-set part_nets {}
-set next_trunk {}
-for {set band [expr {$bands - 1}]} {$band >= 0} {incr band -1} {
-    set feeds $next_trunk
-    foreach side {west east} {
-        set part $loads($band,$side)
-        if {[llength $part] == 0} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $part {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        set middle_x [expr {$sum_x / [llength $part]}]
-        set middle_y [expr {$sum_y / [llength $part]}]
-        set nearest [lindex $part 0]
-        foreach load $part {
-            if {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) <
-                abs([lindex $nearest 1] - $middle_x) + abs([lindex $nearest 2] - $middle_y)} {
-                set nearest $load
-            }
-        }
-        set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap load $part {lindex $load 0}] \
-            -location [lrange $nearest 1 2] \
-            -buffer_name scan_enable_${side}$band -net_name scan_enable_${side}$band]
-        lappend enable_cells $buffer
-        lappend part_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
-        lappend feeds [get_pins [get_full_name $buffer]/A]
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set band [expr {min($bands - 1, int(($y - $core_bottom) / $band_height))}]
+        set side [expr {$x < $column_edge ? "west" : "east"}]
+        lappend loads($band,$side) [list [sta::db_to_sta_pin $iterm] $x $y]
     }
-    set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $feeds \
-        -location [list $trunk_x [expr {$core_bottom + ($band + 0.5) * $band_height}]] \
-        -buffer_name scan_enable_trunk$band -net_name scan_enable_trunk$band]
-    lappend enable_cells $buffer
-    lappend trunk_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
-    set next_trunk [list [get_pins [get_full_name $buffer]/A]]
-}
-puts [format "scan enable: trunk of %d bands of %.0f um at x = %.0f um, %d buffers" \
-    $bands $band_height $trunk_x [llength $enable_cells]]
 
-# Keep the trunk and its buffers as built, the trunk on the upper layers
+    # Insert each part's buffer at the load nearest the part's middle, which
+    # always lies in a row, then the trunk from the north band down
+    set cells {}
+    set trunk_nets [list [get_nets [$net getName]]]
+    set part_nets {}
+    set next_trunk {}
+    for {set band [expr {$bands - 1}]} {$band >= 0} {incr band -1} {
+        set feeds $next_trunk
+        foreach side {west east} {
+            set part $loads($band,$side)
+            if {[llength $part] == 0} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $part {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set middle_x [expr {$sum_x / [llength $part]}]
+            set middle_y [expr {$sum_y / [llength $part]}]
+            set nearest [lindex $part 0]
+            foreach load $part {
+                if {abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) <
+                    abs([lindex $nearest 1] - $middle_x) + abs([lindex $nearest 2] - $middle_y)} {
+                    set nearest $load
+                }
+            }
+            set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap load $part {lindex $load 0}] \
+                -location [lrange $nearest 1 2] -buffer_name ${name}_${side}$band -net_name ${name}_${side}$band]
+            lappend cells $buffer
+            lappend part_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+            lappend feeds [get_pins [get_full_name $buffer]/A]
+        }
+        set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $feeds \
+            -location [list $trunk_x [expr {$core_bottom + ($band + 0.5) * $band_height}]] \
+            -buffer_name ${name}_trunk$band -net_name ${name}_trunk$band]
+        lappend cells $buffer
+        lappend trunk_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+        set next_trunk [list [get_pins [get_full_name $buffer]/A]]
+    }
+    puts [format "trunk %s: %d bands of %.0f um at x = %.0f um, %d buffers" \
+        $name $bands $band_height $trunk_x [llength $cells]]
+    return [list $cells $trunk_nets $part_nets]
+}
+
+# Take scan_en behind its port buffer, and the reset where the
+# synchronizer's bypass drives the flops' reset pins
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set pin_x [expr {[[[$block findBTerm $scan_enable_port] getBBox] xMin] / double($dbu)}]
+lassign [distribute_by_trunk [[$port_buffer findITerm X] getNet] $pin_x scan_enable] enable_cells trunk_nets part_nets
+
+set reset_net {}
+set reset_loads 0
+foreach net [$block getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $reset_pin} {
+            incr count
+        }
+    }
+    if {$count > $reset_loads} {
+        set reset_net $net
+        set reset_loads $count
+    }
+}
+set pin_x [expr {[[[$block findBTerm $reset_port] getBBox] xMin] / double($dbu)}]
+lassign [distribute_by_trunk $reset_net $pin_x reset] cells nets parts
+lappend enable_cells {*}$cells
+lappend trunk_nets {*}$nets
+lappend part_nets {*}$parts
+
+# Keep the trunks and their buffers as built, the trunks on the upper layers
 foreach buffer $enable_cells {
     set_dont_touch $buffer
 }
 set_dont_touch $trunk_nets
-keep_net_layers $trunk_nets $scan_enable_layers
+keep_net_layers $trunk_nets $trunk_layers
 
 # Hold the buffers in place and leave the parts unbuffered while the
 # placement repairs, so that each part's tree is built on settled loads
@@ -153,7 +185,7 @@ foreach part_net $part_nets {
         }
     }
     set level 0
-    set cell $scan_enable_leaf
+    set cell $tree_leaf
     while {[llength $pins] > $max_fanout} {
         set next {}
         foreach group [split_near $pins $max_fanout] {
@@ -172,14 +204,14 @@ foreach part_net $part_nets {
             lappend tree_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
         }
         set pins $next
-        set cell $scan_enable_buffer
+        set cell $trunk_buffer
         incr level
     }
 }
 foreach buffer $tree_buffers {
     set_dont_touch $buffer
 }
-puts "scan enable: [llength $tree_buffers] buffers in the parts' trees"
+puts "trunks: [llength $tree_buffers] buffers in the parts' trees"
 estimate_parasitics -placement
 
 # Repair slew, load and fanout

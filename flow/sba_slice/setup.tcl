@@ -69,14 +69,17 @@ set max_signal_layer Metal5
 set scan_chains 8
 set scan_max_length 450
 set scan_enable_port scan_en
-
-# Scan enable trunk north from the pin, one band of the core's height per
-# trunk buffer, on the upper signal layers, and a tree in each band's part
-set scan_enable_buffer sg13g2_buf_8
-set scan_enable_leaf sg13g2_buf_4
-set scan_enable_band 450.0
-set scan_enable_layers Metal4-Metal5
 set synchronizer_pattern {*sync*}
+
+# Trunks of scan_en and the reset, north through the logic column, one band
+# of the core's height per trunk buffer, on the upper signal layers, and a
+# tree in each band's part
+set reset_port rst_n
+set reset_pin RESET_B
+set trunk_buffer sg13g2_buf_8
+set tree_leaf sg13g2_buf_4
+set trunk_band 450.0
+set trunk_layers Metal4-Metal5
 
 # Clock tree
 # The SRAM clock pins are built 0.2 ns ahead of the flops, inside the
