@@ -34,8 +34,11 @@ set_input_delay {*}$shift_outside -min 0.0 [get_ports scan_en]
 # Bound the reset and test mode
 # rst_n asserts asynchronously, and test_mode is static in every mode. With
 # test_mode free, rst_n also reaches every flop through the bypass, so both
-# are bounded by one core period and have no hold check.
+# are bounded by one core period. test_mode has no hold check. rst_n keeps
+# its own, so that the views carry it to the top, which times core_rst_n as
+# data in capture. Without it only flat timing saw that hold, and it missed
+# by 0.046 ns into slice 0's reset synchronizer.
 set static_inputs [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside 0.0 $static_inputs
 set_max_delay 8.333 -ignore_clock_latency -from $static_inputs
-set_false_path -hold -from $static_inputs
+set_false_path -hold -from [get_ports test_mode]
