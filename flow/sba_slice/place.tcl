@@ -204,7 +204,7 @@ foreach part_net $part_nets {
             lappend tree_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
         }
         set pins $next
-        set cell $trunk_buffer
+        set cell $tree_buffer
         incr level
     }
 }

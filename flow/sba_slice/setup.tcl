@@ -73,17 +73,21 @@ set synchronizer_pattern {*sync*}
 
 # Trunks of scan_en and the reset, north through the logic column, one band
 # of the core's height per trunk buffer, on the upper signal layers, and a
-# tree in each band's part
+# tree in each band's part. The trees' leaves drive eight pins nearby, and
+# with sg13g2_buf_4 there and sg13g2_buf_8 above them the slice ended at
+# 53.2% utilization.
 set reset_port rst_n
 set reset_pin RESET_B
 set trunk_buffer sg13g2_buf_8
-set tree_leaf sg13g2_buf_4
+set tree_buffer sg13g2_buf_4
+set tree_leaf sg13g2_buf_2
 set trunk_band 450.0
 set trunk_layers Metal4-Metal5
 
 # Clock tree
-# The SRAM clock pins are built 0.2 ns ahead of the flops, inside the
-# specification's 0.3 ns, to save hold buffers at their inputs. Hold is
+# The SRAM clock pins are built 0.15 ns ahead of the flops, inside the
+# specification's 0.3 ns, to save hold buffers at their inputs. Built 0.2 ns
+# ahead, one layout read 0.318 ns on the extraction for the views. Hold is
 # repaired with 0.1 ns to spare, for the SRAMs' input hold. The skew bound
 # keeps the builder from spending skew on timing. Leaf clusters span up to
 # 100 um: at 60 um most leaf buffers drove two or three flops, and the tree
@@ -93,7 +97,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.20
-set sram_clock_lead 0.20
+set sram_clock_lead 0.15
 set hold_margin 0.10
 set max_fanout 8
 
