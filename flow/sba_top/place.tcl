@@ -33,17 +33,17 @@ foreach bterm [$block getBTerms] {
 repair_tie_fanout [join $tie_low_cell /]
 repair_tie_fanout [join $tie_high_cell /]
 
-# Distribute scan_en from the south-west corner
+# Distribute scan_en and the top's core reset from the south-west corner
 # Left to the timing-driven placement, which repairs as it places, scan_en
 # became 1,670 small buffers and inverters put down before their loads had
 # settled. Its path to slice 1 ran east to x = 3,195 um, back to the port and
-# east again, 6.8 ns at the slow corner. A trunk of buffers now runs east
-# along the middle of the spine. Each trunk buffer feeds the next one, a
-# buffer at the middle of the scan flops and clock gates in its stretch of the
-# spine, and a buffer below each slice pin in that stretch. The loads are
-# sorted by the first placement.
-set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
-set enable_net [[$port_buffer findITerm X] getNet]
+# east again, 6.8 ns at the slow corner. The reset behind the top group's
+# synchronizer became a row of 35 sg13g2_buf_16 along the spine, 4.3 ns to
+# the east end, and missed the port's bound by 0.51 ns there. A trunk of
+# buffers now runs east along the middle of the spine for each. Each trunk
+# buffer feeds the next one, a buffer at the middle of the flops and clock
+# gates in its stretch of the spine, and a buffer below each slice pin in
+# that stretch. The loads are sorted by the first placement.
 set die_width [microns [[$block getDieArea] dx]]
 set stretches [expr {int(ceil($die_width / $scan_enable_stretch))}]
 set stretch_width [expr {$die_width / $stretches}]
@@ -55,72 +55,108 @@ set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set lane_bottom [expr {[microns $row_top] - $lane_band_rows * $row_height}]
 set trunk_y [expr {$lane_bottom / 2}]
 
-# Sort the loads by stretch
-for {set index 0} {$index < $stretches} {incr index} {
-    set loads($index) {}
-    set slice_loads($index) {}
-}
-foreach iterm [$enable_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set index [expr {min($stretches - 1, int([microns $x] / $stretch_width))}]
-    set pin [sta::db_to_sta_pin $iterm]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend slice_loads($index) [list $pin [microns $x]]
-    } else {
-        lappend loads($index) [list $pin [microns $x] [microns $y]]
-    }
-}
-
-# Insert the stretch and slice buffers, then the trunk from the east end
 proc output_net {buffer} {
     return [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
 }
-set enable_cells {}
-set trunk_nets [list [get_nets [$enable_net getName]]]
-set stretch_nets {}
-set next_trunk {}
-for {set index [expr {$stretches - 1}]} {$index >= 0} {incr index -1} {
-    set feeds $next_trunk
-    if {[llength $loads($index)] > 0} {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $loads($index) {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        set count [llength $loads($index)]
-        set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap load $loads($index) {lindex $load 0}] \
-            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-            -buffer_name scan_enable_stretch$index -net_name scan_enable_stretch$index]
-        lappend enable_cells $buffer
-        lappend stretch_nets [output_net $buffer]
-        lappend feeds [get_pins [get_full_name $buffer]/A]
-    }
-    foreach load $slice_loads($index) {
-        lassign $load pin x
-        set buffer [insert_buffer -buffer_cell $scan_enable_branch -load_pins $pin \
-            -location [list $x [expr {$lane_bottom - $row_height}]] \
-            -buffer_name scan_enable_slice -net_name scan_enable_slice]
-        lappend enable_cells $buffer
-        lappend feeds [get_pins [get_full_name $buffer]/A]
-    }
-    if {[llength $feeds] == 0} {
-        continue
-    }
-    set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $feeds \
-        -location [list [expr {($index + 0.5) * $stretch_width}] $trunk_y] \
-        -buffer_name scan_enable_trunk$index -net_name scan_enable_trunk$index]
-    lappend enable_cells $buffer
-    lappend trunk_nets [output_net $buffer]
-    set next_trunk [list [get_pins [get_full_name $buffer]/A]]
-}
-puts [format "scan enable: trunk of %d stretches of %.0f um at y = %.0f um, %d buffers" \
-    $stretches $stretch_width $trunk_y [llength $enable_cells]]
 
-# Keep the trunk and its buffers as built, the trunk on the upper layers.
+proc distribute_along_spine {net name} {
+    global stretches stretch_width lane_bottom row_height trunk_y scan_enable_buffer scan_enable_branch
+
+    # Sort the loads by stretch
+    for {set index 0} {$index < $stretches} {incr index} {
+        set loads($index) {}
+        set slice_loads($index) {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set index [expr {min($stretches - 1, int([microns $x] / $stretch_width))}]
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend slice_loads($index) [list $pin [microns $x]]
+        } else {
+            lappend loads($index) [list $pin [microns $x] [microns $y]]
+        }
+    }
+
+    # Insert the stretch and slice buffers, then the trunk from the east end
+    set cells {}
+    set trunk_nets [list [get_nets [$net getName]]]
+    set stretch_nets {}
+    set next_trunk {}
+    for {set index [expr {$stretches - 1}]} {$index >= 0} {incr index -1} {
+        set feeds $next_trunk
+        if {[llength $loads($index)] > 0} {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $loads($index) {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set count [llength $loads($index)]
+            set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap load $loads($index) {lindex $load 0}] \
+                -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+                -buffer_name ${name}_stretch$index -net_name ${name}_stretch$index]
+            lappend cells $buffer
+            lappend stretch_nets [output_net $buffer]
+            lappend feeds [get_pins [get_full_name $buffer]/A]
+        }
+        foreach load $slice_loads($index) {
+            lassign $load pin x
+            set buffer [insert_buffer -buffer_cell $scan_enable_branch -load_pins $pin \
+                -location [list $x [expr {$lane_bottom - $row_height}]] \
+                -buffer_name ${name}_slice -net_name ${name}_slice]
+            lappend cells $buffer
+            lappend feeds [get_pins [get_full_name $buffer]/A]
+        }
+        if {[llength $feeds] == 0} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $feeds \
+            -location [list [expr {($index + 0.5) * $stretch_width}] $trunk_y] \
+            -buffer_name ${name}_trunk$index -net_name ${name}_trunk$index]
+        lappend cells $buffer
+        lappend trunk_nets [output_net $buffer]
+        set next_trunk [list [get_pins [get_full_name $buffer]/A]]
+    }
+    puts [format "%s: trunk of %d stretches of %.0f um at y = %.0f um, %d buffers" \
+        [string map {_ " "} $name] $stretches $stretch_width $trunk_y [llength $cells]]
+    return [list $cells $trunk_nets $stretch_nets]
+}
+
+# Take scan_en behind its port buffer, and the core reset where the top
+# group's synchronizer bypass drives the most flop reset pins
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+lassign [distribute_along_spine [[$port_buffer findITerm X] getNet] scan_enable] enable_cells trunk_nets stretch_nets
+
+# Flops without a reset have their reset pins tied high, so tie nets are
+# passed over.
+set reset_net {}
+set reset_loads 0
+foreach net [$block getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set count 0
+            break
+        }
+        if {[[$iterm getMTerm] getName] eq $reset_pin} {
+            incr count
+        }
+    }
+    if {$count > $reset_loads} {
+        set reset_net $net
+        set reset_loads $count
+    }
+}
+lassign [distribute_along_spine $reset_net core_reset] cells nets stretches_of_reset
+lappend enable_cells {*}$cells
+lappend trunk_nets {*}$nets
+lappend stretch_nets {*}$stretches_of_reset
+
+# Keep the trunks and their buffers as built, the trunks on the upper layers.
 # The slice branches stay open to the antenna diodes of the global route.
 foreach buffer $enable_cells {
     set_dont_touch $buffer

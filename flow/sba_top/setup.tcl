@@ -74,8 +74,9 @@ set place_density 0.60
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 
-# Scan enable trunk along the spine, one stretch of the spine per trunk
-# buffer, on the layers of the clock trunks
+# Trunks of scan_en and the core reset along the spine, one stretch of the
+# spine per trunk buffer, on the layers of the clock trunks
+set reset_pin RESET_B
 set scan_enable_buffer sg13g2_buf_8
 set scan_enable_branch sg13g2_buf_4
 set scan_enable_stretch 600.0

@@ -125,7 +125,7 @@ $(TOP_PDN): $(TOP_FLOORPLAN) $(TOP_PDN_STAMP)
 $(TOP_PLACE) $(TOP_PLACE_DEF) &: $(TOP_PDN) $(TOP_PLACE_STAMP)
 	@echo "layout: placement of sba_top"
 	$(call run_pnr,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/2_place.log) || { tail -20 $(TOP_LOGS)/2_place.log; exit 1; }
-	@grep -E '^(scan|cells|utilization|timing|unit|constraints|macros|supplies|stage)' $(TOP_LOGS)/2_place.log
+	@grep -E '^(scan|core reset|cells|utilization|timing|unit|constraints|macros|supplies|stage)' $(TOP_LOGS)/2_place.log
 
 # Picture of the placed top, drawn from its DEF
 $(TOP_PICTURE): $(TOP_PLACE_DEF) $(TOP_FLOW)/picture.tcl $(FLOW_LIB)/kit.tcl
