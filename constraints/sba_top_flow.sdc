@@ -89,6 +89,15 @@ set_input_delay {*}$broadcast -add_delay -min -0.05 [get_ports scan_in_slice*]
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]
 
+# Hold core_rst_n as capture does
+# Capture times core_rst_n as data from the tester, while the crossings above
+# take it as asynchronous, and the slices' views carry the hold of rst_n at
+# their reset synchronizers. Layout therefore keeps the hold check from
+# core_rst_n. Left out, it missed in flat timing at the fast corner by
+# 0.046 ns into slice 0's synchronizer and, once that was kept, by 0.011 ns
+# into the top's.
+set_multicycle_path -hold 0 -reset_path -from [get_ports core_rst_n]
+
 # Keep the core reset's bound in hand
 # The bound counts from the registers' mean clock arrival and ignores the
 # capture clock, so every ns of insertion comes off it. Sign-off's extraction
