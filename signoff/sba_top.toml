@@ -115,8 +115,8 @@ reason = "each word is held from its request until the acknowledge returns, and 
 # seed included.
 [power]
 workload = "test=workload,seed=1"
-sources.VDD = [["TopMetal2", 469.80, 1730.23], ["TopMetal2", 1504.52, 1730.23], ["TopMetal2", 2464.52, 1730.23], ["TopMetal2", 3439.24, 1730.23], ["TopMetal2", 4413.96, 1730.23]]
-sources.VSS = [["TopMetal2", 619.80, 1730.23], ["TopMetal2", 1594.52, 1730.23], ["TopMetal2", 2569.24, 1730.23], ["TopMetal2", 3589.24, 1730.23], ["TopMetal2", 4563.96, 1730.23]]
+sources.VDD = [["TopMetal2", 511.28, 1760.47], ["TopMetal2", 1498.48, 1760.47], ["TopMetal2", 2458.48, 1760.47], ["TopMetal2", 3505.68, 1760.47], ["TopMetal2", 4492.88, 1760.47]]
+sources.VSS = [["TopMetal2", 601.28, 1760.47], ["TopMetal2", 1588.48, 1760.47], ["TopMetal2", 2575.68, 1760.47], ["TopMetal2", 3595.68, 1760.47], ["TopMetal2", 4582.88, 1760.47]]
 
 # Kit decks
 # The extra rules take over an hour on a die of this size and run on one core;
