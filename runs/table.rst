@@ -301,3 +301,165 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 918,638 cells and 4 slices
      - top_scan_enable
+   * - 17 entries, scripts as they stood
+     - clock tree, stopped (a scan_en net over the fanout limit)
+     - 0.990 (placement)
+     - 0.00
+     - -0.219 (placement)
+     - not routed
+     - not routed
+     - 825,414
+     - depth17_layouts
+   * - 17 entries, scan_en trunk and trees
+     - global route, refused (15 edges over the limit of 5)
+     - 0.930
+     - 0.00
+     - 0.100
+     - 18 edges (15 at the route's gate), 1 or 2 tracks over, all with free tracks
+     - not routed
+     - 851,964
+     - depth17_layouts
+   * - The same, blockages at the macros' east corners
+     - global route
+     - 1.117
+     - 0.00
+     - 0.101
+     - 20 edges, all with free tracks
+     - not routed
+     - 850,632
+     - depth17_layouts
+   * - The same, a 40 um lane of 40% density east of the macros
+     - global route
+     - 0.853
+     - 0.00
+     - 0.101
+     - 342 edges, all with free tracks
+     - not routed
+     - 857,113
+     - depth17_layouts
+   * - The same, macro halo 20 um
+     - global route
+     - 0.986
+     - 0.00
+     - 0.100
+     - 25 edges, all with free tracks
+     - not routed
+     - 851,171
+     - depth17_layouts
+   * - The same, data channel 190 um
+     - global route
+     - 1.180
+     - 0.00
+     - 0.101
+     - 34 edges, all with free tracks
+     - not routed
+     - 853,386
+     - depth17_layouts
+   * - The same, placement density 0.55
+     - global route
+     - 0.948
+     - 0.00
+     - 0.100
+     - 21 edges, all with free tracks
+     - not routed
+     - 855,172
+     - depth17_layouts
+   * - scan_en trunk, detailed routing from up to 20 edges
+     - GDS, views
+     - 0.956
+     - 0.00
+     - 0.101
+     - 18 edges (15 at the route's gate), all with free tracks
+     - 0
+     - 852,069
+     - depth17_layouts
+   * - Reset trunk and trees as well
+     - global route
+     - 1.030
+     - 0.00
+     - 0.100
+     - 31 edges (24 at the route's gate), all with free tracks
+     - not routed
+     - 859,735
+     - depth17_layouts
+   * - VDD strap over the halo
+     - GDS, views
+     - 1.049
+     - 0.00
+     - 0.101
+     - 18 edges (16 at the route's gate), all with free tracks
+     - 0
+     - 854,918
+     - depth17_layouts
+   * - rst_n hold kept in the slice's constraints
+     - GDS, views
+     - 1.045
+     - 0.00
+     - 0.101
+     - 14 edges (12 at the route's gate), all with free tracks
+     - 0
+     - 854,840
+     - depth17_layouts
+   * - Trees of sg13g2_buf_2 and sg13g2_buf_4, SRAM lead 0.15 ns
+     - GDS, views, whole sign-off
+     - 1.017 (flow), 1.026 (sign-off)
+     - 0.00
+     - 0.100 (flow), 0.094 (sign-off)
+     - 19 edges (16 at the route's gate), all with free tracks
+     - 0
+     - 851,354
+     - depth17_layouts
+   * - Top, 17 entries, on the slice with its scan_en trunk
+     - global route, refused (core_rst_n into slice 3)
+     - -0.698 (tree), -0.009 (global route)
+     - -4.30 (tree)
+     - -0.011 (global route)
+     - not recorded
+     - not routed
+     - not recorded
+     - depth17_layouts
+   * - Top on the slice with reset trunks
+     - GDS, flat timing FAIL (capture hold)
+     - 0.148 (flow), 0.431 (flat)
+     - 0.00
+     - 0.075 (flow), -0.046 (flat)
+     - 416 edges, all with free tracks
+     - 0
+     - 978,161 cells and 4 slices
+     - depth17_layouts
+   * - Top, core_rst_n hold kept into the slices
+     - GDS, flat timing passed, slice utilization FAIL (53.2%)
+     - 0.203 (flow), 0.361 (flat)
+     - 0.00
+     - 0.081 (flow), 0.067 (flat)
+     - not recorded
+     - 0
+     - 1,011,479 cells and 4 slices
+     - depth17_layouts
+   * - Top on the slice with smaller tree buffers
+     - global route, refused (core reset recovery at the east end)
+     - -0.506
+     - -39.13
+     - 0.003
+     - 929 edges, all with free tracks
+     - not routed
+     - 981,199 cells and 4 slices
+     - depth17_layouts
+   * - Top, core reset trunk
+     - GDS, flat timing FAIL (capture hold into the top's synchronizer)
+     - 0.049 (flow), 0.357 (flat)
+     - 0.00
+     - 0.031 (flow), -0.011 (flat)
+     - not recorded
+     - 0
+     - 983,165 cells and 4 slices
+     - depth17_layouts
+   * - Top, core_rst_n hold kept everywhere
+     - GDS, flat timing passed, whole sign-off PASS, IR check FAIL (2.25%)
+     - -0.062 (flow), 0.456 (flat), 0.380 (sign-off)
+     - -0.12 (flow)
+     - 0.073 (flow), 0.060 (flat), 0.074 (sign-off)
+     - 705 edges, all with free tracks
+     - 0
+     - 984,873 cells and 4 slices
+     - depth17_layouts
