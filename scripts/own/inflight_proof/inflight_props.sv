@@ -6,6 +6,7 @@ module inflight_props #(
     parameter BAD = 0,
     parameter STATE_CLAIMS = 1,
     parameter SLICE_CLAIM = 1,
+    parameter STATE_MATCH = 1,
     parameter ENTRIES = `SBA_INFLIGHT_ENTRIES
 ) (
     input wire        clk,
@@ -289,9 +290,7 @@ module inflight_props #(
         assert (!(u_ingress.u_table_model.miss && u_ingress.u_table_model.table_full));
 
     // Claim: the slice's table takes exactly the model's commands and drain
-    // reads, three cycles later. Both tables are the same module from the
-    // same reset, so the slice's table is then the model three cycles later
-    // and never overflows either.
+    // reads, three cycles later
     reg        valid1, valid2, valid3;
     reg [7:0]  paddr1, paddr2, paddr3;
     reg        first1, first2, first3;
@@ -318,22 +317,137 @@ module inflight_props #(
         assert (drain_read == drain3);
     end
 
-    // Claim on the slice itself, checked on the reach traces. k-induction
-    // leaves it out (SLICE_CLAIM = 0), because relating the two tables'
-    // states across three cycles did not close in its time.
+    // Match each stage on the way, so that induction needs one cycle
+    always @* begin
+        assert (command_wr_valid == valid1);
+        assert (command_wr_paddr == paddr1);
+        assert (command_wr_first == first1);
+        assert ((command_rd_valid && command_rd_parity) == drain1);
+        assert (wr_valid == valid2);
+        assert (wr_paddr == paddr2);
+        assert (wr_first == first2);
+        assert ((rd_valid && rd_parity) == drain2);
+    end
+
+    // Collect the full control state of both tables, free entries' addresses
+    // included, since a free entry loads every command it is offered
+    localparam STATE_BITS = 6 * ENTRIES + ENTRIES * 3 + ENTRIES * 8 + PAIRS;
+
+    wire [ENTRIES-1:0] model_pending;
+    wire [ENTRIES-1:0] model_writing;
+
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : model_entry
+            assign model_pending[e] = u_ingress.u_table_model.entry[e].u_entry.pending;
+            assign model_writing[e] = u_ingress.u_table_model.entry[e].u_entry.writing;
+        end
+    endgenerate
+
+    wire [STATE_BITS-1:0] model_state = {
+        u_ingress.u_table_model.live,
+        model_pending,
+        u_ingress.u_table_model.waiting,
+        model_writing,
+        u_ingress.u_table_model.word_requested,
+        u_ingress.u_table_model.word_due,
+        u_ingress.u_table_model.entry_folds,
+        u_ingress.u_table_model.entry_addr,
+        u_ingress.u_table_model.opened_before
+    };
+
+    wire [STATE_BITS-1:0] slice_state = {live, pending, waiting, writing, requested, due, folds, addr, opened_before};
+
+    // Run two shadow tables on the model's commands one and two cycles
+    // late. Each table then holds the state of the one before it a cycle
+    // earlier, which induction proves one cycle at a time: the slice's
+    // table follows the second shadow, the second the first, and the first
+    // the model.
+    wire [STATE_BITS-1:0] shadow1_state;
+    wire [STATE_BITS-1:0] shadow2_state;
+    wire                  shadow1_overflow;
+    wire                  shadow2_overflow;
+
+    inflight_shadow #(
+        .ENTRIES(ENTRIES)
+    ) u_shadow1 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .command_valid(valid1),
+        .command_paddr(paddr1),
+        .command_first(first1),
+        .drain_read_en(drain1),
+        .state        (shadow1_state),
+        .overflow     (shadow1_overflow)
+    );
+
+    inflight_shadow #(
+        .ENTRIES(ENTRIES)
+    ) u_shadow2 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .command_valid(valid2),
+        .command_paddr(paddr2),
+        .command_first(first2),
+        .drain_read_en(drain2),
+        .state        (shadow2_state),
+        .overflow     (shadow2_overflow)
+    );
+
+    // Delay each state by one cycle, and the model's by three. Every field
+    // resets to 0, as the table does.
+    reg [STATE_BITS-1:0] model_state1;
+    reg [STATE_BITS-1:0] model_state2;
+    reg [STATE_BITS-1:0] model_state3;
+    reg [STATE_BITS-1:0] shadow1_state1;
+    reg [STATE_BITS-1:0] shadow2_state1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            model_state1 <= {STATE_BITS{1'b0}};
+            model_state2 <= {STATE_BITS{1'b0}};
+            model_state3 <= {STATE_BITS{1'b0}};
+            shadow1_state1 <= {STATE_BITS{1'b0}};
+            shadow2_state1 <= {STATE_BITS{1'b0}};
+        end else begin
+            model_state1 <= model_state;
+            model_state2 <= model_state1;
+            model_state3 <= model_state2;
+            shadow1_state1 <= shadow1_state;
+            shadow2_state1 <= shadow2_state;
+        end
+    end
+
+    always @*
+        if (STATE_MATCH) begin
+            assert (shadow1_state == model_state1);
+            assert (shadow2_state == shadow1_state1);
+            assert (slice_state == shadow2_state1);
+            assert (!shadow1_overflow);
+            assert (!shadow2_overflow);
+        end
+
+    // Claim: the slice's table holds the model's state of three cycles ago,
+    // so it is full and misses only where the model did, which never happens
+    always @*
+        if (STATE_MATCH)
+            assert (slice_state == model_state3);
+
     always @*
         if (SLICE_CLAIM) begin
             assert (!(u_engine.u_table.miss && u_engine.u_table.table_full));
             assert (!table_overflow);
         end
 
-    // Wrong claims for the bad tasks: one entry always stays free, or the
-    // slice takes the model's commands two cycles later
+    // Wrong claims for the bad tasks: one entry always stays free, the
+    // slice takes the model's commands two cycles later, or the slice's
+    // table holds the model's state of two cycles ago
     always @* begin
         if (BAD == 1)
             assert (live_count < ENTRIES);
         if (BAD == 2)
             assert (command_valid == valid2);
+        if (BAD == 3)
+            assert (slice_state == model_state2);
     end
 
     // Reach every entry and a held beat from reset

@@ -18,6 +18,7 @@ TOOLS = ["sby", "yosys", "yosys-smtbmc", "yices-smt2"]
 BAD_CLAIMS = {
     "bad": ("live_count < ENTRIES", "one entry always stays free"),
     "bad_delay": ("command_valid == valid2", "the slice takes the model's commands two cycles later"),
+    "bad_state": ("slice_state == model_state2", "the slice's table holds the model's state of two cycles ago"),
 }
 
 
@@ -41,7 +42,7 @@ def table_entries():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad", "bad_delay"])
+    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad", "bad_delay", "bad_state"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -100,9 +101,10 @@ def main():
     if args.task == "prove":
         if "successful proof by k-induction" not in log_text:
             fail("prove: passed without a k-induction proof")
-        print(f"PASS: prove: the top's {entries}-entry table model never takes a miss while full, and the "
-              "slice's table takes exactly its commands and drain reads three cycles later, by k-induction, "
-              "for every input sequence after reset")
+        print(f"PASS: prove: the top's {entries}-entry table model never takes a miss while full, the "
+              "slice's table takes exactly its commands and drain reads three cycles later and holds its "
+              "state of three cycles earlier, and the slice's table never takes a miss while full, by "
+              "k-induction, for every input sequence after reset")
     elif args.task == "reach":
         covers = entries + 1
         reached = len(set(re.findall(r"Reached cover statement in step \d+ at .*\((\S+)\)", log_text)))
