@@ -2,11 +2,19 @@
 
 `include "sba_defs.vh"
 
+// Assert a claim in its own part of the proof, or in every task when PART is
+// 0, and assume it in the later parts, which depend on it
+`define CLAIM(part, expression) \
+    if (PART == 0 || PART == part) assert (expression); \
+    else if (PART > part) assume (expression);
+
 module inflight_props #(
     parameter BAD = 0,
     parameter STATE_CLAIMS = 1,
     parameter SLICE_CLAIM = 1,
     parameter STATE_MATCH = 1,
+    parameter WATCH_MODEL = 0,
+    parameter PART = 0,
     parameter ENTRIES = `SBA_INFLIGHT_ENTRIES
 ) (
     input wire        clk,
@@ -260,14 +268,6 @@ module inflight_props #(
         pair_index = first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
     endfunction
 
-    // Entry first opened before entry second
-    function automatic logic older(input integer first, input integer second);
-        if (first < second)
-            older = opened_before[pair_index(first, second)];
-        else
-            older = !opened_before[pair_index(second, first)];
-    endfunction
-
     // Count live entries
     integer live_count;
 
@@ -287,7 +287,7 @@ module inflight_props #(
     wire model_drain = u_ingress.u_table_model.drain_read_en;
 
     always @*
-        assert (!(u_ingress.u_table_model.miss && u_ingress.u_table_model.table_full));
+        `CLAIM(1, !(u_ingress.u_table_model.miss && u_ingress.u_table_model.table_full))
 
     // Claim: the slice's table takes exactly the model's commands and drain
     // reads, three cycles later
@@ -311,22 +311,22 @@ module inflight_props #(
     end
 
     always @* begin
-        assert (command_valid == valid3);
-        assert (command_paddr == paddr3);
-        assert (command_first == first3);
-        assert (drain_read == drain3);
+        `CLAIM(1, command_valid == valid3)
+        `CLAIM(1, command_paddr == paddr3)
+        `CLAIM(1, command_first == first3)
+        `CLAIM(1, drain_read == drain3)
     end
 
     // Match each stage on the way, so that induction needs one cycle
     always @* begin
-        assert (command_wr_valid == valid1);
-        assert (command_wr_paddr == paddr1);
-        assert (command_wr_first == first1);
-        assert ((command_rd_valid && command_rd_parity) == drain1);
-        assert (wr_valid == valid2);
-        assert (wr_paddr == paddr2);
-        assert (wr_first == first2);
-        assert ((rd_valid && rd_parity) == drain2);
+        `CLAIM(1, command_wr_valid == valid1)
+        `CLAIM(1, command_wr_paddr == paddr1)
+        `CLAIM(1, command_wr_first == first1)
+        `CLAIM(1, (command_rd_valid && command_rd_parity) == drain1)
+        `CLAIM(1, wr_valid == valid2)
+        `CLAIM(1, wr_paddr == paddr2)
+        `CLAIM(1, wr_first == first2)
+        `CLAIM(1, (rd_valid && rd_parity) == drain2)
     end
 
     // Collect the full control state of both tables, free entries' addresses
@@ -356,6 +356,28 @@ module inflight_props #(
     };
 
     wire [STATE_BITS-1:0] slice_state = {live, pending, waiting, writing, requested, due, folds, addr, opened_before};
+
+    // Table that the covers and the state claims watch: the slice's, or the
+    // model's, which the slice's table follows three cycles later
+    wire [STATE_BITS-1:0] watched_state = WATCH_MODEL ? model_state : slice_state;
+
+    wire [ENTRIES-1:0]   watched_live = watched_state[STATE_BITS-1 -: ENTRIES];
+    wire [ENTRIES-1:0]   watched_pending = watched_state[STATE_BITS-1-ENTRIES -: ENTRIES];
+    wire [ENTRIES-1:0]   watched_waiting = watched_state[STATE_BITS-1-2*ENTRIES -: ENTRIES];
+    wire [ENTRIES-1:0]   watched_writing = watched_state[STATE_BITS-1-3*ENTRIES -: ENTRIES];
+    wire [ENTRIES-1:0]   watched_requested = watched_state[STATE_BITS-1-4*ENTRIES -: ENTRIES];
+    wire [ENTRIES-1:0]   watched_due = watched_state[STATE_BITS-1-5*ENTRIES -: ENTRIES];
+    wire [ENTRIES*3-1:0] watched_folds = watched_state[PAIRS+ENTRIES*8 +: ENTRIES*3];
+    wire [ENTRIES*8-1:0] watched_addr = watched_state[PAIRS +: ENTRIES*8];
+    wire [PAIRS-1:0]     watched_order = watched_state[0 +: PAIRS];
+
+    // Entry first opened before entry second
+    function automatic logic older(input integer first, input integer second);
+        if (first < second)
+            older = watched_order[pair_index(first, second)];
+        else
+            older = !watched_order[pair_index(second, first)];
+    endfunction
 
     // Run two shadow tables on the model's commands one and two cycles
     // late. Each table then holds the state of the one before it a cycle
@@ -419,23 +441,24 @@ module inflight_props #(
 
     always @*
         if (STATE_MATCH) begin
-            assert (shadow1_state == model_state1);
-            assert (shadow2_state == shadow1_state1);
-            assert (slice_state == shadow2_state1);
-            assert (!shadow1_overflow);
-            assert (!shadow2_overflow);
+            `CLAIM(2, shadow1_state == model_state1)
+            `CLAIM(2, !shadow1_overflow)
+            `CLAIM(3, shadow2_state == shadow1_state1)
+            `CLAIM(3, !shadow2_overflow)
+            `CLAIM(4, slice_state == shadow2_state1)
         end
 
     // Claim: the slice's table holds the model's state of three cycles ago,
     // so it is full and misses only where the model did, which never happens
     always @*
-        if (STATE_MATCH)
-            assert (slice_state == model_state3);
+        if (STATE_MATCH) begin
+            `CLAIM(5, slice_state == model_state3)
+        end
 
     always @*
         if (SLICE_CLAIM) begin
-            assert (!(u_engine.u_table.miss && u_engine.u_table.table_full));
-            assert (!table_overflow);
+            `CLAIM(4, !(u_engine.u_table.miss && u_engine.u_table.table_full))
+            `CLAIM(4, !table_overflow)
         end
 
     // Wrong claims for the bad tasks: one entry always stays free, the
@@ -454,7 +477,7 @@ module inflight_props #(
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : reach
             always @*
-                cover (live[e]);
+                cover (watched_live[e]);
         end
     endgenerate
 
@@ -462,30 +485,30 @@ module inflight_props #(
         cover (u_ingress.active && !u_ingress.table_room);
 
     // Table state claims, which the earlier engine-only proof used as
-    // helpers and which still hold. They are left out of the bounded task
-    // (STATE_CLAIMS = 0) to keep it within its time.
+    // helpers. They are checked on the reach traces only (STATE_CLAIMS = 0
+    // elsewhere).
     generate
         if (STATE_CLAIMS) begin : state_claims
             // One write, one bank read and one merge at a time
             always @* begin
-                assert ((writing & (writing - 1)) == 0);
-                assert ((requested & (requested - 1)) == 0);
-                assert ((due & (due - 1)) == 0);
+                assert ((watched_writing & (watched_writing - 1)) == 0);
+                assert ((watched_requested & (watched_requested - 1)) == 0);
+                assert ((watched_due & (watched_due - 1)) == 0);
             end
 
             // State of each entry. A live entry may hold a fold count of 0,
             // because free lookups can send one waiting entry more folds than
             // its 3-bit count holds, which the stripe table never does.
             for (e = 0; e < ENTRIES; e = e + 1) begin : entry_state
-                wire [2:0] entry_folds = folds[e*3 +: 3];
+                wire [2:0] entry_folds = watched_folds[e*3 +: 3];
 
                 always @* begin
-                    if (!live[e])
-                        assert (!pending[e] && !waiting[e] && !writing[e] && entry_folds == 0 && !requested[e] && !due[e]);
-                    if (pending[e])
-                        assert (!writing[e] && (waiting[e] + requested[e] + due[e] == 1));
-                    if (waiting[e] || requested[e] || due[e])
-                        assert (pending[e]);
+                    if (!watched_live[e])
+                        assert (!watched_pending[e] && !watched_waiting[e] && !watched_writing[e] && entry_folds == 0 && !watched_requested[e] && !watched_due[e]);
+                    if (watched_pending[e])
+                        assert (!watched_writing[e] && (watched_waiting[e] + watched_requested[e] + watched_due[e] == 1));
+                    if (watched_waiting[e] || watched_requested[e] || watched_due[e])
+                        assert (watched_pending[e]);
                 end
             end
 
@@ -494,14 +517,14 @@ module inflight_props #(
                 for (second = 0; second < ENTRIES; second = second + 1) begin : order_second
                     if (first < second) begin : distinct
                         always @*
-                            if (live[first] && live[second])
-                                assert (addr[first*8 +: 8] != addr[second*8 +: 8]);
+                            if (watched_live[first] && watched_live[second])
+                                assert (watched_addr[first*8 +: 8] != watched_addr[second*8 +: 8]);
                     end
 
                     for (third = 0; third < ENTRIES; third = third + 1) begin : order_third
                         if (first != second && second != third && first != third) begin : transitive
                             always @*
-                                if (live[first] && live[second] && live[third] && older(first, second) && older(second, third))
+                                if (watched_live[first] && watched_live[second] && watched_live[third] && older(first, second) && older(second, third))
                                     assert (older(first, third));
                         end
                     end

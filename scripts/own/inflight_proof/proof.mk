@@ -3,14 +3,23 @@
 INFLIGHT_WORK = build/inflight_proof
 INFLIGHT_RUN = python3 scripts/own/inflight_proof/run_job.py
 
-.PHONY: inflight-proof inflight-proof-bad
+INFLIGHT_PARTS = 1 2 3 4 5
+
+.PHONY: inflight-proof inflight-reach inflight-proof-bad $(INFLIGHT_PARTS:%=inflight-prove-%)
 
 # Prove that the top holds every beat that would overflow its table model,
 # that the slice's table follows the model three cycles later and so never
-# overflows, then reach every entry and a held beat from reset so that the
-# proof is not vacuous
+# overflows, and reach every entry and a held beat from reset so that the
+# proof is not vacuous. The proof is split into parts, each of which
+# assumes the claims of the earlier parts, so that each part's induction
+# spans one cycle. The parts and the reach task run four at a time.
 inflight-proof:
-	@$(INFLIGHT_RUN) --task prove --work $(INFLIGHT_WORK)/prove
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target inflight-reach $(INFLIGHT_PARTS:%=inflight-prove-%)
+
+$(INFLIGHT_PARTS:%=inflight-prove-%): inflight-prove-%:
+	@$(INFLIGHT_RUN) --task prove_$* --work $(INFLIGHT_WORK)/prove_$*
+
+inflight-reach:
 	@$(INFLIGHT_RUN) --task reach --work $(INFLIGHT_WORK)/reach
 
 # Make three wrong claims, each of which must end on a counterexample

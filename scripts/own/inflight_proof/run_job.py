@@ -20,6 +20,17 @@ BAD_CLAIMS = {
     "bad_delay": ("command_valid == valid2", "the slice takes the model's commands two cycles later"),
     "bad_state": ("slice_state == model_state2", "the slice's table holds the model's state of two cycles ago"),
 }
+PARTS = {
+    "prove_1": "the top's table model never takes a miss while full, and each command stage carries "
+               "exactly the model's commands and drain reads, one cycle per stage",
+    "prove_2": "the first shadow table holds the model's state of one cycle earlier and never takes a "
+               "miss while full",
+    "prove_3": "the second shadow table holds the first one's state of one cycle earlier and never takes "
+               "a miss while full",
+    "prove_4": "the slice's table holds the second shadow's state of one cycle earlier, never takes a "
+               "miss while full and never flags an overflow",
+    "prove_5": "the slice's table holds the model's state of three cycles earlier",
+}
 
 
 def fail(reason):
@@ -42,7 +53,7 @@ def table_entries():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--task", required=True, choices=["prove", "reach", "bad", "bad_delay", "bad_state"])
+    parser.add_argument("--task", required=True, choices=[*PARTS, "reach", *BAD_CLAIMS])
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -98,13 +109,11 @@ def main():
     if status != "PASS" or code != 0:
         fail(f"{args.task}: no verdict, status {status}, exit code {code} (see {log_path})")
 
-    if args.task == "prove":
+    if args.task in PARTS:
         if "successful proof by k-induction" not in log_text:
-            fail("prove: passed without a k-induction proof")
-        print(f"PASS: prove: the top's {entries}-entry table model never takes a miss while full, the "
-              "slice's table takes exactly its commands and drain reads three cycles later and holds its "
-              "state of three cycles earlier, and the slice's table never takes a miss while full, by "
-              "k-induction, for every input sequence after reset")
+            fail(f"{args.task}: passed without a k-induction proof")
+        print(f"PASS: {args.task}: {PARTS[args.task]}, by k-induction for every input sequence after "
+              f"reset, with the earlier parts assumed ({entries} entries)")
     elif args.task == "reach":
         covers = entries + 1
         reached = len(set(re.findall(r"Reached cover statement in step \d+ at .*\((\S+)\)", log_text)))
