@@ -421,9 +421,23 @@ spine register, the slice's write and read paths, which hold the slice
 command registers, and the parity engine. Every host, stripe-table lookup and
 drain-scheduler input is free in every cycle, and reset is free after the
 first step, so no rule of the host port or the stripe table is assumed. Scan
-enable is held low, because in shift the table holds scan data. One reset
-reaches every part of the harness, as it does in the block once each group's
-synchronizer has released it.
+enable is held low, because in shift the table holds scan data.
+
+One reset reaches every part of the harness. In the block the top and each
+slice release ``core_rst_n`` through their own synchronizers on the same core
+clock, so they release on the same edge unless the raw reset is released
+close to that edge, when they can release a cycle apart. That case is not
+modelled. After a core reset the core domain stays halted until software
+writes ``CMD.RESUME`` (specification, section Resets), which is many cycles
+after both synchronizers have released. The spine's valid and command registers reset
+with the top, as in the block, and its lanes do not.
+
+The harness also holds the model's commands and drain reads for three
+cycles, and two shadow copies of the table that run on them one and two
+cycles late. The full control state of a table is compared: live, pending,
+read-waiting and writing flags, fold counts, the addresses of every entry
+(free ones too, because a free entry loads each command that it is offered),
+the age matrix, and the bank-word flags ``word_requested`` and ``word_due``.
 
 .. list-table:: Tasks
    :header-rows: 1
@@ -431,61 +445,107 @@ synchronizer has released it.
    * - Task
      - Claim
      - Method
-   * - ``prove``
-     - The top's table model never takes a miss while every entry is live,
-       and the slice's table receives exactly the model's write commands and
-       parity drain reads three cycles later.
-     - k-induction, depth 12 half cycles
+   * - ``prove_1``
+     - The top's table model never takes a miss while every entry is live.
+       The top command register, the spine register and the slice command
+       registers carry exactly the model's write commands and parity drain
+       reads, one cycle per stage.
+     - k-induction, depth 4 half cycles
+   * - ``prove_2``
+     - The first shadow holds the model's state of one cycle earlier and
+       never takes a miss while full.
+     - k-induction, depth 4
+   * - ``prove_3``
+     - The second shadow holds the first shadow's state of one cycle
+       earlier and never takes a miss while full.
+     - k-induction, depth 4
+   * - ``prove_4``
+     - The slice's table holds the second shadow's state of one cycle
+       earlier and never takes a miss while full, and the slice's overflow
+       flag stays low.
+     - k-induction, depth 4
+   * - ``prove_5``
+     - The slice's table holds the model's state of three cycles earlier.
+     - k-induction, depth 8
    * - ``reach``
-     - Each entry is live, and the top holds a beat, on traces from reset.
-       The slice's table does not overflow on these traces, and the table
-       state claims below hold on them.
+     - Each entry of the model is live, and the top holds a beat, on traces
+       from reset. The table state claims below hold on these traces.
      - cover, depth 50 half cycles
-   * - ``bad``, ``bad_delay`` (``make inflight-proof-bad``)
-     - Wrong claims that one entry always stays free, and that the slice
-       takes the model's commands two cycles later. Each must end on a
+   * - ``bad``, ``bad_delay``, ``bad_state`` (``make inflight-proof-bad``)
+     - Wrong claims that one entry always stays free, that the slice takes
+       the model's commands two cycles later, and that the slice's table
+       holds the model's state of two cycles earlier. Each must end on a
        counterexample.
-     - bounded model check, k-induction
+     - bounded model check, k-induction, bounded model check
 
-Both tables are the same module with the same reset, so a slice table that
-receives the model's inputs three cycles later is the model three cycles
-later, and it never overflows because the model never does. That step is not
-proved by the tool. k-induction on the equality of the two tables' states,
-through copies of the table that follow the command stage by stage, found no
-answer in 10 to 20 minutes at depths of 8, 12 and 20 half cycles, and neither
-did property-directed reachability in 10 minutes. A bounded check from reset
-stalled at the first step at which the table can be full (step 42), so the
-slice's own overflow flag is checked only on the reach traces.
+Each part assumes the claims of the parts before it, which are proved
+without it, so the parts together prove every claim. The slice's table
+therefore never overflows, for any input sequence after reset. Every claim
+of the chain spans one cycle, which keeps each part cheap. Without the shadows, the solver has to relate the two tables across
+four cycles. That found no answer in 10 to 20 minutes at depths of 8, 12
+and 20 half cycles with copies of the table that followed the command stage
+by stage, nor in 10 minutes with property-directed reachability. The direct
+comparison alone at depth 12 had no answer after 3 minutes and was stopped,
+and so were the shadows at depths 6 and 8 before the stage claims on the
+command registers and the shadows' overflow claims were added. With those
+claims, all parts in one task passed at depths 3, 4 and 6 in 190 to 245 s,
+but a later run of the same task at depth 4 had no answer in 900 s, so the
+task was split. A part of the proof that runs past 900 s fails.
+
+The reach task watches the model's table, which the slice's table follows
+three cycles later, so the slice's half of the harness drops out and each
+entry is reached three cycles sooner. An entry that is live in the model is
+live in the slice three cycles later.
 
 The table state claims are: one write, one bank read and one merge at a
 time, a free entry holds no flag and no fold, a pending entry waits for
 exactly one of the read, the SRAM and the capture register and is not
 writing, live entries hold different words, and the age order is
-transitive. They were helpers of the earlier proof and still hold on every
-trace checked, but they are not proved by induction. A live entry may hold a
-fold count of 0 under free lookups, because eight folds to one waiting entry
-overflow its 3-bit count. The stripe table never sends a word more than four
+transitive. They were helpers of an earlier proof of the engine alone and
+hold on every reach trace, but they are not proved by induction here. A
+single task that also asserted them had no answer in 900 s at depth 3. A
+live entry may hold a fold count of 0 under free lookups, because eight
+folds to one waiting entry overflow its 3-bit count. The stripe table never sends a word more than four
 folds, so this does not arise in the block, and the claim is left out.
 
-.. list-table:: Results of one run of each task
+.. list-table:: Results of one run of ``make inflight-proof`` and ``make inflight-proof-bad`` at 17 entries, on a shared machine
    :header-rows: 1
 
    * - Task
      - Result
      - Time
-   * - ``prove``
+   * - ``prove_1``
      - proved by k-induction
      - 7 s
+   * - ``prove_2``
+     - proved by k-induction
+     - 48 s
+   * - ``prove_3``
+     - proved by k-induction
+     - 168 s
+   * - ``prove_4``
+     - proved by k-induction
+     - 130 s
+   * - ``prove_5``
+     - proved by k-induction
+     - 29 s
    * - ``reach``
-     - all 17 covers reached (entry 15 live at step 42), no claim failed on
-       the traces
-     - 343 s
+     - all 18 covers reached (the last entry and the held beat at step 38), no
+       claim failed on the traces
+     - 419 s
    * - ``bad``
-     - counterexample at step 42, every entry live
-     - 27 s
+     - counterexample at step 44, every entry live
+     - 30 s
    * - ``bad_delay``
      - counterexample at step 8
      - 7 s
+   * - ``bad_state``
+     - counterexample at step 10
+     - 9 s
+
+``make inflight-proof`` runs the five parts and the reach task four at a
+time, so it takes about as long as the reach task, which was 7 minutes (421 s) in
+that run.
 
 Reference model
 ---------------
