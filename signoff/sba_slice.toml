@@ -110,3 +110,13 @@ workload = "test=workload,seed=1"
 # a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# Outline frozen with the RTL at 53% utilization (specification, Slice outline)
+[[goal]]
+figure = "die_width_um"
+min = 1207.19
+max = 1207.21
+[[goal]]
+figure = "die_height_um"
+min = 1357.01
+max = 1357.03

@@ -123,3 +123,13 @@ sources.VSS = [["TopMetal2", 601.28, 1760.47], ["TopMetal2", 1588.48, 1760.47], 
 # a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# Outline frozen with the RTL, around four slices (specification, Top outline)
+[[goal]]
+figure = "die_width_um"
+min = 4968.95
+max = 4968.97
+[[goal]]
+figure = "die_height_um"
+min = 1763.15
+max = 1763.17
