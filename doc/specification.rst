@@ -488,11 +488,37 @@ band along the south edge hold the rest of the logic. The slice has 210 signal
 pins, all on its south edge.
 
 The first synthesis (13,316 cells, 251,225 µm² before scan) replaced the
-estimates. The flow derives a core of 1,185.12 x 1,326.78 µm and a die of
-1,194.72 x 1,341.90 µm at 53%. Routing then widened the data channel to
-170 µm, because about 500 nets leave it, and moved the column 48 µm in from
-the west edge, which leaves a logic column of about 337 µm (record *Slice
-data channel*). The routed slice is at 52.98% utilization.
+estimates, and ``make outline`` now derives the outline from each new
+synthesis. Routing widened the data channel to 170 µm, because about 500 nets
+leave it, and moved the column 48 µm in from the west edge, which leaves a
+logic column of about 337 µm (record *Slice data channel*).
+
+Change P1 grew the in-flight table to 17 entries, and the RTL was frozen
+again with the outline below, from ``make outline`` on the frozen RTL (record
+*Both levels on the 17-entry table*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area
+     - 264,872 µm²
+   * - Scan swap of 3,167 flops
+     - 45,970 µm²
+   * - Clock tree and repair, 18%
+     - 47,677 µm²
+   * - Standard cells after growth
+     - 358,518 µm²
+   * - Macros
+     - 492,738 µm²
+   * - Core at 53% utilization
+     - 1,606,144 µm², 1,197.60 x 1,341.90 µm
+   * - Die
+     - 1,207.20 x 1,357.02 µm
+
+The routed slice of that run is at 52.98% utilization. The frozen outline is
+a goal of the slice's sign-off configuration.
 
 Top outline
 ~~~~~~~~~~~
@@ -525,10 +551,16 @@ Top outline
      - 4,820
      - 1,640
 
-The ratio is 2.94, close to 3:1. The outline is frozen with the RTL.
+The ratio is 2.94, close to 3:1. With the frozen slice of change P1 the top's
+floorplan gives a die of 4,968.96 x 1,763.16 µm (8.761 mm², a ratio of 2.82),
+which is frozen with the RTL and is a goal of the top's sign-off
+configuration. Its spine is sized from the top's synthesis at 55% row
+utilization.
 
 The APB pins are on the north edge at the west end and reach the spine down
-the west margin, which carries no supply straps. Its width comes from the 84
+the west margin. One pair of supply straps runs there on TopMetal2, with
+TopMetal1 under it only in the spine and under the supply buses, to feed the
+clock input buffers at the spine's south-west corner. Its width comes from the 84
 APB nets over 1,310 µm. A 20 µm margin gives about 56 vertical tracks after
 the usual global-route adjustments, which is too few. At 60 µm there are about
 168 (*Raintree-SBA design review*, R7).
