@@ -297,9 +297,10 @@ double-counts a fold, and it reported the findings below.
      - Medium
      - A miss in stage 3 takes port A itself when no drain read and no older
        waiting read want it, and its entry opens with the read issued.
-     - The slice bench's uncontended-fold timing, and the top bench's fold
-       latency check
-     - Pending RTL
+     - The slice's own bench (cycle-exact model of the engine at the slice's
+       ports), the parity-pipeline model's uncontended-fold rule, and the
+       reference model's 8-cycle scenario
+     - Passes (slice bench, ``make model``)
    * - P1-3
      - Depth 8, members sent one after another. A registered count from the
        slice holds each command from issue to the report's return, about 9
@@ -310,7 +311,9 @@ double-counts a fold, and it reported the findings below.
        same control logic, fed with the same commands ahead of the slices.
      - ``make inflight-proof`` (no overflow for any host input), the
        parity-pipeline model's full-table hold, ``make rate-check``
-     - Pending RTL
+     - Passes (``make inflight-proof`` proves that the slice's table holds
+       the top's copy's state of three cycles earlier and never overflows;
+       ``make model``)
    * - P1-4
      - Under exact modelling, 16 reads waiting after a burst plus about 4
        entries in progress need about 20 entries, and port B order can leave
@@ -325,7 +328,8 @@ double-counts a fold, and it reported the findings below.
        table).
      - ``make inflight-proof`` reach covers, the depth runs in the
        specification, the area check
-     - Pending RTL
+     - Passes (depth 17, all 17 entries reached live, chains of 396 flops,
+       slice at 52.98%)
 
 The documents with the change written in (specification, microarchitecture
 and interface) were then read against the requirements before the RTL, by a
@@ -365,7 +369,8 @@ cycle, overflows the table or deadlocks, and reported these findings.
      - Record the chosen depth with its synthesis count, chain length and
        the slice and top outlines derived again from it.
      - The depth runs and outlines in *Raintree-SBA specification*
-     - Pending RTL
+     - Fixed (depth 17; outlines in sections Slice outline and Top
+       outline)
    * - P1-R3
      - Statements left from before the change contradicted it (command slot
        fully used, at most 4 live entries, release without a fold check, "a
