@@ -32,6 +32,8 @@ help:
 	@echo "  signoff          every level to GDS, sign-off, then the project's own checks"
 	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
 	@echo "  top-cells        the top's cells and flops by unit, for the specification"
+	@echo "  handoff          the hand-off views of both levels with their manifest, in build/handoff"
+	@echo "  outline          the slice's and the top's outlines from a new synthesis"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
