@@ -68,17 +68,6 @@ set vss_wire [odb::dbSWire_create $vss ROUTED]
 set vdd_straps [slice_straps VDD]
 set vss_straps [slice_straps VSS]
 
-# Add a strap pair in the west margin. The clock input buffers and muxes sit at
-# the spine's south-west corner, and with the first slice straps 40 to 100 um
-# east of them the rails alone fed that corner (26 mV of VSS drop in func).
-set margin_vss [list [expr {$margin_strap_offset}] [expr {$margin_strap_offset + $margin_strap_width}]]
-set margin_vdd [list [expr {$margin_strap_offset + $margin_strap_pitch}] [expr {$margin_strap_offset + $margin_strap_pitch + $margin_strap_width}]]
-if {[lindex $margin_vdd 1] + $margin_strap_pitch / 2 > $west_margin} {
-    utl::error FLW 55 "the west margin has no room for its strap pair"
-}
-set vdd_straps [linsert $vdd_straps 0 $margin_vdd]
-set vss_straps [linsert $vss_straps 0 $margin_vss]
-
 # Buses along the north margin, the full width
 set die_width [microns [$die xMax]]
 draw $vdd_wire $top_metal2 0 $vdd_bus_bottom $die_width $vdd_bus_top

@@ -64,9 +64,6 @@ set tap_count 5
 set tap_width 40.0
 set rail_width 0.44
 set strap_clearance 2.0
-set margin_strap_offset 10.0
-set margin_strap_width 4.0
-set margin_strap_pitch 20.0
 set join_layers {TopMetal1 TopMetal2}
 
 # TopMetal2 wider than 5 um needs 5 um to wires of the other net
