@@ -48,7 +48,10 @@ First review
        entries. The same model then held 80.0 in every order tried up to 16
        stripes.
      - ``interleave16``, with the throughput figure at most 80.0
-     - Open: groups of 8 interleaved stripes give 84.96 cycles per stripe (``make rate-check``), because 16 stripes of storage serve the stripes being received, drained and awaiting completion
+     - Passes for every order within the storage bound (``make rate-check``
+       at a51fad1, 80.00). Groups of 8 interleaved stripes lie beyond it and
+       are reported, not judged (*Raintree-SBA specification*, section
+       Storage bound)
    * - R3
      - The read loop from the drain scheduler to the east edge and back is
        about 10 to 11 cycles against about 3 beats of buffering, which gives
@@ -211,11 +214,15 @@ has run yet.
        reads, and egress, which sets the rate, loses up to 16 cycles per
        stripe.
      - Medium
-     - A parity drain read takes the slices' command slot first, and the
-       ingress beat of that cycle waits one cycle.
-     - ``workload`` and ``serial_members`` measure the rate, and
-       ``workload`` sweeps the completion latency
-     - Passes for ``workload`` at seed 1 (80.00); the workload at seed 22 gives 81.97 (``make rate-check``, open)
+     - The drain read goes first. First the ingress beat of that cycle
+       waited one cycle, which left ingress exactly 64 slots in 80 and
+       missed the rate at some seeds (81.97 at seed 22). Change P1 then let
+       the write command share the cycle, with the fold read waiting in the
+       in-flight table (section Review of change P1).
+     - ``workload`` at 32 seeds, ``serial_members`` and interleaved groups in
+       ``make rate-check``
+     - Passes (``make rate-check`` at a51fad1: 45 orders within the storage
+       bound at 80.00)
    * - S4
      - After a core reset alone, the drive still completes writes sent before
        the reset. Once the host has sent a stripe again under the same tag, an
