@@ -337,9 +337,14 @@ early-top: $(TOP_NETLIST)
 	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST) -j 4
 
 # Sign-off of every level from the sources, slice first, then the
-# project's own checks; run with -k so that one miss does not hide the rest
+# project's own checks; run with -k so that one miss does not hide the rest.
+# The top is named the slice's final views on the command line, because this
+# make chose and exported the stand-ins when it started without them.
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory signoff-slice
-	@$(MAKE) --no-print-directory views-slice signoff-top spef-top
-	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check
+	@$(MAKE) --no-print-directory views-slice
+	@$(MAKE) --no-print-directory signoff-top spef-top $(SIGNOFF_TOP_VIEWS)
+	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check $(SIGNOFF_TOP_VIEWS)
+
+SIGNOFF_TOP_VIEWS = TOP_SLICE_LIB_SLOW=$(SLICE_FINAL)/sba_slice_slow.lib TOP_SLICE_LIB_FAST=$(SLICE_FINAL)/sba_slice_fast.lib
