@@ -52,10 +52,13 @@ set pin_edge_margin 4.0
 # Lane registers, in a band below each slice
 set lane_band_rows 8
 
-# Clock muxes, side by side in a row at the south-west corner
+# Clock muxes, side by side in a row near the south-west corner. They start
+# under the first slice's first VDD strap, since the balancing buffers stack
+# up beside them, and from x = 8 um the rails alone fed that cluster (26 mV
+# of VSS drop in func).
 set clock_unit_pattern *u_clock_reset*
 set clock_mux_count 6
-set clock_mux_x 8.0
+set clock_mux_x 66.0
 set clock_mux_row 1
 
 # Power grid
