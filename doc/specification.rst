@@ -1035,6 +1035,17 @@ or by the runs named with them.
 * The top synthesizes to 28,013 cells against its limit of 32,000, which
   leaves 14% (section Top size). The slice keeps its full margin (13,316
   against 28,000).
-* The scan chain counts and the outlines rest on the estimates above.
+* The broadcast scan inputs reach slice 3 within a narrow window, hold at
+  slice 3's shift edge and setup at slice 0's next one. Two trial changes
+  near the south-west corner, where these pins enter, each took global-route
+  hold into slice 3 below zero (by 0.011 and 0.006 ns), and the flow did not
+  route them. The layout keeps 0.05 ns of hold margin on these inputs, since
+  0.15 ns broke the setup side.
+* ``make inflight-proof`` proves that the slice's table holds the state of
+  the top's copy of three cycles earlier and never overflows. The table's
+  own rules (one write at a time, distinct addresses, age order) are checked
+  only on the traces of its reach task, and the proof applies one reset to
+  both copies, where the block releases the top's and each slice's reset
+  through synchronizers of their own.
 * The IR shares are set at the workload. If shift at 50% toggle draws more,
   only the 1.25 times check in shift covers it.
