@@ -1036,11 +1036,11 @@ or by the runs named with them.
   leaves 14% (section Top size). The slice keeps its full margin (13,316
   against 28,000).
 * The broadcast scan inputs reach slice 3 within a narrow window, hold at
-  slice 3's shift edge and setup at slice 0's next one. Two trial changes
-  near the south-west corner, where these pins enter, each took global-route
-  hold into slice 3 below zero (by 0.011 and 0.006 ns), and the flow did not
-  route them. The layout keeps 0.05 ns of hold margin on these inputs, since
-  0.15 ns broke the setup side.
+  slice 3's shift edge and setup at slice 0's next one. The layout keeps
+  0.05 ns of hold margin on these inputs, since 0.15 ns broke the setup side
+  (record *Scan enable and the slice's timing views*), and the flow's own
+  final reading of the setup side can fall below zero where sign-off's
+  passes.
 * ``make inflight-proof`` proves that the slice's table holds the state of
   the top's copy of three cycles earlier and never overflows. The table's
   own rules (one write at a time, distinct addresses, age order) are checked
