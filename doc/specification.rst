@@ -476,14 +476,14 @@ Top size
 --------
 
 The plan put the top at about 16,000 cells, and at about 22,000 with the egress
-buffer. Synthesis of the frozen RTL gives 28,013 standard cells, 9,368 of them
-flops, against the limit of 32,000. With four slices of 13,316 cells the block
-holds 81,277 cells after synthesis, where the plan expected about 72,000. You
-should plan on these figures for the top: about 28,000 cells and 9,400 flops
+buffer. Synthesis of the final RTL gives 30,059 standard cells, 9,787 of them
+flops, against the limit of 32,000. With four slices of 14,139 cells the block
+holds 86,615 cells after synthesis, where the plan expected about 72,000. You
+should plan on these figures for the top: about 30,000 cells and 9,800 flops
 after synthesis.
 
-The table counts by unit the synthesized netlist of the final layouts' run,
-made from a clean clone at commit a016ce6. A flop belongs to the unit that its
+The table counts by unit the synthesized netlist of the final layouts' run, a
+clean ``make signoff`` at commit 56b5fc1. A flop belongs to the unit that its
 name gives. A logic cell belongs to the unit whose flops it feeds or, when it
 feeds none, to the unit whose flops drive it. Cells that feed flops of several
 units are listed apart. Most of them are the stripe lookup of stage 0, which
@@ -496,30 +496,37 @@ The estimate was low for these reasons:
 
 * The egress buffer and its tags hold 4,528 flops, and its read port is a
   16-to-1 multiplexer on every data and tag bit. With the east capture and
-  the output register (256 flops each), ``drive_egress`` has 9,100 cells
+  the output register (256 flops each), ``drive_egress`` has 9,119 cells
   where the plan allowed 6,000.
 * Each stripe table entry keeps 116 flops (beat counts and slots per member,
   folded bits per beat, folds issued and committed, write-queue snapshots),
   so the table has 1,904 flops. Its lookup and fold bookkeeping make it the
-  largest unit, at 9,414 cells, with another 2,025 cells shared with its
+  largest unit, at 9,410 cells, with another 2,216 cells shared with its
   neighbours.
+* Ingress keeps its own model of the slices' in-flight table (change P1), so
+  that it holds the host only when the table would overflow. The model's 17
+  entries and their age order take 425 flops, and ``host_ingress`` has 1,296
+  flops and 4,005 cells.
 * Each slice has its own spine register of 175 flops for the command, the
   returned lane and the status, so 700 flops in all, which the plan did not
   count.
-* Clock gates (35), the memory test controller (231 cells), and the APB
-  registers with the core-side control (971 cells) are small.
+* Clock gates (52), the memory test controller (231 cells), and the APB
+  registers with the core-side control (967 cells) are small.
 
 Synthesis keeps every register of the RTL, in its own polarity, so that
-sign-off's register check can follow the netlist. A trial synthesis without
-that setting gave 28,025 cells and 9,256 flops. It merged three of the four
+sign-off's register check can follow the netlist. A trial synthesis of the RTL
+before change P1 without that setting gave 28,025 cells and 9,256 flops,
+against 28,013 cells and 9,368 flops with it. It merged three of the four
 spine copies of the command fields (96 flops) and 12 other flops that equal
 another, and removed four constant ones, so keeping registers costs no cells
-here. Scan adds no cells either. The
+here. The spine copies and the output registers stay in any case, because
+each slice takes its command from its own copy to stay in lockstep, and the
+block's outputs must leave from registers. Scan adds no cells either. The
 floorplan replaces each flop with a scan flop, which raises the flops' area
 from 49.0 to 63.5 µm² each but leaves the count. Layout then adds buffers
-along the 4.9 mm buses, the clock tree and hold delay cells. The routed top
-holds 42,696 cells, with 10,595 buffers, 1,480 delay cells and 853 antenna
-diodes.
+along the 4.9 mm buses, the clock tree and hold delay cells. The final netlist
+of the routed top holds 46,465 cells, with 11,820 buffers, 1,995 delay cells
+and 860 antenna diodes.
 
 Floorplan
 ---------
@@ -1032,8 +1039,8 @@ or by the runs named with them.
   so the measured gap, not the budget, is the check.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* The top synthesizes to 28,013 cells against its limit of 32,000, which
-  leaves 14% (section Top size). The slice keeps its full margin (13,316
+* The top synthesizes to 30,059 cells against its limit of 32,000, which
+  leaves 6% (section Top size). The slice keeps its full margin (14,139
   against 28,000).
 * The broadcast scan inputs reach slice 3 within a narrow window, hold at
   slice 3's shift edge and setup at slice 0's next one. The layout keeps
