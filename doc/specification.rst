@@ -514,14 +514,15 @@ The estimate was low for these reasons:
   registers with the core-side control (967 cells) are small.
 
 Synthesis keeps every register of the RTL, in its own polarity, so that
-sign-off's register check can follow the netlist. A trial synthesis of the RTL
-before change P1 without that setting gave 28,025 cells and 9,256 flops,
-against 28,013 cells and 9,368 flops with it. It merged three of the four
-spine copies of the command fields (96 flops) and 12 other flops that equal
-another, and removed four constant ones, so keeping registers costs no cells
-here. The spine copies and the output registers stay in any case, because
-each slice takes its command from its own copy to stay in lockstep, and the
-block's outputs must leave from registers. Scan adds no cells either. The
+sign-off's register check can follow the netlist. A trial synthesis of the
+same RTL without that setting gave 30,096 cells and 9,675 flops. It merged
+three of the four spine copies of the command fields (96 flops) and 12 other
+flops that equal another, among them output registers of ``apb_prdata`` and
+``cpl_ready``, and removed four constant ones, so keeping registers costs no
+cells here. The spine copies and the output registers stay in any case,
+because each slice takes its command from its own copy to stay in lockstep,
+and the ports' outputs must leave from registers, one for each bit. Scan adds
+no cells either. The
 floorplan replaces each flop with a scan flop, which raises the flops' area
 from 49.0 to 63.5 µm² each but leaves the count. Layout then adds buffers
 along the 4.9 mm buses, the clock tree and hold delay cells. The final netlist
