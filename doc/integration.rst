@@ -9,11 +9,11 @@ leave on the east edge, APB enters on the north edge at the west end, and the
 clock, reset, test and memory test pins sit at the west end of the south
 edge. Supply enters at ten TopMetal2 taps on the north edge.
 
-Figures marked *(final layouts)* come from the layouts of the record *Project
-checks on the final layouts*: both levels built by ``make signoff`` in a clean
-clone at commit a016ce6, with the top's sign-off and the project's checks
-rerun on the same layouts at commit 392074e. A new layout of either level
-replaces them, and the hand-off manifest names the layout behind every file.
+Figures marked *(final layouts)* come from one ``make signoff`` run in a
+clean clone at commit 56b5fc1. It built both levels from synthesis to GDS and
+ran both sign-offs, and it stopped before the project's own checks (section
+Sign-off status). A new layout of either level replaces these figures, and
+the hand-off manifest names the layout behind every file.
 Figures without the mark are fixed by the specification or the RTL.
 
 Hand-off views
@@ -85,7 +85,7 @@ input delay and subtract it from each output delay of that clock.
 Outline and pins
 ----------------
 
-The die is 4,919.04 x 1,732.92 µm and each slice 1,194.72 x 1,341.90 µm
+The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm
 *(final layouts)*. Signal pins use Metal2 to Metal5 only.
 
 .. list-table::
@@ -99,17 +99,17 @@ The die is 4,919.04 x 1,732.92 µm and each slice 1,194.72 x 1,341.90 µm
    * - west
      - ``host_*``
      - 280
-     - Metal3 189, Metal5 91
-     - y = 81.9 to 301.1 µm
+     - Metal3 182, Metal5 98
+     - y = 107.1 to 312.1 µm
    * - east
      - ``drv_*``, ``cpl_*``
      - 302
-     - Metal3 215, Metal5 87
-     - y = 15.5 to 282.7 µm
+     - Metal3 211, Metal5 91
+     - y = 18.1 to 296.9 µm
    * - north
      - ``apb_*``, ``irq``
      - 84
-     - Metal2 44, Metal4 40
+     - Metal2 43, Metal4 41
      - x = 4.3 to 55.2 µm
    * - south, west end
      - clocks, resets, ``test_mode``, ``scan_*``, ``shift_clk_*``,
@@ -141,26 +141,29 @@ Clocks and port timing
    * - ``core_clk``
      - ``core_clk``
      - 120 MHz
-     - 3.829 / 2.387 / 1.574 ns
+     - 3.706 / 2.360 / 1.606 ns
    * - ``apb_clk``
      - ``apb_pclk``
      - 50 MHz, asynchronous to ``core_clk``
-     - 3.967 / 2.457 / 1.650 ns
+     - 4.161 / 2.579 / 1.727 ns
    * - ``shift_clk_top``
      - ``shift_clk_top``
      - 50 MHz
-     - 3.825 / 2.378 / 1.572 ns
+     - 3.704 / 2.353 / 1.604 ns
    * - ``shift_clk_s0`` to ``shift_clk_s3``
      - same names
      - 50 MHz
      - ports count from the edge at the pin
 
 The mean arrivals are the top's sign-off figures (``clock_arrival_*``). The
-five branches of ``core_clk`` are balanced to one insertion. The slices' means
-lie 0.146 ns or less from the top's at the slow corner, and the latest
-arrival at the far slice's SRAMs is 3.678 ns at the slow corner and
-1.744 ns at the fast one, against the specification's 5.1 ns
-(``make clock-check``, *final layouts*).
+five branches of ``core_clk`` are balanced to one insertion.
+``make clock-check`` did not run on the final layouts, so the flat group
+means and the arrival at the far slice's SRAMs are not measured there. The
+layout flow's own reading at its finish stage, which takes the slices from
+their timing models, puts the five group means within 0.253 ns of each other
+at the slow corner and 0.091 ns at the fast one, and the far slice's latest
+register at 3.703 ns at the slow corner, against the specification's 5.1 ns
+*(final layouts)*.
 
 Port delays count from the block's mean clock arrival, not from the clock
 pin. You must balance the chip's clock tree so that the chip's registers at
@@ -238,9 +241,10 @@ aligns them.
 
 Pad and tester skew between any two of these inputs must stay within 0.2 ns
 at the block's pins. The block uses the rest of the 1 ns between the 3.0 ns
-minimum gap and the 4 ns spacing. The narrowest gap measured is 3.444 ns at
-the slow corner and 3.603 ns at the fast one (``make clock-check``,
-*final layouts*).
+minimum gap and the 4 ns spacing. In the layout flow's finish-stage reading
+the narrowest gap is 3.217 ns at the slow corner and 3.610 ns at the fast one
+*(final layouts)*. ``make clock-check``, which measures the gaps flat, did
+not run on these layouts.
 
 The edges are not made on chip because sg13g2 delay cells are 2.24 times
 slower at the slow corner than at the fast one. A delay chain that gives 4 ns
@@ -271,18 +275,18 @@ their own responses.
      - 24
      - ``scan_in_top[23:0]``
      - ``scan_out_top[23:0]``
-     - 9,368
-     - 391
+     - 9,787
+     - 408
    * - slice n (0 to 3)
      - ``shift_clk_sn``
      - 8
      - ``scan_in_slice[7:0]``, shared
      - ``scan_out_sn[7:0]``
-     - 3,054 each
-     - 382
+     - 3,167 each
+     - 396
 
-The block has 56 chains and 21,584 scan flops. A pattern therefore shifts for
-391 cycles, 7.82 µs at 50 MHz *(final layouts)*. Every chain lies inside one
+The block has 56 chains and 22,455 scan flops. A pattern therefore shifts for
+408 cycles, 8.16 µs at 50 MHz *(final layouts)*. Every chain lies inside one
 group, so no chain crosses the stagger.
 
 Tester waveform and protocol
@@ -349,6 +353,15 @@ with ``host_ready`` low until a fully received stripe has drained and
 completed. That wait ends only through the drive port, so the drive must
 accept beats and return completions without waiting for more host traffic.
 
+``host_ready`` can also fall while all 17 entries of the slices' in-flight
+parity table are live, which can happen after a burst of parity drain reads.
+That wait ends as the waiting folds commit, without any further traffic.
+When no other stripe drains, the first drive beat of a stripe leaves at most
+23 + min(16, N) ``core_clk`` cycles after its last host beat, where N is the
+number of host beats taken in the 125 cycles before that beat.
+*Raintree-SBA interface* gives the exact conditions (section Drive egress and
+completions).
+
 The drive returns one completion per segment, after the segment has left the
 block in full. A completion that arrives earlier, or twice, is dropped and
 flagged in ``ERR.BAD_CPL``. *Raintree-SBA interface* gives every rule at the
@@ -368,8 +381,9 @@ is once all stripes have completed or been released, or after a core reset.
 3. Read ``mbist_fail``, or ``MBIST_RESULT`` for the failing SRAMs.
 4. Assert and release ``core_rst_n``, then write ``CMD.RESUME``.
 
-The cycle count was measured by ``make mbist-gates`` on the final netlists of
-both levels and by the bench's MBIST run on the RTL. The test overwrites
+The cycle count was measured by the bench's MBIST run on the RTL and by
+``make mbist-gates`` on the final netlists of earlier layouts. That check did
+not run on the netlists of the final layouts. The test overwrites
 every SRAM, and the host port stays closed from the start of the test until
 the core reset. ``CTRL.MBIST_INJECT`` makes the test report the data bank 0
 SRAMs as failing (``MBIST_RESULT`` = 0x1111), to check the failure path.
@@ -387,9 +401,9 @@ whose centre lies 2.69 µm inside the north edge.
    * - Net
      - Tap centres, x from the west edge *(final layouts)*
    * - ``VDD``
-     - 469.80, 1,504.52, 2,464.52, 3,439.24, 4,413.96 µm
+     - 511.28, 1,498.48, 2,458.48, 3,505.68, 4,492.88 µm
    * - ``VSS``
-     - 619.80, 1,594.52, 2,569.24, 3,589.24, 4,563.96 µm
+     - 601.28, 1,588.48, 2,575.68, 3,595.68, 4,582.88 µm
 
 The block's static IR budget is 2% per rail at 1.25 times the larger of the
 sustained workload and shift at 50% toggle, counted from the taps. The IR
@@ -405,29 +419,36 @@ budget.
      - Power
      - Current per net at 1.2 V
    * - Sustained workload (sign-off power of the workload run)
-     - 155.2 mW
-     - 129 mA
+     - 161.7 mW
+     - 135 mA
    * - Shift at 50% toggle (IR analysis)
-     - 236.0 mW
-     - 197 mA
+     - not run
+     - not run
    * - Functional at 10% activity per cycle (IR analysis)
-     - 332.0 mW
-     - 277 mA
+     - not run
+     - not run
    * - IR basis: 1.25 x the larger of workload and shift
-     - 295.0 mW
-     - 246 mA
+     - at least 202.1 mW
+     - at least 168 mA
 
-Each mode's analysis is scaled to the basis, and the drops of the two levels
-are added. The worst is 18.74 mV (1.56%) on VSS in func and 15.05 mV (1.25%)
-on VDD in shift (``make ir-check``, *final layouts*). The largest drops lie at
-the west end of the spine, farthest from the taps. How the current divides
-among the taps was not analysed.
+``make ir-check``, which scales each mode's analysis to the basis and adds the
+drops of the two levels, did not run on the final layouts. Their drops at
+1.25 times are therefore not measured, and the shift power, which may set the
+basis, is not known for them. Sign-off's own static IR analysis, at the power
+of its workload run, passed at both levels: 6.43 mV (0.54%) on VSS at the top
+and 0.79 mV (0.07%) on VSS in the slice *(final layouts)*. The top's largest
+drops lie at the south-west corner of the spine, near the clock group muxes.
+On earlier layouts, with the muxes placed from x = 8 µm, ``make ir-check``
+read 2.25% on VSS in func, and ``signoff/pending`` still lists that miss. How
+the current divides among the taps was not analysed.
 
 Sign-off status
 ---------------
 
-The block is not signed off. Both levels end SIGNOFF OPEN, with only items of
-``signoff/pending`` failing.
+The block is not signed off. The slice passes its sign-off. The top's
+sign-off fails only its record check, on two figures that differ from those
+recorded for the top, and ``make signoff`` stopped there, so the project's own
+checks did not run on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -437,30 +458,19 @@ The block is not signed off. Both levels end SIGNOFF OPEN, with only items of
      - Verdict
      - Open
    * - ``signoff run signoff/sba_slice.toml``
-     - a016ce6
-     - OPEN, 28 checks passed
-     - mutants, 22 of 30 caught and 11 of 20 in control logic
-   * - ``signoff run signoff/sba_top.toml --record``
-     - 392074e
-     - OPEN, 28 checks passed
-     - mutants (23 of 30), and levels while the slice is open
-   * - ``make own-checks``, ``make group-paths``, ``make inflight-proof``
-     - 392074e
-     - all pass but flat timing
-     - flat timing in capture misses by 11 ps of setup on ``scan_en`` into
-       slice 1 and 9 ps of hold from the spine into slice 0, which sign-off
-       passes with the slices as timing models
-   * - ``make rate-check``
-     - 392074e
-     - FAIL
-     - 84.96 cycles per stripe for groups of 8 interleaved stripes and 81.97
-       for the workload at seed 22, against 80.0
+     - 56b5fc1
+     - PASS, 30 checks passed
+     - none (mutants 29 of 30 caught, 19 of 20 in control logic)
+   * - ``signoff run signoff/sba_top.toml``
+     - 56b5fc1
+     - FAIL, 30 checks passed
+     - record: cell area 1,011,356 µm² against 984,873 µm² recorded, and
+       2,104 excepted endpoints against 2,120 (mutants 26 of 30 caught)
+   * - ``make own-checks``, ``make group-paths``, ``make rate-check``
+     - 56b5fc1
+     - not run
+     - ``make signoff`` stopped after the top's sign-off failed
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
 rules, LVS, antennas and the IR drop of each level pass in both sign-off runs.
 The kit's extra DRC rules were not run.
-
-The capture constraints changed at commit 392074e, after the top was laid out,
-so make takes the top's views as stale against later checkouts. The top's
-layout was not rebuilt for that change, and its sign-off at 392074e read the
-new constraints.
