@@ -31,6 +31,9 @@ help:
 	@echo "  ci               the checks that run on every landing"
 	@echo "  signoff          every level to GDS, sign-off, then the project's own checks"
 	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
+	@echo "  top-cells        the top's cells and flops by unit, for the specification"
+	@echo "  handoff          the hand-off views of both levels with their manifest, in build/handoff"
+	@echo "  outline          the slice's and the top's outlines from a new synthesis"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
 	@echo "  floorplan-slice  floorplan, scan swap and power grid"
@@ -157,7 +160,7 @@ $(SLICE_PDN): $(SLICE_FLOORPLAN) $(SLICE_PDN_STAMP)
 $(SLICE_PLACE) $(SLICE_PLACE_DEF) $(SLICE_PLACED_LEF) $(SLICE_EQUIV_NETLIST) &: $(SLICE_PDN) $(SLICE_PLACE_STAMP)
 	@echo "layout: placement of sba_slice"
 	@$(call run_pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_LOGS)/3_place.log) || { tail -20 $(SLICE_LOGS)/3_place.log; exit 1; }
-	@grep -aE '^(scan|chain|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
+	@grep -aE '^(scan|chain|trunk|constraints|macros|supplies|utilization|stage)' $(SLICE_LOGS)/3_place.log
 
 # Clock tree
 $(SLICE_CTS): $(SLICE_PLACE) $(SLICE_CTS_STAMP)
@@ -251,7 +254,7 @@ ci-slice: check-slice equiv-slice early-slice
 # The placed DEF serves sign-off's early run
 early-slice: $(SLICE_PLACE_DEF)
 	@echo "sign-off: early checks on $(SLICE_PLACE_DEF)"
-	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF)
+	@signoff run signoff/sba_slice.toml --early $(SLICE_PLACE_DEF) -j 4
 
 # Equivalence of the placed netlist, scan outputs off both sides. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
@@ -298,24 +301,50 @@ include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
 include scripts/handoff.mk
 
-# Continuous integration: function at both levels, the slice through
-# placement with its checks, and the top's constraints on its netlist
-.PHONY: ci ci-function early-top
-ci: ci-function ci-slice early-top xcheck inflight-proof
+# Cells and flops of each top unit, from the top's synthesized netlist
+.PHONY: top-cells
+top-cells: $(TOP_NETLIST)
+	@python3 scripts/top_cell_table.py --netlist $(TOP_NETLIST) \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --slice-rtl rtl/sba_slice.v --output doc/top_cells.inc
 
-ci-function:
+# Continuous integration: function at both levels, the slice through
+# placement with its checks, and the top's constraints on its netlist.
+# The checks run three at a time. Each uses at most four cores (sign-off's
+# -j 4 and four threads for synthesis, layout, equivalence and simulation),
+# so CI stays within 12 of the machine's 15 cores. Output is kept together
+# for each check and printed when it ends.
+CI_JOBS = 3
+.PHONY: ci ci-checks ci-lock ci-function ci-function-slice ci-function-top early-top
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: ci-function ci-slice early-top xcheck inflight-proof
+
+ci-lock:
 	@signoff lock
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice: ci-lock
 	@signoff run signoff/sba_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_slice
+
+ci-function-top: ci-lock
 	@signoff run signoff/sba_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top
 
 early-top: $(TOP_NETLIST)
 	@echo "sign-off: early checks on $(TOP_NETLIST)"
-	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST)
+	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST) -j 4
 
 # Sign-off of every level from the sources, slice first, then the
-# project's own checks; run with -k so that one miss does not hide the rest
+# project's own checks; run with -k so that one miss does not hide the rest.
+# The top is named the slice's final views on the command line, because this
+# make chose and exported the stand-ins when it started without them.
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory signoff-slice
-	@$(MAKE) --no-print-directory views-slice signoff-top spef-top
-	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check
+	@$(MAKE) --no-print-directory views-slice
+	@$(MAKE) --no-print-directory signoff-top spef-top $(SIGNOFF_TOP_VIEWS)
+	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check $(SIGNOFF_TOP_VIEWS)
+
+SIGNOFF_TOP_VIEWS = TOP_SLICE_LIB_SLOW=$(SLICE_FINAL)/sba_slice_slow.lib TOP_SLICE_LIB_FAST=$(SLICE_FINAL)/sba_slice_fast.lib

@@ -48,7 +48,10 @@ First review
        entries. The same model then held 80.0 in every order tried up to 16
        stripes.
      - ``interleave16``, with the throughput figure at most 80.0
-     - Open: groups of 8 interleaved stripes give 84.96 cycles per stripe (``make rate-check``), because 16 stripes of storage serve the stripes being received, drained and awaiting completion
+     - Passes for every order within the storage bound (``make rate-check``
+       at a51fad1, 80.00). Groups of 8 interleaved stripes lie beyond it and
+       are reported, not judged (*Raintree-SBA specification*, section
+       Storage bound)
    * - R3
      - The read loop from the drain scheduler to the east edge and back is
        about 10 to 11 cycles against about 3 beats of buffering, which gives
@@ -211,11 +214,15 @@ has run yet.
        reads, and egress, which sets the rate, loses up to 16 cycles per
        stripe.
      - Medium
-     - A parity drain read takes the slices' command slot first, and the
-       ingress beat of that cycle waits one cycle.
-     - ``workload`` and ``serial_members`` measure the rate, and
-       ``workload`` sweeps the completion latency
-     - Passes for ``workload`` at seed 1 (80.00); the workload at seed 22 gives 81.97 (``make rate-check``, open)
+     - The drain read goes first. First the ingress beat of that cycle
+       waited one cycle, which left ingress exactly 64 slots in 80 and
+       missed the rate at some seeds (81.97 at seed 22). Change P1 then let
+       the write command share the cycle, with the fold read waiting in the
+       in-flight table (section Review of change P1).
+     - ``workload`` at 32 seeds, ``serial_members`` and interleaved groups in
+       ``make rate-check``
+     - Passes (``make rate-check`` at a51fad1: 45 orders within the storage
+       bound at 80.00)
    * - S4
      - After a core reset alone, the drive still completes writes sent before
        the reset. Once the host has sent a stripe again under the same tag, an
@@ -299,9 +306,10 @@ double-counts a fold, and it reported the findings below.
      - Medium
      - A miss in stage 3 takes port A itself when no drain read and no older
        waiting read want it, and its entry opens with the read issued.
-     - The slice bench's uncontended-fold timing, and the top bench's fold
-       latency check
-     - Pending RTL
+     - The slice's own bench (cycle-exact model of the engine at the slice's
+       ports), the parity-pipeline model's uncontended-fold rule, and the
+       reference model's 8-cycle scenario
+     - Passes (slice bench, ``make model``)
    * - P1-3
      - Depth 8, members sent one after another. A registered count from the
        slice holds each command from issue to the report's return, about 9
@@ -312,7 +320,9 @@ double-counts a fold, and it reported the findings below.
        same control logic, fed with the same commands ahead of the slices.
      - ``make inflight-proof`` (no overflow for any host input), the
        parity-pipeline model's full-table hold, ``make rate-check``
-     - Pending RTL
+     - Passes (``make inflight-proof`` proves that the slice's table holds
+       the top's copy's state of three cycles earlier and never overflows;
+       ``make model``)
    * - P1-4
      - Under exact modelling, 16 reads waiting after a burst plus about 4
        entries in progress need about 20 entries, and port B order can leave
@@ -327,7 +337,8 @@ double-counts a fold, and it reported the findings below.
        table).
      - ``make inflight-proof`` reach covers, the depth runs in the
        specification, the area check
-     - Pending RTL
+     - Passes (depth 17, all 17 entries reached live, chains of 396 flops,
+       slice at 52.98%)
 
 The documents with the change written in (specification, microarchitecture
 and interface) were then read against the requirements before the RTL, by a
@@ -368,7 +379,8 @@ cycle, overflows the table or deadlocks, and reported these findings.
      - Record the chosen depth with its synthesis count, chain length and
        the slice and top outlines derived again from it.
      - The depth runs and outlines in *Raintree-SBA specification*
-     - Pending RTL
+     - Fixed (depth 17; outlines in sections Slice outline and Top
+       outline)
    * - P1-R3
      - Statements left from before the change contradicted it (command slot
        fully used, at most 4 live entries, release without a fold check, "a

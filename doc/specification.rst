@@ -377,7 +377,70 @@ flops and about 7,000 µm² placed, about 0.45% of the slice core. The slice's
 scan chains (8) must stay at or under 450 flops each. The RTL works at any
 depth from 8 to 24. Among the depths at which the host never waits on the
 table in the workload, the one nearest the planned 14,000 cells per slice is
-chosen.
+chosen. The table below gives, for each depth, the slice's cells and flops
+after synthesis (four SRAMs included), the flops per chain with 8 chains, and
+the cycles in which the top's copy of the table held ingress in the bench's
+workload (seeds 1 and 21 to 25), ``serial_members``, ``interleave16`` and
+``drive_stalls`` runs, from the RTL of change P1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cells
+     - Flops
+     - Per chain
+     - Cycles held (workload / serial / interleave16 / stalls)
+   * - 12
+     - 10,669
+     - 2,692
+     - 337
+     - 28 to 66 / 241 / 6 / 22
+   * - 14
+     - 12,002
+     - 2,879
+     - 360
+     - 22 to 58 / 162 / 0 / 6
+   * - 15
+     - 12,783
+     - 2,974
+     - 372
+     - 20 to 48 / 117 / 0 / 3
+   * - 16
+     - 13,400
+     - 3,070
+     - 384
+     - 0
+   * - 17
+     - 14,143
+     - 3,167
+     - 396
+     - 0
+   * - 18
+     - 14,883
+     - 3,265
+     - 408
+     - 0
+   * - 20
+     - 16,304
+     -
+     - 433
+     - not run
+   * - 22
+     - 17,664
+     -
+     - 458
+     - not run
+
+From 16 entries up the host never waits, and at most 16 entries were live
+with 16 reads waiting. The depth is 17, which gives 14,143 cells, nearest the
+planned 14,000, and one entry to spare over the measured peak. Chains hold
+about 396 flops. Depths of 22 and more would break the 450-flop chain limit.
+The one-cycle loop (address match, hit and the XOR into the entry) keeps
+4.55 ns of slack at the slow corner after synthesis at depth 17, against
+4.93 ns before the change; the closest path in the engine is the lowest-free
+search into the entries' load enables (0.159 ns with synthesis's wire
+estimate, against 0.137 ns before).
 
 Egress
 ------
@@ -408,6 +471,63 @@ running ahead. With the 3 beats of buffering that registers alone would give,
 the rate would be about 3 beats per 10 cycles, or 267 cycles per stripe
 (*Raintree-SBA design review*, R3). The buffer and its tag FIFO are about
 4,500 flops, and about 6,000 cells are added to the top's estimate for them.
+
+Top size
+--------
+
+The plan put the top at about 16,000 cells, and at about 22,000 with the egress
+buffer. Synthesis of the final RTL gives 30,059 standard cells, 9,787 of them
+flops, against the limit of 32,000. With four slices of 14,139 cells the block
+holds 86,615 cells after synthesis, where the plan expected about 72,000. You
+should plan on these figures for the top: about 30,000 cells and 9,800 flops
+after synthesis.
+
+The table counts by unit the synthesized netlist of the final layouts' run, a
+clean ``make signoff`` at commit 56b5fc1. A flop belongs to the unit that its
+name gives. A logic cell belongs to the unit whose flops it feeds or, when it
+feeds none, to the unit whose flops drive it. Cells that feed flops of several
+units are listed apart. Most of them are the stripe lookup of stage 0, which
+ingress, the stripe table, the allocator and the status logic share, and the
+fold release between the stripe table and the drain scheduler.
+
+.. include:: top_cells.inc
+
+The estimate was low for these reasons:
+
+* The egress buffer and its tags hold 4,528 flops, and its read port is a
+  16-to-1 multiplexer on every data and tag bit. With the east capture and
+  the output register (256 flops each), ``drive_egress`` has 9,119 cells
+  where the plan allowed 6,000.
+* Each stripe table entry keeps 116 flops (beat counts and slots per member,
+  folded bits per beat, folds issued and committed, write-queue snapshots),
+  so the table has 1,904 flops. Its lookup and fold bookkeeping make it the
+  largest unit, at 9,410 cells, with another 2,216 cells shared with its
+  neighbours.
+* Ingress keeps its own model of the slices' in-flight table (change P1), so
+  that it holds the host only when the table would overflow. The model's 17
+  entries and their age order take 425 flops, and ``host_ingress`` has 1,296
+  flops and 4,005 cells.
+* Each slice has its own spine register of 175 flops for the command, the
+  returned lane and the status, so 700 flops in all, which the plan did not
+  count.
+* Clock gates (52), the memory test controller (231 cells), and the APB
+  registers with the core-side control (967 cells) are small.
+
+Synthesis keeps every register of the RTL, in its own polarity, so that
+sign-off's register check can follow the netlist. A trial synthesis of the
+same RTL without that setting gave 30,096 cells and 9,675 flops. It merged
+three of the four spine copies of the command fields (96 flops) and 12 other
+flops that equal another, among them output registers of ``apb_prdata`` and
+``cpl_ready``, and removed four constant ones, so keeping registers costs no
+cells here. The spine copies and the output registers stay in any case,
+because each slice takes its command from its own copy to stay in lockstep,
+and the ports' outputs must leave from registers, one for each bit. Scan adds
+no cells either. The
+floorplan replaces each flop with a scan flop, which raises the flops' area
+from 49.0 to 63.5 µm² each but leaves the count. Layout then adds buffers
+along the 4.9 mm buses, the clock tree and hold delay cells. The final netlist
+of the routed top holds 46,465 cells, with 11,820 buffers, 1,995 delay cells
+and 860 antenna diodes.
 
 Floorplan
 ---------
@@ -449,11 +569,37 @@ band along the south edge hold the rest of the logic. The slice has 210 signal
 pins, all on its south edge.
 
 The first synthesis (13,316 cells, 251,225 µm² before scan) replaced the
-estimates. The flow derives a core of 1,185.12 x 1,326.78 µm and a die of
-1,194.72 x 1,341.90 µm at 53%. Routing then widened the data channel to
-170 µm, because about 500 nets leave it, and moved the column 48 µm in from
-the west edge, which leaves a logic column of about 337 µm (record *Slice
-data channel*). The routed slice is at 52.98% utilization.
+estimates, and ``make outline`` now derives the outline from each new
+synthesis. Routing widened the data channel to 170 µm, because about 500 nets
+leave it, and moved the column 48 µm in from the west edge, which leaves a
+logic column of about 337 µm (record *Slice data channel*).
+
+Change P1 grew the in-flight table to 17 entries, and the RTL was frozen
+again with the outline below, from ``make outline`` on the frozen RTL (record
+*Both levels on the 17-entry table*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area
+     - 264,872 µm²
+   * - Scan swap of 3,167 flops
+     - 45,970 µm²
+   * - Clock tree and repair, 18%
+     - 47,677 µm²
+   * - Standard cells after growth
+     - 358,518 µm²
+   * - Macros
+     - 492,738 µm²
+   * - Core at 53% utilization
+     - 1,606,144 µm², 1,197.60 x 1,341.90 µm
+   * - Die
+     - 1,207.20 x 1,357.02 µm
+
+The routed slice of that run is at 52.98% utilization. The frozen outline is
+a goal of the slice's sign-off configuration.
 
 Top outline
 ~~~~~~~~~~~
@@ -486,10 +632,16 @@ Top outline
      - 4,820
      - 1,640
 
-The ratio is 2.94, close to 3:1. The outline is frozen with the RTL.
+The ratio is 2.94, close to 3:1. With the frozen slice of change P1 the top's
+floorplan gives a die of 4,968.96 x 1,763.16 µm (8.761 mm², a ratio of 2.82),
+which is frozen with the RTL and is a goal of the top's sign-off
+configuration. Its spine is sized from the top's synthesis at 55% row
+utilization.
 
 The APB pins are on the north edge at the west end and reach the spine down
-the west margin, which carries no supply straps. Its width comes from the 84
+the west margin. One pair of supply straps runs there on TopMetal2, with
+TopMetal1 under it only in the spine and under the supply buses, to feed the
+clock input buffers at the spine's south-west corner. Its width comes from the 84
 APB nets over 1,310 µm. A 20 µm margin gives about 56 vertical tracks after
 the usual global-route adjustments, which is too few. At 60 µm there are about
 168 (*Raintree-SBA design review*, R7).
@@ -733,7 +885,8 @@ from an SRAM output masks only the scan cell that captures it.
      - about 365
 
 A chain holds at most 450 flops and is sized with about 10% to spare, so
-about 405. The slice estimate is mainly the in-flight table (about 1,200),
+about 405. The slice estimate is mainly the in-flight table (about 1,200 at
+the planned 16 entries, about 1,380 at the chosen 17),
 the write queues (about 1,170) and the command, capture and output registers
 (about 450). The top's is mainly the egress buffer (about 4,500), the stripe
 table (about 1,900) and the port and spine registers (about 2,000). K and J
@@ -887,9 +1040,20 @@ or by the runs named with them.
   so the measured gap, not the budget, is the check.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* The top's cell estimate with the egress buffer is about 22,000, and 1.5
-  times that (33,000) exceeds the top's limit of 32,000. The slice keeps its
-  full margin (14,000 against 28,000).
-* The scan chain counts and the outlines rest on the estimates above.
+* The top synthesizes to 30,059 cells against its limit of 32,000, which
+  leaves 6% (section Top size). The slice keeps its full margin (14,139
+  against 28,000).
+* The broadcast scan inputs reach slice 3 within a narrow window, hold at
+  slice 3's shift edge and setup at slice 0's next one. The layout keeps
+  0.05 ns of hold margin on these inputs, since 0.15 ns broke the setup side
+  (record *Scan enable and the slice's timing views*), and the flow's own
+  final reading of the setup side can fall below zero where sign-off's
+  passes.
+* ``make inflight-proof`` proves that the slice's table holds the state of
+  the top's copy of three cycles earlier and never overflows. The table's
+  own rules (one write at a time, distinct addresses, age order) are checked
+  only on the traces of its reach task, and the proof applies one reset to
+  both copies, where the block releases the top's and each slice's reset
+  through synchronizers of their own.
 * The IR shares are set at the workload. If shift at 50% toggle draws more,
   only the 1.25 times check in shift covers it.

@@ -115,11 +115,21 @@ reason = "each word is held from its request until the acknowledge returns, and 
 # seed included.
 [power]
 workload = "test=workload,seed=1"
-sources.VDD = [["TopMetal2", 469.80, 1730.23], ["TopMetal2", 1504.52, 1730.23], ["TopMetal2", 2464.52, 1730.23], ["TopMetal2", 3439.24, 1730.23], ["TopMetal2", 4413.96, 1730.23]]
-sources.VSS = [["TopMetal2", 619.80, 1730.23], ["TopMetal2", 1594.52, 1730.23], ["TopMetal2", 2569.24, 1730.23], ["TopMetal2", 3589.24, 1730.23], ["TopMetal2", 4563.96, 1730.23]]
+sources.VDD = [["TopMetal2", 511.28, 1760.47], ["TopMetal2", 1498.48, 1760.47], ["TopMetal2", 2458.48, 1760.47], ["TopMetal2", 3505.68, 1760.47], ["TopMetal2", 4492.88, 1760.47]]
+sources.VSS = [["TopMetal2", 601.28, 1760.47], ["TopMetal2", 1588.48, 1760.47], ["TopMetal2", 2575.68, 1760.47], ["TopMetal2", 3595.68, 1760.47], ["TopMetal2", 4582.88, 1760.47]]
 
 # Kit decks
 # The extra rules take over an hour on a die of this size and run on one core;
 # a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# Outline frozen with the RTL, around four slices (specification, Top outline)
+[[goal]]
+figure = "die_width_um"
+min = 4968.95
+max = 4968.97
+[[goal]]
+figure = "die_height_um"
+min = 1763.15
+max = 1763.17

@@ -71,9 +71,23 @@ set scan_max_length 450
 set scan_enable_port scan_en
 set synchronizer_pattern {*sync*}
 
+# Trunks of scan_en and the reset, north through the logic column, one band
+# of the core's height per trunk buffer, on the upper signal layers, and a
+# tree in each band's part. The trees' leaves drive eight pins nearby, and
+# with sg13g2_buf_4 there and sg13g2_buf_8 above them the slice ended at
+# 53.2% utilization.
+set reset_port rst_n
+set reset_pin RESET_B
+set trunk_buffer sg13g2_buf_8
+set tree_buffer sg13g2_buf_4
+set tree_leaf sg13g2_buf_2
+set trunk_band 450.0
+set trunk_layers Metal4-Metal5
+
 # Clock tree
-# The SRAM clock pins are built 0.2 ns ahead of the flops, inside the
-# specification's 0.3 ns, to save hold buffers at their inputs. Hold is
+# The SRAM clock pins are built 0.15 ns ahead of the flops, inside the
+# specification's 0.3 ns, to save hold buffers at their inputs. Built 0.2 ns
+# ahead, one layout read 0.318 ns on the extraction for the views. Hold is
 # repaired with 0.1 ns to spare, for the SRAMs' input hold. The skew bound
 # keeps the builder from spending skew on timing. Leaf clusters span up to
 # 100 um: at 60 um most leaf buffers drove two or three flops, and the tree
@@ -83,7 +97,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_max_skew 0.20
-set sram_clock_lead 0.20
+set sram_clock_lead 0.15
 set hold_margin 0.10
 set max_fanout 8
 
@@ -96,14 +110,16 @@ set clock_limits {flop_skew 0.5 skew 0.7 macro_lead 0.3}
 # access, the upper layers 15%. At 65% and 50% about 50 gcell edges at the
 # data channel's mouth stayed over the adjusted capacity. Detailed routing
 # starts only from a global route that meets setup within the slack floor
-# and leaves at most five gcell edges over the adjusted capacity. The router
-# stops its rounds with a few such edges where free tracks remain, while a
-# fault of the floorplan showed as 50 to 900.
+# and leaves at most 20 gcell edges over the adjusted capacity. The router
+# stops its rounds with a few such edges where free tracks remain (15 at the
+# data channel's east mouth with the 17-entry table, one or two tracks over,
+# which detailed routing finished without a violation), while a fault of the
+# floorplan showed as 50 to 900.
 set route_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_slack_floor -0.05
-set route_overflow_allowance 5
+set route_overflow_allowance 20
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Finish

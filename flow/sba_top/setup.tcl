@@ -52,10 +52,13 @@ set pin_edge_margin 4.0
 # Lane registers, in a band below each slice
 set lane_band_rows 8
 
-# Clock muxes, side by side in a row at the south-west corner
+# Clock muxes, side by side in a row near the south-west corner. They start
+# under the first slice's first VDD strap, since the balancing buffers stack
+# up beside them, and from x = 8 um the rails alone fed that cluster (26 mV
+# of VSS drop in func).
 set clock_unit_pattern *u_clock_reset*
 set clock_mux_count 6
-set clock_mux_x 8.0
+set clock_mux_x 66.0
 set clock_mux_row 1
 
 # Power grid
@@ -73,6 +76,14 @@ set wide_spacing 5.0
 set place_density 0.60
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
+
+# Trunks of scan_en and the core reset along the spine, one stretch of the
+# spine per trunk buffer, on the layers of the clock trunks
+set reset_pin RESET_B
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_branch sg13g2_buf_4
+set scan_enable_stretch 600.0
+set scan_enable_layers Metal4-Metal5
 
 # Clock tree of the top group
 # Leaf clusters may span 200 um. At 60 um most leaf buffers drove two or
