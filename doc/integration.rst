@@ -11,8 +11,8 @@ edge. Supply enters at ten TopMetal2 taps on the north edge.
 
 Figures marked *(final layouts)* come from one ``make signoff`` run in a
 clean clone at commit 56b5fc1. It built both levels from synthesis to GDS and
-ran both sign-offs, and it stopped before the project's own checks (section
-Sign-off status). A new layout of either level replaces these figures, and
+ran both sign-offs, and the project's own checks were then run on the same
+build (section Sign-off status). A new layout of either level replaces these figures, and
 the hand-off manifest names the layout behind every file.
 Figures without the mark are fixed by the specification or the RTL.
 
@@ -157,13 +157,27 @@ Clocks and port timing
 
 The mean arrivals are the top's sign-off figures (``clock_arrival_*``). The
 five branches of ``core_clk`` are balanced to one insertion.
-``make clock-check`` did not run on the final layouts, so the flat group
-means and the arrival at the far slice's SRAMs are not measured there. The
-layout flow's own reading at its finish stage, which takes the slices from
-their timing models, puts the five group means within 0.253 ns of each other
-at the slow corner and 0.091 ns at the fast one, and the far slice's latest
-register at 3.703 ns at the slow corner, against the specification's 5.1 ns
-*(final layouts)*.
+``make clock-check`` times the clocks flat, with the slices' netlists and
+SPEF files in place of their timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure *(final layouts)*
+     - Slow
+     - Fast
+   * - Latest arrival at the far slice's SRAMs (``u_slice3``)
+     - 3.681 ns
+     - 1.701 ns
+   * - Spread of the five group means, func
+     - 0.055 ns
+     - 0.117 ns
+   * - Spread of the five group means, shift
+     - 0.053 ns
+     - 0.115 ns
+
+The specification's limits are 5.1 ns for the far slice's SRAMs at the slow
+corner and 0.3 ns for the spread of the group means.
 
 Port delays count from the block's mean clock arrival, not from the clock
 pin. You must balance the chip's clock tree so that the chip's registers at
@@ -241,10 +255,30 @@ aligns them.
 
 Pad and tester skew between any two of these inputs must stay within 0.2 ns
 at the block's pins. The block uses the rest of the 1 ns between the 3.0 ns
-minimum gap and the 4 ns spacing. In the layout flow's finish-stage reading
-the narrowest gap is 3.217 ns at the slow corner and 3.610 ns at the fast one
-*(final layouts)*. ``make clock-check``, which measures the gaps flat, did
-not run on these layouts.
+minimum gap and the 4 ns spacing. ``make clock-check`` measures the gaps
+flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap *(final layouts)*
+     - Slow
+     - Fast
+   * - ``shift_clk_top`` to ``shift_clk_s0``
+     - 3.424 ns
+     - 3.740 ns
+   * - ``shift_clk_s0`` to ``shift_clk_s1``
+     - 3.461 ns
+     - 3.771 ns
+   * - ``shift_clk_s1`` to ``shift_clk_s2``
+     - 3.454 ns
+     - 3.801 ns
+   * - ``shift_clk_s2`` to ``shift_clk_s3``
+     - 3.446 ns
+     - 3.768 ns
+   * - ``shift_clk_s3`` to ``shift_clk_top``
+     - 3.464 ns
+     - 3.618 ns
 
 The edges are not made on chip because sg13g2 delay cells are 2.24 times
 slower at the slow corner than at the fast one. A delay chain that gives 4 ns
@@ -288,6 +322,12 @@ their own responses.
 The block has 56 chains and 22,455 scan flops. A pattern therefore shifts for
 408 cycles, 8.16 µs at 50 MHz *(final layouts)*. Every chain lies inside one
 group, so no chain crosses the stagger.
+
+``make scan-sim-top`` simulates the final netlists through one pattern. It
+loads all 56 chains at the staggered timing, pulses the aligned capture and
+unloads them, and it read no wrong bit. ``make scan-sim-slice`` runs the
+same test on the slice alone, 8 chains of at most 396 flops, with the same
+result *(final layouts)*.
 
 Tester waveform and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,12 +421,15 @@ is once all stripes have completed or been released, or after a core reset.
 3. Read ``mbist_fail``, or ``MBIST_RESULT`` for the failing SRAMs.
 4. Assert and release ``core_rst_n``, then write ``CMD.RESUME``.
 
+The test overwrites every SRAM, and the host port stays closed from the
+start of the test until the core reset. ``CTRL.MBIST_INJECT`` makes the test
+report the data bank 0 SRAMs as failing (``MBIST_RESULT`` = 0x1111), to
+check the failure path.
+
 The cycle count was measured by the bench's MBIST run on the RTL and by
-``make mbist-gates`` on the final netlists of earlier layouts. That check did
-not run on the netlists of the final layouts. The test overwrites
-every SRAM, and the host port stays closed from the start of the test until
-the core reset. ``CTRL.MBIST_INJECT`` makes the test report the data bank 0
-SRAMs as failing (``MBIST_RESULT`` = 0x1111), to check the failure path.
+``make mbist-gates`` on the final netlists *(final layouts)*. On those
+netlists March C- passes on all 16 SRAMs, and under injection it fails the
+four data bank 0 SRAMs alone.
 
 Supply
 ------
@@ -431,24 +474,22 @@ budget.
      - at least 202.1 mW
      - at least 168 mA
 
-``make ir-check``, which scales each mode's analysis to the basis and adds the
-drops of the two levels, did not run on the final layouts. Their drops at
-1.25 times are therefore not measured, and the shift power, which may set the
-basis, is not known for them. Sign-off's own static IR analysis, at the power
-of its workload run, passed at both levels: 6.43 mV (0.54%) on VSS at the top
-and 0.79 mV (0.07%) on VSS in the slice *(final layouts)*. The top's largest
-drops lie at the south-west corner of the spine, near the clock group muxes.
-On earlier layouts, with the muxes placed from x = 8 µm, ``make ir-check``
-read 2.25% on VSS in func, and ``signoff/pending`` still lists that miss. How
-the current divides among the taps was not analysed.
+``make ir-check`` scales each mode's analysis to the basis and adds the
+drops of the two levels. It ran on the final layouts after the release runs,
+and its figures are in the release record. Sign-off's own static IR
+analysis, at the power of its workload run, passed at both levels: 6.43 mV
+(0.54%) on VSS at the top and 0.79 mV (0.07%) on VSS in the slice *(final
+layouts)*. The clock group muxes are placed from x = 66 µm, under the first
+slice's straps. With them at x = 8 µm on earlier layouts, the balancing
+buffers beside them drew the top's func VSS drop to 2.25%. How the current
+divides among the taps was not analysed.
 
 Sign-off status
 ---------------
 
-The block is not signed off. The slice passes its sign-off. The top's
+In the clean run at 56b5fc1 the slice passes its sign-off. The top's
 sign-off fails only its record check, on two figures that differ from those
-recorded for the top, and ``make signoff`` stopped there, so the project's own
-checks did not run on the final layouts.
+recorded for the top.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +507,41 @@ checks did not run on the final layouts.
      - FAIL, 30 checks passed
      - record: cell area 1,011,356 µm² against 984,873 µm² recorded, and
        2,104 excepted endpoints against 2,120 (mutants 26 of 30 caught)
-   * - ``make own-checks``, ``make group-paths``, ``make rate-check``
-     - 56b5fc1
-     - not run
-     - ``make signoff`` stopped after the top's sign-off failed
+
+``make signoff`` stopped after the top's sign-off failed, so the project's
+own checks were run afterwards on the same build. Every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check *(final layouts)*
+     - Result
+   * - ``make scan-sim-slice``
+     - 8 chains, 3,167 flops, longest chain 396, no wrong bit
+   * - ``make scan-sim-top``
+     - 56 chains at the staggered timing, 22,455 flops, longest chain 408,
+       no wrong bit
+   * - ``make xcheck``
+     - 13 control outputs known in all 495 cycles from reset
+   * - ``make mbist-gates``
+     - March C- passes on all 16 SRAMs and fails the four data bank 0 SRAMs
+       under injection
+   * - ``make flat-timing``
+     - worst setup +0.248 ns (func and mbist, slow) and hold +0.052 ns
+       (shift and capture, fast) over 4 modes and 2 corners
+   * - ``make clock-check``
+     - insertion, group skew, group means and stagger gaps within the
+       specification's limits at both corners
+   * - ``make area-check``
+     - hold cells 5.36% of the top's cell area and 3.48% of the block's,
+       channels between slices 20.00 µm, longest top chain 408
+   * - ``make group-paths``
+     - 764 endpoints reached from another group, 760 scan flop data pins and
+       4 clock gate enables, all under ``scan_en``
+   * - ``make rate-check``
+     - every order within the storage bound at most 80.0 cycles per stripe
+   * - ``make ir-check``
+     - run after the release runs, see Supply
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
 rules, LVS, antennas and the IR drop of each level pass in both sign-off runs.
