@@ -487,9 +487,12 @@ divides among the taps was not analysed.
 Sign-off status
 ---------------
 
-In the clean run at 56b5fc1 the slice passes its sign-off. The top's
-sign-off fails only its record check, on two figures that differ from those
-recorded for the top.
+The block is not signed off. In the clean run at 56b5fc1 the slice passes
+its sign-off, and the top's sign-off fails only its record check, on two
+figures that differ from those recorded for the top. The release runs are at
+commit 75062f8. The slice passes again there. The top's release run stopped
+with an error before its first check, because a release compares its figures
+with the top's record, which must first be written in a run of its own.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +510,19 @@ recorded for the top.
      - FAIL, 30 checks passed
      - record: cell area 1,011,356 µm² against 984,873 µm² recorded, and
        2,104 excepted endpoints against 2,120 (mutants 26 of 30 caught)
+   * - ``signoff run signoff/sba_slice.toml``, release
+     - 75062f8
+     - PASS, 30 checks passed
+     - none
+   * - ``signoff run signoff/sba_top.toml``, release
+     - 75062f8
+     - ERROR, no check run
+     - the release compares figures with the top's record, which must
+       first be written in a run of its own
 
 ``make signoff`` stopped after the top's sign-off failed, so the project's
-own checks were run afterwards on the same build. Every one passed.
+own checks were run afterwards on the same build. All but the IR check,
+which ran after the release runs, passed there.
 
 .. list-table::
    :header-rows: 1
