@@ -465,11 +465,11 @@ budget.
      - 161.7 mW
      - 135 mA
    * - Shift at 50% toggle (IR analysis)
-     - not run
-     - not run
+     - in the release record
+     - in the release record
    * - Functional at 10% activity per cycle (IR analysis)
-     - not run
-     - not run
+     - in the release record
+     - in the release record
    * - IR basis: 1.25 x the larger of workload and shift
      - at least 202.1 mW
      - at least 168 mA
