@@ -203,9 +203,10 @@ which the named register holds the beat or its effect:
 A fold has committed when its write has landed: by the start of stage 6 for a
 hit or a first-member beat, and of stage 8 for a miss that reads in stage 3,
 which is the specification's bound of 8 cycles from the host beat. Under
-contention a fold commits at most one cycle later for each older live entry,
-because a waiting read and a waiting write each let one older entry go per
-cycle. A read command sampled
+contention, and with no further beat, a fold commits at most one cycle later
+for each older live entry, because a waiting read and a waiting write each
+let one older entry go per cycle. Later folds can make older entries write
+again. A read command sampled
 into the slice command register in stage 3 gives ``rd_lane`` from the lane
 output register in stage 6, 3 cycles after the slice sampled it. The credit
 loop from a read issued in stage 0 to its beat leaving the egress buffer is

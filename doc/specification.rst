@@ -330,9 +330,10 @@ A in that cycle when no drain read and no waiting read want it, so an
 uncontended miss keeps this bound. Under contention a fold waits behind
 older entries on either port: a miss whose read finds port A busy waits in
 its pending entry, and an entry ready to write waits on port B behind older
-entries that are ready too. A fold therefore commits at most one cycle later
-for each older live entry, which is the bound that *Raintree-SBA interface*
-gives for the drain latency.
+entries that are ready too. When no further beat arrives, a fold therefore
+commits at most one cycle later for each older live entry, which is what the
+drain-latency bound of *Raintree-SBA interface* counts. Later folds can make
+older entries write again and delay it further.
 
 The ports do not show which entries are live, so the interface counts the
 host beats taken in a window of W cycles before the stripe's last beat

@@ -463,3 +463,39 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 984,873 cells and 4 slices
      - depth17_layouts
+   * - Top, west margin strap pair (on stand-in slice views)
+     - global route, refused (hold into slice 3)
+     - 0.028
+     - 0.00
+     - -0.011
+     - not recorded
+     - not routed
+     - not recorded
+     - top_ir_corner
+   * - Top, clock muxes from 66 um (on stand-in slice views)
+     - global route, refused (hold into slice 3)
+     - -0.002
+     - not recorded
+     - -0.006
+     - not recorded
+     - not routed
+     - not recorded
+     - top_ir_corner
+   * - Top, first clean run at fa07a51 (on stand-in slice views)
+     - GDS, sign-off FAIL (slack and slew into slice 3, record)
+     - -0.035 (flow at route), -0.474 (sign-off)
+     - -0.11 (flow at route)
+     - -0.003 (flow at route), -0.496 (sign-off)
+     - not recorded
+     - 0
+     - 995,177 cells and 4 slices
+     - top_ir_corner
+   * - Top, clock muxes from 66 um, on the slice's final views (release)
+     - GDS, whole sign-off PASS, every project check passed
+     - 0.023 (flow), 0.248 (flat), 0.249 (sign-off)
+     - 0.00 (flow)
+     - 0.074 (flow), 0.052 (flat), 0.074 (sign-off)
+     - not recorded
+     - 0
+     - 1,011,356 cells and 4 slices
+     - release_1_0
