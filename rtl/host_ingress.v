@@ -115,8 +115,6 @@ module host_ingress (
     wire         model_match;
     wire         model_full;
     wire         table_room;
-    wire [INFLIGHT-1:0] model_waiting;
-    reg  [4:0]   reads_waiting;
 
     // Take a beat into the port register, or the skid register behind it
     assign accept = host_valid & host_ready;
@@ -275,22 +273,13 @@ module host_ingress (
         .fold_read_en  (),
         .fold_read_addr(),
         .live          (),
-        .waiting       (model_waiting),
+        .waiting       (),
         .entry_folds   (),
         .entry_addr    ()
     );
 
     // Hold a beat that would open an entry in a full table
     assign table_room = model_match | ~model_full;
-
-    // Count fold reads waiting for port A
-    always @* begin : count_waiting
-        integer i;
-
-        reads_waiting = 5'd0;
-        for (i = 0; i < INFLIGHT; i = i + 1)
-            reads_waiting = reads_waiting + {4'd0, model_waiting[i]};
-    end
 
     // Load the command register
 
