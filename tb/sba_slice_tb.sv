@@ -7,7 +7,7 @@
 module sba_slice_tb;
 
   localparam int ENTRIES = `SBA_INFLIGHT_ENTRIES;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = `SBA_WRITE_QUEUE;
 
   string test_name;
   int seed;

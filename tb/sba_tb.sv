@@ -987,6 +987,39 @@ module sba_tb;
     final_checks("end of interleave_groups");
   endtask
 
+  // Groups of S stripes sent in phased order, so that runs of 4 x S writes
+  // go to one data bank
+  task automatic run_bank_runs();
+    Plan plans [$];
+    Plan plan;
+    int group = 4;
+    int groups;
+    startup();
+    cpl_latency_min = 8;
+    cpl_latency_max = 48;
+    void'($value$plusargs("group=%d", group));
+    latency_plusargs(group);
+    groups = (64 + group - 1) / group;
+    note($sformatf("bank_runs: %0d groups of %0d phased stripes, runs of %0d writes to one bank, completions within %0d cycles",
+                   groups, group, 4 * group, completion_max()));
+
+    // Alternate stripe-minor order and pairs of beats, which give the same runs
+    for (int g = 0; g < groups; g++) begin
+      plans.delete();
+      for (int s = 0; s < group; s++) begin
+        plan = make_plan(fresh_tag());
+        plan.phased(rng_host.below(2));
+        plans.push_back(plan);
+      end
+      queue_plans(plans, (g % 2 == 0) ? 1 : 2);
+    end
+    wait_traffic(groups * group * 240 + completion_max(), "phased groups");
+
+    // Leave out the first 24 stripes and the last group, which no later group follows
+    check_rate($sformatf("stripe_cycles_bank_runs%0d", group), 24, groups * group - 24 - group, 1'b0, group);
+    final_checks("end of bank_runs");
+  endtask
+
   task automatic run_serial_members();
     Plan plan;
     int stripes = 40;
@@ -2414,6 +2447,7 @@ module sba_tb;
       "interleave16": run_interleave16();
       "serial_members": run_serial_members();
       "interleave_groups": run_interleave_groups();
+      "bank_runs": run_bank_runs();
       "pending_hits": run_pending_hits();
       "seventeenth": run_seventeenth();
       "tag_errors": run_tag_errors();

@@ -195,6 +195,16 @@ package sba_tb_pkg;
       end
     endfunction
 
+    // Members of one parity a beat ahead of the others, so that the four
+    // beats of each step go to one data bank
+    function void phased(int ahead);
+      for (int m = ahead; m < 4; m += 2) order.push_back(m * 16);
+      for (int b = 0; b < 16; b++) begin
+        for (int m = 1 - ahead; m < 4; m += 2) order.push_back(m * 16 + b);
+        for (int m = ahead; m < 4; m += 2) if (b + 1 < 16) order.push_back(m * 16 + b + 1);
+      end
+    endfunction
+
     // Beats from first up to last of every member, interleaved beat by beat
     function void partial(int first, int last);
       for (int b = first; b < last; b++) begin
