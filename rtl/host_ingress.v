@@ -36,10 +36,10 @@ module host_ingress (
     output wire         stripe_open,
     output wire         stripe_abort,
     output wire         slot_take,
-    output wire [3:0]   snapshot0,
-    output wire [3:0]   snapshot1,
-    output reg  [3:0]   dequeue_count0,
-    output reg  [3:0]   dequeue_count1,
+    output wire [`SBA_QUEUE_COUNT-1:0] snapshot0,
+    output wire [`SBA_QUEUE_COUNT-1:0] snapshot1,
+    output reg  [`SBA_QUEUE_COUNT-1:0] dequeue_count0,
+    output reg  [`SBA_QUEUE_COUNT-1:0] dequeue_count1,
 
     input  wire         read_valid,
     input  wire         read_parity,
@@ -63,6 +63,7 @@ module host_ingress (
 );
 
     localparam QUEUE_DEPTH = `SBA_WRITE_QUEUE;
+    localparam COUNT_PAD = `SBA_QUEUE_COUNT - 1;
     localparam INFLIGHT = `SBA_INFLIGHT_ENTRIES;
 
     reg          port_valid;
@@ -98,10 +99,10 @@ module host_ingress (
     wire [5:0]   write_slot;
     wire [3:0]   write_entry;
 
-    reg  [3:0]   occupancy0;
-    reg  [3:0]   occupancy1;
-    reg  [3:0]   enqueue_count0;
-    reg  [3:0]   enqueue_count1;
+    reg  [`SBA_QUEUE_COUNT-1:0] occupancy0;
+    reg  [`SBA_QUEUE_COUNT-1:0] occupancy1;
+    reg  [`SBA_QUEUE_COUNT-1:0] enqueue_count0;
+    reg  [`SBA_QUEUE_COUNT-1:0] enqueue_count1;
     wire         read_bank0;
     wire         read_bank1;
     wire         enqueue0;
@@ -218,32 +219,32 @@ module host_ingress (
     assign read_bank1 = read_valid & ~read_parity & read_bank;
     assign enqueue0 = write_issue & ~bank;
     assign enqueue1 = write_issue & bank;
-    assign dequeue0 = (occupancy0 != 4'd0) & ~read_bank0;
-    assign dequeue1 = (occupancy1 != 4'd0) & ~read_bank1;
+    assign dequeue0 = (occupancy0 != {`SBA_QUEUE_COUNT{1'b0}}) & ~read_bank0;
+    assign dequeue1 = (occupancy1 != {`SBA_QUEUE_COUNT{1'b0}}) & ~read_bank1;
 
     assign queue_room = bank ? ((occupancy1 < QUEUE_DEPTH) | dequeue1) : ((occupancy0 < QUEUE_DEPTH) | dequeue0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            occupancy0 <= 4'd0;
-            occupancy1 <= 4'd0;
-            enqueue_count0 <= 4'd0;
-            enqueue_count1 <= 4'd0;
-            dequeue_count0 <= 4'd0;
-            dequeue_count1 <= 4'd0;
+            occupancy0 <= {`SBA_QUEUE_COUNT{1'b0}};
+            occupancy1 <= {`SBA_QUEUE_COUNT{1'b0}};
+            enqueue_count0 <= {`SBA_QUEUE_COUNT{1'b0}};
+            enqueue_count1 <= {`SBA_QUEUE_COUNT{1'b0}};
+            dequeue_count0 <= {`SBA_QUEUE_COUNT{1'b0}};
+            dequeue_count1 <= {`SBA_QUEUE_COUNT{1'b0}};
         end else begin
-            occupancy0 <= occupancy0 + {3'd0, enqueue0} - {3'd0, dequeue0};
-            occupancy1 <= occupancy1 + {3'd0, enqueue1} - {3'd0, dequeue1};
-            enqueue_count0 <= enqueue_count0 + {3'd0, enqueue0};
-            enqueue_count1 <= enqueue_count1 + {3'd0, enqueue1};
-            dequeue_count0 <= dequeue_count0 + {3'd0, dequeue0};
-            dequeue_count1 <= dequeue_count1 + {3'd0, dequeue1};
+            occupancy0 <= occupancy0 + {{COUNT_PAD{1'b0}}, enqueue0} - {{COUNT_PAD{1'b0}}, dequeue0};
+            occupancy1 <= occupancy1 + {{COUNT_PAD{1'b0}}, enqueue1} - {{COUNT_PAD{1'b0}}, dequeue1};
+            enqueue_count0 <= enqueue_count0 + {{COUNT_PAD{1'b0}}, enqueue0};
+            enqueue_count1 <= enqueue_count1 + {{COUNT_PAD{1'b0}}, enqueue1};
+            dequeue_count0 <= dequeue_count0 + {{COUNT_PAD{1'b0}}, dequeue0};
+            dequeue_count1 <= dequeue_count1 + {{COUNT_PAD{1'b0}}, dequeue1};
         end
     end
 
     // Enqueue counts that include this beat, kept by the stripe at its last beat
-    assign snapshot0 = enqueue_count0 + {3'd0, ~bank};
-    assign snapshot1 = enqueue_count1 + {3'd0, bank};
+    assign snapshot0 = enqueue_count0 + {{COUNT_PAD{1'b0}}, ~bank};
+    assign snapshot1 = enqueue_count1 + {{COUNT_PAD{1'b0}}, bank};
 
     // Form the command
     assign write_slot = beat_zero ? slot_index : lookup_slot;

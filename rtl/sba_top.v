@@ -83,10 +83,10 @@ module sba_top (
     wire         stripe_open;
     wire         stripe_abort;
     wire         slot_take;
-    wire [3:0]   snapshot0;
-    wire [3:0]   snapshot1;
-    wire [3:0]   dequeue_count0;
-    wire [3:0]   dequeue_count1;
+    wire [`SBA_QUEUE_COUNT-1:0] snapshot0;
+    wire [`SBA_QUEUE_COUNT-1:0] snapshot1;
+    wire [`SBA_QUEUE_COUNT-1:0] dequeue_count0;
+    wire [`SBA_QUEUE_COUNT-1:0] dequeue_count1;
 
     wire         read_valid;
     wire         read_parity;

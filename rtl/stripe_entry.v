@@ -16,10 +16,10 @@ module stripe_entry (
     input  wire        issue,
     input  wire        tag_abort,
     input  wire [5:0]  new_slot,
-    input  wire [3:0]  snapshot0,
-    input  wire [3:0]  snapshot1,
-    input  wire [3:0]  dequeue_count0,
-    input  wire [3:0]  dequeue_count1,
+    input  wire [`SBA_QUEUE_COUNT-1:0] snapshot0,
+    input  wire [`SBA_QUEUE_COUNT-1:0] snapshot1,
+    input  wire [`SBA_QUEUE_COUNT-1:0] dequeue_count0,
+    input  wire [`SBA_QUEUE_COUNT-1:0] dequeue_count1,
 
     input  wire        commit,
     input  wire [2:0]  commit_count,
@@ -67,8 +67,8 @@ module stripe_entry (
     reg  [6:0]  committed;
     reg  [4:0]  sent_members;
     reg  [4:0]  completed;
-    reg  [3:0]  snap0;
-    reg  [3:0]  snap1;
+    reg  [`SBA_QUEUE_COUNT-1:0] snap0;
+    reg  [`SBA_QUEUE_COUNT-1:0] snap1;
     reg         bank0_ready;
     reg         bank1_ready;
     reg         slots_released;
@@ -165,8 +165,8 @@ module stripe_entry (
             committed <= 7'd0;
             sent_members <= 5'd0;
             completed <= 5'd0;
-            snap0 <= 4'd0;
-            snap1 <= 4'd0;
+            snap0 <= {`SBA_QUEUE_COUNT{1'b0}};
+            snap1 <= {`SBA_QUEUE_COUNT{1'b0}};
             bank0_ready <= 1'b0;
             bank1_ready <= 1'b0;
             release_pending <= 1'b0;
