@@ -337,14 +337,19 @@ early-top: $(TOP_NETLIST)
 	@signoff run signoff/sba_top.toml --early $(TOP_NETLIST) -j 4
 
 # Sign-off of every level from the sources, slice first, then the
-# project's own checks; run with -k so that one miss does not hide the rest.
+# project's own checks. Every step runs whatever the ones before it gave, so
+# that one miss does not hide the rest, and the target fails at the end if
+# any step failed.
 # The top is named the slice's final views on the command line, because this
 # make chose and exported the stand-ins when it started without them.
+SIGNOFF_STEPS = signoff-slice views-slice signoff-top spef-top own-checks group-paths rate-check
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory signoff-slice
-	@$(MAKE) --no-print-directory views-slice
-	@$(MAKE) --no-print-directory signoff-top spef-top $(SIGNOFF_TOP_VIEWS)
-	@$(MAKE) --no-print-directory -k own-checks group-paths rate-check $(SIGNOFF_TOP_VIEWS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory -k $$step $(SIGNOFF_TOP_VIEWS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every project check passed"
 
 SIGNOFF_TOP_VIEWS = TOP_SLICE_LIB_SLOW=$(SLICE_FINAL)/sba_slice_slow.lib TOP_SLICE_LIB_FAST=$(SLICE_FINAL)/sba_slice_fast.lib
