@@ -314,8 +314,8 @@ their own responses.
    * - slice n (0 to 3)
      - ``shift_clk_sn``
      - 8
-     - ``scan_in_slice[7:0]``, shared
-     - ``scan_out_sn[7:0]``
+     - ``scan_in_slice[9:0]``, shared
+     - ``scan_out_sn[9:0]``
      - 3,167 each
      - 396
 

@@ -183,11 +183,11 @@ Test and MBIST (southwest corner):
      - Scan chains of the top group
    * - ``scan_in_slice``
      - in
-     - 8
+     - 10
      - Scan inputs broadcast to chain k of every slice
    * - ``scan_out_s0`` to ``scan_out_s3``
      - out
-     - 8 each
+     - 10 each
      - Scan outputs of slice 0 to 3
    * - ``mbist_start``
      - in
@@ -326,6 +326,14 @@ need every completion within 89 cycles, and 9 or more stripes partly sent
 exceed the condition at any completion latency. Beyond it, storage and not
 egress bounds the rate. *Raintree-SBA specification* derives the condition
 (section Storage bound).
+
+Within the condition the rate holds for every order that the port accepts.
+Members of a stripe may come one after another or interleaved beat by beat
+in any phase, for example with the odd members one beat ahead of the even
+ones, and stripes may come one after another or interleaved with each other.
+The longest run of writes to one data bank that such an order makes (32
+writes with 8 stripes partly sent) fits the bank's write queue, so it never
+holds ``host_ready`` low for long enough to cost drive beats.
 
 Meeting on one resource
 -----------------------

@@ -31,8 +31,8 @@ Addresses
      - ``{parity slot, beat}``, 8 bits, in both halves of the parity bank
 
 Shared constants stand in ``rtl/sba_defs.vh``: ``SBA_INFLIGHT_ENTRIES`` (17),
-``SBA_SCAN_CHAINS_SLICE`` (8), ``SBA_SCAN_CHAINS_TOP`` (24),
-``SBA_EGRESS_BEATS`` (16), ``SBA_WRITE_QUEUE`` (8).
+``SBA_SCAN_CHAINS_SLICE`` (10), ``SBA_SCAN_CHAINS_TOP`` (24),
+``SBA_EGRESS_BEATS`` (16), ``SBA_WRITE_QUEUE`` (16).
 
 Slice ports
 -----------
@@ -215,7 +215,7 @@ about 11 cycles, against 16 buffer entries.
 Write queues
 ------------
 
-Each data bank has a write queue of 8 entries. In the bank stage (stage 3, while the
+Each data bank has a write queue of 16 entries. In the bank stage (stage 3, while the
 command is in the slice command register), for each bank b:
 
 * ``read_b``: a data read of bank b is in the bank stage.
@@ -227,10 +227,12 @@ command is in the slice command register), for each bank b:
 
 The top applies the same equations in stage 0 to the commands it issues, so
 its count equals the slice's count a fixed number of cycles later. It issues a
-write to bank b only if ``occupancy_b < 8`` or ``dequeue_b``. It also counts
+write to bank b only if ``occupancy_b < 16`` or ``dequeue_b``. It also counts
 enqueues and dequeues per bank, and a stripe whose last beat has been issued
 becomes data-ready once each bank's dequeue count has reached the enqueue count
-taken at that beat. Only then may the drain read it.
+taken at that beat. Only then may the drain read it. The counts are 5 bits
+wide and wrap at 32, twice the depth, so that a count taken with 16 writes
+queued is never equal to the dequeue count at once.
 
 In-flight parity table
 ----------------------

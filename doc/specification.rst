@@ -157,13 +157,14 @@ The rate of one stripe per 80 cycles therefore needs 144 x S + C <= 1,258 - D,
 which is 1,241 at the chosen depth of 17. *Raintree-SBA interface* states
 the condition in its section Sustained rate.
 
-``make rate-check`` at commit a51fad1 ran the host orders of
-``tests/cases/rate_runs.txt`` on the RTL with change P1. Every one of the 45
+``make rate-check`` ran the host orders of ``tests/cases/rate_runs.txt`` on
+the RTL with 16-entry write queues (commit 6579a5e). Every one of the 60
 figures within the bound was 80.00 cycles per stripe: 32 seeds of the
 workload, members sent one after another, groups of 1 to 8 interleaved
-stripes with the completion latency at the bound's edge, and 16 stripes
-drained back to back. Two orders beyond the bound were reported and not
-judged.
+stripes with the completion latency at the bound's edge, 16 stripes drained
+back to back, and groups of 1 to 8 phased stripes (section Data banks) at the
+bound's edge, at four more seeds and at swept latencies. Two orders beyond
+the bound were reported and not judged.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,7 @@ Data banks
 
 A data word is ``slot x 16 + beat``. The bank is ``beat[0] ^ member[0]`` and
 the address in the bank is ``{slot, beat[3:1]}``. Each bank serves one access
-per cycle and drain reads go first. Ingress writes wait in a queue of 8
+per cycle and drain reads go first. Ingress writes wait in a queue of 16
 entries per bank, and a segment is drained only after its 16 writes have left
 the queues.
 
@@ -223,9 +224,20 @@ cycle model of that case gave 80, 81, 85, 89 and 93 cycles per stripe for 1,
 
 The queue depth follows from the longest run of writes to one bank. A bank
 that is read every other cycle takes one write per two cycles, so a run of R
-writes at one per cycle leaves R/2 in its queue. With 16 stripes interleaved
-at the same member and beat, R is 16, which needs 8 entries. Each member
-writes 8 beats to each bank, so across a stripe the banks stay balanced.
+writes at one per cycle leaves R/2 in its queue. Each member's beats alternate
+between the banks, so with S stripes partly sent the host can send, at each
+beat, a member whose next beat goes to the same bank, until each of the 4S
+members has sent one. R is therefore at most 4S. The phased order reaches it,
+in which the odd members run one beat ahead of the even ones, so that the
+four beats of each step share a bank. The storage bound (section Storage
+bound) admits at most 8 stripes partly sent, so R is at most 32, which needs
+16 entries. Each member writes 8 beats to each bank, so across a stripe the
+banks stay balanced.
+
+With 8 entries, runs of 24 and 32 writes held ingress often enough to miss
+the rate. ``make rate-check`` measured 80.33 to 81.72 cycles per stripe for
+groups of 6 to 8 phased stripes at the storage bound's edge, on the RTL
+before the queues were deepened (commit e4861ed).
 
 Parity banks and their ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +387,7 @@ the table can fill during a burst.
 
 Each entry holds an 8-bit address, a 64-bit value and its flags, about 81
 flops and about 7,000 µm² placed, about 0.45% of the slice core. The slice's
-scan chains (8) must stay at or under 450 flops each. The RTL works at any
+scan chains (8 when the depth was chosen) must stay at or under 450 flops each. The RTL works at any
 depth from 8 to 24. Among the depths at which the host never waits on the
 table in the workload, the one nearest the planned 14,000 cells per slice is
 chosen. The table below gives, for each depth, the slice's cells and flops
@@ -435,8 +447,10 @@ workload (seeds 1 and 21 to 25), ``serial_members``, ``interleave16`` and
 
 From 16 entries up the host never waits, and at most 16 entries were live
 with 16 reads waiting. The depth is 17, which gives 14,143 cells, nearest the
-planned 14,000, and one entry to spare over the measured peak. Chains hold
-about 396 flops. Depths of 22 and more would break the 450-flop chain limit.
+planned 14,000, and one entry to spare over the measured peak. Chains then
+held about 396 flops, and depths of 22 and more would have broken the
+450-flop chain limit with 8 chains. The deeper write queues that came later
+raise the slice to 16,573 cells and 10 chains (section Scan).
 The one-cycle loop (address match, hit and the XOR into the entry) keeps
 4.55 ns of slack at the slow corner after synthesis at depth 17, against
 4.93 ns before the change; the closest path in the engine is the lowest-free
@@ -879,17 +893,20 @@ from an SRAM output masks only the scan cell that captures it.
      - about 9,000
      - about 375
    * - each slice
-     - K = 8
+     - K = 10
      - ``scan_in_slice``, shared by the four slices
      - ``scan_out_s0`` to ``scan_out_s3``
-     - about 2,900
-     - about 365
+     - about 4,300
+     - about 430
 
 A chain holds at most 450 flops and is sized with about 10% to spare, so
 about 405. The slice estimate is mainly the in-flight table (about 1,200 at
 the planned 16 entries, about 1,380 at the chosen 17),
-the write queues (about 1,170) and the command, capture and output registers
-(about 450). The top's is mainly the egress buffer (about 4,500), the stripe
+the write queues (about 2,340 at 16 entries each) and the command, capture and
+output registers (about 450). The slice had 8 chains until its write queues
+were deepened from 8 to 16 entries (section Data banks), which added 1,168
+flops: 4,339 flops then need 10 chains of at most 434, since 8 would need
+543 each. The top's is mainly the egress buffer (about 4,500), the stripe
 table (about 1,900) and the port and spine registers (about 2,000). K and J
 are checked against the first synthesis.
 
@@ -1022,7 +1039,7 @@ or by the runs named with them.
   waiting for completions. Host orders beyond the storage bound (section
   Storage bound), with many stripes partly sent at once or a long completion
   latency, are bound by storage rather than by egress. ``make rate-check``
-  at commit a51fad1 measures 85.44 cycles per stripe for groups of 8
+  at commit 6579a5e measures 85.44 cycles per stripe for groups of 8
   interleaved stripes with completions 120 cycles past the bound, and 83.18
   for groups of 9.
 * The slices' scan ports are timed from the shift clock's edge at the
@@ -1032,10 +1049,6 @@ or by the runs named with them.
   registers sit inside the slices' timing models. Flat timing found that the
   two readings differ by the slices' insertion (3.3 ns at the slow corner),
   and the integration notes now give the tester the pin-referenced waveform.
-* The write queues hold a run of 16 writes to one bank. Some legal host orders
-  make longer runs (member 0 sending its even beats while member 1, one beat
-  ahead, sends its odd beats), which stall ingress for a while. The
-  ``interleave16`` run measures one order only.
 * The stagger budget takes 0.5 ns of group skew once for the pair of groups.
   A group whose arrivals bunch at one end of its spread uses more on one side,
   so the measured gap, not the budget, is the check.

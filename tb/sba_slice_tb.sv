@@ -20,8 +20,8 @@ module sba_slice_tb;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  wire [7:0] scan_out;
+  logic [`SBA_SCAN_CHAINS_SLICE-1:0] scan_in = '0;
+  wire [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out;
   logic wr_valid = 1'b0;
   logic wr_bank = 1'b0;
   logic [8:0] wr_addr = '0;
@@ -625,7 +625,7 @@ module sba_slice_tb;
       fail($sformatf("%s: st_error is %b, expected %b", where, st_error, m_error));
     if (bist_quiet >= 5 && bist_fail !== m_bist_fail)
       fail($sformatf("%s: bist_fail is %b, expected %b", where, bist_fail, m_bist_fail));
-    if (scan_out !== 8'h00)
+    if (scan_out !== '0)
       fail($sformatf("%s: scan_out is %h before the chains are stitched", where, scan_out));
   endtask
 

@@ -1,5 +1,6 @@
 // Raintree-SBA top-level testbench
 
+`include "sba_defs.vh"
 `timescale 1ns/1ps
 
 module sba_tb;
@@ -56,11 +57,11 @@ module sba_tb;
   logic shift_clk_s3 = 1'b0;
   logic [23:0] scan_in_top = '0;
   wire [23:0] scan_out_top;
-  logic [7:0] scan_in_slice = '0;
-  wire [7:0] scan_out_s0;
-  wire [7:0] scan_out_s1;
-  wire [7:0] scan_out_s2;
-  wire [7:0] scan_out_s3;
+  logic [`SBA_SCAN_CHAINS_SLICE-1:0] scan_in_slice = '0;
+  wire [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out_s0;
+  wire [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out_s1;
+  wire [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out_s2;
+  wire [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out_s3;
   logic mbist_start = 1'b0;
   wire mbist_done;
   wire mbist_fail;

@@ -66,7 +66,7 @@ set clock_layers Metal2-Metal5
 set max_signal_layer Metal5
 
 # Scan
-set scan_chains 8
+set scan_chains 10
 set scan_max_length 450
 set scan_enable_port scan_en
 set synchronizer_pattern {*sync*}

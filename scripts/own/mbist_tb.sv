@@ -33,10 +33,10 @@ module mbist_tb;
     wire         apb_pslverr;
     wire         irq;
     wire [23:0]  scan_out_top;
-    wire [7:0]   scan_out_s0;
-    wire [7:0]   scan_out_s1;
-    wire [7:0]   scan_out_s2;
-    wire [7:0]   scan_out_s3;
+    wire [9:0]   scan_out_s0;
+    wire [9:0]   scan_out_s1;
+    wire [9:0]   scan_out_s2;
+    wire [9:0]   scan_out_s3;
     wire         mbist_done;
     wire         mbist_fail;
 
@@ -52,7 +52,7 @@ module mbist_tb;
         .apb_pready(apb_pready), .apb_pslverr(apb_pslverr), .irq(irq),
         .test_mode(1'b0), .scan_en(1'b0),
         .shift_clk_top(1'b0), .shift_clk_s0(1'b0), .shift_clk_s1(1'b0), .shift_clk_s2(1'b0), .shift_clk_s3(1'b0),
-        .scan_in_top(24'd0), .scan_out_top(scan_out_top), .scan_in_slice(8'd0),
+        .scan_in_top(24'd0), .scan_out_top(scan_out_top), .scan_in_slice(10'd0),
         .scan_out_s0(scan_out_s0), .scan_out_s1(scan_out_s1), .scan_out_s2(scan_out_s2), .scan_out_s3(scan_out_s3),
         .mbist_start(mbist_start), .mbist_done(mbist_done), .mbist_fail(mbist_fail)
     );

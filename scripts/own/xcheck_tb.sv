@@ -32,7 +32,7 @@ module xcheck_tb;
     logic         test_mode = 1'b0;
     logic         scan_en = 1'b0;
     logic [23:0]  scan_in_top = 'x;
-    logic [7:0]   scan_in_slice = 'x;
+    logic [9:0]   scan_in_slice = 'x;
     logic         mbist_start = 1'b0;
 
     wire          host_ready;
@@ -47,10 +47,10 @@ module xcheck_tb;
     wire          apb_pslverr;
     wire          irq;
     wire [23:0]   scan_out_top;
-    wire [7:0]    scan_out_s0;
-    wire [7:0]    scan_out_s1;
-    wire [7:0]    scan_out_s2;
-    wire [7:0]    scan_out_s3;
+    wire [9:0]    scan_out_s0;
+    wire [9:0]    scan_out_s1;
+    wire [9:0]    scan_out_s2;
+    wire [9:0]    scan_out_s3;
     wire          mbist_done;
     wire          mbist_fail;
 

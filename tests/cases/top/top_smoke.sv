@@ -44,10 +44,10 @@ module top_smoke;
     wire         irq;
 
     wire [23:0]  scan_out_top;
-    wire [7:0]   scan_out_s0;
-    wire [7:0]   scan_out_s1;
-    wire [7:0]   scan_out_s2;
-    wire [7:0]   scan_out_s3;
+    wire [9:0]   scan_out_s0;
+    wire [9:0]   scan_out_s1;
+    wire [9:0]   scan_out_s2;
+    wire [9:0]   scan_out_s3;
     wire         mbist_done;
     wire         mbist_fail;
 
@@ -99,7 +99,7 @@ module top_smoke;
         .shift_clk_s3 (1'b0),
         .scan_in_top  (24'd0),
         .scan_out_top (scan_out_top),
-        .scan_in_slice(8'd0),
+        .scan_in_slice(10'd0),
         .scan_out_s0  (scan_out_s0),
         .scan_out_s1  (scan_out_s1),
         .scan_out_s2  (scan_out_s2),
