@@ -300,6 +300,7 @@ include tools/own_checks.mk
 include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
 include scripts/handoff.mk
+include scripts/worst_paths.mk
 
 # Cells and flops of each top unit, from the top's synthesized netlist
 .PHONY: top-cells
