@@ -301,6 +301,7 @@ include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
 include scripts/handoff.mk
 include scripts/worst_paths.mk
+include scripts/full_decks.mk
 
 # Cells and flops of each top unit, from the top's synthesized netlist
 .PHONY: top-cells
