@@ -1,5 +1,7 @@
 // Stripe table entry
 
+`include "sba_defs.vh"
+
 module stripe_entry (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,5 +1,7 @@
 // Stripe table
 
+`include "sba_defs.vh"
+
 module stripe_table (
     input  wire        clk,
     input  wire        rst_n,
