@@ -310,6 +310,12 @@ top-cells: $(TOP_NETLIST)
 	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --slice-rtl rtl/sba_slice.v --output doc/top_cells.inc
 
+# The slice's unit testbench: lint at three table depths, traffic, and the
+# table overflow at four entries
+.PHONY: slice-unit
+slice-unit:
+	@OUT=$(BUILD)/slice_unit sh tests/cases/slice/run.sh
+
 # Continuous integration: function at both levels, the slice through
 # placement with its checks, and the top's constraints on its netlist.
 # The checks run three at a time. Each uses at most four cores (sign-off's

@@ -8,3 +8,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/sba_slice.v" -match "*'scan_in'*"
 
 // Port B of each parity macro only writes, so its read data is left open
 lint_off -rule PINCONNECTEMPTY -file "*/sram_tp_256x32.v" -match "*'B_DOUT'*"
+
+// The slice reads neither the table's match nor its per-entry state, which
+// the top's copy of the same module serves
+lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'any_match'*"
+lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'live'*"
+lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'waiting'*"

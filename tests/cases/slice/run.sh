@@ -23,7 +23,7 @@ $sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 rtl_files=""
 for module in sba_slice parity_engine inflight_entry write_path write_queue read_path \
-        bist_collar sram_sp_512x64 sram_tp_256x32 reset_sync clock_gate; do
+        inflight_table bist_collar sram_sp_512x64 sram_tp_256x32 reset_sync clock_gate; do
     rtl_files="$rtl_files $rtl_dir/$module.v"
 done
 

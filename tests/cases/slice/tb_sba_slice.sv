@@ -1,12 +1,13 @@
 // Slice unit testbench
 
+`include "sba_defs.vh"
 `timescale 1ns/1ps
 
 module tb_sba_slice #(
     parameter int ENTRIES = 16
 );
 
-    localparam int QUEUE_DEPTH = 8;
+    localparam int QUEUE_DEPTH = `SBA_WRITE_QUEUE;
     localparam int QUIET_CYCLES = 16;
 
     // Ports
@@ -14,8 +15,8 @@ module tb_sba_slice #(
     logic        rst_n = 1'b0;
     logic        test_mode = 1'b0;
     logic        scan_en = 1'b0;
-    logic [7:0]  scan_in = 8'd0;
-    wire  [7:0]  scan_out;
+    logic [`SBA_SCAN_CHAINS_SLICE-1:0] scan_in = '0;
+    wire  [`SBA_SCAN_CHAINS_SLICE-1:0] scan_out;
     logic        wr_valid = 1'b0;
     logic        wr_bank = 1'b0;
     logic [8:0]  wr_addr = 9'd0;
@@ -313,7 +314,7 @@ module tb_sba_slice #(
                 void'(table_expect.pop_front());
             end
 
-            check(scan_out == 8'd0, "scan_out not tied low");
+            check(scan_out == '0, "scan_out not tied low");
         end
     end
 
@@ -507,13 +508,13 @@ module tb_sba_slice #(
         idle(QUIET_CYCLES + 4);
 
         // Fill bank 0 while reads take it every cycle
-        for (int k = 0; k < 9; k++) begin
+        for (int k = 0; k <= QUEUE_DEPTH; k++) begin
             read_addr = 9'd300 + k[8:0];
             slot(1'b1, 1'b0, 9'd200 + k[8:0], 8'h90 + k[7:0], 1'b1, random_lane(),
                  1'b1, 1'b0, 1'b0, 9'd16);
-            check(queue_model[0].size() == (k < 8 ? k + 1 : 8), "bench queue model out of step");
+            check(queue_model[0].size() == (k < QUEUE_DEPTH ? k + 1 : QUEUE_DEPTH), "bench queue model out of step");
         end
-        check(error_expect.size() == 1, "ninth write into a full queue not predicted");
+        check(error_expect.size() == 1, "write into a full queue not predicted");
 
         // Enqueue into the full queue in a cycle that dequeues
         write_only(1'b0, 9'd209, 8'h99, 1'b1, random_lane());
