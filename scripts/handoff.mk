@@ -25,15 +25,38 @@ HANDOFF_CLOCK_REPORT = $(OWN)/clock_$(OWN_STAGES)
 HANDOFF_REPORTS = \
     $(call handoff_view,reports/clock_check.txt,$(HANDOFF_CLOCK_REPORT)/clock_check.txt,clock-check,$(HANDOFF_CLOCK_REPORT)/clock_check.log)
 
-# Copy the finished views, the SDC files that sign-off reads and the IR
-# reports, then write the manifest. A missing view stops the copy; the views
-# are not rebuilt here, since a stale stamp would start a whole layout.
+# SDC for each level, mode and corner, written from the constraints on the
+# final layouts, so that a port's reference pin is named rather than chosen
+# when the file is read
+HANDOFF_SDC = $(BUILD)/handoff_sdc
+HANDOFF_SDC_JOBS = 4
+
+# Liberty as sign-off reads it: the standard cells of revision 0.1.3, as the
+# open flow's platform carries them, and the kit's SRAM views. The kit's own
+# standard-cell files are revision 0.1.4, with other delays, and do not
+# reproduce sign-off's figures.
+HANDOFF_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+handoff_sram_libs = $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(1).lib)
+HANDOFF_SDC_CORNERS = \
+    --corner slow slow_1p08V_125C $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(call handoff_sram_libs,slow_1p08V_125C) \
+    --corner typ typ_1p20V_25C $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(call handoff_sram_libs,typ_1p20V_25C) \
+    --corner fast fast_1p32V_m40C $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call handoff_sram_libs,fast_1p32V_m55C)
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	@python3 scripts/handoff_sdc.py write --out $(HANDOFF_SDC) --kit $(FLOW_LIB)/kit.tcl --jobs $(HANDOFF_SDC_JOBS) \
+	    --level sba_slice signoff/sba_slice.toml $(SLICE_DEF) $(SLICE_FINAL)/sba_slice_{corner}.spef \
+	    --level sba_top signoff/sba_top.toml $(TOP_DEF) $(TOP_FINAL)/sba_top_{corner}.spef \
+	    --macro sba_top $(SLICE_ABSTRACT) $(SLICE_FINAL)/sba_slice_{corner}.lib $(HANDOFF_SDC_CORNERS)
+
+# Write the SDC, copy the finished views and the IR reports, then write the
+# manifest. A missing view stops the copy. The views are not rebuilt here,
+# since a stale stamp would start a whole layout.
 .PHONY: handoff
-handoff:
+handoff: handoff-sdc
 	@echo "handoff: sba_slice and sba_top into $(HANDOFF)"
 	@python3 scripts/handoff.py --out $(HANDOFF) --make "$(MAKE)" \
-	    $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS) \
-	    --signoff-config signoff/sba_slice.toml --signoff-config signoff/sba_top.toml \
+	    $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS) --sdc-folder $(HANDOFF_SDC) \
 	    --signoff-report sba_slice $(BUILD)/signoff/sba_slice/report.json \
 	    --signoff-report sba_top $(BUILD)/signoff/sba_top/report.json \
 	    --pins-def $(TOP_DEF) --ir-results $(OWN_IR) --ir-workload-report $(OWN_WORKLOAD_REPORT) --ir-activity $(OWN_FUNC_ACTIVITY)

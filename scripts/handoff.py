@@ -8,12 +8,9 @@ import re
 import shutil
 import subprocess
 import sys
-import tomllib
 from datetime import datetime, timezone
 from pathlib import Path
 
-SIBLING_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
-ABSOLUTE_SOURCE = re.compile(r"^\s*source\s+(/\S+)\s*$")
 IR_REPORTS = ["ir_summary.txt"] + [f"{level}_{mode}{suffix}" for level in ("slice", "top") for mode in ("func", "shift")
                                    for suffix in (".log", ".result", "_VDD.txt", "_VSS.txt", "_VDD.csv", "_VSS.csv")] \
     + ["top_VDD.vsrc", "top_VSS.vsrc"]
@@ -33,40 +30,6 @@ def stamp(path):
 
 def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
-
-
-def mode_constraints(configs):
-    """Each level's mode SDC files as its sign-off configuration lists them."""
-    files = []
-    for config in configs:
-        with open(config, "rb") as text:
-            data = tomllib.load(text)
-        modes = data.get("mode", [])
-        if not modes:
-            raise SystemExit(f"FAIL: {config} lists no [[mode]]")
-        for mode in modes:
-            for sdc in mode.get("sdc", []):
-                files.append((config, mode["name"], sdc))
-    return files
-
-
-def sourced_files(sdc, external):
-    """Files that an SDC sources beside itself, then the files those source."""
-    found = []
-    for number, line in enumerate(Path(sdc).read_text().splitlines(), 1):
-        if not re.match(r"^\s*source\b", line):
-            continue
-        sibling = SIBLING_SOURCE.match(line)
-        absolute = ABSOLUTE_SOURCE.match(line)
-        if sibling:
-            path = str(Path(sdc).parent / sibling.group(1))
-            found.append(path)
-            found += sourced_files(path, external)
-        elif absolute:
-            external.setdefault(absolute.group(1), set()).add(sdc)
-        else:
-            raise SystemExit(f"FAIL: {sdc} line {number}: a source command that this script can't follow: {line.strip()}")
-    return found
 
 
 def ir_log(name):
@@ -122,7 +85,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("DEST", "SOURCE", "TARGET", "LOG"))
-    parser.add_argument("--signoff-config", action="append", default=[])
+    parser.add_argument("--sdc-folder", required=True)
     parser.add_argument("--signoff-report", nargs=2, action="append", default=[], metavar=("LEVEL", "REPORT"))
     parser.add_argument("--ir-results", required=True)
     parser.add_argument("--ir-workload-report", required=True)
@@ -145,14 +108,12 @@ def main():
     for name in IR_REPORTS:
         views.append((f"ir/{name}", ir_folder / name, "ir-check", str(ir_folder / ir_log(name)), False))
 
-    external = {}
-    constraints = []
-    for config, mode, sdc in mode_constraints(args.signoff_config):
-        if not Path(sdc).is_file():
-            raise SystemExit(f"FAIL: {config} names {sdc} for mode {mode}, which does not exist")
-        constraints.append((sdc, f"{config}, mode {mode}"))
-        for path in sourced_files(sdc, external):
-            constraints.append((path, f"sourced by {Path(sdc).name}"))
+    # The SDC files written for each mode and corner, each with its session's log
+    sdc_folder = Path(args.sdc_folder)
+    constraints = sorted(sdc_folder.glob("sdc/*.sdc"))
+    if not constraints:
+        print(f"FAIL: no SDC files in {sdc_folder / 'sdc'}; make handoff-sdc writes them")
+        return 1
 
     missing = [(dest, source, target) for dest, source, target, _, _ in views if not source.is_file()]
     if not Path(args.pins_def).is_file():
@@ -182,18 +143,14 @@ def main():
         rows.append((dest, source, f"make {target}", f"{log} {stamp(log)}" if Path(log).is_file() else f"{log} (no log)", state,
                      partial / dest))
 
-    changed = set(git("status", "--porcelain", "--untracked-files=no", "--", "constraints").splitlines())
-    seen = set()
-    for sdc, role in constraints:
-        if sdc in seen:
-            continue
-        seen.add(sdc)
-        dest = f"sdc/{Path(sdc).name}"
+    for sdc in constraints:
+        dest = f"sdc/{sdc.name}"
+        log = sdc_folder / "logs" / f"{sdc.stem}.log"
         print(f"handoff: {dest} from {sdc}")
         (partial / dest).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(sdc, partial / dest)
-        state = "modified" if any(line.endswith(sdc) for line in changed) else "committed"
-        rows.append((dest, Path(sdc), role, "checkout", state, partial / dest))
+        rows.append((dest, sdc, "make handoff-sdc", f"{log} {stamp(log)}" if log.is_file() else f"{log} (no log)", "-",
+                     partial / dest))
 
     # List the top's signal pins by edge and layer
     print(f"handoff: reports/pins.txt from {args.pins_def}")
@@ -228,8 +185,8 @@ def main():
         f"# commit {commit} ({describe}), uncommitted changes: {dirty}",
         *[f"# sign-off {verdict}" for verdict in verdicts],
         f"# IR {ir_verdict}",
-        *[f"# the SDC files source {path}, the sign-off command's SDC procedures, which are not part of the hand-off"
-          for path in sorted(external)],
+        "# sdc: one file for each level, mode and corner, written from the constraints on the final layout; each reads with no "
+        "other file, and make handoff-sdc-check times them against sign-off",
         "# make: current = make would not rebuild the view from this checkout, stale = it would",
         "# signed off: the levels whose sign-off run read this exact file, or the layout that a report was drawn from",
         "file\tbytes\tsha256\tsource\tmade by\trun\tmake\tsigned off",
