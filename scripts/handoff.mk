@@ -42,16 +42,46 @@ HANDOFF_SDC_CORNERS = \
     --corner typ typ_1p20V_25C $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(call handoff_sram_libs,typ_1p20V_25C) \
     --corner fast fast_1p32V_m40C $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call handoff_sram_libs,fast_1p32V_m55C)
 
-.PHONY: handoff-sdc
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-bad
 handoff-sdc:
 	@python3 scripts/handoff_sdc.py write --out $(HANDOFF_SDC) --kit $(FLOW_LIB)/kit.tcl --jobs $(HANDOFF_SDC_JOBS) \
 	    --level sba_slice signoff/sba_slice.toml $(SLICE_DEF) $(SLICE_FINAL)/sba_slice_{corner}.spef \
 	    --level sba_top signoff/sba_top.toml $(TOP_DEF) $(TOP_FINAL)/sba_top_{corner}.spef \
 	    --macro sba_top $(SLICE_ABSTRACT) $(SLICE_FINAL)/sba_slice_{corner}.lib $(HANDOFF_SDC_CORNERS)
 
-# Write the SDC, copy the finished views and the IR reports, then write the
-# manifest. A missing view stops the copy. The views are not rebuilt here,
-# since a stale stamp would start a whole layout.
+# Time every mode and corner afresh from the hand-off's netlists, SPEF, slice
+# Liberty and SDC with the kit's Liberty, against sign-off's figures
+# $(1): hand-off folder, $(2): results folder, $(3): further options
+handoff_sdc_check = python3 scripts/handoff_sdc.py check --handoff $(1) --out $(2) --jobs $(HANDOFF_SDC_JOBS) \
+    --level sba_slice signoff/sba_slice.toml $(BUILD)/signoff/sba_slice/report.json \
+    --level sba_top signoff/sba_top.toml $(BUILD)/signoff/sba_top/report.json \
+    --macro sba_top lib/sba_slice_{corner}.lib $(HANDOFF_SDC_CORNERS) $(3)
+
+handoff-sdc-check:
+	@$(call handoff_sdc_check,$(HANDOFF),$(HANDOFF_SDC)/check)
+
+# The check must fail on the top's shift SDC without the multicycle path from
+# the top group to the slices
+HANDOFF_SDC_BAD = $(HANDOFF_SDC)/bad
+handoff-sdc-bad:
+	@echo "bad input: the top's shift SDC without its multicycle path from shift_clk_top to the slices"
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/handoff/sdc
+	@for folder in gds lib netlist spef; do ln -s $(abspath $(HANDOFF))/$$folder $(HANDOFF_SDC_BAD)/handoff/$$folder; done
+	@for corner in slow typ fast; do \
+	    file=sdc/sba_top_shift_$$corner.sdc; \
+	    awk -f tests/cases/handoff/drop_group_multicycle.awk $(HANDOFF)/$$file > $(HANDOFF_SDC_BAD)/handoff/$$file; \
+	    diff $(HANDOFF)/$$file $(HANDOFF_SDC_BAD)/handoff/$$file | grep -q '^< set_multicycle_path -setup 2' \
+	        || { echo "FAIL: no multicycle path removed from $$file"; exit 1; }; \
+	 done
+	@( $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/handoff,$(HANDOFF_SDC_BAD)/check,--only sba_top:shift) ) \
+	    > $(HANDOFF_SDC_BAD)/check.log 2>&1; status=$$?; cat $(HANDOFF_SDC_BAD)/check.log; \
+	if [ $$status -ne 0 ] && tail -n 1 $(HANDOFF_SDC_BAD)/check.log | grep -q '^FAIL: .*differ from sign-off'; then \
+	    echo "bad input: the check failed as it must"; \
+	else echo "FAIL: the check did not fail on the SDC without the multicycle path"; exit 1; fi
+
+# Write the SDC, copy the finished views and the IR reports, write the
+# manifest, then time the hand-off afresh. A missing view stops the copy. The
+# views are not rebuilt here, since a stale stamp would start a whole layout.
 .PHONY: handoff
 handoff: handoff-sdc
 	@echo "handoff: sba_slice and sba_top into $(HANDOFF)"
@@ -60,3 +90,4 @@ handoff: handoff-sdc
 	    --signoff-report sba_slice $(BUILD)/signoff/sba_slice/report.json \
 	    --signoff-report sba_top $(BUILD)/signoff/sba_top/report.json \
 	    --pins-def $(TOP_DEF) --ir-results $(OWN_IR) --ir-workload-report $(OWN_WORKLOAD_REPORT) --ir-activity $(OWN_FUNC_ACTIVITY)
+	@$(MAKE) --no-print-directory handoff-sdc-check

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-# Hand-off SDC
+# Hand-off SDC and its timing check
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shutil
@@ -24,6 +26,14 @@ def modes_of(config):
     if not modes or any(not files for _, files in modes):
         raise SystemExit(f"FAIL: {config} lists no [[mode]] or a mode without SDC")
     return data, modes
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def corners_of(specs):
@@ -117,6 +127,122 @@ def write(args):
     return 0
 
 
+def check(args):
+    handoff = Path(args.handoff)
+    out = Path(args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
+    macros = {level: lib for level, lib in args.macro}
+    corners = corners_of(args.corner)
+    only = set(args.only)
+    problems = []
+
+    # Read sign-off's figures and see that it judged the hand-off's layouts
+    expected = {}
+    sessions = []
+    for level, config, report in args.level:
+        data, modes = modes_of(config)
+        try:
+            signed = json.loads(Path(report).read_text())
+            figures = signed["figures"]
+            inputs = signed["inputs"]
+        except (OSError, ValueError, KeyError) as error:
+            problems.append(f"{level}: sign-off report {report} unreadable ({error})")
+            continue
+        gds = data.get("files", {}).get("gds", "")
+        if gds not in inputs:
+            problems.append(f"{level}: {report} does not list the GDS {gds} among its inputs")
+        elif not (handoff / "gds" / f"{level}.gds").is_file():
+            problems.append(f"{level}: the hand-off has no gds/{level}.gds")
+        elif sha256(handoff / "gds" / f"{level}.gds") != inputs[gds]:
+            problems.append(f"{level}: sign-off judged another layout than the hand-off's gds/{level}.gds")
+        for mode, _ in modes:
+            if only and f"{level}:{mode}" not in only:
+                continue
+            for corner, signoff_corner, libs in corners:
+                label = f"{level} {mode} {corner}"
+                for side in ("setup", "hold"):
+                    key = f"{side}_slack_{mode}_{signoff_corner}_ns"
+                    if not isinstance(figures.get(key), (int, float)):
+                        problems.append(f"{label}: {report} has no figure {key}")
+                    else:
+                        expected[(level, mode, corner, side)] = float(figures[key])
+                corner_libs = list(libs)
+                if level in macros:
+                    view = handoff / macros[level].format(corner=corner)
+                    corner_libs.append(str(view))
+                    judged = [digest for path, digest in inputs.items() if Path(path).name == view.name]
+                    if view.is_file() and judged and sha256(view) not in judged:
+                        problems.append(f"{label}: sign-off read another {view.name} than the hand-off's")
+                    elif view.is_file() and not judged:
+                        problems.append(f"{label}: {report} does not list {view.name} among its inputs")
+                files = {
+                    "CHECK_NETLIST": handoff / "netlist" / f"{level}.v",
+                    "CHECK_SPEF": handoff / "spef" / f"{level}_{corner}.spef",
+                    "CHECK_SDC": handoff / "sdc" / f"{level}_{mode}_{corner}.sdc",
+                }
+                for path in list(files.values()) + [Path(lib) for lib in corner_libs]:
+                    if not path.is_file():
+                        problems.append(f"{label}: missing {path}")
+                environment = {key: str(path) for key, path in files.items()}
+                environment.update({"CHECK_LEVEL": level, "CHECK_LIBS": " ".join(corner_libs),
+                                    "CHECK_REPORT": str(out / f"{level}_{mode}_{corner}.rpt")})
+                command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/handoff_sdc_check.tcl"]
+                sessions.append(((level, mode, corner), command, environment, out / f"{level}_{mode}_{corner}.log"))
+    if only and not sessions:
+        problems.append(f"--only {' '.join(sorted(only))} matches no level and mode")
+    if problems:
+        for problem in sorted(set(problems)):
+            print(f"check: {problem}")
+        print(f"FAIL: {len(set(problems))} inputs missing or unread, so nothing was timed")
+        return 1
+
+    # Time every mode and corner afresh from the hand-off alone
+    print(f"check: timing {len(sessions)} sessions, one for each mode and corner, from {handoff}, {args.jobs} at a time", flush=True)
+    labelled = [(" ".join(key), command, environment, log) for key, command, environment, log in sessions]
+    codes = run_all(labelled, args.jobs, "check")
+
+    rows = []
+    failures = []
+    for (key, _, _, log), code in zip(sessions, codes):
+        label = " ".join(key)
+        text = log.read_text(errors="replace")
+        reading = text.partition("check: reading")[2].partition("check: constraints read")
+        notes = [line for line in reading[0].splitlines() if re.match(r"^\s*(Warning|Error)", line)]
+        errors = [line for line in text.splitlines() if re.match(r"^\s*Error", line)]
+        found = SLACK.findall(text)
+        if code != 0 or not reading[1] or errors or len(found) != 1:
+            failures.append(f"{label}: the session did not time the hand-off ({log}, exit {code})")
+            continue
+        if notes:
+            failures.append(f"{label}: {len(notes)} warnings while reading the SDC, the first: {notes[0].strip()}")
+        for side, fresh in zip(("setup", "hold"), (float(value) for value in found[0])):
+            signed = expected[key + (side,)]
+            difference = (fresh - signed) * 1000
+            rows.append((*key, side, signed, fresh, difference))
+            if abs(difference) > args.tolerance_ps:
+                failures.append(f"{label} {side}: {fresh:.6f} ns against sign-off's {signed:.6f} ns, "
+                                f"{difference:+.3f} ps")
+
+    # Print and keep the table
+    lines = ["level     mode     corner side   sign-off_ns  fresh_ns     difference_ps"]
+    for level, mode, corner, side, signed, fresh, difference in rows:
+        lines.append(f"{level:<9} {mode:<8} {corner:<6} {side:<6} {signed:>11.6f}  {fresh:>11.6f}  {difference:>+9.3f}")
+    (out / "handoff_sdc_check.txt").write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"check: {line}")
+    largest = max((abs(row[-1]) for row in rows), default=0.0)
+    summary = (f"{len(rows)} slacks from {len(sessions)} sessions, largest difference {largest:.3f} ps "
+               f"against {args.tolerance_ps:.1f} ps")
+    if failures:
+        for failure in failures:
+            print(f"check: {failure}")
+        print(f"FAIL: {len(failures)} faults, slacks that differ from sign-off or sessions that did not read cleanly; {summary}")
+        return 1
+    print(f"PASS: {summary}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -129,8 +255,18 @@ def main():
     writer.add_argument("--corner", nargs="+", action="append", required=True)
     writer.add_argument("--jobs", type=int, default=4)
 
+    checker = commands.add_parser("check")
+    checker.add_argument("--handoff", required=True)
+    checker.add_argument("--out", required=True)
+    checker.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "CONFIG", "REPORT"))
+    checker.add_argument("--macro", nargs=2, action="append", default=[], metavar=("LEVEL", "LIB"))
+    checker.add_argument("--corner", nargs="+", action="append", required=True)
+    checker.add_argument("--only", action="append", default=[], metavar="LEVEL:MODE")
+    checker.add_argument("--tolerance-ps", type=float, default=5.0)
+    checker.add_argument("--jobs", type=int, default=4)
+
     args = parser.parse_args()
-    return write(args)
+    return write(args) if args.command == "write" else check(args)
 
 
 if __name__ == "__main__":
