@@ -24,9 +24,10 @@ Hand-off views
 every file's size and SHA-256, the commit of the checkout and whether it had
 uncommitted changes, the make target and log of the run that made the file,
 whether make would rebuild the file from that checkout, and which level's
-sign-off read that exact file. The target builds nothing. When a view is
-missing it names the target that makes it and stops without writing a
-hand-off.
+sign-off read that exact file. The target lays out nothing. It writes the SDC
+files from the final layouts, copies the rest, and ends with the timing check
+of section Constraints. When a view is missing it names the target that
+makes it and stops without writing a hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +56,9 @@ hand-off.
        ``sba_slice``, extracted as sign-off extracts
      - ``make spef-top``, ``make views-slice``
    * - ``sdc``
-     - The four mode files of each level (func, shift, capture, mbist)
-       exactly as the sign-off configurations list them, and the files that
-       they source
-     - the checkout
+     - One file for each level, mode (func, shift, capture, mbist) and
+       corner (slow, typ, fast), 24 in all (section Constraints)
+     - ``make handoff-sdc``
    * - ``ir``
      - Static IR reports of both levels in func and shift, the summed table
        and its power basis (``ir_basis.txt``)
@@ -73,14 +73,65 @@ The hand-off holds no abstract or timing model of ``sba_top`` itself. Time
 the block flat from its netlists and SPEF files, with the slice's Liberty for
 ``u_slice0`` to ``u_slice3``.
 
-The SDC files source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``), which are not part of the hand-off. Their one
-procedure in use, ``at_mean_arrival CLOCK``, returns ``-clock CLOCK`` and,
-once the clock tree is built, a ``-reference_pin`` at the register whose
-arrival lies nearest the mean of the clock's registers in the top. If you
-read the files without it, define ``at_mean_arrival`` to return
-``-clock CLOCK``, and add the mean arrival of the table under Clocks to each
-input delay and subtract it from each output delay of that clock.
+Constraints
+-----------
+
+The files in ``sdc`` are named after the level, the mode and the corner, for
+example ``sba_top_func_slow.sdc``. Each one holds plain SDC commands and
+sources no other file. ``make handoff`` writes them from the project's
+constraints on the final layouts, so they carry the clocks, budgets and
+exceptions that sign-off timed, and every exception keeps the comment above
+it that gives its reason.
+
+Port delays that count from the block's mean clock arrival (section Clocks
+and port timing) name a register with ``-reference_pin``, the one whose
+clock arrives nearest the mean of its clock's registers. That register can
+differ from corner to corner, so you must read the file of the corner that
+you time. Each file also sets the specification's 5% early and late derates
+on cells and nets, on-chip-variation analysis and propagated clocks.
+
+To time the block as sign-off did, read these files for each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Block
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``*_slow_1p08V_125C.lib``
+     - ``*_slow.spef``, ``*_slow.sdc``, ``sba_slice_slow.lib``
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - ``*_typ_1p20V_25C.lib``
+     - ``*_typ.spef``, ``*_typ.sdc``, ``sba_slice_typ.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - ``*_fast_1p32V_m55C.lib``
+     - ``*_fast.spef``, ``*_fast.sdc``, ``sba_slice_fast.lib``
+
+The standard-cell files must be revision 0.1.3 of the kit's library, as the
+open flow's ihp-sg13g2 platform carries it. The kit's own ``libs.ref`` in
+ihp-sg13g2 0.3.0 holds revision 0.1.4, whose delays leave the top's worst
+setup slack about 0.24 ns lower (record *Hand-off SDC*), so its figures are
+not sign-off's. The SRAM files are the kit's
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+views. At the top, the slice's Liberty stands for ``u_slice0`` to
+``u_slice3``.
+
+Your timer must also remove clock reconvergence pessimism and time recovery,
+removal and clock gating checks. OpenSTA does all three by default. Without
+the pessimism removal the top's worst hold slack in func at the slow corner
+falls to -0.090 ns, and without the removal and gating checks the worst hold slack of
+the top's capture mode at the fast corner moves from 0.074 to 0.079 ns
+(record *Hand-off SDC*).
+
+``make handoff-sdc-check`` starts a fresh OpenSTA session for every level,
+mode and corner, reads only these files, and requires sign-off's worst setup
+and hold slack within 5 ps. On release 1.0's layouts all 48 slacks agreed
+within 0.004 ps (record *Hand-off SDC*). No other timer was tried.
 
 Outline and pins
 ----------------
