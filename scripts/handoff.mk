@@ -85,7 +85,7 @@ handoff-sdc-bad:
 .PHONY: handoff
 handoff: handoff-sdc
 	@echo "handoff: sba_slice and sba_top into $(HANDOFF)"
-	@python3 scripts/handoff.py --out $(HANDOFF) --make "$(MAKE)" \
+	@python3 scripts/handoff.py --out $(HANDOFF) --make "$(MAKE_COMMAND)" \
 	    $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS) --sdc-folder $(HANDOFF_SDC) \
 	    --signoff-report sba_slice $(BUILD)/signoff/sba_slice/report.json \
 	    --signoff-report sba_top $(BUILD)/signoff/sba_top/report.json \
