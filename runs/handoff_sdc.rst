@@ -277,6 +277,14 @@ tie, because the hand-off's fast SPEF holds capacitances already scaled by
 0.88, where sign-off's scales them through its capacitance unit. The slacks
 of those files agree within 0.001 ps.
 
+The writer runs in OpenROAD, as sign-off's timing does. Run once in the
+router's own session instead, the constraints' helper took its other branch
+and chose other registers at the slow corner:
+``u_parity_engine.u_table.entry[8].u_entry.addr[4]`` for the slice's func
+file and ``u_drive_egress.entry[10].beat[22]`` for the top's ``core_clk``.
+The slacks of those two files still agreed with sign-off's, but the files
+would not have named sign-off's reference pins.
+
 Bad input
 ---------
 
