@@ -75,7 +75,8 @@ handoff-sdc-bad:
 	 done
 	@( $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/handoff,$(HANDOFF_SDC_BAD)/check,--only sba_top:shift) ) \
 	    > $(HANDOFF_SDC_BAD)/check.log 2>&1; status=$$?; cat $(HANDOFF_SDC_BAD)/check.log; \
-	if [ $$status -ne 0 ] && tail -n 1 $(HANDOFF_SDC_BAD)/check.log | grep -q '^FAIL: .*differ from sign-off'; then \
+	if [ $$status -ne 0 ] && tail -n 1 $(HANDOFF_SDC_BAD)/check.log | grep -q '^FAIL: ' \
+	    && grep -q '^check: sba_top shift slow setup: .* against sign-off' $(HANDOFF_SDC_BAD)/check.log; then \
 	    echo "bad input: the check failed as it must"; \
 	else echo "FAIL: the check did not fail on the SDC without the multicycle path"; exit 1; fi
 
