@@ -139,7 +139,12 @@ for {set index 0} {$index < $tap_count} {incr index} {
     set x_min [expr {$x - $tap_width / 2}]
     set x_max [expr {$x + $tap_width / 2}]
     draw $vdd_wire $top_metal2 $x_min $tap_bottom $x_max $die_top
-    draw $vdd_wire $top_metal1 $x_min [expr {$vdd_bus_bottom + 1.0}] $x_max [expr {$die_top - 1.0}]
+    set strips [expr {int(ceil(($tap_width + $top_metal1_strip_gap) / ($top_metal1_max_width + $top_metal1_strip_gap)))}]
+    set strip_width [expr {($tap_width - ($strips - 1) * $top_metal1_strip_gap) / $strips}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set strip_min [expr {$x_min + $strip * ($strip_width + $top_metal1_strip_gap)}]
+        draw $vdd_wire $top_metal1 $strip_min [expr {$vdd_bus_bottom + 1.0}] [expr {$strip_min + $strip_width}] [expr {$die_top - 1.0}]
+    }
     lappend taps [make_tap VDD $x_min $tap_bottom $x_max $die_top]
 
     # Keep the VSS tap three tap widths east of its VDD tap

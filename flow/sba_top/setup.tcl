@@ -65,6 +65,10 @@ set clock_mux_row 1
 set supply_nets {VDD VSS}
 set tap_count 5
 set tap_width 40.0
+# TopMetal1 wider than 30 um needs slits (the kit's rule Slt.c.TM1), so a VDD
+# tap's jumper under the VSS bus is drawn as strips
+set top_metal1_max_width 30.0
+set top_metal1_strip_gap 3.0
 set rail_width 0.44
 set strap_clearance 2.0
 set join_layers {TopMetal1 TopMetal2}
