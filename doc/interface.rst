@@ -332,8 +332,8 @@ Members of a stripe may come one after another or interleaved beat by beat
 in any phase, for example with the odd members one beat ahead of the even
 ones, and stripes may come one after another or interleaved with each other.
 The longest run of writes to one data bank that such an order makes (32
-writes with 8 stripes partly sent) fits the bank's write queue, so it never
-holds ``host_ready`` low for long enough to cost drive beats.
+writes with 8 stripes partly sent) can hold ``host_ready`` low for a single
+cycle at a time, which costs no drive beat.
 
 Meeting on one resource
 -----------------------

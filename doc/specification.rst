@@ -158,12 +158,13 @@ which is 1,241 at the chosen depth of 17. *Raintree-SBA interface* states
 the condition in its section Sustained rate.
 
 ``make rate-check`` ran the host orders of ``tests/cases/rate_runs.txt`` on
-the RTL with 16-entry write queues (commit 6579a5e). Every one of the 60
-figures within the bound was 80.00 cycles per stripe: 32 seeds of the
-workload, members sent one after another, groups of 1 to 8 interleaved
-stripes with the completion latency at the bound's edge, 16 stripes drained
-back to back, and groups of 1 to 8 phased stripes (section Data banks) at the
-bound's edge, at four more seeds and at swept latencies. Two orders beyond
+the RTL with 16-entry write queues (commit 6579a5e, bench of this page's
+commit). Every one of the 63 figures within the bound was 80.00 cycles per
+stripe: 32 seeds of the workload, members sent one after another, groups of
+1 to 8 interleaved stripes with the completion latency at the bound's edge,
+16 stripes drained back to back, and groups of 1 to 8 phased stripes (section
+Data banks) at the bound's edge, at four more seeds, at swept latencies and
+with a phase drawn for each stripe. Two orders beyond
 the bound were reported and not judged.
 
 .. list-table::
@@ -224,20 +225,28 @@ cycle model of that case gave 80, 81, 85, 89 and 93 cycles per stripe for 1,
 
 The queue depth follows from the longest run of writes to one bank. A bank
 that is read every other cycle takes one write per two cycles, so a run of R
-writes at one per cycle leaves R/2 in its queue. Each member's beats alternate
+writes at one per cycle leaves about R/2 in its queue. It can leave R/2 + 1,
+because a write never leaves its queue in the cycle it arrives, and the drain
+reads one bank twice in a row where one member's segment ends and the next
+begins. Each member's beats alternate
 between the banks, so with S stripes partly sent the host can send, at each
 beat, a member whose next beat goes to the same bank, until each of the 4S
 members has sent one. R is therefore at most 4S. The phased order reaches it,
 in which the odd members run one beat ahead of the even ones, so that the
 four beats of each step share a bank. The storage bound (section Storage
-bound) admits at most 8 stripes partly sent, so R is at most 32, which needs
-16 entries. Each member writes 8 beats to each bank, so across a stripe the
-banks stay balanced.
+bound) admits at most 8 stripes partly sent, so R is at most 32. A run of 32
+can need 17 entries in some alignments with the drain, and the queue is 16
+deep, since its pointers wrap as a power of two. The seventeenth write then
+holds ingress for one cycle, which the 16 spare ingress cycles of each stripe
+absorb. Each member writes 8 beats to each bank, so across a stripe the banks
+stay balanced.
 
-With 8 entries, runs of 24 and 32 writes held ingress often enough to miss
-the rate. ``make rate-check`` measured 80.33 to 81.72 cycles per stripe for
-groups of 6 to 8 phased stripes at the storage bound's edge, on the RTL
-before the queues were deepened (commit e4861ed).
+With 8 entries, runs of 20 to 32 writes held ingress often enough to miss the
+rate. On the RTL before the queues were deepened (commit e4861ed), with the
+bench's phased groups in which every stripe of a group takes the same phase,
+``make rate-check`` measured 81.36, 82.11, 84.77 and 85.09 cycles per stripe
+for groups of 5, 6, 7 and 8 stripes at the storage bound's edge. With 16
+entries the same runs measure 80.00.
 
 Parity banks and their ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

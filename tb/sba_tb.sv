@@ -989,27 +989,33 @@ module sba_tb;
   endtask
 
   // Groups of S stripes sent in phased order, so that runs of 4 x S writes
-  // go to one data bank
+  // go to one data bank. Every stripe of a group takes the group's phase,
+  // since stripes of opposite phases shorten each other's runs; +mixed=1
+  // draws a phase for each stripe instead.
   task automatic run_bank_runs();
     Plan plans [$];
     Plan plan;
     int group = 4;
     int groups;
+    int mixed = 0;
+    int phase;
     startup();
     cpl_latency_min = 8;
     cpl_latency_max = 48;
     void'($value$plusargs("group=%d", group));
+    void'($value$plusargs("mixed=%d", mixed));
     latency_plusargs(group);
     groups = (64 + group - 1) / group;
-    note($sformatf("bank_runs: %0d groups of %0d phased stripes, runs of %0d writes to one bank, completions within %0d cycles",
-                   groups, group, 4 * group, completion_max()));
+    note($sformatf("bank_runs: %0d groups of %0d phased stripes, %s, runs of up to %0d writes to one bank, completions within %0d cycles",
+                   groups, group, mixed ? "a phase each" : "one phase a group", 4 * group, completion_max()));
 
     // Alternate stripe-minor order and pairs of beats, which give the same runs
     for (int g = 0; g < groups; g++) begin
       plans.delete();
+      phase = rng_host.below(2);
       for (int s = 0; s < group; s++) begin
         plan = make_plan(fresh_tag());
-        plan.phased(rng_host.below(2));
+        plan.phased(mixed ? rng_host.below(2) : phase);
         plans.push_back(plan);
       end
       queue_plans(plans, (g % 2 == 0) ? 1 : 2);
