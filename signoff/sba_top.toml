@@ -124,12 +124,13 @@ sources.VSS = [["TopMetal2", 601.28, 1760.47], ["TopMetal2", 1588.48, 1760.47], 
 [decks]
 extra_rules = false
 
-# Outline frozen with the RTL, around four slices (specification, Top outline)
+# Outline around four slices, derived again by make outline from the RTL
+# with 16-entry write queues (specification, Top outline)
 [[goal]]
 figure = "die_width_um"
-min = 4968.95
-max = 4968.97
+min = 5241.59
+max = 5241.61
 [[goal]]
 figure = "die_height_um"
-min = 1763.15
-max = 1763.17
+min = 1823.63
+max = 1823.65
