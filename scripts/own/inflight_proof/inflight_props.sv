@@ -3,10 +3,11 @@
 `include "sba_defs.vh"
 
 // Assert a claim in its own part of the proof, or in every task when PART is
-// 0, and assume it in the later parts, which depend on it
+// 0, and assume it in the later parts, which depend on it. ALONE drops the
+// earlier parts' claims instead, so that a task checks one part by itself.
 `define CLAIM(part, expression) \
     if (PART == 0 || PART == part) assert (expression); \
-    else if (PART > part) assume (expression);
+    else if (PART > part && !ALONE) assume (expression);
 
 module inflight_props #(
     parameter BAD = 0,
@@ -15,10 +16,13 @@ module inflight_props #(
     parameter STATE_MATCH = 1,
     parameter WATCH_MODEL = 0,
     parameter PART = 0,
+    parameter ALONE = 0,
     parameter ENTRIES = `SBA_INFLIGHT_ENTRIES
 ) (
     input wire        clk,
-    input wire        rst_n,
+    input wire        test_mode,
+    input wire        top_reset_in_n,
+    input wire        slice_reset_in_n,
     input wire        host_valid,
     input wire [15:0] host_stripe,
     input wire [1:0]  host_member,
@@ -39,10 +43,39 @@ module inflight_props #(
     input wire        read_valid,
     input wire        read_parity,
     input wire        read_bank,
-    input wire [8:0]  read_addr
+    input wire [8:0]  read_addr,
+    input wire        command_request,
+    input wire [25:0] command_held,
+    input wire        mbist_start,
+    input wire        all_free,
+    input wire [15:0] slice_fail
 );
 
     localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+    // Release the top's and the slice's reset through their synchronizers
+    wire top_rst_n;
+    wire slice_rst_n;
+
+    reset_sync u_top_reset (
+        .clk      (clk),
+        .rst_in_n (top_reset_in_n),
+        .test_mode(test_mode),
+        .rst_out_n(top_rst_n)
+    );
+
+    reset_sync u_slice_reset (
+        .clk      (clk),
+        .rst_in_n (slice_reset_in_n),
+        .test_mode(test_mode),
+        .rst_out_n(slice_rst_n)
+    );
+
+    // Claim: each synchronizer's second stage is set only after its first
+    always @* begin
+        `CLAIM(1, !u_top_reset.second_stage || u_top_reset.first_stage)
+        `CLAIM(1, !u_slice_reset.second_stage || u_slice_reset.first_stage)
+    end
 
     wire         write_issue;
     wire         command_wr_valid;
@@ -80,7 +113,7 @@ module inflight_props #(
     // Top: ingress with its table model and hold (stage 0, command register in stage 1)
     host_ingress u_ingress (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (top_rst_n),
         .scan_en          (1'b0),
         .host_valid       (host_valid),
         .host_ready       (),
@@ -134,7 +167,7 @@ module inflight_props #(
     // Spine register (stage 2)
     spine_stage u_spine (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (top_rst_n),
         .command_wr_valid (command_wr_valid),
         .command_wr_bank  (command_wr_bank),
         .command_wr_addr  (command_wr_addr),
@@ -174,7 +207,7 @@ module inflight_props #(
     // Slice command registers (stage 3)
     write_path u_write_path (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (slice_rst_n),
         .scan_en         (1'b0),
         .wr_valid        (wr_valid),
         .wr_bank         (wr_bank),
@@ -199,7 +232,7 @@ module inflight_props #(
 
     read_path u_read_path (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (slice_rst_n),
         .scan_en         (1'b0),
         .rd_valid        (rd_valid),
         .rd_parity       (rd_parity),
@@ -225,7 +258,7 @@ module inflight_props #(
         .ENTRIES(ENTRIES)
     ) u_engine (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (slice_rst_n),
         .scan_en        (1'b0),
         .command_valid  (command_valid),
         .command_paddr  (command_paddr),
@@ -243,6 +276,103 @@ module inflight_props #(
         .fold_pslot     (),
         .fold_count     (),
         .table_overflow (table_overflow)
+    );
+
+    // Top: core control and memory test controller. Of the core control
+    // only the memory test start reaches the slices, so its error, status,
+    // mirror and injection inputs are tied off.
+    wire        mbist_go;
+    wire        mbist_busy;
+    wire        mbist_inject;
+    wire        bist_en;
+    wire        bist_valid;
+    wire        bist_write;
+    wire [8:0]  bist_addr;
+    wire        bist_data;
+    wire        bist_inject;
+    wire        bist_clear;
+
+    core_ctrl u_core_ctrl (
+        .clk                (clk),
+        .rst_n              (top_rst_n),
+        .command_request    (command_request),
+        .command_held       (command_held),
+        .command_acknowledge(),
+        .mirror_request     (1'b0),
+        .mirror_acknowledge (),
+        .mirror_data        (),
+        .inject_request     (1'b0),
+        .inject             (mbist_inject),
+        .mbist_start        (mbist_start),
+        .command_stall      (),
+        .command_abort      (),
+        .command_release    (),
+        .command_tag        (),
+        .abort_refused      (1'b0),
+        .release_refused    (1'b0),
+        .all_free           (all_free),
+        .mbist_go           (mbist_go),
+        .halted             (),
+        .port_closed        (),
+        .tag_error          (1'b0),
+        .tag_error_info     (22'd0),
+        .unknown_beat       (1'b0),
+        .bad_completion     (1'b0),
+        .stale_completion   (1'b0),
+        .lockstep_error     (1'b0),
+        .overflow_error     (1'b0),
+        .open_count         (5'd0),
+        .free_count         (7'd0),
+        .mbist_busy         (mbist_busy),
+        .mbist_done         (1'b0),
+        .mbist_fail         (1'b0),
+        .mbist_result       (16'd0)
+    );
+
+    mbist_ctrl u_mbist_ctrl (
+        .clk        (clk),
+        .rst_n      (top_rst_n),
+        .start      (mbist_go),
+        .inject     (mbist_inject),
+        .fail       (slice_fail),
+        .bist_en    (bist_en),
+        .bist_valid (bist_valid),
+        .bist_write (bist_write),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .bist_inject(bist_inject),
+        .bist_clear (bist_clear),
+        .busy       (mbist_busy),
+        .done       (),
+        .failed     (),
+        .result     ()
+    );
+
+    // Slice memory test collar
+    bist_collar u_collar (
+        .clk              (clk),
+        .rst_n            (slice_rst_n),
+        .bist_en          (bist_en),
+        .bist_valid       (bist_valid),
+        .bist_write       (bist_write),
+        .bist_addr        (bist_addr),
+        .bist_data        (bist_data),
+        .bist_inject      (bist_inject),
+        .bist_clear       (bist_clear),
+        .bist_fail        (),
+        .sram_bist_en     (),
+        .data_read_en     (),
+        .data_write_en    (),
+        .data_addr        (),
+        .bank0_write_data (),
+        .bank1_write_data (),
+        .parity_read_en   (),
+        .parity_write_en  (),
+        .parity_addr      (),
+        .parity_write_data(),
+        .bank0_word       (64'd0),
+        .bank1_word       (64'd0),
+        .parity_word      (64'd0)
     );
 
     // Slice table state
@@ -290,14 +420,16 @@ module inflight_props #(
         `CLAIM(1, !(u_ingress.u_table_model.miss && u_ingress.u_table_model.table_full))
 
     // Claim: the slice's table takes exactly the model's commands and drain
-    // reads, three cycles later
+    // reads, three cycles later. The harness carries them on the top's
+    // reset, so the claim on the slice's command registers also shows that
+    // none is offered while the slice's reset holds them.
     reg        valid1, valid2, valid3;
     reg [7:0]  paddr1, paddr2, paddr3;
     reg        first1, first2, first3;
     reg        drain1, drain2, drain3;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge top_rst_n) begin
+        if (!top_rst_n) begin
             {valid1, valid2, valid3} <= 3'd0;
             {paddr1, paddr2, paddr3} <= 24'd0;
             {first1, first2, first3} <= 3'd0;
@@ -315,6 +447,35 @@ module inflight_props #(
         `CLAIM(1, command_paddr == paddr3)
         `CLAIM(1, command_first == first3)
         `CLAIM(1, drain_read == drain3)
+    end
+
+    // Claim: the slice takes every read and memory test request that the
+    // top offers on the next edge, so none reaches it before its reset has
+    // released
+    reg read_taken;
+    reg bist_en_taken;
+    reg operation_taken;
+    reg clear_taken;
+
+    always @(posedge clk or negedge top_rst_n) begin
+        if (!top_rst_n) begin
+            read_taken <= 1'b0;
+            bist_en_taken <= 1'b0;
+            operation_taken <= 1'b0;
+            clear_taken <= 1'b0;
+        end else begin
+            read_taken <= rd_valid;
+            bist_en_taken <= bist_en;
+            operation_taken <= bist_valid & bist_en;
+            clear_taken <= bist_clear;
+        end
+    end
+
+    always @* begin
+        `CLAIM(1, u_read_path.command_valid == read_taken)
+        `CLAIM(1, u_collar.sram_bist_en == bist_en_taken)
+        `CLAIM(1, u_collar.operation_valid == operation_taken)
+        `CLAIM(1, u_collar.clear == clear_taken)
     end
 
     // Match each stage on the way, so that induction needs one cycle
@@ -393,7 +554,7 @@ module inflight_props #(
         .ENTRIES(ENTRIES)
     ) u_shadow1 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (top_rst_n),
         .command_valid(valid1),
         .command_paddr(paddr1),
         .command_first(first1),
@@ -406,7 +567,7 @@ module inflight_props #(
         .ENTRIES(ENTRIES)
     ) u_shadow2 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (top_rst_n),
         .command_valid(valid2),
         .command_paddr(paddr2),
         .command_first(first2),
@@ -416,25 +577,32 @@ module inflight_props #(
     );
 
     // Delay each state by one cycle, and the model's by three. Every field
-    // resets to 0, as the table does.
+    // resets to 0, as the table does. A delay that feeds a comparison with
+    // the slice's table takes the slice's reset.
     reg [STATE_BITS-1:0] model_state1;
     reg [STATE_BITS-1:0] model_state2;
     reg [STATE_BITS-1:0] model_state3;
     reg [STATE_BITS-1:0] shadow1_state1;
     reg [STATE_BITS-1:0] shadow2_state1;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge top_rst_n) begin
+        if (!top_rst_n) begin
             model_state1 <= {STATE_BITS{1'b0}};
             model_state2 <= {STATE_BITS{1'b0}};
-            model_state3 <= {STATE_BITS{1'b0}};
             shadow1_state1 <= {STATE_BITS{1'b0}};
-            shadow2_state1 <= {STATE_BITS{1'b0}};
         end else begin
             model_state1 <= model_state;
             model_state2 <= model_state1;
-            model_state3 <= model_state2;
             shadow1_state1 <= shadow1_state;
+        end
+    end
+
+    always @(posedge clk or negedge slice_rst_n) begin
+        if (!slice_rst_n) begin
+            model_state3 <= {STATE_BITS{1'b0}};
+            shadow2_state1 <= {STATE_BITS{1'b0}};
+        end else begin
+            model_state3 <= model_state2;
             shadow2_state1 <= shadow2_state;
         end
     end
@@ -445,6 +613,7 @@ module inflight_props #(
             `CLAIM(2, !shadow1_overflow)
             `CLAIM(3, shadow2_state == shadow1_state1)
             `CLAIM(3, !shadow2_overflow)
+            `CLAIM(3, slice_rst_n || shadow2_state == {STATE_BITS{1'b0}})
             `CLAIM(4, slice_state == shadow2_state1)
         end
 
@@ -473,16 +642,60 @@ module inflight_props #(
             assert (slice_state == model_state2);
     end
 
-    // Reach every entry and a held beat from reset
-    generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : reach
-            always @*
-                cover (watched_live[e]);
+    // Wrong inputs: with the resets up to three cycles apart a read is
+    // lost, and with six every claim that the two resets touch fails on
+    // some trace
+    always @*
+        if (BAD == 4) begin
+            cover (u_read_path.command_valid != read_taken);
+            cover (drain_read != drain3);
         end
-    endgenerate
 
     always @*
-        cover (u_ingress.active && !u_ingress.table_room);
+        if (BAD == 5) begin
+            cover (command_valid != valid3);
+            cover (u_read_path.command_valid != read_taken);
+            cover (u_collar.sram_bist_en != bist_en_taken);
+            cover (u_collar.operation_valid != operation_taken);
+            cover (u_collar.clear != clear_taken);
+            cover (!slice_rst_n && shadow2_state != {STATE_BITS{1'b0}});
+            cover (slice_state != shadow2_state1);
+            cover (slice_state != model_state3);
+        end
+
+    // Count the edges since each reset released
+    reg [2:0] top_age;
+    reg [2:0] slice_age;
+
+    always @(posedge clk or negedge top_rst_n)
+        if (!top_rst_n)
+            top_age <= 3'd0;
+        else if (top_age != 3'd7)
+            top_age <= top_age + 3'd1;
+
+    always @(posedge clk or negedge slice_rst_n)
+        if (!slice_rst_n)
+            slice_age <= 3'd0;
+        else if (slice_age != 3'd7)
+            slice_age <= slice_age + 3'd1;
+
+    // Reach every entry and a held beat from reset, and a read that the
+    // slice takes on its first edge out of reset, two cycles after the top
+    // released through its synchronizer. Reach the opposite order too.
+    generate
+        if (BAD == 0) begin : reach
+            for (e = 0; e < ENTRIES; e = e + 1) begin : entry
+                always @*
+                    cover (watched_live[e]);
+            end
+
+            always @* begin
+                cover (u_ingress.active && !u_ingress.table_room);
+                cover (!test_mode && u_read_path.command_valid && slice_age == 3'd1 && top_age == 3'd3);
+                cover (!test_mode && slice_age == 3'd3 && top_age == 3'd1);
+            end
+        end
+    endgenerate
 
     // Table state claims, which the earlier engine-only proof used as
     // helpers. They are checked on the reach traces only (STATE_CLAIMS = 0
