@@ -321,8 +321,9 @@ double-counts a fold, and it reported the findings below.
      - ``make inflight-proof`` (no overflow for any host input), the
        parity-pipeline model's full-table hold, ``make rate-check``
      - Passes (``make inflight-proof`` proves that the slice's table holds
-       the top's copy's state of three cycles earlier and never overflows;
-       ``make model``)
+       the top's copy's state of three cycles earlier and never overflows,
+       with the two resets released up to two cycles apart; ``make
+       model``)
    * - P1-4
      - Under exact modelling, 16 reads waiting after a burst plus about 4
        entries in progress need about 20 entries, and port B order can leave

@@ -367,7 +367,9 @@ The two resets are independent. While the logic behind a port is in reset,
 that port accepts no transfer.
 
 ``core_rst_n`` may be asserted at any time, without a clock. Each of the five
-groups releases it on the second ``core_clk`` edge after it rises. It clears
+groups releases it through its own synchronizer, on the second or third
+``core_clk`` edge after the release reaches it, so the groups can leave reset
+up to two cycles apart (*Raintree-SBA specification*, section Resets). It clears
 all stripes, segments and folds in flight, stops a memory test, and keeps the
 APB registers. After its release the block is halted, so ``host_ready``
 stays low and completions are dropped as stale. To restart:

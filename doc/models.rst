@@ -417,27 +417,42 @@ In-flight table proof
 ``make inflight-proof`` checks the RTL of the in-flight table with
 SymbiYosys and the yices solver (``scripts/own/inflight_proof/``). The
 harness joins the host ingress with the top's table model and its hold, the
-spine register, the slice's write and read paths, which hold the slice
-command registers, and the parity engine. Every host, stripe-table lookup and
-drain-scheduler input is free in every cycle, and reset is free after the
-first step, so no rule of the host port or the stripe table is assumed. Scan
-enable is held low, because in shift the table holds scan data.
+spine register, the core control and memory test controller, the slice's
+write and read paths, which hold the slice command registers, the parity
+engine and the memory test collar. Every host, stripe-table lookup,
+drain-scheduler, APB command and ``mbist_start`` input is free in every
+cycle, and so are the ingress's ``running`` and ``command_stall``. No rule
+of the host port or the stripe table is assumed, and the proof does not rely
+on the halt after a core reset. Scan enable is held low, because in shift
+the table holds scan data.
 
-One reset reaches every part of the harness. In the block the top and each
-slice release ``core_rst_n`` through their own synchronizers on the same core
-clock, so they release on the same edge unless the raw reset is released
-close to that edge, when they can release a cycle apart. That case is not
-modelled. After a core reset the core domain stays halted until software
-writes ``CMD.RESUME`` (specification, section Resets), which is many cycles
-after both synchronizers have released. The spine's valid and command registers reset
-with the top, as in the block, and its lanes do not.
+The top's half of the harness and the slice's half reset from two
+instances of the block's reset synchronizer. The raw reset is free in every
+half cycle after the first and asserts both at once. Each synchronizer sees
+the release up to four half cycles after the raw reset rises, on its own, so
+the two halves leave reset up to two cycles apart in either order, the bound
+of the specification (section Resets). ``test_mode`` is free and constant, so
+the bypass is covered too, though on the harness's single clock. The spine's
+valid and command registers reset with the top, as in the block, and its
+lanes do not.
+
+The proof leaves three points of the resets to reasoning. Both
+synchronizers see the assertion in the same half cycle, where in the block
+it reaches them up to one period apart, which the specification's argument
+covers. Test mode runs on one clock, not on the five staggered capture
+clocks. The harness holds one slice, and the other three, each with its own
+synchronizer and the same bound against the top, are not compared with one
+another.
 
 The harness also holds the model's commands and drain reads for three
-cycles, and two shadow copies of the table that run on them one and two
-cycles late. The full control state of a table is compared: live, pending,
-read-waiting and writing flags, fold counts, the addresses of every entry
-(free ones too, because a free entry loads each command that it is offered),
-the age matrix, and the bank-word flags ``word_requested`` and ``word_due``.
+cycles, on the top's reset, and two shadow copies of the table that run on
+them one and two cycles late. A command or read that the slice's registers
+miss because its reset still holds them therefore shows as a difference. The
+full control state of a table is compared: live, pending, read-waiting and
+writing flags, fold counts, the addresses of every entry (free ones too,
+because a free entry loads each command that it is offered), the age matrix,
+and the bank-word flags ``word_requested`` and ``word_due``. The delays that
+feed a comparison with the slice's table take the slice's reset.
 
 .. list-table:: Tasks
    :header-rows: 1
@@ -449,15 +464,19 @@ the age matrix, and the bank-word flags ``word_requested`` and ``word_due``.
      - The top's table model never takes a miss while every entry is live.
        The top command register, the spine register and the slice command
        registers carry exactly the model's write commands and parity drain
-       reads, one cycle per stage.
-     - k-induction, depth 4 half cycles
+       reads, one cycle per stage. The slice's read register and memory test
+       collar take every read and memory test request that the top offers,
+       on the next edge. Each synchronizer sets its second stage only after
+       its first.
+     - k-induction, depth 10 half cycles
    * - ``prove_2``
      - The first shadow holds the model's state of one cycle earlier and
        never takes a miss while full.
      - k-induction, depth 4
    * - ``prove_3``
      - The second shadow holds the first shadow's state of one cycle
-       earlier and never takes a miss while full.
+       earlier, never takes a miss while full, and is empty while the
+       slice's reset is asserted.
      - k-induction, depth 4
    * - ``prove_4``
      - The slice's table holds the second shadow's state of one cycle
@@ -468,8 +487,11 @@ the age matrix, and the bank-word flags ``word_requested`` and ``word_due``.
      - The slice's table holds the model's state of three cycles earlier.
      - k-induction, depth 8
    * - ``reach``
-     - Each entry of the model is live, and the top holds a beat, on traces
-       from reset. The table state claims below hold on these traces.
+     - Each entry of the model is live, the top holds a beat, the slice
+       takes a read on its first edge out of reset two cycles after the top
+       left reset, and the slice leaves reset two cycles before the top, on
+       traces from reset, the last two with ``test_mode`` low. The table
+       state claims below hold on these traces.
      - cover, depth 50 half cycles
    * - ``bad``, ``bad_delay``, ``bad_state`` (``make inflight-proof-bad``)
      - Wrong claims that one entry always stays free, that the slice takes
@@ -477,6 +499,15 @@ the age matrix, and the bank-word flags ``word_requested`` and ``word_due``.
        holds the model's state of two cycles earlier. Each must end on a
        counterexample.
      - bounded model check, k-induction, bounded model check
+   * - ``bad_skew``, ``bad_release`` (``make inflight-proof-bad``)
+     - Wrong inputs. With the resets released up to three cycles apart, the
+       claims on the slice's read register and its parity drain read must
+       fail. With the slice's reset released up to six cycles after the
+       top's, each of the eight claims that the two resets touch must fail:
+       the slice's write, read and three memory test registers, the empty
+       second shadow, and the slice's table against the second shadow and
+       against the model.
+     - cover of each failing claim, depth 30 and 40
 
 Each part assumes the claims of the parts before it, which are proved
 without it, so the parts together prove every claim. The slice's table
@@ -492,10 +523,17 @@ claims, all parts in one task passed at depths 3, 4 and 6 in 190 to 245 s,
 but a later run of the same task at depth 4 had no answer in 900 s, so the
 task was split. A part of the proof that runs past 900 s fails.
 
+``prove_1`` needs a depth of 10 half cycles, because from an arbitrary state
+the slice's synchronizer can hold its reset for up to eight half cycles while
+the top runs. At depth 4 its induction failed on a memory test start already
+under way in the top. ``prove_4`` failed its induction until ``prove_1``
+claimed the order of each synchronizer's stages, since from an arbitrary
+state the top's reset could otherwise assert without the raw reset.
+
 The reach task watches the model's table, which the slice's table follows
-three cycles later, so the slice's half of the harness drops out and each
-entry is reached three cycles sooner. An entry that is live in the model is
-live in the slice three cycles later.
+three cycles later, so the slice's table drops out of its entry covers and
+each entry is reached three cycles sooner. An entry that is live in the
+model is live in the slice three cycles later.
 
 The table state claims are: one write, one bank read and one merge at a
 time, a free entry holds no flag and no fold, a pending entry waits for
@@ -508,7 +546,7 @@ live entry may hold a fold count of 0 under free lookups, because eight
 folds to one waiting entry overflow its 3-bit count. The stripe table never sends a word more than four
 folds, so this does not arise in the block, and the claim is left out.
 
-.. list-table:: Results of one run of ``make inflight-proof`` and ``make inflight-proof-bad`` at 17 entries, on a shared machine
+.. list-table:: Results of one run of ``make inflight-proof`` and ``make inflight-proof-bad`` at 17 entries, commit 2be8be9, two tasks at a time on a shared machine
    :header-rows: 1
 
    * - Task
@@ -516,36 +554,42 @@ folds, so this does not arise in the block, and the claim is left out.
      - Time
    * - ``prove_1``
      - proved by k-induction
-     - 7 s
+     - 9 s
    * - ``prove_2``
      - proved by k-induction
-     - 48 s
+     - 73 s
    * - ``prove_3``
      - proved by k-induction
-     - 168 s
+     - 83 s
    * - ``prove_4``
      - proved by k-induction
-     - 130 s
+     - 29 s
    * - ``prove_5``
      - proved by k-induction
-     - 29 s
+     - 24 s
    * - ``reach``
-     - all 18 covers reached (the last entry and the held beat at step 38), no
-       claim failed on the traces
-     - 419 s
+     - all 20 covers reached (both release orders at step 10, the last
+       entry and the held beat at step 38), no claim failed on the traces
+     - 386 s
    * - ``bad``
      - counterexample at step 44, every entry live
-     - 30 s
+     - 28 s
    * - ``bad_delay``
      - counterexample at step 8
-     - 7 s
+     - 5 s
    * - ``bad_state``
      - counterexample at step 10
      - 9 s
+   * - ``bad_skew``
+     - both claims fail at step 6
+     - 3 s
+   * - ``bad_release``
+     - all eight claims fail, at steps 6 to 12
+     - 23 s
 
-``make inflight-proof`` runs the five parts and the reach task four at a
-time, so it takes about as long as the reach task, which was 7 minutes (421 s) in
-that run.
+That run took the five parts and the reach task two at a time, in 387 s.
+``make inflight-proof`` runs them four at a time, so it takes about as long
+as the reach task.
 
 Reference model
 ---------------

@@ -914,6 +914,20 @@ no transfer. After a core reset the core domain stays halted until software
 writes ``CMD.RESUME``, so completions for segments sent before the reset
 can't free a slot that has been used again.
 
+A synchronizer takes the release on the first ``core_clk`` edge after it
+arrives, or on the next one when its first stage resolves late, and lets its
+group go one edge later. The constraints bring ``core_rst_n`` to all five
+synchronizers within one clock period of the pin, so the top and a slice
+leave reset at most two cycles apart, in either order. In test mode the
+bypass gives every group the tester's release in the same shift cycle.
+Counting only the registers on the way, and neither the halt nor the empty
+drain queue, a read reaches a slice's ports no sooner than two edges after
+the top leaves reset, and a write or a memory test request no sooner than
+four, so the slice is out of reset on the edge that takes the first of
+them. The top's copy of the in-flight table and the slice's table therefore
+start from the same empty state. The assertion reaches all groups within one
+period and holds them in reset together, so it leaves no difference either.
+
 Power grid
 ----------
 
@@ -1051,10 +1065,11 @@ or by the runs named with them.
   final reading of the setup side can fall below zero where sign-off's
   passes.
 * ``make inflight-proof`` proves that the slice's table holds the state of
-  the top's copy of three cycles earlier and never overflows. The table's
-  own rules (one write at a time, distinct addresses, age order) are checked
-  only on the traces of its reach task, and the proof applies one reset to
-  both copies, where the block releases the top's and each slice's reset
-  through synchronizers of their own.
+  the top's copy of three cycles earlier and never overflows, with the two
+  resets released up to two cycles apart. The table's own rules (one write
+  at a time, distinct addresses, age order) are checked only on the traces
+  of its reach task. The proof asserts both resets in the same half cycle
+  and runs test mode on a single clock, so the spread of the assertion and
+  the staggered capture clocks rest on the reasoning of section Resets.
 * The IR shares are set at the workload. If shift at 50% toggle draws more,
   only the 1.25 times check in shift covers it.

@@ -55,9 +55,11 @@ You run every check with ``make own-checks``, or one at a time:
      - only scan flop D pins and clock gate enables under ``scan_en``
        between groups, only scan inputs from the scan input ports
    * - ``inflight-proof``
-     - Live entries of the slice's in-flight table, by k-induction on the
-       parity engine's RTL
-     - at most 4, none above entry 4
+     - The slice's in-flight table against the top's copy, by k-induction on
+       the RTL from the ingress to the parity engine, with the two resets
+       released up to two cycles apart
+     - the slice's table follows the copy three cycles later and never
+       overflows, and the slice takes every command the top offers
    * - ``own-bad-inputs``, ``group-paths-bad``, ``inflight-proof-bad``
      - Each check on an input made to fail it
      - every check fails for the fault put in
