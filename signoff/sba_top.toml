@@ -111,12 +111,12 @@ reason = "each word is held from its request until the acknowledge returns, and 
 # Power of the workload run, fed at the north taps
 # Tap centres on the north edge, five a net, as the top's power grid script
 # reports them in build/sba_top/reports/power_taps.txt. Copy them again when
-# the floorplan moves. The workload is named as the bench names its runs,
+# the floorplan moves; make signoff-top stops when they differ. The workload is named as the bench names its runs,
 # seed included.
 [power]
 workload = "test=workload,seed=1"
-sources.VDD = [["TopMetal2", 511.28, 1760.47], ["TopMetal2", 1498.48, 1760.47], ["TopMetal2", 2458.48, 1760.47], ["TopMetal2", 3505.68, 1760.47], ["TopMetal2", 4492.88, 1760.47]]
-sources.VSS = [["TopMetal2", 601.28, 1760.47], ["TopMetal2", 1588.48, 1760.47], ["TopMetal2", 2575.68, 1760.47], ["TopMetal2", 3595.68, 1760.47], ["TopMetal2", 4582.88, 1760.47]]
+sources.VDD = [["TopMetal2", 511.28, 1820.95], ["TopMetal2", 1566.64, 1820.95], ["TopMetal2", 2586.64, 1820.95], ["TopMetal2", 3642.00, 1820.95], ["TopMetal2", 4697.36, 1820.95]]
+sources.VSS = [["TopMetal2", 661.28, 1820.95], ["TopMetal2", 1716.64, 1820.95], ["TopMetal2", 2712.00, 1820.95], ["TopMetal2", 3792.00, 1820.95], ["TopMetal2", 4847.36, 1820.95]]
 
 # Kit decks
 # The extra rules take over an hour on a die of this size and run on one core;

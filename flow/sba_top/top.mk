@@ -242,6 +242,7 @@ $(TOP_GDS): $(TOP_DEF) $(TOP_GDS_STAMP) $(SLICE_GDS)
 # Sign-off of the finished top, every check; the slice's own whole run must
 # have passed first, since the top's check of levels reads it
 signoff-top: $(TOP_NETLIST) $(TOP_DEF) $(TOP_GDS)
+	@python3 scripts/check_taps.py signoff/sba_top.toml $(TOP_BUILD)/reports/power_taps.txt
 	@echo "sign-off: signoff/sba_top.toml"
 	@signoff run signoff/sba_top.toml
 
