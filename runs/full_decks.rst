@@ -1,0 +1,68 @@
+Full DRC decks
+==============
+
+Sign-off's DRC of a release leaves out the kit's extra rules on a design of
+over 10,000 cells, and the kit's antenna deck passes a gate whose net reaches
+a diode through higher metal only. ``make full-decks`` runs both on each
+level's final GDS: sign-off's ``drc`` check from a configuration that differs
+from the level's own only in ``decks.extra_rules``, and a copy of the kit's
+antenna deck that gives no diode credit. Both runs go to ``build/decks``.
+
+Release 1.0
+-----------
+
+The first runs took release 1.0's GDS (slice ``d7c8b69f``, top
+``a80b8c8b``), three cores for sign-off's DRC, with two other jobs on the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Extra rules
+     - Time
+     - Antenna deck without diode credit
+     - Time
+   * - sba_slice
+     - pass
+     - 863 s
+     - no marker
+     - 372 s
+   * - sba_top
+     - 5 markers of Slt.c.TM1
+     - 2,630 s
+     - no marker
+     - 1,410 s
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2627 s
+            fail rule/Slt.c.TM1: 5 of 'Max. TopMetal1 width without requiring
+            a slit = 30.00' at (3505.68, 1738.97) in sba_top, (4492.88,
+            1738.97) in sba_top, (511.28, 1738.97) in sba_top and 2 more
+
+The markers sit at the five VDD taps, where a TopMetal1 jumper 40 um wide
+carried each tap under the VSS bus to the VDD bus. The jumpers are now two
+strips of 18.5 um with a 3 um gap (``flow/sba_top/pdn.tcl``), and the power
+sources moved with the new outline. The kit's deck also wrote two M2 markers
+inside slice 1, which sign-off leaves to the slice's own run, where the slice
+passes.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - GDS (SHA-256)
+     - Extra rules
+     - Time
+     - Antenna deck without diode credit
+     - Time
+   * - sba_slice
+     - ``9cc3e4af``
+     - pass
+     - 1,105 s
+     - no marker
+     - 401 s
