@@ -204,8 +204,8 @@ Test and MBIST (southwest corner):
      - Valid with ``mbist_done``: some SRAM failed
 
 ``mbist_start`` is sampled on ``core_clk``. In functional operation tie
-``test_mode`` and ``scan_en`` low. The chain counts (24 and 8) follow from the
-first synthesis and keep every chain under 450 flops.
+``test_mode`` and ``scan_en`` low. The chain counts (24 and 10) follow from
+synthesis and keep every chain under 450 flops.
 
 Host ingress
 ------------

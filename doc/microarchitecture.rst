@@ -64,7 +64,7 @@ crosses the boundary without a register at each end.
      - Test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8 each
+     - 10 each
      - Scan chains; ``scan_out`` is tied low in RTL and stitched in layout
    * - ``wr_valid``
      - in
@@ -285,9 +285,9 @@ commands and parity drain reads that the slices will see in stage 3, so in
 every cycle it holds the state that the slices' tables will hold three cycles
 later. A beat whose command would miss while every modelled entry is live is
 held (``host_ready`` low), so the slices' tables never overflow. A hit or a
-beat that finds a free entry never waits. The copy also gives the number of
-fold reads waiting, which sets the drain-latency bound in *Raintree-SBA
-interface* (section Drive egress and completions).
+beat that finds a free entry never waits. The drain-latency bound in
+*Raintree-SBA interface* (section Drive egress and completions) counts host
+beats at the ports, not the copy's waiting reads.
 
 Top pipeline and tables
 -----------------------

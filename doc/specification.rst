@@ -157,15 +157,15 @@ The rate of one stripe per 80 cycles therefore needs 144 x S + C <= 1,258 - D,
 which is 1,241 at the chosen depth of 17. *Raintree-SBA interface* states
 the condition in its section Sustained rate.
 
-``make rate-check`` ran the host orders of ``tests/cases/rate_runs.txt`` on
-the RTL with 16-entry write queues (commit 6579a5e, bench of this page's
-commit). Every one of the 63 figures within the bound was 80.00 cycles per
-stripe: 32 seeds of the workload, members sent one after another, groups of
-1 to 8 interleaved stripes with the completion latency at the bound's edge,
-16 stripes drained back to back, and groups of 1 to 8 phased stripes (section
+``make rate-check`` at commit 1ddb932 ran the host orders of
+``tests/cases/rate_runs.txt`` on the RTL with 16-entry write queues. Every
+one of the 63 figures within the bound was 80.00 cycles per stripe: 32 seeds
+of the workload, members sent one after another, groups of 1 to 8
+interleaved stripes with the completion latency at the bound's edge, 16
+stripes drained back to back, and groups of 1 to 8 phased stripes (section
 Data banks) at the bound's edge, at four more seeds, at swept latencies and
-with a phase drawn for each stripe. Two orders beyond
-the bound were reported and not judged.
+with a phase drawn for each stripe. Two orders beyond the bound were reported
+and not judged.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ rate. On the RTL before the queues were deepened (commit e4861ed), with the
 bench's phased groups in which every stripe of a group takes the same phase,
 ``make rate-check`` measured 81.36, 82.11, 84.77 and 85.09 cycles per stripe
 for groups of 5, 6, 7 and 8 stripes at the storage bound's edge. With 16
-entries the same runs measure 80.00.
+entries the same runs measure 80.00 (commit 1ddb932).
 
 Parity banks and their ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +459,8 @@ with 16 reads waiting. The depth is 17, which gives 14,143 cells, nearest the
 planned 14,000, and one entry to spare over the measured peak. Chains then
 held about 396 flops, and depths of 22 and more would have broken the
 450-flop chain limit with 8 chains. The deeper write queues that came later
-raise the slice to 16,573 cells and 10 chains (section Scan).
+raise the slice to 16,563 cells in this count and 4,339 flops, in 10 chains
+(synthesis of the release 1.1 layouts, section Scan).
 The one-cycle loop (address match, hit and the XOR into the entry) keeps
 4.55 ns of slack at the slow corner after synthesis at depth 17, against
 4.93 ns before the change; the closest path in the engine is the lowest-free
@@ -500,19 +501,22 @@ Top size
 --------
 
 The plan put the top at about 16,000 cells, and at about 22,000 with the egress
-buffer. Synthesis of the final RTL gives 30,059 standard cells, 9,787 of them
-flops, against the limit of 32,000. With four slices of 14,139 cells the block
-holds 86,615 cells after synthesis, where the plan expected about 72,000. You
-should plan on these figures for the top: about 30,000 cells and 9,800 flops
-after synthesis.
+buffer. The synthesis of the release 1.1 layouts gives 30,254 standard cells,
+9,825 of them flops, against the limit of 32,000. With four slices of 16,559
+cells the block holds 96,490 cells after synthesis, where the plan expected
+about 72,000. You should plan on these figures for the top: about 30,300 cells
+and 9,800 flops after synthesis.
 
-The table counts by unit the synthesized netlist of the final layouts' run, a
-clean ``make signoff`` at commit 56b5fc1. A flop belongs to the unit that its
-name gives. A logic cell belongs to the unit whose flops it feeds or, when it
-feeds none, to the unit whose flops drive it. Cells that feed flops of several
-units are listed apart. Most of them are the stripe lookup of stage 0, which
-ingress, the stripe table, the allocator and the status logic share, and the
-fold release between the stripe table and the drain scheduler.
+The table counts by unit the synthesized netlist of release 1.0, from a clean
+``make signoff`` at commit 56b5fc1 (30,059 cells, 9,787 flops). In release 1.1
+the 5-bit write-queue counts add 32 flops to the stripe table's snapshots and
+6 to ingress, and the other units change by a few cells. A flop belongs to the
+unit that its name gives. A logic cell belongs to the unit whose flops it
+feeds or, when it feeds none, to the unit whose flops drive it. Cells that
+feed flops of several units are listed apart. Most of them are the stripe
+lookup of stage 0, which ingress, the stripe table, the allocator and the
+status logic share, and the fold release between the stripe table and the
+drain scheduler.
 
 .. include:: top_cells.inc
 
@@ -549,9 +553,10 @@ and the ports' outputs must leave from registers, one for each bit. Scan adds
 no cells either. The
 floorplan replaces each flop with a scan flop, which raises the flops' area
 from 49.0 to 63.5 µm² each but leaves the count. Layout then adds buffers
-along the 4.9 mm buses, the clock tree and hold delay cells. The final netlist
-of the routed top holds 46,465 cells, with 11,820 buffers, 1,995 delay cells
-and 860 antenna diodes.
+along the 5.2 mm buses, the clock tree and hold delay cells. The final netlist
+of the routed top of release 1.1 holds 45,792 cells besides the four slices,
+with 10,731 buffers, 1,820 delay cells and 864 antenna diodes. Release 1.0's
+held 46,465, with 11,820 buffers, 1,995 delay cells and 860 antenna diodes.
 
 Floorplan
 ---------
@@ -589,8 +594,8 @@ The four macros stand in one column, in facing pairs. The two data banks turn
 their pin edges toward a shared channel, and the two parity banks do the same
 above them. The capture flops sit in these channels. The column is 784.5 µm
 wide and holds 656.6 µm of macros in height. A logic column beside it and a
-band along the south edge hold the rest of the logic. The slice has 210 signal
-pins, all on its south edge.
+band along the south edge hold the rest of the logic. The slice has 214 signal
+pins (the bits of its 30 ports, with 10 scan chains), all on its south edge.
 
 The first synthesis (13,316 cells, 251,225 µm² before scan) replaced the
 estimates, and ``make outline`` now derives the outline from each new
@@ -598,9 +603,15 @@ synthesis. Routing widened the data channel to 170 µm, because about 500 nets
 leave it, and moved the column 48 µm in from the west edge, which leaves a
 logic column of about 337 µm (record *Slice data channel*).
 
-Change P1 grew the in-flight table to 17 entries, and the RTL was frozen
-again with the outline below, from ``make outline`` on the frozen RTL (record
-*Both levels on the 17-entry table*):
+Change P1 grew the in-flight table to 17 entries, and release 1.0 froze the
+outline that ``make outline`` derived from that RTL, 1,207.20 x 1,357.02 µm
+from 264,872 µm² of synthesized cells and 3,167 flops (record *Both levels on
+the 17-entry table*). Its routed slice was at 52.98% utilization, and its die
+area of 1,638,200 µm² is locked as the die-area goal.
+
+The write queues of 16 entries (section Data banks) add 1,168 flops.
+``make outline`` on that RTL gives the outline below (record *Write queues of
+16 entries*):
 
 .. list-table::
    :header-rows: 1
@@ -608,22 +619,25 @@ again with the outline below, from ``make outline`` on the frozen RTL (record
    * - Item
      - Value
    * - Synthesized cell area
-     - 264,872 µm²
-   * - Scan swap of 3,167 flops
-     - 45,970 µm²
+     - 335,252 µm²
+   * - Scan swap of 4,339 flops
+     - 62,981 µm²
    * - Clock tree and repair, 18%
-     - 47,677 µm²
+     - 60,345 µm²
    * - Standard cells after growth
-     - 358,518 µm²
+     - 458,579 µm²
    * - Macros
      - 492,738 µm²
    * - Core at 53% utilization
-     - 1,606,144 µm², 1,197.60 x 1,341.90 µm
+     - 1,794,938 µm², 1,265.76 x 1,417.50 µm
    * - Die
-     - 1,207.20 x 1,357.02 µm
+     - 1,275.36 x 1,432.62 µm, 1,827,107 µm²
 
-The routed slice of that run is at 52.98% utilization. The frozen outline is
-a goal of the slice's sign-off configuration.
+The routed slice of the release 1.1 layouts is at 52.8% utilization
+(sign-off). Kept at release 1.0's outline, the slice would be at 59.2%
+against the specification's 53%, so the outline grew instead. The new outline
+is a goal of the slice's sign-off configuration. Its die is 11.5% over the
+locked die-area goal, which is listed as pending.
 
 Top outline
 ~~~~~~~~~~~
@@ -656,11 +670,39 @@ Top outline
      - 4,820
      - 1,640
 
-The ratio is 2.94, close to 3:1. With the frozen slice of change P1 the top's
-floorplan gives a die of 4,968.96 x 1,763.16 µm (8.761 mm², a ratio of 2.82),
-which is frozen with the RTL and is a goal of the top's sign-off
-configuration. Its spine is sized from the top's synthesis at 55% row
-utilization.
+The ratio is 2.94, close to 3:1. ``make outline`` derives the top's die from
+the slice's outline and the top's synthesis, with the spine sized at 55% row
+utilization. With the slice of release 1.1 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 60 west margin + 4 x 1,275.36 + 3 x 20 channels + 20 east = 5,241.60 µm
+   * - Synthesized top cells
+     - 674,305 µm²
+   * - Scan swap of 9,825 flops
+     - 142,612 µm²
+   * - Clock tree and repair, 18%
+     - 121,375 µm²
+   * - Cells after growth
+     - 938,292 µm²
+   * - Spine at 55%
+     - 1.26 + 87 rows of 3.78 + 2.52 to the slices, 332.64 µm on the track
+       grid
+   * - North margin
+     - 10 + 2 x 16 buses + 6 + 10 tap band, 58.38 µm on the track grid
+   * - Height
+     - 332.64 spine + 1,432.62 slice + 58.38 north = 1,823.64 µm
+   * - Die
+     - 5,241.60 x 1,823.64 µm, 9.559 mm², 2.87:1
+
+This die is a goal of the top's sign-off configuration. Release 1.0's top,
+around the slice of change P1, was 4,968.96 x 1,763.16 µm (8.761 mm², 2.82:1).
+Its area stays locked as the die-area goal, which the new die exceeds by 9.1%,
+so that goal is listed as pending.
 
 The APB pins are on the north edge at the west end and reach the spine down
 the west margin. One pair of supply straps runs there on TopMetal2, with
@@ -687,7 +729,7 @@ the usual global-route adjustments, which is too few. At 60 µm there are about
      - 84
    * - Southwest corner
      - clocks, resets, test and MBIST
-     - 100
+     - 110
    * - North
      - five TopMetal2 taps each for VDD and VSS
      -
@@ -893,31 +935,38 @@ from an SRAM output masks only the scan cell that captures it.
      - Chains
      - Inputs
      - Outputs
-     - Flops (estimate)
-     - Per chain (estimate)
+     - Flops
+     - Longest chain
    * - top
      - J = 24
      - ``scan_in_top``
      - ``scan_out_top``
-     - about 9,000
-     - about 375
+     - 9,825
+     - 410
    * - each slice
      - K = 10
      - ``scan_in_slice``, shared by the four slices
      - ``scan_out_s0`` to ``scan_out_s3``
-     - about 4,300
-     - about 430
+     - 4,339
+     - 434
 
-A chain holds at most 450 flops and is sized with about 10% to spare, so
-about 405. The slice estimate is mainly the in-flight table (about 1,200 at
-the planned 16 entries, about 1,380 at the chosen 17),
-the write queues (about 2,340 at 16 entries each) and the command, capture and
-output registers (about 450). The slice had 8 chains until its write queues
-were deepened from 8 to 16 entries (section Data banks), which added 1,168
-flops: 4,339 flops then need 10 chains of at most 434, since 8 would need
-543 each. The top's is mainly the egress buffer (about 4,500), the stripe
-table (about 1,900) and the port and spine registers (about 2,000). K and J
-are checked against the first synthesis.
+The flops and longest chains are those of the release 1.1 layouts
+(``make area-check``, ``make scan-sim-top``). A chain holds at most 450 flops.
+The plan sized the chains with about 10% to spare, about 405 flops, while the
+flop counts were estimates: about 9,000 at the top and about 4,300 in each
+slice. The slice estimate is mainly the in-flight table (about 1,200 at the
+planned 16 entries, about 1,380 at the chosen 17), the write queues (about
+2,340 at 16 entries each) and the command, capture and output registers (about
+450). The top's is mainly the egress buffer (about 4,500), the stripe table
+(about 1,900) and the port and spine registers (about 2,000).
+
+The slice had 8 chains of at most 396 flops in release 1.0. Its write queues
+were then deepened from 8 to 16 entries (section Data banks), which added
+1,168 flops. Its 4,339 flops would need 543 a chain in 8 chains, and 10
+chains hold at most 434. That leaves 3.6% to spare, not 10%, which is
+accepted because the count is now known from synthesis and changes only with
+the RTL. The block has 64 chains (24 + 4 x 10) and 27,181 scan flops, and a
+pattern shifts for 434 cycles.
 
 Every chain lies inside one group, so no chain crosses a stagger and no
 lock-up latch is needed. The top's chains include its APB flops, which shift
@@ -954,6 +1003,13 @@ them. The top's copy of the in-flight table and the slice's table therefore
 start from the same empty state. The assertion reaches all groups within one
 period and holds them in reset together, so it leaves no difference either.
 
+At the top, that bound runs through the slice's timing view, whose setup arc
+on ``rst_n`` covers the synchronizer's test bypass to every flop of the
+slice. Layout therefore bounds ``rst_n`` inside the slice at 5.4 ns from the
+registers' mean clock arrival, to keep the repairs after the clock tree from
+lengthening that tree. On the release 1.1 slice the arc is 1.29 ns, against
+3.50 ns without the bound (record *Write queues of 16 entries*).
+
 Power grid
 ----------
 
@@ -967,8 +1023,10 @@ margin. From the buses, TopMetal2 straps are drawn north to south by script,
 against the layer's preferred direction, over each slice's TopMetal1 straps of
 the same net, joined to them along the overlap, and continued down to the
 spine. Where a strap passes the other net's bus it drops to TopMetal1 in the
-margin. Top signals stay on Metal1 to TopMetal1, and the west APB margin
-carries no straps.
+margin. A VDD tap reaches its bus under the VSS bus on TopMetal1 as two
+strips of 18.5 µm, because TopMetal1 wider than 30 µm needs slits under the
+kit's extra DRC rules. Top signals stay on Metal1 to TopMetal1, and the west
+APB margin carries no straps.
 
 The top must carry its current in its own metal, because a slice's straps are
 not part of the top's analysis. Without the north-south TopMetal2 straps the
@@ -1062,7 +1120,7 @@ or by the runs named with them.
   waiting for completions. Host orders beyond the storage bound (section
   Storage bound), with many stripes partly sent at once or a long completion
   latency, are bound by storage rather than by egress. ``make rate-check``
-  at commit 6579a5e measures 85.44 cycles per stripe for groups of 8
+  at commit 1ddb932 measures 85.44 cycles per stripe for groups of 8
   interleaved stripes with completions 120 cycles past the bound, and 83.18
   for groups of 9.
 * The slices' scan ports are timed from the shift clock's edge at the
@@ -1077,15 +1135,20 @@ or by the runs named with them.
   so the measured gap, not the budget, is the check.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* The top synthesizes to 30,059 cells against its limit of 32,000, which
-  leaves 6% (section Top size). The slice keeps its full margin (14,139
+* Both dies exceed the die-area goals locked with release 1.0's outlines,
+  the slice by 11.5% and the top by 9.1%, because the 16-entry write queues
+  need the larger slice (sections Slice outline and Top outline). Sign-off
+  lists both goals as pending.
+* The top synthesizes to 30,254 cells against its limit of 32,000, which
+  leaves 5.5% (section Top size). The slice keeps a wide margin (16,559
   against 28,000).
 * The broadcast scan inputs reach slice 3 within a narrow window, hold at
   slice 3's shift edge and setup at slice 0's next one. The layout keeps
   0.05 ns of hold margin on these inputs, since 0.15 ns broke the setup side
   (record *Scan enable and the slice's timing views*), and the flow's own
   final reading of the setup side can fall below zero where sign-off's
-  passes.
+  passes, as it did on the release 1.1 top (-0.025 ns, record *Write queues
+  of 16 entries*).
 * ``make inflight-proof`` proves that the slice's table holds the state of
   the top's copy of three cycles earlier and never overflows, with the two
   resets released up to two cycles apart. The table's own rules (one write
