@@ -9,12 +9,14 @@ leave on the east edge, APB enters on the north edge at the west end, and the
 clock, reset, test and memory test pins sit at the west end of the south
 edge. Supply enters at ten TopMetal2 taps on the north edge.
 
-Figures marked *(final layouts)* come from one ``make signoff`` run in a
-clean clone at commit 56b5fc1. It built both levels from synthesis to GDS and
-ran both sign-offs, and the project's own checks were then run on the same
-build (section Sign-off status). A new layout of either level replaces these figures, and
-the hand-off manifest names the layout behind every file.
-Figures without the mark are fixed by the specification or the RTL.
+Figures marked *(release 1.1)* come from the release 1.1 layouts. Both
+levels were built from synthesis to GDS in one build folder, each level's
+sign-off ran on them, and the project's own checks ran on the same build
+(section Sign-off status). Figures marked *(release 1.0)* come from release
+1.0's layouts, one ``make signoff`` in a clean clone at commit 56b5fc1, and
+were not measured again. A new layout of either level replaces these
+figures, and the hand-off manifest names the layout behind every file.
+Figures without a mark are fixed by the specification or the RTL.
 
 Hand-off views
 --------------
@@ -123,10 +125,10 @@ views. At the top, the slice's Liberty stands for ``u_slice0`` to
 
 Your timer must also remove clock reconvergence pessimism and time recovery,
 removal and clock gating checks. OpenSTA does all three by default. Without
-the pessimism removal the top's worst hold slack in func at the slow corner
-falls to -0.090 ns, and without the removal and gating checks the worst hold slack of
-the top's capture mode at the fast corner moves from 0.074 to 0.079 ns
-(record *Hand-off SDC*).
+the pessimism removal the top's worst hold slack in func at the slow corner of
+release 1.0's layouts falls to -0.090 ns, and without the removal and gating
+checks the worst hold slack of the top's capture mode at the fast corner moves
+from 0.074 to 0.079 ns (record *Hand-off SDC*).
 
 ``make handoff-sdc-check`` starts a fresh OpenSTA session for every level,
 mode and corner, reads only these files, and requires sign-off's worst setup
@@ -136,8 +138,8 @@ within 0.004 ps (record *Hand-off SDC*). No other timer was tried.
 Outline and pins
 ----------------
 
-The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm
-*(final layouts)*. Signal pins use Metal2 to Metal5 only.
+The die is 5,241.60 x 1,823.64 µm and each slice 1,275.36 x 1,432.62 µm
+*(release 1.1)*. Signal pins use Metal2 to Metal5 only.
 
 .. list-table::
    :header-rows: 1
@@ -146,17 +148,17 @@ The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm
      - Ports
      - Pins
      - Layers
-     - Position *(final layouts)*
+     - Position *(release 1.1)*
    * - west
      - ``host_*``
      - 280
-     - Metal3 182, Metal5 98
-     - y = 107.1 to 312.1 µm
+     - Metal3 193, Metal5 87
+     - y = 92.0 to 298.6 µm
    * - east
      - ``drv_*``, ``cpl_*``
      - 302
-     - Metal3 211, Metal5 91
-     - y = 18.1 to 296.9 µm
+     - Metal3 213, Metal5 89
+     - y = 12.2 to 280.1 µm
    * - north
      - ``apb_*``, ``irq``
      - 84
@@ -165,8 +167,8 @@ The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm
    * - south, west end
      - clocks, resets, ``test_mode``, ``scan_*``, ``shift_clk_*``,
        ``mbist_*``
-     - 100
-     - Metal2 56, Metal4 44
+     - 110
+     - Metal2 61, Metal4 49
      - x = 4.3 to 239.5 µm
    * - north
      - ``VDD``, ``VSS``
@@ -188,19 +190,19 @@ Clocks and port timing
      - Port
      - Frequency
      - Mean arrival at the top's registers, slow / typical / fast
-       *(final layouts)*
+       *(release 1.1)*
    * - ``core_clk``
      - ``core_clk``
      - 120 MHz
-     - 3.706 / 2.360 / 1.606 ns
+     - 4.078 / 2.537 / 1.666 ns
    * - ``apb_clk``
      - ``apb_pclk``
      - 50 MHz, asynchronous to ``core_clk``
-     - 4.161 / 2.579 / 1.727 ns
+     - 4.418 / 2.742 / 1.847 ns
    * - ``shift_clk_top``
      - ``shift_clk_top``
      - 50 MHz
-     - 3.704 / 2.353 / 1.604 ns
+     - 4.072 / 2.527 / 1.663 ns
    * - ``shift_clk_s0`` to ``shift_clk_s3``
      - same names
      - 50 MHz
@@ -214,18 +216,18 @@ SPEF files in place of their timing models.
 .. list-table::
    :header-rows: 1
 
-   * - Figure *(final layouts)*
+   * - Figure *(release 1.1)*
      - Slow
      - Fast
    * - Latest arrival at the far slice's SRAMs (``u_slice3``)
-     - 3.681 ns
-     - 1.701 ns
+     - 3.939 ns
+     - 1.846 ns
    * - Spread of the five group means, func
-     - 0.055 ns
-     - 0.117 ns
+     - 0.167 ns
+     - 0.158 ns
    * - Spread of the five group means, shift
-     - 0.053 ns
-     - 0.115 ns
+     - 0.172 ns
+     - 0.156 ns
 
 The specification's limits are 5.1 ns for the far slice's SRAMs at the slow
 corner and 0.3 ns for the spread of the group means.
@@ -312,24 +314,24 @@ flat.
 .. list-table::
    :header-rows: 1
 
-   * - Gap *(final layouts)*
+   * - Gap *(release 1.1)*
      - Slow
      - Fast
    * - ``shift_clk_top`` to ``shift_clk_s0``
-     - 3.424 ns
+     - 3.361 ns
      - 3.740 ns
    * - ``shift_clk_s0`` to ``shift_clk_s1``
-     - 3.461 ns
-     - 3.771 ns
+     - 3.421 ns
+     - 3.766 ns
    * - ``shift_clk_s1`` to ``shift_clk_s2``
-     - 3.454 ns
-     - 3.801 ns
-   * - ``shift_clk_s2`` to ``shift_clk_s3``
      - 3.446 ns
-     - 3.768 ns
+     - 3.788 ns
+   * - ``shift_clk_s2`` to ``shift_clk_s3``
+     - 3.417 ns
+     - 3.765 ns
    * - ``shift_clk_s3`` to ``shift_clk_top``
-     - 3.464 ns
-     - 3.618 ns
+     - 3.525 ns
+     - 3.550 ns
 
 The edges are not made on chip because sg13g2 delay cells are 2.24 times
 slower at the slow corner than at the fast one. A delay chain that gives 4 ns
@@ -353,32 +355,32 @@ their own responses.
      - Chains
      - Scan inputs
      - Scan outputs
-     - Flops *(final layouts)*
-     - Longest chain *(final layouts)*
+     - Flops *(release 1.1)*
+     - Longest chain *(release 1.1)*
    * - top
      - ``shift_clk_top``
      - 24
      - ``scan_in_top[23:0]``
      - ``scan_out_top[23:0]``
-     - 9,787
-     - 408
+     - 9,825
+     - 410
    * - slice n (0 to 3)
      - ``shift_clk_sn``
-     - 8
+     - 10
      - ``scan_in_slice[9:0]``, shared
      - ``scan_out_sn[9:0]``
-     - 3,167 each
-     - 396
+     - 4,339 each
+     - 434
 
-The block has 56 chains and 22,455 scan flops. A pattern therefore shifts for
-408 cycles, 8.16 µs at 50 MHz *(final layouts)*. Every chain lies inside one
+The block has 64 chains and 27,181 scan flops. A pattern therefore shifts for
+434 cycles, 8.68 µs at 50 MHz *(release 1.1)*. Every chain lies inside one
 group, so no chain crosses the stagger.
 
 ``make scan-sim-top`` simulates the final netlists through one pattern. It
-loads all 56 chains at the staggered timing, pulses the aligned capture and
+loads all 64 chains at the staggered timing, pulses the aligned capture and
 unloads them, and it read no wrong bit. ``make scan-sim-slice`` runs the
-same test on the slice alone, 8 chains of at most 396 flops, with the same
-result *(final layouts)*.
+same test on the slice alone, 10 chains of at most 434 flops, with the same
+result *(release 1.1)*.
 
 Tester waveform and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,7 +482,7 @@ report the data bank 0 SRAMs as failing (``MBIST_RESULT`` = 0x1111), to
 check the failure path.
 
 The cycle count was measured by the bench's MBIST run on the RTL and by
-``make mbist-gates`` on the final netlists *(final layouts)*. On those
+``make mbist-gates`` on the final netlists *(release 1.1)*. On those
 netlists March C- passes on all 16 SRAMs, and under injection it fails the
 four data bank 0 SRAMs alone.
 
@@ -495,11 +497,11 @@ whose centre lies 2.69 µm inside the north edge.
    :header-rows: 1
 
    * - Net
-     - Tap centres, x from the west edge *(final layouts)*
+     - Tap centres, x from the west edge *(release 1.1)*
    * - ``VDD``
-     - 511.28, 1,498.48, 2,458.48, 3,505.68, 4,492.88 µm
+     - 511.28, 1,566.64, 2,586.64, 3,642.00, 4,697.36 µm
    * - ``VSS``
-     - 601.28, 1,588.48, 2,575.68, 3,595.68, 4,582.88 µm
+     - 661.28, 1,716.64, 2,712.00, 3,792.00, 4,847.36 µm
 
 The block's static IR budget is 2% per rail at 1.25 times the larger of the
 sustained workload and shift at 50% toggle, counted from the taps. The IR
@@ -511,7 +513,7 @@ budget.
 .. list-table::
    :header-rows: 1
 
-   * - Case *(final layouts)*
+   * - Case *(release 1.0)*
      - Power
      - Current per net at 1.2 V
    * - Sustained workload (sign-off power of the workload run)
@@ -528,69 +530,63 @@ budget.
      - 261 mA
 
 ``make ir-check`` scales each mode's analysis to the basis and adds the
-drops of the two levels. On the final layouts the worst is 1.49% (shift VSS,
-14.88 mV at the top and 2.98 mV in the slice) against 2.0%, and func reads
-0.93%. At 1.25 times each mode's own power, func reads 0.60% and shift
-1.49%. Sign-off's own static IR
-analysis, at the power of its workload run, passed at both levels: 6.43 mV
-(0.54%) on VSS at the top and 0.79 mV (0.07%) on VSS in the slice *(final
-layouts)*. The clock group muxes are placed from x = 66 µm, under the first
-slice's straps. With them at x = 8 µm on earlier layouts, the balancing
-buffers beside them drew the top's func VSS drop to 2.25%. How the current
-divides among the taps was not analysed.
+drops of the two levels. The IR figures in this section are release 1.0's,
+from its own taps, and ``make ir-check`` has not yet run on the release 1.1
+layouts with the workload's measured power. On release 1.0's layouts the
+worst is 1.49% (shift VSS, 14.88 mV at the top and 2.98 mV in the slice)
+against 2.0%, and func reads 0.93%. At 1.25 times each mode's own power, func
+reads 0.60% and shift 1.49%. Sign-off's own static IR analysis, at the power
+of its workload run, passed at both levels: 6.43 mV (0.54%) on VSS at the top
+and 0.79 mV (0.07%) on VSS in the slice *(release 1.0)*. The clock group
+muxes are placed from x = 66 µm, under the first slice's straps. With them at
+x = 8 µm on earlier layouts, the balancing buffers beside them drew the top's
+func VSS drop to 2.25%. How the current divides among the taps was not
+analysed.
 
 Sign-off status
 ---------------
 
-The block is signed off as release 1.0. In the clean run at 56b5fc1 the
-slice passes its sign-off, and the top's sign-off fails only its record
-check, on two figures that differ from those recorded for the previous top.
-The top's record was then written in a run of its own, and both release runs
-pass at commit 75062f8 with that record (committed as 1ca8f78).
+Release 1.1 is not signed off. Both dies exceed the die-area goals locked
+with release 1.0's outlines (slice 1,827,107 against 1,638,200 µm², top
+9,558,788 against 8,761,080 µm²), because the 16-entry write queues need the
+larger slice, and ``signoff/pending`` lists the two goals. Each level's
+sign-off ends ``SIGNOFF OPEN`` with those two rows as the only open items.
+Release 1.0 was signed off, with both release runs passing at commit 75062f8
+(committed as 1ca8f78).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run *(final layouts)*
-     - Commit
+   * - Run *(release 1.1)*
      - Verdict
      - Open
    * - ``signoff run signoff/sba_slice.toml``
-     - 56b5fc1
-     - PASS, 30 checks passed
-     - none (mutants 29 of 30 caught, 19 of 20 in control logic)
-   * - ``signoff run signoff/sba_top.toml``
-     - 56b5fc1
-     - FAIL, 30 checks passed
-     - record: cell area 1,011,356 µm² against 984,873 µm² recorded, and
-       2,104 excepted endpoints against 2,120 (mutants 26 of 30 caught)
-   * - ``signoff run signoff/sba_slice.toml``, release
-     - 75062f8
-     - PASS, 30 checks passed
-     - none (mutants 27 of 30 caught, 16 of 20 in control logic, by the
-       top's bench alone)
+     - FAIL, 28 checks passed
+     - goals: the die area, and the width and height goals of release 1.0's
+       outline, which the configuration held until the outline was derived
+       again; record: release 1.0's recorded figures (16,559 synthesized
+       cells against 14,139, cell area 455,390 against 358,620 µm², power
+       27.41 against 24.63 mW, and four more). Mutants 30 of 30 caught and
+       19 of 20 in control logic, 27 and 16 by the top's bench alone.
    * - ``signoff run signoff/sba_top.toml --record``
-     - 75062f8
-     - PASS, 30 checks passed
-     - none
-   * - ``signoff run signoff/sba_top.toml``, release
-     - 75062f8
-     - PASS, 31 checks passed
-     - none (mutants 26 of 30 caught, 20 of 20 in control logic)
+     - FAIL, 26 checks passed
+     - goals, open: the die area. Mutants: 23 of 30 caught against a bar of
+       26, 20 of 20 in control logic. IR: not run, because the
+       configuration's power sources are release 1.0's tap positions, which
+       lie on no wire of the new top. Levels: the slice's report said FAIL.
+       Setup +0.189 ns, hold +0.038 ns.
 
-``make signoff`` stopped after the top's sign-off failed, so the project's
-own checks were run afterwards on the same build. All but the IR check,
-which ran after the release runs, passed there.
+The project's own checks ran on the same build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check *(final layouts)*
+   * - Check *(release 1.1)*
      - Result
    * - ``make scan-sim-slice``
-     - 8 chains, 3,167 flops, longest chain 396, no wrong bit
+     - 10 chains, 4,339 flops, longest chain 434, no wrong bit
    * - ``make scan-sim-top``
-     - 56 chains at the staggered timing, 22,455 flops, longest chain 408,
+     - 64 chains at the staggered timing, 27,181 flops, longest chain 434,
        no wrong bit
    * - ``make xcheck``
      - 13 control outputs known in all 495 cycles from reset
@@ -598,23 +594,29 @@ which ran after the release runs, passed there.
      - March C- passes on all 16 SRAMs and fails the four data bank 0 SRAMs
        under injection
    * - ``make flat-timing``
-     - worst setup +0.248 ns (func and mbist, slow) and hold +0.052 ns
+     - worst setup +0.275 ns (func and mbist, slow) and hold +0.038 ns
        (shift and capture, fast) over 4 modes and 2 corners
    * - ``make clock-check``
      - insertion, group skew, group means and stagger gaps within the
        specification's limits at both corners
    * - ``make area-check``
-     - hold cells 5.36% of the top's cell area and 3.48% of the block's,
-       channels between slices 20.00 µm, longest top chain 408
+     - hold cells 5.09% of the top's cell area, 2.55% of the block's and
+       1.18% of the slice's, slice utilization 52.8%, channels between
+       slices 20.00 µm, longest top chain 410
    * - ``make group-paths``
      - 764 endpoints reached from another group, 760 scan flop data pins and
-       4 clock gate enables, all under ``scan_en``
-   * - ``make rate-check``
-     - every order within the storage bound at most 80.0 cycles per stripe
+       4 clock gate enables, all under ``scan_en``; 34 scan input ports reach
+       only scan flop scan inputs
+   * - ``make rate-check`` at commit 1ddb932
+     - all 63 orders within the storage bound at 80.00 cycles per stripe
    * - ``make ir-check``
-     - worst 1.49% against 2.0% at 313.8 mW, run after the release runs (see
-       Supply)
+     - not yet run with the workload's measured power; a run that took the
+       functional estimate as its basis (483.8 mW) read 2.46% on shift VDD
+       and failed
+   * - ``make full-decks``
+     - slice: the kit's extra DRC rules and the antenna deck without diode
+       credit find no marker (1,105 s and 401 s); top: no result yet
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
-rules, LVS, antennas and the IR drop of each level pass in both sign-off runs.
-The kit's extra DRC rules were not run.
+rules, LVS and antennas pass at both levels in these runs. Sign-off's IR
+check passed on the slice and did not run on the top.
