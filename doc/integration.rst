@@ -572,8 +572,9 @@ Release 1.0 was signed off, with both release runs passing at commit 75062f8
      - FAIL, 26 checks passed
      - goals, open: the die area. Mutants: 23 of 30 caught against a bar of
        26, 20 of 20 in control logic. IR: not run, because the
-       configuration's power sources are release 1.0's tap positions, which
-       lie on no wire of the new top. Levels: the slice's report said FAIL.
+       configuration's power sources were still release 1.0's tap positions,
+       which lie on no wire of the new top (commit 3ae144b gives it the new
+       ones). Levels: the slice's report said FAIL.
        Setup +0.189 ns, hold +0.038 ns.
 
 The project's own checks ran on the same build.
