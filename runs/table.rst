@@ -499,3 +499,48 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 1,011,356 cells and 4 slices
      - release_1_0
+   * - Slice, 16-entry write queues, first run
+     - GDS, clean
+     - +1.055
+     - 0.00
+     - +0.101
+     - 15 edges, all with free tracks
+     - 0
+     - 950,145 with macros (flow)
+     - write_queue_depth
+   * - Top on it
+     - global route, refused (core_rst_n to slice 3)
+     - -0.161
+     - -0.48 (at route)
+     - +0.002
+     - 131 edges, all with free tracks
+     - not routed
+     - 8,291,665 with slices (flow)
+     - write_queue_depth
+   * - Slice, rst_n bound 4.0 ns in layout
+     - global route, refused
+     - -0.617
+     - -680.31
+     - +0.100
+     - 8 edges
+     - not routed
+     - 948,151 with macros (flow)
+     - write_queue_depth
+   * - Slice, rst_n bound 5.4 ns in layout (release 1.1)
+     - GDS, sign-off OPEN (die-area goal pending)
+     - +0.428 (flow), +0.976 (sign-off)
+     - 0.00 (flow)
+     - +0.101 (flow), +0.094 (sign-off)
+     - 14 edges, all with free tracks
+     - 0
+     - 455,390 cells (sign-off), 948,132 with macros (flow)
+     - write_queue_depth
+   * - Top on it, TopMetal1 tap strips (release 1.1)
+     - GDS, sign-off timing PASS
+     - -0.025 (flow), +0.275 (flat), +0.189 (sign-off)
+     - -0.04 (flow)
+     - +0.058 (flow), +0.038 (flat), +0.038 (sign-off)
+     - 96 edges, all with free tracks
+     - 0
+     - 987,040 cells (sign-off), 8,295,464 with slices (flow)
+     - write_queue_depth
