@@ -1,2 +1,2 @@
-# Cut the report inside its 16th path, the worst one, before its data arrival line
+# Keep the first 1,300 lines, which end inside a path before its data arrival line
 1300q
