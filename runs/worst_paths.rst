@@ -1,22 +1,27 @@
-Worst paths of the release 1.0 layouts
+Worst paths of the release 1.1 layouts
 ======================================
 
 This record reads the three worst setup and the three worst hold paths that
-sign-off reported for release 1.0 (commit 1ca8f78) in each of the four modes,
-at the slow and the fast corner, and says what limits each group of them and
-what would be tried next. Every path meets its check. The layouts are those
-of the clean ``make signoff`` at commit 56b5fc1, and the reports are those of
-the release runs of sign-off on them (record *Release 1.0*), read from the
-release's own sign-off folders:
+sign-off reported for the release 1.1 layouts in each of the four modes, at
+the slow and the fast corner, and says what limits each group of them and
+what you would try next. Every path meets its check. The release 1.1
+layouts are the slice DEF whose SHA-256 begins with ``99144b79b65203d1`` and
+the top DEF whose SHA-256 begins with ``3fc094430d0ebe7b``, with 16-entry
+write queues, 10 slice chains, the slice's ``rst_n`` bounded at 5.4 ns in
+layout and split VDD tap jumpers. The reports are those of the sign-off runs
+of both levels on them. The slice's run ends ``SIGNOFF OPEN`` with the
+die-area goal as its only open item. The top's run ends ``FAIL`` on its
+mutant, IR and levels checks, while its slack, clock and electrical checks
+pass.
 
 .. code-block:: text
 
-   make worst-paths WORST_PATHS_SIGNOFF=/var/cache/sba-rel/signoff \
-       WORST_PATHS_SLICE_DEF=/var/cache/sba-rel/sba_slice/final/sba_slice.def \
-       WORST_PATHS_TOP_DEF=/var/cache/sba-rel/sba_top/final/sba_top.def
-   worst-paths: sba_slice func slow_1p08V_125C setup: 14 paths, worst +1.0261 ns
-   worst-paths: sba_top func slow_1p08V_125C setup: 20 paths, worst +0.2489 ns
-   worst-paths: sba_top capture fast_1p32V_m40C hold: 30 paths, worst +0.0738 ns
+   make worst-paths WORST_PATHS_SIGNOFF=/var/cache/sba-main/signoff \
+       WORST_PATHS_SLICE_DEF=/var/cache/sba-main/sba_slice/final/sba_slice.def \
+       WORST_PATHS_TOP_DEF=/var/cache/sba-main/sba_top/final/sba_top.def
+   worst-paths: sba_slice func slow_1p08V_125C setup: 14 paths, worst +0.9762 ns
+   worst-paths: sba_top func slow_1p08V_125C setup: 20 paths, worst +0.1886 ns
+   worst-paths: sba_top capture fast_1p32V_m40C hold: 30 paths, worst +0.0381 ns
    PASS: 96 paths from 2 levels written to runs/worst_paths.inc
 
 ``make worst-paths`` writes the tables at the end of this record from each
@@ -26,32 +31,36 @@ holds fewer than three paths, when a line of a path can't be read or does not
 add up with the line before it, when a DEF's SHA-256 differs from the one in
 sign-off's ``report.json``, or when a report's worst slack differs from the
 figure that ``report.json`` records for its mode and corner. ``make
-worst-paths-bad`` runs it on four changed copies of the release reports and
-passes only when each fails for its own reason:
+worst-paths-bad`` runs it on six changed copies of these inputs and passes
+only when each fails for its own reason. The last two bad inputs are new in
+this release, because release 1.0's four did not reach the two checks against
+``report.json``:
 
 .. code-block:: text
 
-   FAIL: .../sba_top/timing/func/slow_1p08V_125C/setup.rpt, path 16, path to u_stripe_table.single_slot[5]$_DFF_PP0_: the report ends before its data arrival time
+   FAIL: .../sba_top/timing/func/slow_1p08V_125C/setup.rpt, path 17, path to u_slice3: the report ends before its data arrival time
    FAIL: missing report .../sba_slice/timing/shift/fast_1p32V_m40C/hold.rpt
    FAIL: .../sba_slice/timing/shift/slow_1p08V_125C/setup.rpt holds 2 paths, 3 needed
-   FAIL: .../sba_top/timing/capture/fast_1p32V_m40C/hold.rpt, path 1, path to u_clock_reset.u_apb_reset.first_stage$_DFF_PN0_: cannot read line 76: -0.0724    1.6416   library removal margin
-   PASS: the table failed on all four bad inputs
+   FAIL: .../sba_top/timing/capture/fast_1p32V_m40C/hold.rpt, path 1, path to u_clock_reset.u_apb_reset.first_stage$_DFF_PN0_: cannot read line 73: -0.0715    1.7404   library removal margin
+   FAIL: .../sba_top/timing/capture/fast_1p32V_m40C/hold.rpt: worst slack 0.0381 differs from hold_slack_capture_fast_1p32V_m40C_ns = 9.9
+   FAIL: build/worst_paths/bad/sba_top.def is not the layout that sign-off read (SHA-256 9059c2a8971a34eb, expected 3fc094430d0ebe7b)
+   PASS: the table failed on all six bad inputs
 
-Redoing the analysis
---------------------
+The text names each path by its place in the tables, such as
+``top-func-slow-s1`` (the top, func mode, slow corner, first setup path).
+When the tables name other layouts, you check each group below against the
+paths that now hold its places, and give a path that fits no group a group of
+its own. In every table the mbist paths are the func paths, place for place,
+because the two modes differ only in ``bist_en``, which none of these paths
+passes through.
 
-After a new ``make signoff``, ``make worst-paths`` rewrites the tables from
-``build/signoff`` and the final DEF files. The text below names each path by
-its place in the tables, such as ``top-func-slow-s1`` (the top, func mode,
-slow corner, first setup path). It was written for the slice layout whose
-SHA-256 begins with ``d7c8b69f`` and the top layout whose SHA-256 begins with
-``a80b8c8b``. When the tables name other layouts, you check each group below
-against the paths that now hold its places, and give a path that fits no
-group a group of its own.
-
-In every table the mbist paths are the func paths, place for place, because
-the two modes differ only in ``bist_en``, which none of these paths passes
-through.
+Some figures below were read beyond the three paths of a report, or on
+release 1.0's layouts for comparison. They come from a timing session in
+OpenROAD on sign-off's own database and parasitics of the level and the
+slice's timing views of the same release, with the mode's constraints of
+this release, which are those of release 1.0 for the top. That session gives +0.0381 ns for ``top-capture-fast-h1`` and +0.1886 ns
+for ``top-func-slow-s1``, as sign-off does. Such figures are marked
+*(session)*.
 
 Slice
 -----
@@ -62,71 +71,87 @@ Slice
    * - Group
      - Paths
      - Worst slack (ns)
+     - Release 1.0
    * - Data bank read capture
-     - ``slice-func-slow-s1`` to ``s3``
-     - +1.026 setup
-   * - Port B write data into the parity bank
+     - ``s1`` to ``s3`` of func and mbist at the slow corner
+     - +0.976 setup
+     - +1.026
+   * - Scan hops in the write queues
      - ``h1`` to ``h3`` at the slow corner, every mode
-     - +0.269 hold
-   * - BIST data into data bank 0
-     - ``h1`` to ``h3`` at the fast corner, every mode
+     - +0.345 hold
+     - not in the table
+   * - Port B write data into the high parity bank
+     - ``h1``, ``h2`` at the fast corner, every mode
      - +0.094 hold
-   * - Scan ports against their budgets
-     - shift and capture setup; ``s1`` and ``s3`` of func at the fast corner
-     - +2.502 setup (shift, slow)
-   * - Lane gate enable from ``wr_valid``
-     - ``slice-func-fast-s2``
-     - +3.526 gating setup (fast)
+     - +0.094 (BIST data into data bank 0)
+   * - Scan hop in the parity engine
+     - ``h3`` at the fast corner, every mode
+     - +0.113 hold
+     - not in the table
+   * - Ports against their budgets
+     - every other setup path
+     - +2.365 setup (shift, slow)
+     - +2.502
 
 **Data bank read capture.** The worst setup path runs from data bank 0's
-``A_DOUT`` to the read path's capture flops in the data channel, just above
-the macro's top edge. The macro's clock-to-output (6.779 ns into 7 fF) is all
-of the data path, and the wire adds under 1 ps. The macro's clock pin is
-reached 0.073 ns after the capture flop's (2.055 against 1.982 ns), which
-costs setup:
+``A_DOUT`` to the read path's capture flops, as in release 1.0. The macro's
+clock-to-output (6.801 ns) is the whole data path. The macro's clock pin is
+now reached only 0.028 ns after the capture flop's (1.903 against 1.875 ns),
+yet the slack fell by 0.050 ns, because the two branches now part after the
+tree's second level, so the timer gives back less pessimism:
 
 .. code-block:: text
 
-   1    7.0025    0.0726    6.7787    8.8334 ^ u_data_bank0.u_macro/A_DOUT[16] (RM_IHPSG13_1P_512x64_c2_bm_bist)
-                  0.0544    0.0004    8.8338 ^ u_read_path.bank0_word[16]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                  0.0418    0.0010   10.3153 ^ u_read_path.bank0_word[16]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                  0.1230    0.0026    1.9025 ^ u_data_bank0.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+   1    7.4442    0.0735    6.8005    8.7031 ^ u_data_bank0.u_macro/A_DOUT[44] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                  0.0463    0.0012   10.2077 ^ u_read_path.bank0_word[44]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                            0.0471   10.0048   clock reconvergence pessimism
 
-Nothing needs doing at +1.026 ns. If margin were needed, the data banks' clock
-could be tapped ahead of the capture flops, as *Raintree-SBA specification*
-allows (section SRAM timing), at the cost of hold on the macros' inputs.
+Release 1.0 got 0.120 ns of pessimism back on this path. Nothing needs doing
+at +0.976 ns. If margin were needed, the macro and the 64 capture flops of a
+bank would be kept on one branch to a lower level of the tree.
 
-**Parity bank write data.** At the slow corner the worst hold in every mode
-ends at ``B_DIN`` of the low parity bank, from the port B write register
-``u_parity_engine.write_data``. The macro asks 0.976 ns of hold there, and the
-register and the macro's clock pin are reached within 0.05 ns of each other
-(2.04 to 2.09 ns). Each bit carries a ``sg13g2_dlygate4sd3_1`` of 0.59 to 0.63
-ns, which with the register's clock-to-output makes up most of the 1.2 to 1.3
-ns data path. The margin of +0.269 ns needs no work. An earlier tap of the
-parity banks' clock would take from it first.
+**Scan hops in the write queues.** At the slow corner the worst hold in every
+mode is a chain hop inside the new 16-entry queue 0, from ``slot[2]`` to
+``SCD`` of ``slot[3]``, 11 to 22 um apart. The capture flop is clocked 0.20
+ns after the launch flop (2.090 against 1.887 ns) and the data path is the
+flop's clock-to-output of 0.33 ns. The margin needs no work. Release 1.0's
+slow-corner group, port B write data into the parity bank (+0.269 ns), is no
+longer among the five worst of its report, so it has at least +0.357 ns.
 
-**BIST data.** At the fast corner the slice's worst hold, +0.094 ns in every
-mode, runs from ``u_bist_collar.operation_data``, the background bit, to
-``A_BIST_DIN`` of data bank 0. The register and the macro's BIST clock pin are
-reached together (0.881 and 0.876 ns), so the 0.348 ns hold of the macro must
-come from the data path alone: the register's clock-to-output (0.202 ns), one
-``sg13g2_dlygate4sd2_1`` (0.149 ns) and a buffer that feeds five pins.
-Sign-off times these pins in func and shift as well, where the banks take
-their functional pins. If this margin shrinks, a second delay cell on each
-branch of ``operation_data`` costs nothing, since the net's setup paths are
-not among the reports' worst.
+**Parity bank write data.** At the fast corner the worst hold in every mode
+is +0.094 ns, as in release 1.0, but on another path: from
+``u_parity_engine.write_data[55]``, behind the parity engine's write clock
+gate, to ``B_DIN[23]`` of the high parity bank. The register and the macro's
+clock pin are reached together (0.821 and 0.828 ns), so the macro's 0.370 ns
+of hold comes from the data path alone: the register's clock-to-output into
+123 fF (0.309 ns) and one ``sg13g2_dlygate4sd1_1`` (0.190 ns). The layout
+repairs hold to 0.10 ns on its own extraction, and sign-off's extraction
+reads these pins a little below that. Release 1.0's BIST data into data bank
+0 is now above the fifth path of the report (+0.119 ns). If this margin
+shrinks, a second delay cell on the port B data bits is the first step.
+``h3`` is a chain hop in the parity engine (``word_due[15]`` to
+``entry[4].value[4]``, 60 um) whose capture flop is clocked 0.116 ns later.
 
-**Scan ports.** In shift and capture, and at the fast corner in func, the
-worst setup paths start or end at scan ports, and their slack is what the
-slice's share of the port budget leaves. The broadcast inputs keep 3.75 ns of
-the 20 ns cycle in shift, and ``scan_in[7]`` uses 0.673 ns of it, 0.646 ns of
-that in its input buffer, which is a ``sg13g2_dlygate4sd3_1`` (+2.502 ns). The
-outputs run from the chains' last flops to the pins on the south edge, 758 to
-1,048 um from cell to cell (+6.164 ns in capture). These figures move only
-with the budgets or with the chains' ends, which a new stitch will move.
+**Ports against their budgets.** The other setup paths start or end at the
+slice's pins on the south edge, and their slack is what the slice's share of
+the port budget leaves:
 
-**Lane gate enable.** ``wr_valid`` reaches the enable of
-``u_write_path.u_lane_gate`` in 0.110 ns, so its +3.526 ns at the fast corner
-is the 4 ns input budget, not logic.
+* In shift, ``scan_in[4]`` reaches the first flop of its chain over 432 um
+  through its input buffer, a ``sg13g2_dlygate4sd3_1`` of 0.744 ns
+  (+2.365 ns, against +2.502 ns on ``scan_in[7]`` 234 um from its first flop
+  in release 1.0). These move only with the budgets or the chains' ends.
+* In capture, ``scan_out[1]`` leaves ``command_addr[8]``, the chain's last
+  flop, whose Q also feeds functional logic, through two ``sg13g2_buf_1``
+  that drive six and four loads, 1,136 um to the pin (+5.798 ns slow,
+  +3.364 ns in func at the fast corner).
+* In func at the fast corner, ``rd_lane[31]`` leaves its register at
+  (553, 733), 1,006 um from its pin, and a ``sg13g2_buf_1`` drives the last
+  99 fF (+3.221 ns against the 4 ns output budget). Sizing that buffer
+  would be the first step if the budget tightened.
+
+Release 1.0's lane gate enable from ``wr_valid`` (+3.526 ns) is no longer in
+the fast-corner table.
 
 Top
 ---
@@ -137,141 +162,228 @@ Top
    * - Group
      - Paths
      - Worst slack (ns)
-   * - Completion release into the stripe table
-     - ``top-func-slow-s1``
-     - +0.249 setup
-   * - Stage 0 lookup back into the host port register
-     - ``top-func-slow-s2``, ``s3``; ``top-func-fast-s1`` to ``s3``
-     - +0.252 setup
-   * - Scan data across the egress buffer's clock gates
-     - every other top hold path
-     - +0.079 hold (fast)
+     - Release 1.0
+   * - Idle broadcast scan inputs into slice 3
+     - ``s1`` to ``s3`` of func and mbist at the slow corner
+     - +0.189 setup
+     - +0.562 *(session)*
+   * - Status mirror in the test modes
+     - ``h1`` to ``h3`` of shift and capture at the fast corner
+     - +0.038 hold
+     - +0.109 *(session)*
+   * - Scan hops in the egress buffer
+     - ``h1`` to ``h3`` of func and mbist at the fast corner; ``h3`` of func
+       and mbist, and ``h1`` to ``h3`` of shift and capture, at the slow
+       corner
+     - +0.048 hold (fast)
+     - +0.079
+   * - APB select into the read data register
+     - ``h1``, ``h2`` of func and mbist at the slow corner
+     - +0.228 hold
+     - +0.314
+   * - Host valid into the port register
+     - ``s1`` to ``s3`` of func and mbist at the fast corner
+     - +3.163 setup
+     - +2.990
    * - Broadcast scan inputs between groups
-     - ``top-shift-slow-s1`` to ``s3``, ``top-shift-fast-s1`` to ``s3``
-     - +2.592 setup
+     - ``s1`` to ``s3`` of shift
+     - +2.924 setup
+     - +2.592
    * - Scan enable along the spine
-     - ``top-capture-slow-s1`` to ``s3``, ``top-capture-fast-s1`` to ``s3``
-     - +4.094 setup
-   * - APB reset in capture
-     - ``top-capture-slow-h2``, ``h3``; ``top-capture-fast-h1``, ``h2``
-     - +0.074 removal (fast)
+     - ``s1`` to ``s3`` of capture
+     - +5.424 setup
+     - +4.094
 
-**Completion release.** The block's worst setup path, +0.249 ns, runs from the
-completion port register ``u_drive_egress.completion_member[2]`` to
-``u_stripe_table.single_slot[5]``, the slot that the completed member
-releases. The port register does not stand by its pins on the east edge. It
-was placed at (2192, 68), at the west end of ``drive_egress`` and 2.8 mm from
-its pins, next to the stripe entries, whose flops spread from x = 1,000 to
-2,440 um. The member bits reach the entries' accept logic at x = 2,120 to
-2,330 um. The result for one entry then crosses 1,000 um of wire from a
-``sg13g2_nand2_2`` to the slot select at x = 1,150 um, and the select ends in
-two weak four-input gates that drive the last 177 um to the register at (1003,
-215):
+**Status mirror.** The block's worst hold, +0.038 ns in shift and capture at
+the fast corner, is new. It runs from ``u_core_ctrl.mirror_data`` to the D
+pin of ``u_apb_regs.mirror``, the APB side's copy of the status word. In
+functional operation this is a crossing from ``core_clk`` to ``apb_clk``
+under a synchronized handshake, with no hold check. In the test modes both
+registers take ``shift_clk_top``, the launch through the top group's tree and
+the capture through the APB branch, which part at the group muxes beside the
+clock port. Capture uses the D pin, so the check is real there. Shift reports
+the same path, although ``scan_en`` leaves D unused in shift. The two
+registers lie 52 um apart near the south-west corner, and the data path is
+0.216 ns:
 
 .. code-block:: text
 
-   5  241.3514    0.7733    0.6097    7.8140 ^ _29862_/Y (sg13g2_nand2_2)
-   6   21.8850    0.4016    0.5385    8.3526 v _29866_/Y (sg13g2_nor2_1)
-   1   33.1467    0.9279    0.9591   10.0574 ^ _30191_/Y (sg13g2_nor4_1)
-   1   40.0284    0.8244    1.0379   11.0954 v _30192_/Y (sg13g2_nand4_1)
+                  0.0337    0.0009    1.5381 ^ u_core_ctrl.mirror_data[9]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                  0.0187    0.0003    1.7538 v u_apb_regs.mirror[9]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+   1   21.8633    0.0251    0.0624    1.4948 ^ clk_pad_apb17807/X (sg13g2_buf_4)
+                  0.0205    0.0018    1.7657 ^ u_apb_regs.mirror[9]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                           -0.0050    1.8107   clock reconvergence pessimism
+                           -0.0951    1.7157   library hold time
+                                      0.0381   slack (MET)
 
-The clock costs another 0.346 ns, since the capture flop's leaf on the top
-group's tree is reached at 3.598 ns and the launch flop's at 3.944 ns. What
-limits this path is wire, 1,958 um from cell to cell in one cycle, driven by
-cells that the repair left small because the path met. Next, the select's last
-two levels would be sized up and the 1,000 um net buffered. Keeping the stripe
-entries in a shorter stretch of the spine would shorten both. A register on
-the completion beside the stripe table would cut the path in two, but adds a
-cycle to the completion latency that the storage bound counts.
+The capture clock is 0.228 ns behind the launch clock. Three effects add up
+to it:
 
-**Stage 0 lookup.** The next two paths (+0.252 and +0.274 ns) are the stage 0
-loop of ``host_ingress``. They run from the host port register's stripe tag
-(``port_stripe[8]``) through the tag compare in the stripe entries and the
-flow control back to the port register's load select (``port_stripe[2]`` and
-``[3]``). The port register's 16 bits were placed between x = 978 and 1,673
-um, 1.0 to 1.7 mm from the host pins, while the skid register stayed within
-830 um of them. The path crosses the spine three times, 2,915 um from cell to
-cell. The tag bit drives 210 fF to the compare at x = 1,850 to 2,030 um (0.844
-ns of clock-to-output), the match returns to x = 1,040 um through two
-``sg13g2_inv_8``, and the decision reaches bit 2 at x = 1,519 um through a
-``sg13g2_nor2_1`` into 87 fF (0.942 ns, 1.18 ns slew) and a
-``sg13g2_a221oi_1`` (0.624 ns). The clock costs 0.395 ns more (3.930 ns at
-launch, 3.535 ns at capture). Next, the last two stages would be sized up, and
-the stripe tags and the port register would be kept together. The same
-registers end the fast corner's worst setup paths, from ``host_valid`` across
-1.6 mm of spine (+2.990 ns against the 3.75 ns budget). At the slow corner the
-host input paths are not among the report's five worst ``core_clk`` paths, so
-each has more than +0.367 ns. Note that the specification puts the host port
-register at the west edge, and the layout does not.
+* The balance step pads the APB branch up to the top group's mean arrival.
+  That mean rose with the wider top, from 1.647 to 1.786 ns at the fast
+  corner in the layout's group report, so the APB branch lacked 0.523 ns
+  (corners summed) against 0.432 ns, and its chain after the mux grew from
+  22 buffers and 1.21 ns to 25 buffers and 1.37 ns in sign-off's reports.
+* The mirror source registers sit on an early leaf near the root. Their
+  clock rose only from 1.497 to 1.538 ns, against 1.660 to 1.766 ns at the
+  APB register (release 1.0's figures from the session).
+* The two clock paths share only the port buffer, so the 5% early and late
+  derates count on 1.5 to 1.7 ns of each.
 
-**Scan data across clock gates.** Every other top hold path is a scan chain
-hop from ``Q`` to ``SCD`` inside ``drive_egress``, with ``shift_clk_top`` in
-place of ``core_clk`` in the test modes. The data path is the flop's
-clock-to-output alone (0.13 to 0.34 ns over at most 65 um), so the slack is
-the skew between the two flops' branches. At the slow corner
-``entry[12].beat[134]`` is clocked behind its entry's gate
-(``u_drive_egress.entry[12].u_beat_gate``) at 3.402 ns, and the east capture
-flop ``east_data[249]`` behind no gate at 4.022 ns. That is 0.62 ns against
-hold, inside the 0.7 ns group limit, for +0.141 ns. At the fast corner the
-skew runs the other way, from ``east_data[214]`` at 1.505 ns into
-``entry[5].beat[231]`` at 1.743 ns, for +0.079 ns. The chains are stitched by
-location, so neighbours on different gated branches follow each other. Next,
-each entry's flops would be stitched in a run of their own, or these ``SCD``
-nets, which no functional path uses, would take a delay cell. Sign-off checks
-these pins in func and mbist too, where ``scan_en`` is 0.
+The layout did not repair the path because its own extraction reads the top
+tree's first four levels, which drive 125 to 350 fF of trunk wire each,
+about 0.11 ns slower than sign-off's does. On the final layout the layout's
+own timing put ``mirror_data[24]`` at 1.648 ns and the path at +0.139 ns,
+above its 0.08 ns hold margin, while sign-off puts them at 1.539 ns and
++0.040 ns. Next, the layout constraints would give the APB registers' clock
+pins 0.10 ns more hold uncertainty, as the slices already get through their
+clocks' hold uncertainty, so that the repair pads the 63 mirror bits. Their
+setup side is bounded at one APB period in func and has a 20 ns cycle in
+capture.
 
-**Broadcast scan inputs.** In shift the worst setup paths carry
-``scan_in_slice[k]`` from slice 3's edge at 16 ns, plus the tester's 5 ns, to
-slice 0's next edge at 24 ns. The slice's timing view gives back 1.16 ns of
-its clock insertion as a negative setup time. ``scan_in_slice[1]`` passes six
-hold cells, three of them delay cells of 0.32 to 0.64 ns, between its pin and
-its input buffer ``input344``, so every slice's branch carries them. They are
-there for the other side of the window, hold at slice 3, where
-``scan_in_slice[5]`` has +0.136 ns at the fast corner (group ``shift_clk_s3``
-of the same report, outside the table). This is the crossing between shift
-groups that the stagger makes tight, and its hold side, not setup, is the one
-to watch. Next, if the hold side moves, delay would be added on slice 3's
-branch alone rather than before the fan-out.
+The APB reset's removal check, release 1.0's worst hold at +0.074 ns, fell
+to +0.051 ns for the same reason: ``apb_presetn`` counts from the top group's
+mean arrival (1.580 ns) and the synchronizer sits on the APB branch
+(1.762 ns). The layout takes this port as asynchronous and keeps no hold
+check on it, where capture times it as data. It is outside the tables
+(``asynchronous`` group of the capture report). Next, the layout constraints
+would keep the hold check from ``apb_presetn`` as they already do from
+``core_rst_n``.
 
-**Scan enable.** In capture ``scan_en`` is timed as data from the south-west
-corner to every scan flop. The worst reaches ``SCE`` of
-``u_drive_egress.east_data[139]`` at x = 4,008 um through 32 stages and 4,410
-um, 9.876 ns at the slow corner. Nineteen of the stages are ``sg13g2_buf_1``
-of up to 0.43 ns with up to eight loads. The 20 ns capture cycle leaves +4.094
-ns, and nothing needs doing.
+**Idle broadcast scan inputs.** The worst setup in func, +0.189 ns, is the
+nominal 1 ns input delay that functional timing gives the idle scan pins,
+counted from the top group's mean arrival, to ``scan_in`` of slice 3 at
+x = 3,946 um. The chains carry nothing outside scan test, so this check only
+keeps the wire timed. The net crosses 5.2 mm in 24 to 35 stages, seven to
+twelve of them hold cells for the shift-mode hold at slice 3. Against release
+1.0 *(session)*:
 
-**APB reset in capture.** The block's worst hold, +0.074 ns at the fast
-corner, is the removal check of ``apb_presetn`` at both flops of the APB reset
-synchronizer. The pin is on the north edge at (29, 1763), and the net runs
-1,460 um down the west margin to the synchronizer at (57, 302) through one
-``sg13g2_buf_2``, 0.192 ns over 1,492 um. Its minimum input delay of 0 is
-counted from the register at the top group's mean arrival, reached at 1.523
-ns, while the synchronizer sits on the APB branch, reached at 1.664 ns:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Figure (ns, slow)
+     - Release 1.0, ``scan_in_slice[2]``
+     - Release 1.1, ``scan_in_slice[3]``
+   * - Reference register's clock (input delay counts from it)
+     - 3.894
+     - 4.284
+   * - Data path
+     - 5.122
+     - 5.411
+   * - Slice 3's clock pin
+     - 1.441
+     - 1.802
+   * - Setup time of the slice's view
+     - -1.054
+     - -0.999
+   * - Slack
+     - +0.562
+     - +0.189
 
-                  0.0204    0.0021    1.6640 ^ u_clock_reset.u_apb_reset.first_stage$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-                            0.0500    1.7140   clock uncertainty
-                           -0.0724    1.6416   library removal time
-                                      0.0738   slack (MET)
+The reference register's clock rose 0.39 ns and slice 3's clock, padded
+toward the top group's mean, rose 0.36 ns. Of the 0.373 ns lost, 0.289 ns is
+the longer path to the farther slice and 0.055 ns the smaller credit of the
+new slice's view. The hold side of the same nets, in shift at slice 3, fell
+from +0.136 to +0.106 ns (group ``shift_clk_s3`` of the shift report, outside
+the tables), so the window between the two narrows as the top widens. Next,
+the weakest stages of the inverter chain (``sg13g2_inv_1`` of 0.32 to
+0.35 ns into 50 to 56 fF) would be sized up, which shortens the setup side
+without touching the hold cells.
 
-A delay cell on ``apb_presetn`` at the synchronizer would add margin at no
-cost, because the recovery side of this port has more than 4 ns in capture.
+The paths that limited the top's setup in release 1.0 are now well clear.
+The completion release into the stripe table has +1.001 ns and the stage 0
+loop of host ingress +0.94 ns, and the worst path between two top registers,
+``u_core_ctrl.command_tag[15]`` to a stripe entry's ``bank0_ready``, has
++0.639 ns *(session)*. ``core_rst_n`` into slice 3's ``rst_n`` has +0.911 ns
+against +0.423 ns in release 1.0, since the slice's reset arc fell to 1.29 ns
+under its layout bound (``path`` group of the func report).
+
+**Scan hops in the egress buffer.** As in release 1.0, these are chain hops
+from ``Q`` to ``SCD`` between entries of ``drive_egress`` on different gated
+branches. At the fast corner ``entry[15]``'s gate sits one leaf deeper than
+``entry[1]``'s, and the capture flop is clocked 0.238 ns later (1.851 against
+1.613 ns) with 0.131 ns of data, for +0.048 ns. ``h2`` and ``h3`` already
+carry one ``sg13g2_dlygate4sd2_1``. The layout repaired these to its 0.08 ns
+margin on its own extraction, and sign-off's reads them 0.03 ns lower. Next,
+each entry's flops would be stitched in a run of their own, or the layout's
+hold margin raised by 0.05 ns, since these ``SCD`` nets carry no functional
+path.
+
+**APB select.** ``apb_psel`` counts from the APB group's mean register,
+early-derated, and ``apb_prdata`` is captured 0.45 ns later on the same
+branch with no pessimism given back, in both releases. The slack fell from
++0.314 to +0.228 ns because synthesis now decodes the select into each read
+data bit with one ``sg13g2_nor2b_1``, where release 1.0 had an inverter and a
+``sg13g2_a21o_1`` (0.475 against 0.566 ns of data). At the fast corner the
+same paths have +0.061 ns, just outside the table. A delay cell on
+``apb_psel`` after its input buffer would add margin to every read data bit
+at once.
+
+**Host valid.** At the fast corner ``host_valid`` reaches the port
+register's load select in 0.81 ns over 1,108 um (+3.163 ns against the
+3.75 ns budget). The three port register bits in the table lie at x = 795 to
+905 um, where release 1.0 placed the register between 978 and 1,673 um.
+
+**Broadcast scan inputs in shift.** ``scan_in_slice`` changes 5 ns after
+slice 3's edge and is taken at slice 0's next edge. The slack rose from
++2.592 to +2.924 ns. Slice 0's clock pin, padded to the higher group mean, is
+reached 0.41 ns later, and the path to slice 0 passes three hold cells
+instead of six. The new slice's view gives back 0.836 ns as negative setup
+time, against 1.16 ns.
+
+**Scan enable.** In capture ``scan_en`` reaches ``SCE`` of
+``u_spine3.wr_lane[31]`` through 28 stages and 8.52 ns, against 32 stages and
+9.88 ns in release 1.0, for +5.424 ns of the 20 ns cycle.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Slice, worst setup
+     - +1.026 (data bank read)
+     - +0.976 (data bank read)
+   * - Slice, worst hold
+     - +0.094 (BIST data, fast)
+     - +0.094 (parity bank write data, fast)
+   * - Top, worst setup
+     - +0.249 (completion release)
+     - +0.189 (idle scan input into slice 3)
+   * - Top, worst hold
+     - +0.074 (APB reset removal, capture)
+     - +0.038 (status mirror, shift and capture)
+   * - Top, APB reset removal
+     - +0.074
+     - +0.051
+   * - Top, status mirror hold
+     - +0.109 *(session)*
+     - +0.038
+   * - Top, broadcast scan input hold at slice 3 (shift, fast)
+     - +0.136
+     - +0.106
 
 Not checked
 -----------
 
-* Only the three worst paths of each report were read. Sign-off's reports
+* Only the three worst paths of each report were tabled. Sign-off's reports
   hold five paths per path group, so the three worst of a report are always
-  among them, but a path group's sixth path and beyond was not seen. The
-  host input paths at the slow corner are one such case.
+  among them, but a group's sixth path and beyond is not seen in them. The
+  figures marked *(session)* were read in a timing session outside ``make``,
+  on sign-off's database and parasitics, and the layout's own view of the
+  mirror path came from its finish stage's extraction. No make target
+  repeats either.
 * The typical corner was not tabulated.
-* A macro's place is its origin, not the place of the pin on the path, so
-  the data path lengths leave macros out.
+* A macro's place is its origin, not the place of the pin on the path, so the
+  data path lengths leave macros out.
 * A report cut exactly between two paths that still holds three paths is not
   detected, unless the cut removes its worst path, which the figure check
   then catches.
-* The next release changes both layouts (the slices' write queues grow from
-  8 to 16 entries), so every figure here holds for release 1.0 alone.
+* Both remedies for the top's hold above (a hold margin at the APB registers,
+  the hold check from ``apb_presetn`` in layout) are proposals. Neither was
+  tried.
 
 .. include:: worst_paths.inc
