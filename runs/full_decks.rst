@@ -66,3 +66,31 @@ Release 1.1
      - 1,105 s
      - no marker
      - 401 s
+   * - sba_top
+     - ``0bb33023``
+     - pass
+     - 2,766 s
+     - no marker
+     - 1,463 s
+
+These GDS files come from the first build of release 1.1, in the working
+tree's own build folder. The clean ``make signoff`` of release 1.1 wrote the
+same layouts: its DEFs and netlists are identical byte for byte, and its GDS
+files differ only in their header's date, which KLayout's layout comparison
+confirms (slice ``dbc42115``, top ``b5100973``). The decks were not run
+again on them.
+
+A first run of the top's extra rules on release 1.1 started while the
+slice's own sign-off was rewriting its report, so sign-off found no passed
+slice to take as a black box and checked the four slices' contents too. Its
+six extra-rule parts ran four to ten times longer than release 1.0's, and it
+was stopped after 80 minutes with no marker in the one part that had
+finished. The run in the table took the slice as a black box, as sign-off
+does.
+
+::
+
+    decks: sba_top extra rules PASS in 2766 s
+    decks: sba_top antenna deck PASS, no marker in 1463 s
+    decks: sba_slice extra rules PASS in 1105 s
+    decks: sba_slice antenna deck PASS, no marker in 401 s
