@@ -403,5 +403,174 @@ cycle, overflows the table or deadlocks, and reported these findings.
        bound)
      - Fixed
 
+Review of release 1.0
+---------------------
+
+Release 1.0 was read for what a chip team needs to take the block. The
+findings below were entered in the release that followed, and none of them
+eases a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - R1-1
+     - Phased host orders, in which the odd members of each stripe run one
+       beat ahead of the even ones, send runs of 4 x S writes to one data
+       bank. With 8 stripes partly sent, inside the storage bound, the runs
+       are 32 long and the 8-entry queues held ingress: 81.36 to 85.09
+       cycles per stripe for groups of 5 to 8, against 80.0.
+     - High
+     - Write queues of 16 entries, counts of 5 bits; the slice takes 10 scan
+       chains and both outlines are derived again (change Q1 below).
+     - ``make rate-check``: 63 orders within the bound at 80.00, phased
+       groups of 1 to 8 among them
+     - Fixed; the die-area goals are pending (signoff/pending)
+   * - R1-2
+     - The four modes' SDC files source sign-off's own procedures and pick
+       their reference registers only when read, so the hand-off SDC cannot
+       be read without a file outside the hand-off.
+     - Medium
+     - ``make handoff`` writes SDC for each level, mode and corner with the
+       reference registers written out and each exception's reason as a
+       comment.
+     - ``make handoff-sdc-check``: a fresh timing session on hand-off files
+       alone reproduces sign-off's worst setup and hold slack
+     - Fixed
+   * - R1-3
+     - The kit's extra DRC rules and the antenna deck without diode credit
+       had not run on the release top. Run on release 1.0's top, the extra
+       rules found five Slt.c.TM1 markers, one at each VDD tap, where a
+       TopMetal1 jumper 40 um wide ran under the VSS bus.
+     - Medium
+     - Each jumper is two strips of 18.5 um, since TopMetal1 wider than
+       30 um needs slits.
+     - ``make full-decks`` on both levels' final GDS
+     - Fixed (extra rules and antenna deck clean on both levels of release
+       1.1, record *Full DRC decks*)
+   * - R1-4
+     - The release record gave slack figures and no path, so nothing said
+       what limits each mode.
+     - Minor
+     - ``make worst-paths`` writes the three worst setup and hold paths of
+       each level, mode and corner from sign-off's reports, with a note on
+       what limits each.
+     - runs/worst_paths.rst
+     - Fixed
+   * - R1-5
+     - ``host_ingress`` computed a count of fold reads waiting that nothing
+       read.
+     - Minor
+     - Removed.
+     - Sign-off's equivalence check of release 1.0's synthesized top against
+       the changed RTL
+     - Fixed
+   * - R1-6
+     - From a clean clone on a quiet machine the top's mutants came to 25 of
+       30 against a bar of 26, the verdict having rested on a set-aside proof
+       that finishes within its time limit.
+     - Medium
+     - Each survivor gets a test where an output can show it, or the reason
+       why none can, in tests/cases/bench_runs.txt.
+     - Sign-off's mutants check with the top's bench alone, at both levels
+     - Open: 23 of 30 in release 1.1's clean run, where the 16-entry
+       queues drew two more registers that are never reset (signoff/pending)
+   * - R1-7
+     - The in-flight proof applied one reset to the top's copy of the table
+       and to the slice's, while the block releases them through separate
+       synchronizers.
+     - Medium
+     - The proof takes two resets released up to two cycles apart, in
+       either order, with the synchronizers and the memory-test control from
+       the RTL; the specification states the bound (section Resets).
+     - ``make inflight-proof``; resets three cycles apart and a late slice
+       release each fail
+     - Fixed
+   * - R1-8
+     - ``make -k signoff`` stopped at the top's sign-off failure and never ran
+       the project's own checks.
+     - Minor
+     - Every step runs whatever the ones before gave, and the target fails
+       at the end, naming the steps that failed.
+     - ``make signoff``
+     - Fixed
+
+Change Q1 (16-entry write queues, 10 slice chains) was then read against the
+requirements by a reviewer with no part in it, who worked the runs, the
+storage bound and the queue counts through and reported the findings below.
+It found that 4 x S is the longest run to one bank for any legal order, that
+at most 8 stripes fit the storage bound, that the 5-bit counts tell every
+occupancy from 0 to 16 apart, and that the top's model of the queues equals
+the slices' queues three cycles later in every run tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - Q1-R1
+     - The slice grows to 1,275.36 x 1,432.62 um at 53% utilization, past
+       the frozen outline's 1,638,200 um2, and the top to 5,241.60 x
+       1,823.64 um. Kept at the old outline, the slice would sit at 59.2%.
+     - High
+     - Both outlines derived again by ``make outline``; both die-area goals
+       listed in signoff/pending with the derivation.
+     - Sign-off's goals check
+     - Open (pending)
+   * - Q1-R2
+     - The rate check drew a phase for each stripe, so a group reached the
+       full run of 4 x S only when all its stripes drew the same one; groups
+       of 8 peaked at 9 to 13 queued writes. The 8-entry figures understated
+       the loss (80.33 to 81.72).
+     - Medium
+     - One phase for each group, three runs with a phase for each stripe
+       kept; the 8-entry figures measured again (81.36 to 85.09).
+     - ``make rate-check``
+     - Fixed
+   * - Q1-R3
+     - A run of R writes can leave R/2 + 1 in its queue, since a write never
+       leaves in the cycle it arrives and the drain reads one bank twice where
+       segments meet. A run of 32 then needs 17 entries in some alignments,
+       and the interface said that it fits.
+     - Minor
+     - Text corrected: the seventeenth write holds ingress for one cycle,
+       which costs no drive beat; the depth stays a power of two.
+     - ``make rate-check`` (groups of 8 at 80.00)
+     - Fixed
+   * - Q1-R4
+     - The slice's unit testbench in tests/cases/slice assumed 8-entry
+       queues and 8 chains, and its lint step failed; no target ran it.
+     - Minor
+     - Brought up to date and run by ``make slice-unit``.
+     - ``make slice-unit``
+     - Fixed
+   * - Q1-R5
+     - The stripe table and its entries used the queue count width without
+       reading the shared constants, so they did not read on their own.
+     - Minor
+     - Both include them.
+     - Synthesis and lint
+     - Fixed
+   * - Q1-R6
+     - The documents still gave 8 slice chains, 56 chains in all, 14,139
+       cells for the slice and 210 slice pins, and sized chains with 10% to
+       spare where 10 chains of 434 leave 3.6%.
+     - Minor
+     - Figures updated from the runs of release 1.1; the spare is stated as
+       what the final count leaves.
+     - Reading of the documents
+     - Fixed
+
 Weaknesses found later by reasoning, and not yet reviewed, are listed in
 *Raintree-SBA specification*, section Open points.
