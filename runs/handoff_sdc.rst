@@ -340,3 +340,21 @@ constraint lost from a path that is not the worst would pass unless its
 read raises a warning. The hand-off SPEF is the project's extraction, which
 equals sign-off's at the typical corner and differs from it at the other two
 only in the rounding of the scaled capacitances.
+
+Release 1.1
+-----------
+
+``make handoff`` in the clean build of release 1.1 (commit a527c42), after
+the release runs, wrote the 24 files again from the new layouts and checked
+them against the release runs' reports: 70 files in the hand-off, 445.8 MB,
+none stale. Every slack agreed within 0.005 ps.
+
+.. code-block:: text
+
+   check: sba_slice func     slow   setup     0.976188     0.976188     +0.000
+   check: sba_slice func     fast   hold      0.093980     0.093981     +0.001
+   check: sba_top   func     slow   setup     0.188629     0.188630     +0.001
+   check: sba_top   func     fast   hold      0.047480     0.047479     -0.001
+   check: sba_top   shift    slow   hold      0.238978     0.238983     +0.005
+   check: sba_top   capture  fast   hold      0.038123     0.038125     +0.002
+   PASS: 48 slacks from 24 sessions, largest difference 0.005 ps against 5.0 ps
