@@ -513,31 +513,31 @@ budget.
 .. list-table::
    :header-rows: 1
 
-   * - Case *(release 1.0)*
+   * - Case *(release 1.1)*
      - Power
      - Current per net at 1.2 V
    * - Sustained workload (sign-off power of the workload run)
-     - 161.7 mW
-     - 135 mA
+     - 171.9 mW
+     - 143 mA
    * - Shift at 50% toggle (IR analysis)
-     - 251.0 mW
-     - 209 mA
+     - 279.0 mW
+     - 233 mA
    * - Functional at 10% activity per cycle (IR analysis)
-     - 354.0 mW
-     - 295 mA
+     - 387.0 mW
+     - 323 mA
    * - IR basis: 1.25 x the larger of workload and shift
-     - 313.8 mW
-     - 261 mA
+     - 348.8 mW
+     - 291 mA
 
 ``make ir-check`` scales each mode's analysis to the basis and adds the
-drops of the two levels. The IR figures in this section are release 1.0's,
-from its own taps, and ``make ir-check`` has not yet run on the release 1.1
-layouts with the workload's measured power. On release 1.0's layouts the
-worst is 1.49% (shift VSS, 14.88 mV at the top and 2.98 mV in the slice)
-against 2.0%, and func reads 0.93%. At 1.25 times each mode's own power, func
-reads 0.60% and shift 1.49%. Sign-off's own static IR analysis, at the power
-of its workload run, passed at both levels: 6.43 mV (0.54%) on VSS at the top
-and 0.79 mV (0.07%) on VSS in the slice *(release 1.0)*. The clock group
+drops of the two levels. On the release 1.1 layouts (clean ``make signoff``
+at 4a14e94) the worst is 1.78% (shift VDD, 19.50 mV at the top and 1.82 mV in
+the slice) against 2.0%, and func reads 1.30%. At 1.25 times each mode's own
+power, func reads 0.80% and shift 1.78%. Sign-off's own static IR analysis,
+at the power of its workload run, passed at both levels: 6.82 mV (0.57%) at
+the top and 0.59 mV (0.05%) in the slice *(release 1.1)*. Release 1.0's
+worst was 1.49%; the 1,168 more scan flops of each slice raise the shift
+power from 251.0 to 279.0 mW. The clock group
 muxes are placed from x = 66 µm, under the first slice's straps. With them at
 x = 8 µm on earlier layouts, the balancing buffers beside them drew the top's
 func VSS drop to 2.25%. How the current divides among the taps was not
@@ -549,35 +549,33 @@ Sign-off status
 Release 1.1 is not signed off. Both dies exceed the die-area goals locked
 with release 1.0's outlines (slice 1,827,107 against 1,638,200 µm², top
 9,558,788 against 8,761,080 µm²), because the 16-entry write queues need the
-larger slice, and ``signoff/pending`` lists the two goals. Each level's
-sign-off ends ``SIGNOFF OPEN`` with those two rows as the only open items.
-Release 1.0 was signed off, with both release runs passing at commit 75062f8
-(committed as 1ca8f78).
+larger slice, and the top's mutant check catches 23 of 30 against its bar of
+26. ``signoff/pending`` lists all three. The layouts come from one clean
+``make signoff`` at commit 4a14e94, and the runs below ran on them at commit
+a527c42 (record *Release 1.1*). Release 1.0 was signed off, with both release
+runs passing at commit 75062f8 (committed as 1ca8f78).
 
 .. list-table::
    :header-rows: 1
 
    * - Run *(release 1.1)*
      - Verdict
-     - Open
+     - Failed or open
    * - ``signoff run signoff/sba_slice.toml``
+     - OPEN, 29 checks passed
+     - goals, open: the die area. Setup +0.976 ns, hold +0.094 ns. Mutants
+       30 of 30 and 19 of 20 in control logic with the slice's own bench, 27
+       and 16 with the top's bench alone.
+   * - ``signoff run signoff/sba_slice.toml --release``
+     - FAIL, 29 checks passed
+     - goals, since a release admits nothing open
+   * - ``signoff run signoff/sba_top.toml --release``
      - FAIL, 28 checks passed
-     - goals: the die area, and the width and height goals of release 1.0's
-       outline, which the configuration held until the outline was derived
-       again; record: release 1.0's recorded figures (16,559 synthesized
-       cells against 14,139, cell area 455,390 against 358,620 µm², power
-       27.41 against 24.63 mW, and four more). Mutants 30 of 30 caught and
-       19 of 20 in control logic, 27 and 16 by the top's bench alone.
-   * - ``signoff run signoff/sba_top.toml --record``
-     - FAIL, 26 checks passed
-     - goals, open: the die area. Mutants: 23 of 30 caught against a bar of
-       26, 20 of 20 in control logic. IR: not run, because the
-       configuration's power sources were still release 1.0's tap positions,
-       which lie on no wire of the new top (commit 3ae144b gives it the new
-       ones). Levels: the slice's report said FAIL.
-       Setup +0.189 ns, hold +0.038 ns.
+     - goals (the die area) and mutants (23 of 30, 20 of 20 in control
+       logic), both pending; levels, because the slice's report is not a
+       pass. Setup +0.189 ns, hold +0.038 ns.
 
-The project's own checks ran on the same build.
+The project's own checks ran in the clean ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -611,13 +609,10 @@ The project's own checks ran on the same build.
    * - ``make rate-check`` at commit 1ddb932
      - all 63 orders within the storage bound at 80.00 cycles per stripe
    * - ``make ir-check``
-     - not yet run with the workload's measured power; a run that took the
-       functional estimate as its basis (483.8 mW) read 2.46% on shift VDD
-       and failed
+     - worst 1.78% against 2.0% at 348.8 mW (shift VDD)
    * - ``make full-decks``
-     - slice: the kit's extra DRC rules and the antenna deck without diode
-       credit find no marker (1,105 s and 401 s); top: no result yet
+     - the kit's extra DRC rules and the antenna deck without diode credit
+       find no marker: slice 1,105 s and 401 s, top 2,766 s and 1,463 s
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
-rules, LVS and antennas pass at both levels in these runs. Sign-off's IR
-check passed on the slice and did not run on the top.
+rules, LVS, antennas and IR pass at both levels in these runs.
