@@ -652,7 +652,7 @@ Each call of ``step(write, drain)`` is one cycle of the slice command register
 drain read as an address, either of them optional. It returns the hit or
 opened entry, the entry that read port A, the merge, the write issued and the
 write that landed with its fold count. ``reads_waiting`` counts the fold reads
-waiting for port A, as the top's table model does, and ``would_hold(address)``
+waiting for port A, and ``would_hold(address)``
 tells whether the top holds a beat to that word. ``drain_latency_bound(n)``
 gives the interface's bound for a stripe whose last fold read waits behind n
 others.
