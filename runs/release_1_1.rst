@@ -108,9 +108,9 @@ Decks, hand-off and CI
 Not done
 --------
 
-The top's mutant check is under its bar. Tests against the three survivors
+The top's mutant check is under its bar. No test answers the three survivors
 that an output can show (the top's copy of the table at entry 4, the lockstep
-compare of slice 1, a stripe entry's release mask) were being written and
-did not land in this release. The other four survivors are registers that no
+compare of slice 1, a stripe entry's release mask); tests against them were
+started and did not land in this release. The other four survivors are registers that no
 output can show without a reset, listed with their reasons in
 ``tests/cases/bench_runs.txt``.
