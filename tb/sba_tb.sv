@@ -1292,6 +1292,110 @@ module sba_tb;
     wait_traffic(5 * 400, "stripes of the burst");
   endtask
 
+  // Seventeen misses fill the in-flight table through a parity burst, the
+  // oldest in entry 4 and the next three in entries 0 to 2, after four
+  // earlier misses have held entries 0 to 3. Once the oldest miss has
+  // written, a first fold of stripe N takes entry 4 as the miss in entry 2
+  // becomes ready to write behind the one in entry 0. Folds into the entries
+  // that port B writes in the next cycles keep all 17 live, so N's next beat
+  // must wait for a free entry, and the slices must not report an overflow.
+  task automatic burst_refold_full();
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_x = fresh_tag();
+    bit [15:0] tag_w = fresh_tag();
+    bit [15:0] tag_n = fresh_tag();
+    Stripe drain;
+    int waits_before;
+    note("pending_hits: a first fold reopens entry 4 in a full in-flight table beside older writes");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    queue_member(tag_x, 0, 0, 15);
+    queue_member(tag_w, 0, 0, 15);
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    // Send four misses ahead of the burst and seventeen from its start
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain) - 4);
+    for (int k = 0; k < 19; k++) begin
+      queue_beat(open_tags[k % 3], 1, k / 3);
+      if (k == 4) begin
+        queue_beat(tag_x, 1, 0);
+        queue_beat(tag_w, 1, 0);
+      end
+    end
+
+    // Fold into the entries that port B writes, around the first fold of N
+    waits_before = host_waits;
+    queue_beat(tag_x, 2, 0, 3);
+    queue_beat(tag_n, 0, 0);
+    queue_beat(tag_w, 2, 0);
+    queue_beat(tag_x, 3, 0);
+    queue_member(tag_n, 0, 1, 15);
+    wait_host_idle(300, "beats around the reopened entry");
+    if (host_waits == waits_before) fail("host_ready never fell while the reopened entry filled the in-flight table");
+    check_err("first fold into a full in-flight table");
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 7, 15);
+    queue_member(open_tags[1], 1, 6, 15);
+    queue_member(open_tags[2], 1, 6, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    queue_member(tag_x, 1, 1, 15);
+    queue_member(tag_x, 2, 1, 15);
+    queue_member(tag_x, 3, 1, 15);
+    queue_member(tag_w, 1, 1, 15);
+    queue_member(tag_w, 2, 1, 15);
+    queue_member(tag_w, 3, 0, 15);
+    for (int m = 1; m < 4; m++) queue_member(tag_n, m, 0, 15);
+    wait_traffic(7 * 400, "stripes of the reopened entry");
+  endtask
+
+  // Sixteen misses of a parity burst take entries 0 to 15 and are read back
+  // oldest first. Nine later misses take entries 0 to 8 again as they free,
+  // and wait behind the burst's last miss in entry 15. A first fold of
+  // stripe N then takes entry 9 in the cycle before that miss becomes ready
+  // to write, so both are ready together and port B must write entry 15
+  // first and entry 9 only after it.
+  task automatic burst_reopened_entry();
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_n = fresh_tag();
+    Stripe drain;
+    note("pending_hits: a first fold in entry 9 ready beside the burst's last miss in entry 15");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    // Send sixteen misses into the burst and nine as the first of them leave
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain));
+    for (int k = 0; k < 25; k++) queue_beat(open_tags[k % 3], 1, k / 3, (k == 16) ? 5 : 0);
+    queue_beat(tag_n, 0, 0, 3);
+    queue_member(tag_n, 0, 1, 15);
+    wait_host_idle(300, "beats around the reopened entry");
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 9, 15);
+    queue_member(open_tags[1], 1, 8, 15);
+    queue_member(open_tags[2], 1, 8, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    for (int m = 1; m < 4; m++) queue_member(tag_n, m, 0, 15);
+    wait_traffic(5 * 400, "stripes of the reopened entry");
+  endtask
+
   task automatic run_pending_hits();
     Plan plans [$];
     Plan plan;
@@ -1354,6 +1458,8 @@ module sba_tb;
     burst_oldest_first();
     burst_age_order();
     burst_full_table();
+    burst_refold_full();
+    burst_reopened_entry();
     final_checks("end of pending_hits");
   endtask
 
