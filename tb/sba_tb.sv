@@ -124,6 +124,7 @@ module sba_tb;
   bit core_clock_on = 1'b1;
   bit apb_clock_on = 1'b1;
   bit shift_clocks_on = 1'b0;
+  bit shift_follows_core = 1'b0;
   bit apb_on_shift = 1'b0;
   int reset_check_from = 1;
   int reset_edges = 0;
@@ -201,13 +202,14 @@ module sba_tb;
   int drive_beats = 0;
   bit drv_held = 1'b0;
   logic [278:0] drv_held_payload;
+  bit drive_checks_on = 1'b1;
 
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
       drv_held = 1'b0;
       monitor_stripe = null;
       drive_busy_cycle = cycle;
-    end else if (checks_on) begin
+    end else if (checks_on && drive_checks_on) begin
       if ($isunknown(drv_valid)) fail("drv_valid is unknown");
       if (drv_valid === 1'b1 && $isunknown({drv_data, drv_stripe, drv_member, drv_beat}))
         fail("drive payload is unknown while drv_valid is high");
@@ -2396,6 +2398,109 @@ module sba_tb;
     host_valid = 1'b0;
   endtask
 
+  // Hold core_clk, and with it the top's shift clock, low while the four
+  // slice clocks pulse together. Start off the generator's half-period ticks
+  // so that no edge of the two meets.
+  task automatic pulse_slices_alone(int count);
+    @(negedge core_clk);
+    core_clock_on = 1'b0;
+    #(period_ns / 4.0);
+    repeat (count) begin
+      shift_clk_s0 = 1'b1;
+      shift_clk_s1 = 1'b1;
+      shift_clk_s2 = 1'b1;
+      shift_clk_s3 = 1'b1;
+      #(period_ns / 2.0);
+      shift_clk_s0 = 1'b0;
+      shift_clk_s1 = 1'b0;
+      shift_clk_s2 = 1'b0;
+      shift_clk_s3 = 1'b0;
+      #(period_ns / 2.0);
+    end
+    core_clock_on = 1'b1;
+  endtask
+
+  // Reset the core domain in test mode, where the reset is not synchronized,
+  // drop what the bench still holds for it and resume
+  task automatic test_mode_core_reset(string where);
+    @(negedge core_clk);
+    assert_core_reset();
+    cpl_queue.delete();
+    cpl_current = null;
+    cpl_valid = 1'b0;
+    drive_checks_on = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    cycles(8);
+    resume(where);
+  endtask
+
+  // While a stripe drains, send twelve writes to one data bank (beat 0 of two
+  // members of six new stripes) and clock the slices alone after six of
+  // them. Each slice then takes the write and the data read held in its
+  // spine register at every pulse, and where both name the bank its write
+  // queue fills. All four slices report the same overflow, so
+  // ERR.SLICE_OVERFLOW must be set and ERR.LOCKSTEP must stay clear.
+  task automatic overflow_round(int bank);
+    Stripe drain;
+    bit [15:0] tags [6];
+    bit [31:0] err;
+    int run_start;
+    int waited = 0;
+    test_mode_core_reset($sformatf("RESUME before the bank %0d round", bank));
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    for (int s = 0; s < 6; s++) tags[s] = fresh_tag();
+    run_start = host_transfers;
+    for (int m = bank; m < 4; m += 2) begin
+      for (int s = 0; s < 6; s++) queue_beat(tags[s], m, 0);
+    end
+    while (host_transfers - run_start < 4) begin
+      if (waited >= 100) begin
+        fail($sformatf("writes to data bank %0d not taken: %s", bank, state_text()));
+        return;
+      end
+      cycles(1);
+      waited++;
+    end
+
+    // Clock the slices alone; the drive port is not judged until the next reset
+    drive_checks_on = 1'b0;
+    repeat (6) pulse_slices_alone(20);
+    cycles(40);
+    settle();
+    read_reg(REG_ERR, err);
+    note($sformatf("test_mode: ERR %s after the slices were clocked alone on writes to bank %0d", err_names(err[8:0]), bank));
+    if (!err[ERR_SLICE_OVERFLOW]) fail($sformatf("ERR.SLICE_OVERFLOW clear after the slices took writes to bank %0d alone", bank));
+    if (err[ERR_LOCKSTEP]) fail($sformatf("ERR.LOCKSTEP set although the four slices were clocked alike (bank %0d)", bank));
+  endtask
+
+  // In test mode every shift clock follows core_clk, so the block runs as in
+  // functional mode, with the reset synchronizers bypassed. One round fills
+  // a write queue of each data bank.
+  task automatic slices_apart();
+    note("test_mode: shift clocks follow core_clk, slice clocks pulsed alone");
+    shift_clocks_on = 1'b0;
+    #40;
+    apb_presetn = 1'b0;
+    irq_mask_value = 0;
+    shift_follows_core = 1'b1;
+    core_clock_on = 1'b1;
+    cycles(2);
+    apb_presetn = 1'b1;
+    for (int bank = 0; bank < 2; bank++) overflow_round(bank);
+
+    // Stop the clocks low and clear the core domain
+    @(negedge core_clk);
+    assert_core_reset();
+    core_clock_on = 1'b0;
+    shift_follows_core = 1'b0;
+    cpl_queue.delete();
+    cpl_current = null;
+    cpl_valid = 1'b0;
+    drive_checks_on = 1'b1;
+  endtask
+
   task automatic run_test_mode();
     bit [31:0] data;
     bit slverr;
@@ -2481,6 +2586,7 @@ module sba_tb;
     check_err("unknown completion and beat in test mode");
     clear_err(9'h006);
     check_err("errors cleared in test mode");
+    slices_apart();
 
     // Leave test mode through a reset of both domains
     note("test_mode: test_mode low, functional clocks restarted");
@@ -2521,7 +2627,16 @@ module sba_tb;
     fork
       forever begin
         #(period_ns / 2.0);
-        if (core_clock_on || core_clk) core_clk = ~core_clk;
+        if (core_clock_on || core_clk) begin
+          core_clk = ~core_clk;
+          if (shift_follows_core) begin
+            shift_clk_top = core_clk;
+            shift_clk_s0 = core_clk;
+            shift_clk_s1 = core_clk;
+            shift_clk_s2 = core_clk;
+            shift_clk_s3 = core_clk;
+          end
+        end
       end
       begin
         #3.7;
