@@ -125,6 +125,7 @@ module sba_tb;
   bit core_clock_on = 1'b1;
   bit apb_clock_on = 1'b1;
   bit shift_clocks_on = 1'b0;
+  bit shift_follows_core = 1'b0;
   bit apb_on_shift = 1'b0;
   int reset_check_from = 1;
   int reset_edges = 0;
@@ -202,13 +203,14 @@ module sba_tb;
   int drive_beats = 0;
   bit drv_held = 1'b0;
   logic [278:0] drv_held_payload;
+  bit drive_checks_on = 1'b1;
 
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
       drv_held = 1'b0;
       monitor_stripe = null;
       drive_busy_cycle = cycle;
-    end else if (checks_on) begin
+    end else if (checks_on && drive_checks_on) begin
       if ($isunknown(drv_valid)) fail("drv_valid is unknown");
       if (drv_valid === 1'b1 && $isunknown({drv_data, drv_stripe, drv_member, drv_beat}))
         fail("drive payload is unknown while drv_valid is high");
@@ -1299,6 +1301,110 @@ module sba_tb;
     wait_traffic(5 * 400, "stripes of the burst");
   endtask
 
+  // Seventeen misses fill the in-flight table through a parity burst, the
+  // oldest in entry 4 and the next three in entries 0 to 2, after four
+  // earlier misses have held entries 0 to 3. Once the oldest miss has
+  // written, a first fold of stripe N takes entry 4 as the miss in entry 2
+  // becomes ready to write behind the one in entry 0. Folds into the entries
+  // that port B writes in the next cycles keep all 17 live, so N's next beat
+  // must wait for a free entry, and the slices must not report an overflow.
+  task automatic burst_refold_full();
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_x = fresh_tag();
+    bit [15:0] tag_w = fresh_tag();
+    bit [15:0] tag_n = fresh_tag();
+    Stripe drain;
+    int waits_before;
+    note("pending_hits: a first fold reopens entry 4 in a full in-flight table beside older writes");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    queue_member(tag_x, 0, 0, 15);
+    queue_member(tag_w, 0, 0, 15);
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    // Send four misses ahead of the burst and seventeen from its start
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain) - 4);
+    for (int k = 0; k < 19; k++) begin
+      queue_beat(open_tags[k % 3], 1, k / 3);
+      if (k == 4) begin
+        queue_beat(tag_x, 1, 0);
+        queue_beat(tag_w, 1, 0);
+      end
+    end
+
+    // Fold into the entries that port B writes, around the first fold of N
+    waits_before = host_waits;
+    queue_beat(tag_x, 2, 0, 3);
+    queue_beat(tag_n, 0, 0);
+    queue_beat(tag_w, 2, 0);
+    queue_beat(tag_x, 3, 0);
+    queue_member(tag_n, 0, 1, 15);
+    wait_host_idle(300, "beats around the reopened entry");
+    if (host_waits == waits_before) fail("host_ready never fell while the reopened entry filled the in-flight table");
+    check_err("first fold into a full in-flight table");
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 7, 15);
+    queue_member(open_tags[1], 1, 6, 15);
+    queue_member(open_tags[2], 1, 6, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    queue_member(tag_x, 1, 1, 15);
+    queue_member(tag_x, 2, 1, 15);
+    queue_member(tag_x, 3, 1, 15);
+    queue_member(tag_w, 1, 1, 15);
+    queue_member(tag_w, 2, 1, 15);
+    queue_member(tag_w, 3, 0, 15);
+    for (int m = 1; m < 4; m++) queue_member(tag_n, m, 0, 15);
+    wait_traffic(7 * 400, "stripes of the reopened entry");
+  endtask
+
+  // Sixteen misses of a parity burst take entries 0 to 15 and are read back
+  // oldest first. Nine later misses take entries 0 to 8 again as they free,
+  // and wait behind the burst's last miss in entry 15. A first fold of
+  // stripe N then takes entry 9 in the cycle before that miss becomes ready
+  // to write, so both are ready together and port B must write entry 15
+  // first and entry 9 only after it.
+  task automatic burst_reopened_entry();
+    bit [15:0] open_tags [3];
+    bit [15:0] tag_n = fresh_tag();
+    Stripe drain;
+    note("pending_hits: a first fold in entry 9 ready beside the burst's last miss in entry 15");
+    for (int s = 0; s < 3; s++) begin
+      open_tags[s] = fresh_tag();
+      queue_member(open_tags[s], 0, 0, 15);
+    end
+    wait_host_idle(400, "stripes before the burst");
+    cycles(20);
+
+    // Send sixteen misses into the burst and nine as the first of them leave
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    wait_cycle(burst_start(drain));
+    for (int k = 0; k < 25; k++) queue_beat(open_tags[k % 3], 1, k / 3, (k == 16) ? 5 : 0);
+    queue_beat(tag_n, 0, 0, 3);
+    queue_member(tag_n, 0, 1, 15);
+    wait_host_idle(300, "beats around the reopened entry");
+
+    // Finish the stripes
+    queue_member(open_tags[0], 1, 9, 15);
+    queue_member(open_tags[1], 1, 8, 15);
+    queue_member(open_tags[2], 1, 8, 15);
+    for (int s = 0; s < 3; s++) begin
+      queue_member(open_tags[s], 2, 0, 15);
+      queue_member(open_tags[s], 3, 0, 15);
+    end
+    for (int m = 1; m < 4; m++) queue_member(tag_n, m, 0, 15);
+    wait_traffic(5 * 400, "stripes of the reopened entry");
+  endtask
+
   task automatic run_pending_hits();
     Plan plans [$];
     Plan plan;
@@ -1361,6 +1467,8 @@ module sba_tb;
     burst_oldest_first();
     burst_age_order();
     burst_full_table();
+    burst_refold_full();
+    burst_reopened_entry();
     final_checks("end of pending_hits");
   endtask
 
@@ -2297,6 +2405,109 @@ module sba_tb;
     host_valid = 1'b0;
   endtask
 
+  // Hold core_clk, and with it the top's shift clock, low while the four
+  // slice clocks pulse together. Start off the generator's half-period ticks
+  // so that no edge of the two meets.
+  task automatic pulse_slices_alone(int count);
+    @(negedge core_clk);
+    core_clock_on = 1'b0;
+    #(period_ns / 4.0);
+    repeat (count) begin
+      shift_clk_s0 = 1'b1;
+      shift_clk_s1 = 1'b1;
+      shift_clk_s2 = 1'b1;
+      shift_clk_s3 = 1'b1;
+      #(period_ns / 2.0);
+      shift_clk_s0 = 1'b0;
+      shift_clk_s1 = 1'b0;
+      shift_clk_s2 = 1'b0;
+      shift_clk_s3 = 1'b0;
+      #(period_ns / 2.0);
+    end
+    core_clock_on = 1'b1;
+  endtask
+
+  // Reset the core domain in test mode, where the reset is not synchronized,
+  // drop what the bench still holds for it and resume
+  task automatic test_mode_core_reset(string where);
+    @(negedge core_clk);
+    assert_core_reset();
+    cpl_queue.delete();
+    cpl_current = null;
+    cpl_valid = 1'b0;
+    drive_checks_on = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    cycles(8);
+    resume(where);
+  endtask
+
+  // While a stripe drains, send twelve writes to one data bank (beat 0 of two
+  // members of six new stripes) and clock the slices alone after six of
+  // them. Each slice then takes the write and the data read held in its
+  // spine register at every pulse, and where both name the bank its write
+  // queue fills. All four slices report the same overflow, so
+  // ERR.SLICE_OVERFLOW must be set and ERR.LOCKSTEP must stay clear.
+  task automatic overflow_round(int bank);
+    Stripe drain;
+    bit [15:0] tags [6];
+    bit [31:0] err;
+    int run_start;
+    int waited = 0;
+    test_mode_core_reset($sformatf("RESUME before the bank %0d round", bank));
+    start_drain(fresh_tag(), drain);
+    if (drain == null) return;
+    for (int s = 0; s < 6; s++) tags[s] = fresh_tag();
+    run_start = host_transfers;
+    for (int m = bank; m < 4; m += 2) begin
+      for (int s = 0; s < 6; s++) queue_beat(tags[s], m, 0);
+    end
+    while (host_transfers - run_start < 4) begin
+      if (waited >= 100) begin
+        fail($sformatf("writes to data bank %0d not taken: %s", bank, state_text()));
+        return;
+      end
+      cycles(1);
+      waited++;
+    end
+
+    // Clock the slices alone; the drive port is not judged until the next reset
+    drive_checks_on = 1'b0;
+    repeat (6) pulse_slices_alone(20);
+    cycles(40);
+    settle();
+    read_reg(REG_ERR, err);
+    note($sformatf("test_mode: ERR %s after the slices were clocked alone on writes to bank %0d", err_names(err[8:0]), bank));
+    if (!err[ERR_SLICE_OVERFLOW]) fail($sformatf("ERR.SLICE_OVERFLOW clear after the slices took writes to bank %0d alone", bank));
+    if (err[ERR_LOCKSTEP]) fail($sformatf("ERR.LOCKSTEP set although the four slices were clocked alike (bank %0d)", bank));
+  endtask
+
+  // In test mode every shift clock follows core_clk, so the block runs as in
+  // functional mode, with the reset synchronizers bypassed. One round fills
+  // a write queue of each data bank.
+  task automatic slices_apart();
+    note("test_mode: shift clocks follow core_clk, slice clocks pulsed alone");
+    shift_clocks_on = 1'b0;
+    #40;
+    apb_presetn = 1'b0;
+    irq_mask_value = 0;
+    shift_follows_core = 1'b1;
+    core_clock_on = 1'b1;
+    cycles(2);
+    apb_presetn = 1'b1;
+    for (int bank = 0; bank < 2; bank++) overflow_round(bank);
+
+    // Stop the clocks low and clear the core domain
+    @(negedge core_clk);
+    assert_core_reset();
+    core_clock_on = 1'b0;
+    shift_follows_core = 1'b0;
+    cpl_queue.delete();
+    cpl_current = null;
+    cpl_valid = 1'b0;
+    drive_checks_on = 1'b1;
+  endtask
+
   task automatic run_test_mode();
     bit [31:0] data;
     bit slverr;
@@ -2382,6 +2593,7 @@ module sba_tb;
     check_err("unknown completion and beat in test mode");
     clear_err(9'h006);
     check_err("errors cleared in test mode");
+    slices_apart();
 
     // Leave test mode through a reset of both domains
     note("test_mode: test_mode low, functional clocks restarted");
@@ -2422,7 +2634,16 @@ module sba_tb;
     fork
       forever begin
         #(period_ns / 2.0);
-        if (core_clock_on || core_clk) core_clk = ~core_clk;
+        if (core_clock_on || core_clk) begin
+          core_clk = ~core_clk;
+          if (shift_follows_core) begin
+            shift_clk_top = core_clk;
+            shift_clk_s0 = core_clk;
+            shift_clk_s1 = core_clk;
+            shift_clk_s2 = core_clk;
+            shift_clk_s3 = core_clk;
+          end
+        end
       end
       begin
         #3.7;
