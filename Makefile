@@ -299,6 +299,7 @@ include flow/sba_top/top.mk
 include tools/own_checks.mk
 include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
+include scripts/own/survivor_proof/proof.mk
 include scripts/handoff.mk
 include scripts/worst_paths.mk
 include scripts/full_decks.mk
@@ -327,7 +328,7 @@ CI_JOBS = 3
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: ci-function ci-slice early-top xcheck inflight-proof
+ci-checks: ci-function ci-slice early-top xcheck inflight-proof survivor-proof
 
 ci-lock:
 	@signoff lock
@@ -350,7 +351,7 @@ early-top: $(TOP_NETLIST)
 # any step failed.
 # The top is named the slice's final views on the command line, because this
 # make chose and exported the stand-ins when it started without them.
-SIGNOFF_STEPS = signoff-slice views-slice signoff-top spef-top own-checks group-paths rate-check
+SIGNOFF_STEPS = signoff-slice views-slice signoff-top spef-top own-checks group-paths rate-check survivor-proof
 .PHONY: signoff
 signoff:
 	@failed=""; \
