@@ -476,11 +476,14 @@ eases a target.
        30 against a bar of 26, the verdict having rested on a set-aside proof
        that finishes within its time limit.
      - Medium
-     - Each survivor gets a test where an output can show it, or the reason
-       why none can, in tests/cases/bench_runs.txt.
-     - Sign-off's mutants check with the top's bench alone, at both levels
-     - Open: 23 of 30 in release 1.1's clean run, where the 16-entry
-       queues drew two more registers that are never reset (signoff/pending)
+     - Each survivor gets a test where an output can show it, or a proof
+       that none can (``make survivor-proof``), in tests/cases/bench_runs.txt.
+     - Sign-off's mutants check with the top's bench alone, at both levels;
+       ``make survivor-proof`` and its bad inputs
+     - Open: 23 of 30 in release 1.1's clean run, 25 of 30 with the later
+       bench at 0542f92. The five survivors change no output (proved), and
+       sign-off leaves them undecided at its CPU limits (signoff/pending,
+       a tool limit)
    * - R1-7
      - The in-flight proof applied one reset to the top's copy of the table
        and to the slice's, while the block releases them through separate

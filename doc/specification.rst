@@ -1139,12 +1139,13 @@ or by the runs named with them.
   the slice by 11.5% and the top by 9.1%, because the 16-entry write queues
   need the larger slice (sections Slice outline and Top outline). Sign-off
   lists both goals as pending.
-* The top's mutant check catches 23 of 30 with the top's bench against a bar
-  of 26 (release 1.1's clean run). Four survivors are registers that are
-  never reset but always loaded before use, which no output shows; the top's
-  copy of the in-flight table at entry 4, the lockstep compare of slice 1's
-  error bit and entry 4's release mask for a member with no beat have no test
-  yet (``tests/cases/bench_runs.txt``).
+* The top's mutant check catches 25 of 30 with the top's bench against a bar
+  of 26 (three runs at commit 0542f92). The five survivors are four
+  registers that are never reset but always loaded before use and stripe
+  entry 4's release mask for a member with no beat. ``make survivor-proof``
+  proves that none of them changes what the ports show, which sign-off
+  cannot decide for a design of this size within its CPU limits
+  (``tests/cases/bench_runs.txt``).
 * The top synthesizes to 30,254 cells against its limit of 32,000, which
   leaves 5.5% (section Top size). The slice keeps a wide margin (16,559
   against 28,000).
