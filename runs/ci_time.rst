@@ -73,3 +73,13 @@ stopped after the lock with exit code 2.
 
 An idle machine was not available, so neither figure is the time on a machine
 that CI has to itself.
+
+Later runs
+----------
+
+The write queues of 16 entries and the longer top bench lengthened the
+function checks, and the mutant survivor proofs joined CI at commit 1925519.
+A clean clone of 1925519, run with an empty home while the two levels'
+sign-off ran beside it, took 19 min 0 s (``ci: ended after 19 min 0 s``),
+again bound by the top's function checks (mutant check 1,001 s). The top's
+mutants end open (25 of 30, the pending row), everything else passes.

@@ -91,6 +91,17 @@ every task at 16 entries to about 10 s.
 Result
 ------
 
+The ordinary sign-off runs at commit 1925519, on the release 1.1 layouts in
+the build folder of the first 1.1 build, with the new bench and the pending
+row as a tool limit::
+
+    SIGNOFF OPEN sba_slice (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN sba_top (not signed off): 28 passed; open: mutants, levels, goals; not applicable: frozen, rebuilt, faults
+
+The top's levels check is open because the slice's report is OPEN on its
+die-area goal. Setup and hold slack, power and every other figure equal the
+release runs' (top +0.18863 ns setup, +0.038123 ns hold, 171.85 mW).
+
 The top stays at 25 of 30 against 26, and no bench can raise it, since no
 port shows any of the five survivors. ``signoff/pending`` lists the item as a
 tool limit, with ``make survivor-proof`` standing in.
