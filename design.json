@@ -4,6 +4,7 @@
     "rtl/apb_regs.v",
     "rtl/bist_collar.v",
     "rtl/clock_gate.v",
+    "rtl/clock_gate_low.v",
     "rtl/clock_mux.v",
     "rtl/clock_reset.v",
     "rtl/core_ctrl.v",
@@ -27,7 +28,8 @@
     "rtl/stripe_table.v",
     "rtl/sync_2ff.v",
     "rtl/write_path.v",
-    "rtl/write_queue.v"
+    "rtl/write_queue.v",
+    "rtl/storage_latch.v"
   ],
   "inc": [
     "rtl"

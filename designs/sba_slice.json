@@ -4,6 +4,7 @@
     "rtl/sba_slice.v",
     "rtl/write_path.v",
     "rtl/write_queue.v",
+    "rtl/storage_latch.v",
     "rtl/parity_engine.v",
     "rtl/inflight_entry.v",
     "rtl/inflight_table.v",
@@ -12,6 +13,7 @@
     "rtl/sram_sp_512x64.v",
     "rtl/sram_tp_256x32.v",
     "rtl/clock_gate.v",
+    "rtl/clock_gate_low.v",
     "rtl/reset_sync.v"
   ],
   "inc": [

@@ -225,6 +225,21 @@ command is in the slice command register), for each bank b:
 * ``occupancy_b`` next = ``occupancy_b + enqueue_b - dequeue_b``. A write in
   the cycle it is enqueued is never dequeued in that cycle.
 
+The queue's slots are latches (``sg13g2_dlhrq_1``), not flops. The command
+register holds a write only for its bank-stage cycle, so ``write_path`` copies
+every command into ``stored_addr`` and ``stored_lane`` at the end of that
+cycle, and the queue notes the accepted write's slot in ``write_slot``. In the
+low phase of the next cycle the slot's clock gate (``clock_gate_low``, an
+inverted clock into ``sg13g2_lgcp_1``) opens the slot's latches, and they
+close at the following rising edge. A slot therefore never opens at an edge
+where the bank samples it, which matters for a write into a full queue: it
+takes the slot that the bank reads in the accepting cycle. A write into an
+empty queue can leave in the next cycle, through the open latch, which leaves
+the path from the latch to the bank's pins half a cycle. The slots are reset
+with the queue and are not on the scan chains, so their gates have no test
+enable. In shift, a slot opens only where the shifted ``write_pending`` and
+``write_slot`` select it.
+
 The top applies the same equations in stage 0 to the commands it issues, so
 its count equals the slice's count a fixed number of cycles later. It issues a
 write to bank b only if ``occupancy_b < 16`` or ``dequeue_b``. It also counts

@@ -27,7 +27,10 @@ module write_path (
 
     reg         command_bank;
     reg  [8:0]  command_addr;
+    reg  [8:0]  stored_addr;
+    reg  [63:0] stored_lane;
     wire        lane_clk;
+    wire        store_clk;
     wire [1:0]  enqueue;
     wire [1:0]  dequeue;
     wire [1:0]  overflow;
@@ -66,6 +69,24 @@ module write_path (
             command_lane <= wr_lane;
     end
 
+    // Hold each command one more cycle, while the queue latches take it
+    clock_gate u_store_gate (
+        .clk        (clk),
+        .enable     (command_valid),
+        .test_enable(scan_en),
+        .gated_clk  (store_clk)
+    );
+
+    always @(posedge store_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stored_addr <= 9'd0;
+            stored_lane <= 64'd0;
+        end else begin
+            stored_addr <= command_addr;
+            stored_lane <= command_lane;
+        end
+    end
+
     // Queue the write for its bank
     assign enqueue[0] = command_valid & ~command_bank;
     assign enqueue[1] = command_valid & command_bank;
@@ -73,10 +94,9 @@ module write_path (
     write_queue u_queue0 (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_en     (scan_en),
         .enqueue     (enqueue[0]),
-        .enqueue_addr(command_addr),
-        .enqueue_data(command_lane),
+        .stored_addr (stored_addr),
+        .stored_data (stored_lane),
         .bank_busy   (read_bank[0]),
         .dequeue     (dequeue[0]),
         .head_addr   (head0_addr),
@@ -87,10 +107,9 @@ module write_path (
     write_queue u_queue1 (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_en     (scan_en),
         .enqueue     (enqueue[1]),
-        .enqueue_addr(command_addr),
-        .enqueue_data(command_lane),
+        .stored_addr (stored_addr),
+        .stored_data (stored_lane),
         .bank_busy   (read_bank[1]),
         .dequeue     (dequeue[1]),
         .head_addr   (head1_addr),

@@ -7,10 +7,9 @@ module write_queue #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
     input  wire        enqueue,
-    input  wire [8:0]  enqueue_addr,
-    input  wire [63:0] enqueue_data,
+    input  wire [8:0]  stored_addr,
+    input  wire [63:0] stored_data,
     input  wire        bank_busy,
     output wire        dequeue,
     output wire [8:0]  head_addr,
@@ -24,6 +23,8 @@ module write_queue #(
 
     reg  [POINTER_BITS-1:0] head;
     reg  [COUNT_BITS-1:0]   occupancy;
+    reg                     write_pending;
+    reg  [POINTER_BITS-1:0] write_slot;
     wire [POINTER_BITS-1:0] tail;
     wire                    full;
     wire                    accept;
@@ -41,32 +42,44 @@ module write_queue #(
     // Wrap the tail by truncation, so the depth must be a power of two
     assign tail = head + occupancy[POINTER_BITS-1:0];
 
-    // Queue slots
+    // Note the slot of each accepted write for the next cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+            write_slot <= {POINTER_BITS{1'b0}};
+        end else begin
+            write_pending <= accept;
+            write_slot <= tail;
+        end
+    end
+
+    // Store each write in the low phase of the cycle after its acceptance
+    // The slots are latches, and write_path holds the write steady through
+    // that cycle. A write into a full queue takes the slot that the bank reads
+    // in the accepting cycle, so the slot must not open before that edge.
     genvar s;
     generate
         for (s = 0; s < DEPTH; s = s + 1) begin : slot
             localparam [POINTER_BITS-1:0] INDEX = s;
 
             wire        slot_clk;
-            reg  [8:0]  addr;
-            reg  [63:0] data;
+            wire [8:0]  addr;
+            wire [63:0] data;
 
-            clock_gate u_slot_gate (
-                .clk        (clk),
-                .enable     (accept & (tail == INDEX)),
-                .test_enable(scan_en),
-                .gated_clk  (slot_clk)
+            clock_gate_low u_slot_gate (
+                .clk      (clk),
+                .enable   (write_pending & (write_slot == INDEX)),
+                .gated_clk(slot_clk)
             );
 
-            always @(posedge slot_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    addr <= 9'd0;
-                    data <= 64'd0;
-                end else begin
-                    addr <= enqueue_addr;
-                    data <= enqueue_data;
-                end
-            end
+            storage_latch #(
+                .WIDTH(73)
+            ) u_store (
+                .gate (slot_clk),
+                .rst_n(rst_n),
+                .data ({stored_addr, stored_data}),
+                .q    ({addr, data})
+            );
 
             assign slot_addr[s*9 +: 9] = addr;
             assign slot_data[s*64 +: 64] = data;

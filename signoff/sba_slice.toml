@@ -75,6 +75,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched after placement"
 
+# Write queue slots
+[[allow]]
+what = "latch"
+names = ["u_write_path.u_queue0.slot*", "u_write_path.u_queue1.slot*"]
+reason = "each write queue stores its 16 slots in latches, written in the low phase of the cycle after the write is accepted"
+
 # Core reset
 [[crossing]]
 scheme = "reset"

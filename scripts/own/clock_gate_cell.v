@@ -19,3 +19,20 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
     assign GCLK = CLK & enable;
 
 endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+    output GCLK;
+    input GATE;
+    input CLK;
+
+    reg enable;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable = GATE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule

@@ -203,6 +203,12 @@ module path_pair #(
             assert (bank1_write_data_a == bank1_write_data_b);
     end
 
+    // Note the first clock edge, which loads the slot gates' enable latches
+    reg clocked = 1'b0;
+
+    always @(posedge clk)
+        clocked <= 1'b1;
+
     // Relate the copies' registers, so that the claims are inductive
     // Every register agrees but command_addr, which agrees with a command.
     genvar s;
@@ -213,6 +219,10 @@ module path_pair #(
                        {u_b.u_queue0.slot[s].addr, u_b.u_queue0.slot[s].data})
                 `LEMMA({u_a.u_queue1.slot[s].addr, u_a.u_queue1.slot[s].data} ==
                        {u_b.u_queue1.slot[s].addr, u_b.u_queue1.slot[s].data})
+                if (clocked) begin
+                    `LEMMA(u_a.u_queue0.slot[s].u_slot_gate.u_cell.enable == u_b.u_queue0.slot[s].u_slot_gate.u_cell.enable)
+                    `LEMMA(u_a.u_queue1.slot[s].u_slot_gate.u_cell.enable == u_b.u_queue1.slot[s].u_slot_gate.u_cell.enable)
+                end
             end
         end
     endgenerate
@@ -222,6 +232,9 @@ module path_pair #(
         `LEMMA({u_a.u_queue0.head, u_a.u_queue0.occupancy} == {u_b.u_queue0.head, u_b.u_queue0.occupancy})
         `LEMMA({u_a.u_queue1.head, u_a.u_queue1.occupancy} == {u_b.u_queue1.head, u_b.u_queue1.occupancy})
         `LEMMA(u_a.u_queue0.occupancy <= 16 && u_a.u_queue1.occupancy <= 16)
+        `LEMMA({u_a.stored_addr, u_a.stored_lane} == {u_b.stored_addr, u_b.stored_lane})
+        `LEMMA({u_a.u_queue0.write_pending, u_a.u_queue0.write_slot} == {u_b.u_queue0.write_pending, u_b.u_queue0.write_slot})
+        `LEMMA({u_a.u_queue1.write_pending, u_a.u_queue1.write_slot} == {u_b.u_queue1.write_pending, u_b.u_queue1.write_slot})
         if (u_a.command_valid)
             `LEMMA(u_a.command_addr == u_b.command_addr)
     end
@@ -256,11 +269,11 @@ module queue_pair #(
     localparam STIMULUS_BITS = 75;
 
     wire        enqueue;
-    wire [8:0]  enqueue_addr;
-    wire [63:0] enqueue_data;
+    wire [8:0]  stored_addr;
+    wire [63:0] stored_data;
     wire        bank_busy;
 
-    assign {enqueue, enqueue_addr, enqueue_data, bank_busy} =
+    assign {enqueue, stored_addr, stored_data, bank_busy} =
         stimulus[STIMULUS_BITS-1:0];
 
     wire        dequeue_a, dequeue_b;
@@ -269,19 +282,20 @@ module queue_pair #(
     wire        overflow_a, overflow_b;
 
     write_queue u_a (
-        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .enqueue(enqueue), .enqueue_addr(enqueue_addr),
-        .enqueue_data(enqueue_data), .bank_busy(bank_busy), .dequeue(dequeue_a), .head_addr(head_addr_a),
+        .clk(clk), .rst_n(rst_n), .enqueue(enqueue), .stored_addr(stored_addr),
+        .stored_data(stored_data), .bank_busy(bank_busy), .dequeue(dequeue_a), .head_addr(head_addr_a),
         .head_data(head_data_a), .overflow(overflow_a)
     );
 
     write_queue u_b (
-        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .enqueue(enqueue), .enqueue_addr(enqueue_addr),
-        .enqueue_data(enqueue_data), .bank_busy(bank_busy), .dequeue(dequeue_b), .head_addr(head_addr_b),
+        .clk(clk), .rst_n(rst_n), .enqueue(enqueue), .stored_addr(stored_addr),
+        .stored_data(stored_data), .bank_busy(bank_busy), .dequeue(dequeue_b), .head_addr(head_addr_b),
         .head_data(head_data_b), .overflow(overflow_b)
     );
 
     // Take one reset, with copy b's head at OFFSET from copy a's after it
     wire [3:0] head_offset = u_b.head - u_a.head;
+    wire [3:0] turned_slot = u_a.write_slot + OFFSET;
     reg        released = 1'b0;
 
     always @(posedge clk) begin
@@ -302,6 +316,12 @@ module queue_pair #(
         assert ({head_addr_a, head_data_a} == {head_addr_b, head_data_b});
     end
 
+    // Note the first clock edge, which loads the slot gates' enable latches
+    reg clocked = 1'b0;
+
+    always @(posedge clk)
+        clocked <= 1'b1;
+
     // Relate each slot of copy a to the slot of copy b as far from its head
     genvar s;
     generate
@@ -311,6 +331,8 @@ module queue_pair #(
             always @* begin
                 if (rst_n)
                     `LEMMA({u_a.slot[s].addr, u_a.slot[s].data} == {u_b.slot[TURNED].addr, u_b.slot[TURNED].data})
+                if (clocked)
+                    `LEMMA(u_a.slot[s].u_slot_gate.u_cell.enable == u_b.slot[TURNED].u_slot_gate.u_cell.enable)
             end
         end
     endgenerate
@@ -318,6 +340,9 @@ module queue_pair #(
     always @* begin
         `LEMMA(u_a.occupancy == u_b.occupancy)
         `LEMMA(u_a.occupancy <= 16)
+        `LEMMA(u_a.write_pending == u_b.write_pending)
+        if (u_a.write_pending)
+            `LEMMA(u_b.write_slot == turned_slot)
     end
 
     // Reach writes from the turned slots

@@ -14,3 +14,6 @@ lint_off -rule PINCONNECTEMPTY -file "*/sram_tp_256x32.v" -match "*'B_DOUT'*"
 lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'any_match'*"
 lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'live'*"
 lint_off -rule PINCONNECTEMPTY -file "*/parity_engine.v" -match "*'waiting'*"
+
+// The latch cell model clears on reset, which Verilator does not take for a latch
+lint_off -rule NOLATCH -file "*/latch_cells.sv"

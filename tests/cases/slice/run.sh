@@ -23,7 +23,8 @@ $sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 rtl_files=""
 for module in sba_slice parity_engine inflight_entry write_path write_queue read_path \
-        inflight_table bist_collar sram_sp_512x64 sram_tp_256x32 reset_sync clock_gate; do
+        inflight_table bist_collar sram_sp_512x64 sram_tp_256x32 reset_sync clock_gate \
+        clock_gate_low storage_latch; do
     rtl_files="$rtl_files $rtl_dir/$module.v"
 done
 
@@ -39,7 +40,7 @@ for step in $steps; do
     lint)
         echo "lint: Verilator -Wall"
         library_args=""
-        for file in $sram_models "$bench_dir/clock_gate_cell.sv"; do
+        for file in $sram_models "$bench_dir/clock_gate_cell.sv" "$bench_dir/latch_cells.sv"; do
             library_args="$library_args -v $file"
         done
         for entries in 16 8 24; do
@@ -84,7 +85,7 @@ for step in $steps; do
         rm -rf "$out/obj_$step"
         if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $parameters \
                 -I"$rtl_dir" --top-module tb_sba_slice -Mdir "$out/obj_$step" \
-                "$bench_dir/tb_sba_slice.sv" "$bench_dir/clock_gate_cell.sv" $rtl_files $sram_models \
+                "$bench_dir/tb_sba_slice.sv" "$bench_dir/clock_gate_cell.sv" "$bench_dir/latch_cells.sv" $rtl_files $sram_models \
                 > "$out/build_$step.log" 2>&1; then
             tail -20 "$out/build_$step.log"
             echo "$step: build FAILED"
