@@ -83,8 +83,9 @@ set_false_path -hold -from [get_ports scan_in_slice*] -to [get_clocks {shift_clk
 # slice 3's later clock, and scan_in_slice[2] missed hold by 0.002 ns there.
 # A margin of 0.15 ns did not fit in the 3 ns that the layout gives them for
 # setup, slice 0's window in shift (-0.163 ns to slice 3 after detailed
-# routing), so they keep 0.05 ns.
-set_input_delay {*}$broadcast -add_delay -min -0.05 [get_ports scan_in_slice*]
+# routing). At 0.05 ns, scan_in_slice[3] missed hold by 0.014 ns at slice 3
+# on the layout with the smaller slice, so they keep 0.08 ns.
+set_input_delay {*}$broadcast -add_delay -min -0.08 [get_ports scan_in_slice*]
 
 # Bound the crossings and resets
 source [file join [file dirname [info script]] sba_top_crossings.sdc]

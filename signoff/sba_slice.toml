@@ -117,13 +117,12 @@ workload = "test=workload,seed=1"
 [decks]
 extra_rules = false
 
-# Outline at 53% utilization, derived again by make outline from the RTL
-# with 16-entry write queues (specification, Slice outline)
+# Outline frozen with release 1.0's RTL (specification, Slice outline)
 [[goal]]
 figure = "die_width_um"
-min = 1275.35
-max = 1275.37
+min = 1207.19
+max = 1207.21
 [[goal]]
 figure = "die_height_um"
-min = 1432.61
-max = 1432.63
+min = 1357.01
+max = 1357.03

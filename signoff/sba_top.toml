@@ -115,8 +115,8 @@ reason = "each word is held from its request until the acknowledge returns, and 
 # seed included.
 [power]
 workload = "test=workload,seed=1"
-sources.VDD = [["TopMetal2", 511.28, 1820.95], ["TopMetal2", 1566.64, 1820.95], ["TopMetal2", 2586.64, 1820.95], ["TopMetal2", 3642.00, 1820.95], ["TopMetal2", 4697.36, 1820.95]]
-sources.VSS = [["TopMetal2", 661.28, 1820.95], ["TopMetal2", 1716.64, 1820.95], ["TopMetal2", 2712.00, 1820.95], ["TopMetal2", 3792.00, 1820.95], ["TopMetal2", 4847.36, 1820.95]]
+sources.VDD = [["TopMetal2", 507.44, 1760.47], ["TopMetal2", 1494.64, 1760.47], ["TopMetal2", 2454.64, 1760.47], ["TopMetal2", 3501.84, 1760.47], ["TopMetal2", 4489.04, 1760.47]]
+sources.VSS = [["TopMetal2", 597.44, 1760.47], ["TopMetal2", 1584.64, 1760.47], ["TopMetal2", 2631.84, 1760.47], ["TopMetal2", 3591.84, 1760.47], ["TopMetal2", 4579.04, 1760.47]]
 
 # Kit decks
 # The extra rules take over an hour on a die of this size and run on one core;
@@ -124,13 +124,13 @@ sources.VSS = [["TopMetal2", 661.28, 1820.95], ["TopMetal2", 1716.64, 1820.95], 
 [decks]
 extra_rules = false
 
-# Outline around four slices, derived again by make outline from the RTL
-# with 16-entry write queues (specification, Top outline)
+# Outline around four slices, frozen with release 1.0's RTL
+# (specification, Top outline)
 [[goal]]
 figure = "die_width_um"
-min = 5241.59
-max = 5241.61
+min = 4968.95
+max = 4968.97
 [[goal]]
 figure = "die_height_um"
-min = 1823.63
-max = 1823.65
+min = 1763.15
+max = 1763.17

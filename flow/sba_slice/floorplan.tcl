@@ -54,6 +54,15 @@ set core_width [expr {$site_width * round(sqrt($core_area / $height_to_width) / 
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
+set derived_die [list $die_width $die_height]
+
+# Take the frozen die, and report the utilization that the estimate gives in it
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $die_margin_x}]
+    set core_height [expr {$die_height - 2 * $die_margin_y}]
+}
+set expected_utilization [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]
 
 set outline [open $report_dir/outline.txt w]
 foreach channel [list stdout $outline] {
@@ -63,7 +72,9 @@ foreach channel [list stdout $outline] {
     puts $channel "outline: cells after growth        [format %10.0f $grown_area] um2"
     puts $channel "outline: macros                    [format %10.0f $macro_area] um2"
     puts $channel "outline: core at [format %.0f [expr {100 * $target_utilization}]]% utilization    [format %10.0f $core_area] um2"
+    puts $channel "outline: derived die [format %.2f [lindex $derived_die 0]] x [format %.2f [lindex $derived_die 1]] um"
     puts $channel "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+    puts $channel "outline: expected utilization      [format %10.1f [expr {100 * $expected_utilization}]]%"
 }
 close $outline
 

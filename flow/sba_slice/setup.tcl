@@ -17,13 +17,18 @@ file mkdir $report_dir
 
 # Outline
 # A placed slice must leave room for the tree and repair under the target,
-# and may sit at most six points below it, or the core is padded.
+# and may sit at most six points below it, or the core is padded. The die is
+# the one frozen with the RTL in release 1.0. The floorplan still derives an
+# outline from the netlist and reports the utilization expected in the frozen
+# die. The core keeps two sites and one row from the die's edge, where a
+# wider margin held no wire or cell.
 set target_utilization 0.53
 set tree_and_repair_growth 0.18
 set placed_utilization_floor 0.47
 set height_to_width 1.12
-set die_margin_x 4.80
-set die_margin_y 7.56
+set die_margin_x 0.96
+set die_margin_y 3.78
+set frozen_die {1207.20 1357.02}
 
 # Tracks, on the cells' grid
 set track_pitch_x 0.48
@@ -33,11 +38,14 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Macro column
 # About 500 nets leave the data channel, half of them for the south band
 # around the lower data bank, against about 22 tracks in each 7.2 um of
-# channel height. The channel is 170 um tall, and a corridor of 48 um west of
-# the column gives the west half of the channel a way south of its own.
+# channel height. The channel is 190 um tall, 20 um more than in a larger
+# die, where the logic column is wider, and a corridor of 48 um west of the
+# column gives the west half of the channel a way south of its own. A
+# corridor of 36 um or a channel of 210 um left four to eight times as many
+# gcell edges over at the channel's east mouth.
 set macro_halo_x 12.0
 set macro_halo_y 10.0
-set data_channel 170.0
+set data_channel 190.0
 set parity_channel 60.0
 set pair_gap 20.0
 set west_corridor 48.0
@@ -106,16 +114,17 @@ set max_fanout 8
 set clock_limits {flop_skew 0.5 skew 0.7 macro_lead 0.3}
 
 # Routing
-# Metal2 and Metal3 keep 40% and 30% of their global capacity for pin
-# access, the upper layers 15%. At 65% and 50% about 50 gcell edges at the
-# data channel's mouth stayed over the adjusted capacity. Detailed routing
-# starts only from a global route that meets setup within the slack floor
-# and leaves at most 20 gcell edges over the adjusted capacity. The router
-# stops its rounds with a few such edges where free tracks remain (15 at the
-# data channel's east mouth with the 17-entry table, one or two tracks over,
+# Metal2 and Metal3 keep 35% and 25% of their global capacity for pin
+# access, the upper layers 10%. At 40% and 30% with 15% above, the slice in
+# its frozen die left 35 gcell edges over at the data channel's east mouth,
+# at 30% and 20% 39, and at 65% and 50% about 50 in a larger die. Detailed
+# routing starts only from a global route that meets setup within the slack
+# floor and leaves at most 20 gcell edges over the adjusted capacity. The
+# router stops its rounds with a few such edges where free tracks remain (20
+# at the data channel's east mouth with the latch queues, one track over,
 # which detailed routing finished without a violation), while a fault of the
 # floorplan showed as 50 to 900.
-set route_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_slack_floor -0.05

@@ -55,6 +55,22 @@ set north_margin [expr {$slice_bus_gap + 2 * $bus_width + $bus_gap + $tap_band}]
 set die_height [expr {$spine_height + $slice_height + $north_margin}]
 set die_height [expr {$track_pitch_y * ceil($die_height / $track_pitch_y)}]
 set north_margin [expr {$die_height - $spine_height - $slice_height}]
+set derived_die [list $die_width $die_height]
+
+# Take the frozen die, whose height leaves the spine the rows under the
+# slices and the north margin
+if {[llength $frozen_die] == 2} {
+    if {abs([lindex $frozen_die 0] - $die_width) > 0.005} {
+        utl::error FLW 65 "the slices and channels need a die [format %.2f $die_width] um wide, the frozen die is [lindex $frozen_die 0] um"
+    }
+    set die_height [lindex $frozen_die 1]
+    set north_margin [expr {$slice_bus_gap + 2 * $bus_width + $bus_gap + $tap_band}]
+    set spine_height [expr {$track_pitch_y * floor(($die_height - $slice_height - $north_margin) / $track_pitch_y)}]
+    set spine_rows [expr {int(floor(($spine_height - $slice_spine_gap - $core_bottom) / $row_height))}]
+    set rows_top [expr {$core_bottom + $spine_rows * $row_height}]
+    set north_margin [expr {$die_height - $spine_height - $slice_height}]
+}
+set expected_spine_utilization [expr {$grown_area / ($die_width * $spine_rows * $row_height)}]
 
 set outline [open $report_dir/outline.txt w]
 foreach channel [list stdout $outline] {
@@ -67,7 +83,9 @@ foreach channel [list stdout $outline] {
     puts $channel "outline: spine at [format %.0f [expr {100 * $spine_utilization}]]% = $core_bottom + $spine_rows rows of $row_height um + $slice_spine_gap to the slices, to the track grid: [format %.2f $spine_height] um"
     puts $channel "outline: north margin = $slice_bus_gap + 2 x $bus_width buses + $bus_gap + $tap_band tap band, to the track grid: [format %.2f $north_margin] um"
     puts $channel "outline: height = [format %.2f $spine_height] spine + [format %.2f $slice_height] slice + [format %.2f $north_margin] north = [format %.2f $die_height] um"
+    puts $channel "outline: derived die [format %.2f [lindex $derived_die 0]] x [format %.2f [lindex $derived_die 1]] um"
     puts $channel "outline: die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.2f [expr {$die_width / $die_height}]]:1, [format %.3f [expr {$die_width * $die_height * 1e-6}]] mm2"
+    puts $channel "outline: $spine_rows spine rows, expected spine utilization [format %.1f [expr {100 * $expected_spine_utilization}]]%"
 }
 close $outline
 

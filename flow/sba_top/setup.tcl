@@ -28,6 +28,10 @@ set slice_spine_gap 2.52
 set spine_utilization 0.55
 set tree_and_repair_growth 0.18
 
+# The die frozen with release 1.0's RTL. Its height leaves the spine 91 rows,
+# one fewer than the top's cells ask for at 55%.
+set frozen_die {4968.96 1763.16}
+
 # North margin, south to north: gap over the slices, VDD bus, gap, VSS bus, tap band
 set bus_width 16.0
 set bus_gap 6.0
@@ -144,9 +148,11 @@ set antenna_margin 30
 set route_slack_floor -0.05
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # Flat timing of the final netlists read the top's own paths up to 0.15 ns
-# slower than sign-off did on the same parasitics, so setup is repaired to
-# that much more than sign-off needs.
-set route_setup_margin 0.25
+# slower than sign-off did on the same parasitics, and sign-off read a long
+# spine net driven by small cells 0.26 ns slower than the layout's extraction
+# (u_spine0.fold_pslot[1] to u_lockstep_check.mismatch, -0.034 ns at 0.25).
+# Setup is therefore repaired to 0.35 ns more than sign-off needs.
+set route_setup_margin 0.35
 
 # Sign-off reads wire capacitance 12% above nominal at the slow corner, and a
 # port buffer on drv_stripe[15] drove 303.5 fF there against its 300 fF
