@@ -74,6 +74,23 @@ proc group_summaries {mode clock corner pins} {
     return $summaries
 }
 
+# Return {pin {early late}} of the falling clock edge at each latch gate that
+# it opens, counted from that edge
+proc latch_gate_arrivals {clock corner pins} {
+    set fall [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 1]]
+    set head "($clock v) r "
+    set found {}
+    foreach pin $pins {
+        sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            utl::error FLW 75 "no opening arrival of $clock at [get_full_name $pin] at the $corner corner"
+        }
+        dict set found [get_full_name $pin] [list [expr {$early - $fall}] [expr {$late - $fall}]]
+    }
+    return $found
+}
+
 # Functional mode: insertion to the far slice's SRAMs, group skew and means
 link_block
 load_mode func
@@ -96,9 +113,30 @@ foreach corner $corner_names {
     # would add about 0.37 ns at 3.7 ns of insertion, which timing counts
     # already, so that figure is printed beside it and judged only in the
     # stagger gaps.
+
+    # Count the write queues' slot latches in their group's skew, from the
+    # falling edge that opens them
+    set latch_arrivals [latch_gate_arrivals core_clk $corner [all_registers -clock [get_clocks core_clk] -level_sensitive -clock_pins]]
     set means {}
     dict for {group summary} $summaries {
         set mean [dict get $flop_summaries $group mean]
+        set latches [dict filter $latch_arrivals script {pin times} {expr {[group_of [get_pins $pin]] eq $group}}]
+        if {[dict size $latches] > 0} {
+            set members {}
+            foreach pin [concat $flops $macros] {
+                if {[group_of $pin] eq $group} {
+                    lappend members $pin
+                }
+            }
+            set rise [sta::time_sta_ui [lindex [[get_clocks core_clk] waveform] 0]]
+            set edge_arrivals [dict create]
+            dict for {pin times} [clock_pin_arrivals core_clk $corner $members] {
+                dict set edge_arrivals $pin [lmap time $times {expr {$time - $rise}}]
+            }
+            set summary [arrival_summary [dict merge $edge_arrivals $latches]]
+            puts [format "clock: func %s core_clk %-8s %d latch gates, opening %.3f to %.3f ns after the falling edge" $corner $group \
+                [dict size $latches] [dict get [arrival_summary $latches] earliest] [dict get [arrival_summary $latches] latest]]
+        }
         puts [format "clock: func %s core_clk %-8s flop mean %.3f skew %.3f ns (%.3f with derates)" $corner $group $mean \
             [dict get $summary spread] [dict get $summary skew]]
         if {[dict get $summary spread] > $max_group_skew} {
