@@ -20,7 +20,8 @@ PROOFS = {
     "drain": "rtl/drain_sched.v queue never reset: every drain output but the head agrees, "
              "and the head only selects stripe table entries",
     "command_addr": "rtl/write_path.v command_addr never reset: commands, bank enables and the "
-                    "overflow flag agree, and each bank's address and data agree whenever it takes them",
+                    "overflow flag agree, both write queues take the same inputs, and each bank's "
+                    "address and data agree whenever it takes them, for any queue",
     "mbist": "rtl/mbist_ctrl.v address never reset: the test status, fail flags, enables and data "
              "agree, and each memory's test address agrees whenever it is read or written",
     "release": "rtl/stripe_entry.v release of member 0 forced on: every pending release names "
@@ -34,7 +35,7 @@ PROOFS.update({
 REACH = {
     "drain_reach": "the heads differ, also as a stripe starts to drain",
     "queue_reach": "writes leave from heads 5 slots apart",
-    "command_reach": "an idle command address differs",
+    "command_reach": "an idle command address differs, and each queue takes a new stored address",
     "mbist_reach": "an idle test address differs, and a test runs after it",
     "release_reach": "a release names no slot of member 0",
 }

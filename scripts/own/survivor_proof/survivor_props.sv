@@ -127,7 +127,9 @@ endmodule
 
 // Write path, command_addr never reset
 // A bank takes its address only while it is read or written, and its write
-// data only while it is written.
+// data only while it is written. The queues are free here (queue_stub.sv),
+// with copy b's outputs tied to copy a's, and the claims include that both
+// copies give their queues the same inputs in every cycle.
 module path_pair #(
     parameter LEMMAS = 1
 ) (
@@ -183,6 +185,19 @@ module path_pair #(
         .bank1_write_data(bank1_write_data_b), .queue_overflow(queue_overflow_b)
     );
 
+    // Let copy b's queues answer as copy a's do
+    always @* begin
+        assume ({u_b.dequeue, u_b.overflow, u_b.head0_addr, u_b.head1_addr} ==
+                {u_a.dequeue, u_a.overflow, u_a.head0_addr, u_a.head1_addr});
+        assume ({bank0_write_data_b, bank1_write_data_b} == {bank0_write_data_a, bank1_write_data_a});
+    end
+
+    // The queues take the same inputs in every cycle
+    always @* begin
+        assert ({u_a.enqueue, u_a.stored_addr, u_a.stored_lane} ==
+                {u_b.enqueue, u_b.stored_addr, u_b.stored_lane});
+    end
+
     // Commands, enables and the overflow flag agree in every cycle
     always @* begin
         assert ({command_valid_a, command_paddr_a, command_first_a, command_lane_a} ==
@@ -211,30 +226,9 @@ module path_pair #(
 
     // Relate the copies' registers, so that the claims are inductive
     // Every register agrees but command_addr, which agrees with a command.
-    genvar s;
-    generate
-        for (s = 0; s < 16; s = s + 1) begin : slot
-            always @* begin
-                `LEMMA({u_a.u_queue0.slot[s].addr, u_a.u_queue0.slot[s].data} ==
-                       {u_b.u_queue0.slot[s].addr, u_b.u_queue0.slot[s].data})
-                `LEMMA({u_a.u_queue1.slot[s].addr, u_a.u_queue1.slot[s].data} ==
-                       {u_b.u_queue1.slot[s].addr, u_b.u_queue1.slot[s].data})
-                if (clocked) begin
-                    `LEMMA(u_a.u_queue0.slot[s].u_slot_gate.u_cell.enable == u_b.u_queue0.slot[s].u_slot_gate.u_cell.enable)
-                    `LEMMA(u_a.u_queue1.slot[s].u_slot_gate.u_cell.enable == u_b.u_queue1.slot[s].u_slot_gate.u_cell.enable)
-                end
-            end
-        end
-    endgenerate
-
     always @* begin
         `LEMMA({u_a.command_bank, u_a.queue_overflow} == {u_b.command_bank, u_b.queue_overflow})
-        `LEMMA({u_a.u_queue0.head, u_a.u_queue0.occupancy} == {u_b.u_queue0.head, u_b.u_queue0.occupancy})
-        `LEMMA({u_a.u_queue1.head, u_a.u_queue1.occupancy} == {u_b.u_queue1.head, u_b.u_queue1.occupancy})
-        `LEMMA(u_a.u_queue0.occupancy <= 16 && u_a.u_queue1.occupancy <= 16)
         `LEMMA({u_a.stored_addr, u_a.stored_lane} == {u_b.stored_addr, u_b.stored_lane})
-        `LEMMA({u_a.u_queue0.write_pending, u_a.u_queue0.write_slot} == {u_b.u_queue0.write_pending, u_b.u_queue0.write_slot})
-        `LEMMA({u_a.u_queue1.write_pending, u_a.u_queue1.write_slot} == {u_b.u_queue1.write_pending, u_b.u_queue1.write_slot})
         if (u_a.command_valid)
             `LEMMA(u_a.command_addr == u_b.command_addr)
     end
@@ -242,7 +236,8 @@ module path_pair #(
     // Reach an idle command address that differs, and writes on both banks
     always @* begin
         cover (rst_n && !u_a.command_valid && u_a.command_addr != u_b.command_addr);
-        cover (rst_n && bank_write_en_a[0] && bank_write_en_a[1]);
+        cover (rst_n && u_a.enqueue[0] && u_a.stored_addr != u_a.command_addr);
+        cover (rst_n && u_a.enqueue[1] && u_a.stored_addr != u_a.command_addr);
     end
 
 endmodule
