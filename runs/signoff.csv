@@ -23,7 +23,7 @@ sba_top,hold_slack_ns,0.0786
 sba_top,max_delays_ns,28.333
 sba_top,multicycles,3
 sba_top,period_ns,8.333
-sba_top,power_mw,62.4856
+sba_top,power_mw,168.381
 sba_top,setup_slack_ns,0.144592
 sba_top,synth_cells,30554
 sba_top,timed_endpoints,103298
