@@ -18,7 +18,8 @@ NUMBERS = {1: "one", 2: "two", 3: "three", 4: "four", 5: "five"}
 PIN = re.compile(r"^\s*(?:(\d+)\s+(-?\d+\.\d+)\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)(?:\s+\(([^()]+)\))?\s*$")
 EVENT = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(?:[\^v]\s+)?(clock (\S+) \((?:rise|fall) edge\)|clock source latency|clock network delay \((?:ideal|propagated)\)"
                    r"|input external delay|output external delay|clock uncertainty|inter-clock uncertainty|clock reconvergence pessimism"
-                   r"|library (?:setup|hold|recovery|removal) time|clock gating (?:setup|hold) time|max_delay|min_delay)\s*$")
+                   r"|library (?:setup|hold|recovery|removal) time|clock gating (?:setup|hold) time|max_delay|min_delay"
+                   r"|time borrowed from endpoint)\s*$")
 TOTAL = re.compile(r"^\s*(-?\d+\.\d+)\s+data (arrival|required) time\s*$")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 RULE = re.compile(r"^-{20,}$")
@@ -39,7 +40,14 @@ CHECK_NAMES = {
     "output external delay": "output",
     "max_delay": "max delay",
     "min_delay": "min delay",
+    "time borrowed from endpoint": "latch borrow",
 }
+
+# Time borrowing block after a path to a latch, each line a name and a value
+BORROW_HEAD = re.compile(r"^Time Borrowing Information$")
+BORROW_ROW = re.compile(r"^(\S+ nominal pulse width|clock latency difference|library setup time|CRPR difference"
+                        r"|max time borrow|actual time borrow)\s+(-?\d+\.\d+)$")
+BORROW_RULE = re.compile(r"^-{20,}$")
 
 
 class ReportError(Exception):
@@ -138,6 +146,25 @@ def read_path(lines, index, where):
             raise ReportError(f"{where}: cannot read line {index + 1}: {lines[index].strip()}")
         index += 1
     path["slack"] = float(match.group(1))
+
+    # Read the time borrowing block of a path to a latch
+    following = index
+    while following < len(lines) and not lines[following].strip():
+        following += 1
+    if following < len(lines) and BORROW_HEAD.match(lines[following]):
+        index = following + 1
+        borrow = {}
+        while index < len(lines) and lines[index].strip():
+            line = lines[index]
+            row = BORROW_ROW.match(line)
+            if row:
+                borrow[row.group(1)] = float(row.group(2))
+            elif not BORROW_RULE.match(line):
+                raise ReportError(f"{where}: cannot read line {index + 1}: {line.strip()}")
+            index += 1
+        if "actual time borrow" not in borrow or "max time borrow" not in borrow:
+            raise ReportError(f"{where}: the time borrowing block gives no actual and max borrow")
+        path["borrow"] = borrow["actual time borrow"]
     if path["Path Type"] == "max":
         computed = path["required"] - path["arrival"]
     else:
