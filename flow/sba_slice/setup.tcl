@@ -20,8 +20,8 @@ file mkdir $report_dir
 # and may sit at most six points below it, or the core is padded. The die is
 # the one frozen with the RTL in release 1.0. The floorplan still derives an
 # outline from the netlist and reports the utilization expected in the frozen
-# die. The core keeps two sites and one row from the die's edge, where a
-# wider margin held no wire or cell.
+# die. The core keeps two sites and one row from the die's edge, where the
+# rows of a wider margin would have stayed empty.
 set target_utilization 0.53
 set tree_and_repair_growth 0.18
 set placed_utilization_floor 0.47
