@@ -480,10 +480,11 @@ eases a target.
        that none can (``make survivor-proof``), in tests/cases/bench_runs.txt.
      - Sign-off's mutants check with the top's bench alone, at both levels;
        ``make survivor-proof`` and its bad inputs
-     - Open: 23 of 30 in release 1.1's clean run, 25 of 30 with the later
-       bench at 0542f92. The five survivors change no output (proved), and
-       sign-off leaves them undecided at its CPU limits (signoff/pending,
-       a tool limit)
+     - Fixed: 28 of 30 at both levels with the top's bench alone at
+       f796616 (signoff 1.6d, slots in latches). 23 of 30 in release 1.1's
+       clean run and 25 of 30 at 0542f92, when sign-off left the five
+       survivors undecided at its CPU limits. Every survivor changes no
+       output (proved)
    * - R1-7
      - The in-flight proof applied one reset to the top's copy of the table
        and to the slice's, while the block releases them through separate
@@ -577,3 +578,64 @@ the slices' queues three cycles later in every run tried.
 
 Weaknesses found later by reasoning, and not yet reviewed, are listed in
 *Raintree-SBA specification*, section Open points.
+
+Change L1 (write queue slots in latches, the slice back in its frozen die)
+was then read against the requirements by a reviewer with no part in it, who
+worked a write into a full queue that dequeues, a write into an empty queue
+that leaves at once, back-to-back writes, a reset in the cycle after a write,
+shift and capture, the hold at the latches' closing edge and simulation races
+through the RTL and the routed slice. Each came out as the change intends,
+and the top's model of the queues needs no change. The reviewer timed the
+routed slice on placement estimates, and ran no gate simulation,
+equivalence or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - L1-R1
+     - No manufacturing test reaches the 2,336 slot latches. Their outputs
+       reach only the data banks' functional pins, which the memory test
+       bypasses, and the 73 flops of the held command and the slot gates'
+       enables now feed only them. A stuck-at fault on one slot bit passes
+       scan, capture and the memory test. As scan flops, the slots were
+       tested.
+     - Major
+     - None in this change. A test enable on the slot gates and an
+       observation point on the queue heads, or a write and read-back
+       pattern through the queues, would cover them.
+     - Not covered (specification, Open points)
+     - Open
+   * - L1-R2
+     - The change's record, the specification's outline and scan figures and
+       the project's own checks were not yet brought up to the new RTL.
+     - Minor
+     - Figures taken from the runs of the new layouts, and every check run
+       on them.
+     - Record *Write queue latches*
+     - Fixed
+   * - L1-R3
+     - The comment of ``clock_gate_low`` said that no register samples a slot
+       at its closing edge. A write into an empty queue that leaves in the
+       next cycle is sampled by the bank exactly then, through a half-cycle
+       path from the latch's gate (+1.98 ns at the slow corner).
+     - Minor
+     - Comment corrected. The path stays timed in every mode.
+     - Sign-off slack
+     - Fixed
+   * - L1-R4
+     - The clock check counts flops and SRAMs alone, so the slot latches'
+       gate pins are outside its skew and insertion limits. At the slow
+       corner the gates opened 1.78 to 1.92 ns after the clock's edges,
+       against 1.72 to 1.89 ns at the flops.
+     - Minor
+     - ``make clock-check`` counts the slot latches' gate pins in their
+       group's skew, measured from the falling edge that opens them.
+     - ``make clock-check``
+     - Fixed

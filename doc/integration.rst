@@ -9,7 +9,7 @@ leave on the east edge, APB enters on the north edge at the west end, and the
 clock, reset, test and memory test pins sit at the west end of the south
 edge. Supply enters at ten TopMetal2 taps on the north edge.
 
-Figures marked *(release 1.1)* come from the release 1.1 layouts. Both
+Figures marked *(release 1.2)* come from the release 1.2 layouts. Both
 levels were built from synthesis to GDS in one build folder, each level's
 sign-off ran on them, and the project's own checks ran on the same build
 (section Sign-off status). Figures marked *(release 1.0)* come from release
@@ -138,8 +138,7 @@ within 0.004 ps (record *Hand-off SDC*). No other timer was tried.
 Outline and pins
 ----------------
 
-The die is 5,241.60 x 1,823.64 µm and each slice 1,275.36 x 1,432.62 µm
-*(release 1.1)*. Signal pins use Metal2 to Metal5 only.
+The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm. Signal pins use Metal2 to Metal5 only.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +147,17 @@ The die is 5,241.60 x 1,823.64 µm and each slice 1,275.36 x 1,432.62 µm
      - Ports
      - Pins
      - Layers
-     - Position *(release 1.1)*
+     - Position *(release 1.2)*
    * - west
      - ``host_*``
      - 280
-     - Metal3 193, Metal5 87
-     - y = 92.0 to 298.6 µm
+     - Metal3 184, Metal5 96
+     - y = 101.2 to 312.1 µm
    * - east
      - ``drv_*``, ``cpl_*``
      - 302
-     - Metal3 213, Metal5 89
-     - y = 12.2 to 280.1 µm
+     - Metal3 227, Metal5 75
+     - y = 17.2 to 297.8 µm
    * - north
      - ``apb_*``, ``irq``
      - 84
@@ -190,19 +189,19 @@ Clocks and port timing
      - Port
      - Frequency
      - Mean arrival at the top's registers, slow / typical / fast
-       *(release 1.1)*
+       *(release 1.2)*
    * - ``core_clk``
      - ``core_clk``
      - 120 MHz
-     - 4.078 / 2.537 / 1.666 ns
+     - 4.027 / 2.554 / 1.724 ns
    * - ``apb_clk``
      - ``apb_pclk``
      - 50 MHz, asynchronous to ``core_clk``
-     - 4.418 / 2.742 / 1.847 ns
+     - 4.431 / 2.747 / 1.847 ns
    * - ``shift_clk_top``
      - ``shift_clk_top``
      - 50 MHz
-     - 4.072 / 2.527 / 1.663 ns
+     - 4.023 / 2.545 / 1.722 ns
    * - ``shift_clk_s0`` to ``shift_clk_s3``
      - same names
      - 50 MHz
@@ -216,18 +215,18 @@ SPEF files in place of their timing models.
 .. list-table::
    :header-rows: 1
 
-   * - Figure *(release 1.1)*
+   * - Figure *(release 1.2)*
      - Slow
      - Fast
    * - Latest arrival at the far slice's SRAMs (``u_slice3``)
-     - 3.939 ns
-     - 1.846 ns
+     - 4.051 ns
+     - 1.876 ns
    * - Spread of the five group means, func
-     - 0.167 ns
-     - 0.158 ns
+     - 0.096 ns
+     - 0.084 ns
    * - Spread of the five group means, shift
-     - 0.172 ns
-     - 0.156 ns
+     - 0.100 ns
+     - 0.082 ns
 
 The specification's limits are 5.1 ns for the far slice's SRAMs at the slow
 corner and 0.3 ns for the spread of the group means.
@@ -314,24 +313,24 @@ flat.
 .. list-table::
    :header-rows: 1
 
-   * - Gap *(release 1.1)*
+   * - Gap *(release 1.2)*
      - Slow
      - Fast
    * - ``shift_clk_top`` to ``shift_clk_s0``
-     - 3.361 ns
-     - 3.740 ns
+     - 3.362 ns
+     - 3.706 ns
    * - ``shift_clk_s0`` to ``shift_clk_s1``
-     - 3.421 ns
-     - 3.766 ns
+     - 3.368 ns
+     - 3.750 ns
    * - ``shift_clk_s1`` to ``shift_clk_s2``
-     - 3.446 ns
-     - 3.788 ns
+     - 3.431 ns
+     - 3.781 ns
    * - ``shift_clk_s2`` to ``shift_clk_s3``
-     - 3.417 ns
-     - 3.765 ns
+     - 3.411 ns
+     - 3.730 ns
    * - ``shift_clk_s3`` to ``shift_clk_top``
-     - 3.525 ns
-     - 3.550 ns
+     - 3.469 ns
+     - 3.616 ns
 
 The edges are not made on chip because sg13g2 delay cells are 2.24 times
 slower at the slow corner than at the fast one. A delay chain that gives 4 ns
@@ -355,8 +354,8 @@ their own responses.
      - Chains
      - Scan inputs
      - Scan outputs
-     - Flops *(release 1.1)*
-     - Longest chain *(release 1.1)*
+     - Flops *(release 1.2)*
+     - Longest chain *(release 1.2)*
    * - top
      - ``shift_clk_top``
      - 24
@@ -369,18 +368,19 @@ their own responses.
      - 10
      - ``scan_in_slice[9:0]``, shared
      - ``scan_out_sn[9:0]``
-     - 4,339 each
-     - 434
+     - 2,086 each
+     - 209
 
-The block has 64 chains and 27,181 scan flops. A pattern therefore shifts for
-434 cycles, 8.68 µs at 50 MHz *(release 1.1)*. Every chain lies inside one
+The block has 64 chains and 18,169 scan flops. A pattern therefore shifts for
+410 cycles, 8.20 µs at 50 MHz *(release 1.2)*. The write queues' slots are
+latches and are not on the chains. Every chain lies inside one
 group, so no chain crosses the stagger.
 
 ``make scan-sim-top`` simulates the final netlists through one pattern. It
 loads all 64 chains at the staggered timing, pulses the aligned capture and
 unloads them, and it read no wrong bit. ``make scan-sim-slice`` runs the
-same test on the slice alone, 10 chains of at most 434 flops, with the same
-result *(release 1.1)*.
+same test on the slice alone, 10 chains of at most 209 flops, with the same
+result *(release 1.2)*.
 
 Tester waveform and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,7 +482,7 @@ report the data bank 0 SRAMs as failing (``MBIST_RESULT`` = 0x1111), to
 check the failure path.
 
 The cycle count was measured by the bench's MBIST run on the RTL and by
-``make mbist-gates`` on the final netlists *(release 1.1)*. On those
+``make mbist-gates`` on the final netlists *(release 1.2)*. On those
 netlists March C- passes on all 16 SRAMs, and under injection it fails the
 four data bank 0 SRAMs alone.
 
@@ -497,11 +497,11 @@ whose centre lies 2.69 µm inside the north edge.
    :header-rows: 1
 
    * - Net
-     - Tap centres, x from the west edge *(release 1.1)*
+     - Tap centres, x from the west edge *(release 1.2)*
    * - ``VDD``
-     - 511.28, 1,566.64, 2,586.64, 3,642.00, 4,697.36 µm
+     - 507.44, 1,494.64, 2,454.64, 3,501.84, 4,489.04 µm
    * - ``VSS``
-     - 661.28, 1,716.64, 2,712.00, 3,792.00, 4,847.36 µm
+     - 597.44, 1,584.64, 2,631.84, 3,591.84, 4,579.04 µm
 
 The block's static IR budget is 2% per rail at 1.25 times the larger of the
 sustained workload and shift at 50% toggle, counted from the taps. The IR
@@ -513,79 +513,70 @@ budget.
 .. list-table::
    :header-rows: 1
 
-   * - Case *(release 1.1)*
+   * - Case *(release 1.2)*
      - Power
      - Current per net at 1.2 V
    * - Sustained workload (sign-off power of the workload run)
-     - 171.9 mW
-     - 143 mA
+     - 168.4 mW
+     - 140 mA
    * - Shift at 50% toggle (IR analysis)
-     - 279.0 mW
-     - 233 mA
+     - 260.0 mW
+     - 217 mA
    * - Functional at 10% activity per cycle (IR analysis)
-     - 387.0 mW
-     - 323 mA
+     - 374.0 mW
+     - 312 mA
    * - IR basis: 1.25 x the larger of workload and shift
-     - 348.8 mW
-     - 291 mA
+     - 325.0 mW
+     - 271 mA
 
 ``make ir-check`` scales each mode's analysis to the basis and adds the
-drops of the two levels. On the release 1.1 layouts (clean ``make signoff``
-at 4a14e94) the worst is 1.78% (shift VDD, 19.50 mV at the top and 1.82 mV in
-the slice) against 2.0%, and func reads 1.30%. At 1.25 times each mode's own
-power, func reads 0.80% and shift 1.78%. Sign-off's own static IR analysis,
-at the power of its workload run, passed at both levels: 6.82 mV (0.57%) at
-the top and 0.59 mV (0.05%) in the slice *(release 1.1)*. Release 1.0's
-worst was 1.49%; the 1,168 more scan flops of each slice raise the shift
-power from 251.0 to 279.0 mW. The clock group
-muxes are placed from x = 66 µm, under the first slice's straps. With them at
-x = 8 µm on earlier layouts, the balancing buffers beside them drew the top's
-func VSS drop to 2.25%. How the current divides among the taps was not
-analysed.
+drops of the two levels. On the release 1.2 layouts the worst is 1.22%
+(shift VSS, 13.50 mV at the top and 1.10 mV in the slice) against 2.0%, and
+func reads 1.12%. Sign-off's own static IR analysis, at the power of its
+workload run, passed at both levels: 6.83 mV (0.57%) at the top and 0.71 mV
+(0.06%) in the slice *(release 1.2)*. Release 1.1's worst was 1.78% at a
+shift power of 279.0 mW, with the write queues' slots in scan flops. The
+clock group muxes are placed from x = 66 µm, under the first slice's straps.
+With them at x = 8 µm on earlier layouts, the balancing buffers beside them
+drew the top's func VSS drop to 2.25%. How the current divides among the
+taps was not analysed.
 
 Sign-off status
 ---------------
 
-Release 1.1 is not signed off. Both dies exceed the die-area goals locked
-with release 1.0's outlines (slice 1,827,107 against 1,638,200 µm², top
-9,558,788 against 8,761,080 µm²), because the 16-entry write queues need the
-larger slice, and the top's mutant check catches 23 of 30 against its bar of
-26. ``signoff/pending`` lists all three. The layouts come from one clean
-``make signoff`` at commit 4a14e94, and the runs below ran on them at commit
-a527c42 (record *Release 1.1*). Release 1.0 was signed off, with both release
-runs passing at commit 75062f8 (committed as 1ca8f78).
+Release 1.2 is signed off at both levels, and nothing is pending. Its
+layouts come from ``make signoff`` in a clean clone of commit f796616, and
+the release runs below ran on them (record *Release 1.2*). Release 1.1
+(commit a527c42) was not signed off, and release 1.0 was signed off, with
+both release runs passing at commit 75062f8 (committed as 1ca8f78).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run *(release 1.1)*
+   * - Run *(release 1.2)*
      - Verdict
-     - Failed or open
-   * - ``signoff run signoff/sba_slice.toml``
-     - OPEN, 29 checks passed
-     - goals, open: the die area. Setup +0.976 ns, hold +0.094 ns. Mutants
-       30 of 30 and 19 of 20 in control logic with the slice's own bench, 27
-       and 16 with the top's bench alone.
+     - Figures
    * - ``signoff run signoff/sba_slice.toml --release``
-     - FAIL, 29 checks passed
-     - goals, since a release admits nothing open
+     - PASS, 30 checks passed
+     - Setup +0.521 ns, hold +0.101 ns. Mutants 30 of 30 and 19 of 20 in
+       control logic with the slice's own bench, 28 and 18 with the top's
+       bench alone.
    * - ``signoff run signoff/sba_top.toml --release``
-     - FAIL, 28 checks passed
-     - goals (the die area) and mutants (23 of 30, 20 of 20 in control
-       logic), both pending; levels, because the slice's report is not a
-       pass. Setup +0.189 ns, hold +0.038 ns.
+     - PASS, 31 checks passed
+     - Setup +0.145 ns, hold +0.079 ns. Mutants 28 of 30 and 20 of 20 in
+       control logic.
 
-The project's own checks ran in the clean ``make signoff``.
+The project's own checks ran on the same layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check *(release 1.1)*
+   * - Check *(release 1.2)*
      - Result
    * - ``make scan-sim-slice``
-     - 10 chains, 4,339 flops, longest chain 434, no wrong bit
+     - 10 chains, 2,086 flops, longest chain 209, no wrong bit
    * - ``make scan-sim-top``
-     - 64 chains at the staggered timing, 27,181 flops, longest chain 434,
+     - 64 chains at the staggered timing, 18,169 flops, longest chain 410,
        no wrong bit
    * - ``make xcheck``
      - 13 control outputs known in all 495 cycles from reset
@@ -593,26 +584,25 @@ The project's own checks ran in the clean ``make signoff``.
      - March C- passes on all 16 SRAMs and fails the four data bank 0 SRAMs
        under injection
    * - ``make flat-timing``
-     - worst setup +0.275 ns (func and mbist, slow) and hold +0.038 ns
-       (shift and capture, fast) over 4 modes and 2 corners
+     - worst setup +0.145 ns and hold +0.079 ns over 4 modes and 2 corners
    * - ``make clock-check``
      - insertion, group skew, group means and stagger gaps within the
        specification's limits at both corners
    * - ``make area-check``
-     - hold cells 5.09% of the top's cell area, 2.55% of the block's and
-       1.18% of the slice's, slice utilization 52.8%, channels between
+     - hold cells 7.37% of the top's cell area, 3.58% of the block's and
+       1.00% of the slice's, slice utilization 52.9%, channels between
        slices 20.00 µm, longest top chain 410
    * - ``make group-paths``
      - 764 endpoints reached from another group, 760 scan flop data pins and
        4 clock gate enables, all under ``scan_en``; 34 scan input ports reach
        only scan flop scan inputs
-   * - ``make rate-check`` at commit 1ddb932
+   * - ``make rate-check``
      - all 63 orders within the storage bound at 80.00 cycles per stripe
    * - ``make ir-check``
-     - worst 1.78% against 2.0% at 348.8 mW (shift VDD)
+     - worst 1.22% against 2.0% at 325.0 mW (shift VSS)
    * - ``make full-decks``
      - the kit's extra DRC rules and the antenna deck without diode credit
-       find no marker: slice 1,105 s and 401 s, top 2,766 s and 1,463 s
+       find no marker: slice 2,248 s and 1,007 s; the top's were still running
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
 rules, LVS, antennas and IR pass at both levels in these runs.

@@ -459,8 +459,9 @@ with 16 reads waiting. The depth is 17, which gives 14,143 cells, nearest the
 planned 14,000, and one entry to spare over the measured peak. Chains then
 held about 396 flops, and depths of 22 and more would have broken the
 450-flop chain limit with 8 chains. The deeper write queues that came later
-raise the slice to 16,563 cells in this count and 4,339 flops, in 10 chains
-(synthesis of the release 1.1 layouts, section Scan).
+raised the slice to 16,563 cells in this count and 4,339 flops in release
+1.1. With the queue slots in latches it has 2,086 flops in 10 chains (section
+Scan).
 The one-cycle loop (address match, hit and the XOR into the entry) keeps
 4.55 ns of slack at the slow corner after synthesis at depth 17, against
 4.93 ns before the change; the closest path in the engine is the lowest-free
@@ -501,11 +502,13 @@ Top size
 --------
 
 The plan put the top at about 16,000 cells, and at about 22,000 with the egress
-buffer. The synthesis of the release 1.1 layouts gives 30,254 standard cells,
-9,825 of them flops, against the limit of 32,000. With four slices of 16,559
-cells the block holds 96,490 cells after synthesis, where the plan expected
-about 72,000. You should plan on these figures for the top: about 30,300 cells
-and 9,800 flops after synthesis.
+buffer. The synthesis of the release 1.1 layouts gave 30,254 standard cells,
+9,825 of them flops, against the limit of 32,000. Around the slice with its
+queue slots in latches, whose timing views differ, it gives 30,554 with the
+same flops, and with four slices of 16,664 cells the block holds 97,210
+cells after synthesis, where the plan expected about 72,000. You should plan
+on these figures for the top: about 30,600 cells and 9,800 flops after
+synthesis.
 
 The table counts by unit the synthesized netlist of release 1.0, from a clean
 ``make signoff`` at commit 56b5fc1 (30,059 cells, 9,787 flops). In release 1.1
@@ -609,9 +612,20 @@ from 264,872 µm² of synthesized cells and 3,167 flops (record *Both levels on
 the 17-entry table*). Its routed slice was at 52.98% utilization, and its die
 area of 1,638,200 µm² is locked as the die-area goal.
 
-The write queues of 16 entries (section Data banks) add 1,168 flops.
-``make outline`` on that RTL gives the outline below (record *Write queues of
-16 entries*):
+The write queues of 16 entries (section Data banks) add 1,168 flops. In
+flops, ``make outline`` on that RTL gave a die of 1,275.36 x 1,432.62 µm
+(1,827,107 µm², from 335,252 µm² of synthesized cells and 4,339 flops), and
+release 1.1 was built in it. Kept at the frozen outline, that slice would
+have been at 59.2% utilization.
+
+The queue slots are therefore latches (section Write queues of the
+microarchitecture), and the slice is built in the frozen die again. A slot
+latch takes 27.2 µm² where a scan flop takes 63.5 µm², which saves about
+85,000 µm² of the 2,336 slot bits, and one shared copy of the command for the
+latches costs 73 flops. The core keeps two sites and one row from the die's
+edge, where it kept ten sites and two rows before, which held no cell. The
+narrower margins give the core 19,400 µm² more. The
+estimate and the routed slice (record *Write queue latches*):
 
 .. list-table::
    :header-rows: 1
@@ -619,25 +633,27 @@ The write queues of 16 entries (section Data banks) add 1,168 flops.
    * - Item
      - Value
    * - Synthesized cell area
-     - 335,252 µm²
-   * - Scan swap of 4,339 flops
-     - 62,981 µm²
+     - 288,080 µm²
+   * - Scan swap of 2,086 flops
+     - 30,279 µm²
    * - Clock tree and repair, 18%
-     - 60,345 µm²
+     - 51,854 µm²
    * - Standard cells after growth
-     - 458,579 µm²
+     - 370,213 µm²
    * - Macros
      - 492,738 µm²
-   * - Core at 53% utilization
-     - 1,794,938 µm², 1,265.76 x 1,417.50 µm
+   * - Die derived at 53%
+     - 1,207.68 x 1,357.02 µm, one site wider than the frozen die
+   * - Core in the frozen die
+     - 1,205.28 x 1,349.46 µm, 1,626,477 µm²
+   * - Utilization expected from the estimate
+     - 53.1%
    * - Die
-     - 1,275.36 x 1,432.62 µm, 1,827,107 µm²
+     - 1,207.20 x 1,357.02 µm, 1,638,195 µm²
 
-The routed slice of the release 1.1 layouts is at 52.8% utilization
-(sign-off). Kept at release 1.0's outline, the slice would be at 59.2%
-against the specification's 53%, so the outline grew instead. The new outline
-is a goal of the slice's sign-off configuration. Its die is 11.5% over the
-locked die-area goal, which is listed as pending.
+The estimate's 18% of growth counts the latches like the logic. The routed
+slice is at 52.9% utilization (``make area-check``), which meets the
+specification's 53%, and its die equals the die-area goal.
 
 Top outline
 ~~~~~~~~~~~
@@ -672,7 +688,9 @@ Top outline
 
 The ratio is 2.94, close to 3:1. ``make outline`` derives the top's die from
 the slice's outline and the top's synthesis, with the spine sized at 55% row
-utilization. With the slice of release 1.1 it gives:
+utilization. The top is built in the die frozen with release 1.0's RTL, and
+the floorplan reports the derived die beside it. With the slice in its
+frozen die:
 
 .. list-table::
    :header-rows: 1
@@ -680,29 +698,30 @@ utilization. With the slice of release 1.1 it gives:
    * - Item
      - Value
    * - Width
-     - 60 west margin + 4 x 1,275.36 + 3 x 20 channels + 20 east = 5,241.60 µm
+     - 60 west margin + 4 x 1,207.20 + 3 x 20 channels + 20 east = 4,968.96 µm
    * - Synthesized top cells
-     - 674,305 µm²
+     - 677,571 µm²
    * - Scan swap of 9,825 flops
      - 142,612 µm²
    * - Clock tree and repair, 18%
-     - 121,375 µm²
+     - 121,963 µm²
    * - Cells after growth
-     - 938,292 µm²
-   * - Spine at 55%
-     - 1.26 + 87 rows of 3.78 + 2.52 to the slices, 332.64 µm on the track
-       grid
+     - 942,146 µm²
+   * - Derived die, spine at 55%
+     - 92 rows, 4,968.96 x 1,766.94 µm
+   * - Frozen die
+     - 4,968.96 x 1,763.16 µm, 8.761 mm², 2.82:1
+   * - Spine in the frozen die
+     - 1.26 + 91 rows of 3.78 + 2.52 to the slices, 347.76 µm on the track
+       grid, 55.1% expected
    * - North margin
      - 10 + 2 x 16 buses + 6 + 10 tap band, 58.38 µm on the track grid
-   * - Height
-     - 332.64 spine + 1,432.62 slice + 58.38 north = 1,823.64 µm
-   * - Die
-     - 5,241.60 x 1,823.64 µm, 9.559 mm², 2.87:1
 
-This die is a goal of the top's sign-off configuration. Release 1.0's top,
-around the slice of change P1, was 4,968.96 x 1,763.16 µm (8.761 mm², 2.82:1).
-Its area stays locked as the die-area goal, which the new die exceeds by 9.1%,
-so that goal is listed as pending.
+The frozen die leaves the spine one row fewer than the estimate asks for at
+55%. The spine utilization is a planning figure of this project, not a limit
+of the specification, and the routed top's figure is in the record *Write
+queue latches*. Release 1.1's top was 5,241.60 x 1,823.64 µm around the
+larger slice.
 
 The APB pins are on the north edge at the west end and reach the spine down
 the west margin. One pair of supply straps runs there on TopMetal2, with
@@ -947,26 +966,27 @@ from an SRAM output masks only the scan cell that captures it.
      - K = 10
      - ``scan_in_slice``, shared by the four slices
      - ``scan_out_s0`` to ``scan_out_s3``
-     - 4,339
-     - 434
+     - 2,086
+     - 209
 
-The flops and longest chains are those of the release 1.1 layouts
-(``make area-check``, ``make scan-sim-top``). A chain holds at most 450 flops.
+The top's flops and chains are those of the release 1.1 layouts, and the
+slice's those of the layouts with the queue slots in latches (``make
+area-check``, ``make scan-sim-top``). A chain holds at most 450 flops.
 The plan sized the chains with about 10% to spare, about 405 flops, while the
 flop counts were estimates: about 9,000 at the top and about 4,300 in each
 slice. The slice estimate is mainly the in-flight table (about 1,200 at the
 planned 16 entries, about 1,380 at the chosen 17), the write queues (about
-2,340 at 16 entries each) and the command, capture and output registers (about
-450). The top's is mainly the egress buffer (about 4,500), the stripe table
+2,340 at 16 entries, now latches off the chains) and the command, capture and
+output registers (about 450). The top's is mainly the egress buffer (about 4,500), the stripe table
 (about 1,900) and the port and spine registers (about 2,000).
 
 The slice had 8 chains of at most 396 flops in release 1.0. Its write queues
 were then deepened from 8 to 16 entries (section Data banks), which added
-1,168 flops. Its 4,339 flops would need 543 a chain in 8 chains, and 10
-chains hold at most 434. That leaves 3.6% to spare, not 10%, which is
-accepted because the count is now known from synthesis and changes only with
-the RTL. The block has 64 chains (24 + 4 x 10) and 27,181 scan flops, and a
-pattern shifts for 434 cycles.
+1,168 flops, and release 1.1 had 10 chains of at most 434. The queue slots
+are now latches, which leaves 2,086 flops in the same 10 chains of at most
+209, so the slice keeps its scan ports. The block has 64 chains (24 + 4 x 10)
+and 18,169 scan flops, and a pattern shifts for 410 cycles, the top's longest
+chain.
 
 Every chain lies inside one group, so no chain crosses a stagger and no
 lock-up latch is needed. The top's chains include its APB flops, which shift
@@ -1135,24 +1155,26 @@ or by the runs named with them.
   so the measured gap, not the budget, is the check.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* Both dies exceed the die-area goals locked with release 1.0's outlines,
-  the slice by 11.5% and the top by 9.1%, because the 16-entry write queues
-  need the larger slice (sections Slice outline and Top outline). Sign-off
-  lists both goals as pending.
-* The top's mutant check catches 25 of 30 with the top's bench against a bar
-  of 26 (three runs at commit 0542f92). The five survivors are four
-  registers that are never reset but always loaded before use and stripe
-  entry 4's release mask for a member with no beat. ``make survivor-proof``
-  proves that none of them changes what the ports show, which sign-off
-  cannot decide for a design of this size within its CPU limits
-  (``tests/cases/bench_runs.txt``).
-* The top synthesizes to 30,254 cells against its limit of 32,000, which
-  leaves 5.5% (section Top size). The slice keeps a wide margin (16,559
+* No manufacturing test reaches the write queues' slot latches (review
+  finding L1-R1). Their outputs reach only the data banks' functional pins,
+  which the memory test bypasses, so a stuck-at fault in a slot passes scan,
+  capture and the memory test. A test enable on the slot gates with an
+  observation point on the queue heads, or a write and read-back pattern
+  through the queues, would cover them.
+* The top's mutant check catches 28 of 30 with the top's bench, against a
+  bar of 26, only since sign-off's analysis of a RAM's idle pins finishes
+  for two mutants (signoff 1.6d, ``tests/cases/bench_runs.txt``). The two
+  survivors are registers that are never reset but always loaded before
+  use, and ``make survivor-proof`` proves that neither changes what the
+  ports show.
+* The top synthesizes to 30,554 cells against its limit of 32,000, which
+  leaves 4.5% (section Top size). The slice keeps a wide margin (16,664
   against 28,000).
 * The broadcast scan inputs reach slice 3 within a narrow window, hold at
   slice 3's shift edge and setup at slice 0's next one. The layout keeps
-  0.05 ns of hold margin on these inputs, since 0.15 ns broke the setup side
-  (record *Scan enable and the slice's timing views*), and the flow's own
+  0.08 ns of hold margin on these inputs, since 0.15 ns broke the setup side
+  (record *Scan enable and the slice's timing views*) and 0.05 ns missed by
+  0.014 ns around the smaller slice (record *Write queue latches*), and the flow's own
   final reading of the setup side can fall below zero where sign-off's
   passes, as it did on the release 1.1 top (-0.025 ns, record *Write queues
   of 16 entries*).

@@ -105,3 +105,33 @@ release runs' (top +0.18863 ns setup, +0.038123 ns hold, 171.85 mW).
 The top stays at 25 of 30 against 26, and no bench can raise it, since no
 port shows any of the five survivors. ``signoff/pending`` lists the item as a
 tool limit, with ``make survivor-proof`` standing in.
+
+Sign-off 1.6d and the latch queues
+----------------------------------
+
+The machine's sign-off command is now version 1.6d, and commit f796616
+stores the write queues' slots in latches (record *Write queue latches*),
+which changes the draw in ``write_queue.v`` and ``write_path.v``. The top's
+full sign-off on the first layouts of that RTL caught 28 of 30 and 20 of 20:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2427 s
+           note: all: set aside by rule, without proof, and redrawn: 15, 24. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 1 (all): rtl/drain_sched.v:66: u_drain_sched.queue is never reset
+           note: survivor 13 (all): rtl/mbist_ctrl.v:58: u_mbist_ctrl.address is never reset
+           note: nothing fails under the pending row sba_top:mutants in signoff 1.6d: remove the row if its fault is mended
+
+Mutant 15 is command_addr of slice 3 never reset, the old survivor 13, and
+24 is a data bank's read enable stuck at 1, which sign-off set aside before
+too. Its analysis of a RAM's idle pins finished for both here, where it was
+killed at 54 s before. The write queue head and the release mask are not
+drawn now. The tool-limit row is gone, and with it ``signoff/pending``.
+
+The write path's proof stopped at its 30-minute limit on the latch queues,
+and ABC's PDR had not finished after 25 minutes. Its queues are now free in
+the proof (``queue_stub.sv``), copy b's answers tied to copy a's, and the
+claims add that both copies give their queues the same inputs in every
+cycle, which with equal queues from one reset carries to the bank pins. It
+takes 2 s. The write queue's own proof takes about a minute a task with the
+latches, 16 tasks at four at a time.

@@ -544,3 +544,120 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 987,040 cells (sign-off), 8,295,464 with slices (flow)
      - write_queue_depth
+   * - Slice, latch queues, frozen die, margins 4.80/7.56 um, channel 170 um
+     - global route, refused
+     - +0.040
+     - not read
+     - +0.103
+     - 94 edges
+     - not routed
+     - 860,528 with macros (flow), 53.55%
+     - write_queue_latches
+   * - Slice, latch queues, margins 0.96/3.78 um, channel 190 um
+     - global route, refused
+     - -0.105
+     - not read
+     - +0.100
+     - 75 edges
+     - not routed
+     - 860,978 with macros (flow), 52.93%
+     - write_queue_latches
+   * - Same, placement density 0.55
+     - global route, refused
+     - -2.173
+     - not read
+     - +0.099
+     - 313 edges
+     - not routed
+     - 864,285 with macros (flow)
+     - write_queue_latches
+   * - Same, Metal3 at 15% over the channel mouth
+     - global route, refused
+     - -0.047
+     - not read
+     - +0.101
+     - 171 edges
+     - not routed
+     - not read
+     - write_queue_latches
+   * - Same, die 1,240.32 x 1,319.22 um
+     - global route, refused
+     - -0.042
+     - not read
+     - +0.099
+     - 114 edges
+     - not routed
+     - not read
+     - write_queue_latches
+   * - Same, channel 210 um
+     - global route, refused
+     - +0.106
+     - not read
+     - +0.102
+     - 225 edges
+     - not routed
+     - not read
+     - write_queue_latches
+   * - Same, west corridor 36 um
+     - global route, refused
+     - -0.285
+     - not read
+     - +0.099
+     - 293 edges
+     - not routed
+     - not read
+     - write_queue_latches
+   * - Same, Metal2 35%, Metal3 25% kept
+     - global route, refused
+     - -0.093
+     - -0.30
+     - +0.100
+     - 35 edges
+     - not routed
+     - 860,657 with macros (flow)
+     - write_queue_latches
+   * - Same, Metal2 30%, Metal3 20% kept
+     - global route, refused
+     - -0.381
+     - -40.34
+     - +0.100
+     - 39 edges
+     - not routed
+     - 860,887 with macros (flow)
+     - write_queue_latches
+   * - Same, Metal2 35%, Metal3 25%, upper layers 10% kept
+     - detailed route
+     - +0.240
+     - 0.00
+     - +0.101
+     - 20 edges, all with free tracks
+     - 0
+     - 860,876 with macros (flow)
+     - write_queue_latches
+   * - Slice, latch queues in the frozen die (release 1.2)
+     - GDS, sign-off PASS
+     - +0.240 (flow), +0.521 (sign-off)
+     - 0.00 (flow)
+     - +0.101 (flow and sign-off)
+     - 20 edges, all with free tracks
+     - 0
+     - 368,138 cells (sign-off), 860,876 with macros (flow)
+     - write_queue_latches
+   * - Top on it, frozen die, setup repair margin 0.25 ns
+     - GDS, sign-off slack FAIL
+     - +0.224 (flow), -0.034 (sign-off)
+     - 0.00 (flow)
+     - +0.047 (flow), -0.014 (sign-off)
+     - not read
+     - 0
+     - 7,556,726 with slices (flow)
+     - write_queue_latches
+   * - Top, setup margin 0.35 ns, broadcast hold 0.08 ns (release 1.2)
+     - GDS, sign-off slack PASS
+     - +0.296 (flow), +0.145 (sign-off)
+     - 0.00 (flow)
+     - +0.035 (flow), +0.079 (sign-off)
+     - not read
+     - 0
+     - 1,002,940 cells (sign-off), 7,555,713 with slices (flow)
+     - write_queue_latches

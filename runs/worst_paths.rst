@@ -1,18 +1,66 @@
-Worst paths of the release 1.1 layouts
-======================================
+Worst paths of the release layouts
+==================================
 
 This record reads the three worst setup and the three worst hold paths that
-sign-off reported for the release 1.1 layouts in each of the four modes, at
-the slow and the fast corner, and says what limits each group of them and
-what you would try next. Every path meets its check. The release 1.1
-layouts are the slice DEF whose SHA-256 begins with ``99144b79b65203d1`` and
-the top DEF whose SHA-256 begins with ``3fc094430d0ebe7b``, with 16-entry
-write queues, 10 slice chains, the slice's ``rst_n`` bounded at 5.4 ns in
-layout and split VDD tap jumpers. The reports are those of the sign-off runs
-of both levels on them. The slice's run ends ``SIGNOFF OPEN`` with the
-die-area goal as its only open item. The top's run ends ``FAIL`` on its
-mutant, IR and levels checks, while its slack, clock and electrical checks
-pass.
+sign-off reported in each of the four modes, at the slow and the fast
+corner, and says what limits each group of them and what you would try
+next. The tables at its end hold the paths of the release 1.2 layouts, which
+the next section reads. The sections after it read release 1.1's, where the
+groups that both releases share are described. Every path meets its check.
+
+Release 1.2
+-----------
+
+The release 1.2 layouts are the slice DEF whose SHA-256 begins with
+``5fa30e7884f552f7`` and the top DEF whose SHA-256 begins with
+``799c0b8e418b00ce``, with the write queues' slots in latches, in the dies
+frozen with release 1.0 (record *Release 1.2*). The reports are those of the
+slice's sign-off and the top's release run on them, both ``SIGNOFF PASS``.
+
+.. code-block:: text
+
+   make worst-paths (clean clone, build folder of release 1.2)
+   worst-paths: sba_slice func slow_1p08V_125C setup: 14 paths, worst +0.5213 ns
+   worst-paths: sba_top mbist fast_1p32V_m40C hold: 15 paths, worst +0.0924 ns
+   PASS: 96 paths from 2 levels written to runs/worst_paths.inc
+
+What moved against release 1.1:
+
+* ``slice-func-slow-s1`` to ``s3`` (+0.521 to +0.710 ns) run from the
+  in-flight table's fold count of entry 11, at (1056, 556) in the logic
+  column, to the port B write register near the parity banks, at x = 485,
+  about 2,000 um and 20 stages. The write queue paths of release 1.1 left the
+  top three, since the slots are latches. The narrower logic column puts the
+  table farther from the register. At +0.5 ns nothing needs doing. You would
+  place the port B write register nearer the table first.
+* ``slice-func-slow-h2`` and ``h3`` (+0.360 and +0.363 ns) end at slot latches'
+  D pins and are held against the latch's closing edge, with one delay cell
+  each. At the fast corner the slice's worst hold is still the port B write
+  register into its parity bank (+0.101 ns).
+* ``slice-func-fast-s1`` (+2.880 ns, gating setup) is a slot gate's enable
+  from ``write_slot``, which has half a cycle to the falling edge. Paths into
+  the latches that borrow time carry a time borrowing block, which the table
+  reads (``max time borrow``, ``actual time borrow``). None borrowed.
+* ``top-func-slow-s1`` (+0.145 ns) is the group of release 1.1's top setup
+  paths, ``u_drive_egress.completion_member[2]`` to the stripe table, 0.044 ns
+  nearer its check than in release 1.1. The spine net that missed by
+  0.034 ns on the first layout in the frozen die is no longer among the three
+  (record *Write queue latches*).
+* ``top-capture-fast-h1`` (+0.079 ns, removal) is ``apb_presetn`` into the
+  APB reset synchronizer, and the other fast hold paths are the egress
+  buffer's, as in release 1.1.
+
+Release 1.1
+-----------
+
+This section reads the release 1.1 layouts: the slice DEF whose SHA-256
+begins with ``99144b79b65203d1`` and the top DEF whose SHA-256 begins with
+``3fc094430d0ebe7b``, with 16-entry write queues in flops, 10 slice chains,
+the slice's ``rst_n`` bounded at 5.4 ns in layout and split VDD tap jumpers.
+The reports are those of the sign-off runs of both levels on them. The
+slice's run ends ``SIGNOFF OPEN`` with the die-area goal as its only open
+item. The top's run ends ``FAIL`` on its mutant, IR and levels checks, while
+its slack, clock and electrical checks pass.
 
 .. code-block:: text
 
@@ -27,7 +75,9 @@ pass.
 ``make worst-paths`` writes the tables at the end of this record from each
 level's sign-off folder and the DEF that sign-off read. It stops with a FAIL
 line and writes nothing when a report or a layout is missing, when a report
-holds fewer than three paths, when a line of a path can't be read or does not
+holds fewer than three paths, when a line of a path or of a latch's time
+borrowing block can't be read (seen on a copy with ``max time borrow``
+misspelt), or does not
 add up with the line before it, when a DEF's SHA-256 differs from the one in
 sign-off's ``report.json``, or when a report's worst slack differs from the
 figure that ``report.json`` records for its mode and corner. ``make
