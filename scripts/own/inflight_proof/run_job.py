@@ -86,7 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--task", required=True, choices=[*PARTS, "reach", *BAD_CLAIMS, *BAD_INPUTS])
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=900)
+    # The reach task took 855 s in CI and 1,130 s on a loaded machine
+    parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     # Check the tools
