@@ -83,3 +83,14 @@ A clean clone of 1925519, run with an empty home while the two levels'
 sign-off ran beside it, took 19 min 0 s (``ci: ended after 19 min 0 s``),
 again bound by the top's function checks (mutant check 1,001 s). The top's
 mutants end open (25 of 30, the pending row), everything else passes.
+
+Release 1.2
+-----------
+
+A clean clone of f5c3139, run with an empty home, passed in 37 min 48 s
+(``ci: ended after 37 min 48 s``, exit 0), beside the top's antenna deck and,
+for its second half, another CI run. Both levels' mutant checks passed (top
+28 of 30, 1,961 s), and the in-flight proof's reach task took 855 s against
+the limit of 900 s then, which commit 9ca422d raised to 30 minutes. A clean clone of
+9ca422d started beside it had passed the reach task in 936 s and was still
+running the top's mutant check when this record was written.

@@ -94,3 +94,19 @@ does.
     decks: sba_top antenna deck PASS, no marker in 1463 s
     decks: sba_slice extra rules PASS in 1105 s
     decks: sba_slice antenna deck PASS, no marker in 401 s
+
+Release 1.2
+-----------
+
+``make full-decks`` ran on the release 1.2 GDS of both levels, in the clean
+clone that built them (record *Release 1.2*), beside the top's release run,
+the project's checks and CI. No marker at either level:
+
+::
+
+    decks: sba_slice extra rules PASS in 2248 s
+    decks: sba_slice antenna deck PASS, no marker in 1007 s
+    decks: sba_top extra rules PASS in 6212 s
+    (the top's antenna deck had not finished after 35 minutes; not done)
+
+The times are two to three times release 1.1's, from the load beside them.
