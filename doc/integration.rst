@@ -602,8 +602,7 @@ The project's own checks ran on the same layouts.
      - worst 1.22% against 2.0% at 325.0 mW (shift VSS)
    * - ``make full-decks``
      - the kit's extra DRC rules and the antenna deck without diode credit
-       find no marker: slice 2,248 s and 1,007 s, the top's extra rules 6,212 s; the top's
-       antenna deck had not finished when this was written
+       find no marker: slice 2,248 s and 1,007 s, top 6,212 s and 2,517 s
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
 rules, LVS, antennas and IR pass at both levels in these runs.

@@ -92,5 +92,5 @@ A clean clone of f5c3139, run with an empty home, passed in 37 min 48 s
 for its second half, another CI run. Both levels' mutant checks passed (top
 28 of 30, 1,961 s), and the in-flight proof's reach task took 855 s against
 the limit of 900 s then, which commit 9ca422d raised to 30 minutes. A clean clone of
-9ca422d started beside it had passed the reach task in 936 s and was still
-running the top's mutant check when this record was written.
+9ca422d, started beside it, passed in 39 min 56 s (exit 0), its reach task
+in 936 s.

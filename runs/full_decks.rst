@@ -107,6 +107,6 @@ the project's checks and CI. No marker at either level:
     decks: sba_slice extra rules PASS in 2248 s
     decks: sba_slice antenna deck PASS, no marker in 1007 s
     decks: sba_top extra rules PASS in 6212 s
-    (the top's antenna deck had not finished after 35 minutes; not done)
+    decks: sba_top antenna deck PASS, no marker in 2517 s
 
 The times are two to three times release 1.1's, from the load beside them.

@@ -99,8 +99,7 @@ Decks, hand-off and worst paths
 * ``make full-decks`` on the slice's GDS: the kit's extra DRC rules passed in
   2,248 s and the antenna deck without diode credit found no marker in
   1,007 s. On the top's GDS the extra rules passed in 6,212 s, and the
-  antenna deck had not finished after 35 minutes, when this record was
-  written. It is listed as not done.
+  antenna deck found no marker in 2,517 s.
 * ``make handoff`` at 3b6fc67, after the release runs: 70 files, 434.8 MB,
   none stale against the checkout, whose tree differed from 3b6fc67 only in
   the two pictures that the same layouts redraw. Its SDC check gave every
