@@ -33,6 +33,7 @@ help:
 	@echo "  model            the life-cycle and parity-pipeline models (outside CI)"
 	@echo "  top-cells        the top's cells and flops by unit, for the specification"
 	@echo "  handoff          the hand-off views of both levels with their manifest, in build/handoff"
+	@echo "  test-views       scan chain description and test protocol of both levels, in build/test_views"
 	@echo "  outline          the slice's and the top's outlines from a new synthesis"
 	@echo "Slice flow:"
 	@echo "  synth-slice      synthesis of sba_slice"
@@ -297,6 +298,7 @@ doc/images/sba_slice_route.png: $(SLICE_ROUTE_PICTURE)
 # Top
 include flow/sba_top/top.mk
 include tools/own_checks.mk
+include scripts/test_views.mk
 include scripts/own/group_paths.mk
 include scripts/own/inflight_proof/proof.mk
 include scripts/own/survivor_proof/proof.mk
