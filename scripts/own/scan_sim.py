@@ -8,55 +8,39 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import (SCAN_FLOPS, CheckError, Connectivity, clock_gated, read_cell_directions,
-                     read_modules, trace_chains)
+from netlist import CheckError, clock_gated, trace_scan
+from scan_views import read_chains, read_protocol
 
-CYCLE_NS = 20.0
-PULSE_NS = 10.0
-STAGGER_NS = 4.0
-STROBE_NS = 15.5
-SCAN_EN_NS = 10.0
-TOP_INPUT_NS = 2.0
-SLICE_INPUT_NS = 18.0
 MARGIN_CYCLES = 8
 MAX_CHAIN = 450
+
+# Strobe half a nanosecond inside the protocol's window, to keep off the
+# edges that bound it
+STROBE_GUARD_NS = 0.5
 
 
 def progress(text):
     print(f"scan: {text}", flush=True)
 
 
-def flatten(links, slice_chains):
-    """Flops of a chain in shift order with the inversion into each, and the inversion to the output."""
-    flops = []
-    carry = False
-    for kind, name, inverted in links:
-        if kind == "flop":
-            flops.append((name, inverted ^ carry))
-            carry = False
-        elif kind == "block":
-            instance, pin = name.split("/")
-            inner, out_inverted = slice_chains[pin]
-            first = True
-            for flop, flop_inverted in inner:
-                flops.append((f"{instance}/{flop}", flop_inverted ^ ((inverted ^ carry) if first else False)))
-                first = False
-            carry = out_inverted
-        else:
-            return flops, inverted ^ carry
-    raise CheckError("a chain has no output port")
-
-
-def trace_level(modules, directions, top_name, slice_chains=None):
-    module = modules[top_name]
-    submodules = {name: sub for name, sub in modules.items() if name != top_name}
-    connectivity = Connectivity(module, directions, submodules)
-    inputs = [bit for port in module.ports if port.startswith("scan_in") for bit in module.port_bits(port)]
-    if not inputs:
-        raise CheckError(f"{top_name} has no scan inputs")
-    chains = trace_chains(connectivity, inputs, {"sba_slice": slice_chains} if slice_chains else None)
-    scan_flops = [name for name, (cell, _) in module.instances.items() if cell in SCAN_FLOPS]
-    return connectivity, chains, scan_flops
+def first_difference(traced, described):
+    """The first way in which the traced chains differ from the description, or None."""
+    if len(traced) != len(described):
+        return f"the netlist has {len(traced)} chains, the description {len(described)}"
+    for mine, theirs in zip(traced, described):
+        name = f"chain {theirs['index']}"
+        for key in ("scan_in", "scan_out", "clock", "group"):
+            if mine[key] != theirs[key]:
+                return f"{name}: {key} is {mine[key]} in the netlist, {theirs[key]} in the description"
+        for position, (flop, expected) in enumerate(zip(mine["flops"], theirs["flops"])):
+            if flop != expected:
+                return (f"{name} position {position}: the netlist has {flop[0]} (inverted {int(flop[1])}), "
+                        f"the description {expected[0]} (inverted {int(expected[1])})")
+        if len(mine["flops"]) != len(theirs["flops"]):
+            return f"{name}: {len(mine['flops'])} flops in the netlist, {len(theirs['flops'])} in the description"
+        if mine["out_inverted"] != theirs["out_inverted"]:
+            return f"{name}: output inversion {int(mine['out_inverted'])} in the netlist, {int(theirs['out_inverted'])} in the description"
+    return None
 
 
 def main():
@@ -66,6 +50,8 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--cell-models", nargs="+", required=True)
     parser.add_argument("--memory-models", nargs="+", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--protocol", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -74,72 +60,46 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    for path in [args.slice_netlist, args.top_netlist] + args.cell_models + args.memory_models:
-        if path and not Path(path).is_file():
+    for path in [args.chains, args.protocol]:
+        if not Path(path).is_file():
             raise CheckError(f"no input {path}")
 
-    # Trace the slice's chains, then the top's through the slices
-    directions = read_cell_directions(args.cell_models + args.memory_models)
-    slice_modules = read_modules(args.slice_netlist)
-    if "sba_slice" not in slice_modules:
-        raise CheckError(f"{args.slice_netlist} holds no module sba_slice")
-    slice_connectivity, slice_traced, slice_flops = trace_level(slice_modules, directions, "sba_slice")
-    slice_chains = {}
-    for port, links in slice_traced:
-        flops, out_inverted = flatten(links, {})
-        slice_chains[port] = (flops, out_inverted)
-        if links[-1][1] != port.replace("scan_in", "scan_out"):
-            raise CheckError(f"slice chain from {port} ends at {links[-1][1]}")
-    on_chains = {flop for flops, _ in slice_chains.values() for flop, _ in flops}
-    off_chains = [flop for flop in slice_flops if flop not in on_chains]
-    progress(f"slice: {len(slice_chains)} chains of {', '.join(str(len(slice_chains[port][0])) for port in sorted(slice_chains))} flops, "
-             f"{len(slice_flops)} scan flops, {len(off_chains)} off the chains")
-    if off_chains:
-        raise CheckError(f"{len(off_chains)} slice scan flops are on no chain, such as {off_chains[0]}")
+    # Trace the chains and hold them to the description
+    top_netlist = args.top_netlist if args.level == "top" else None
+    if args.level == "top" and not top_netlist:
+        raise CheckError("the top's simulation needs --top-netlist")
+    design = trace_scan(args.slice_netlist, top_netlist, args.cell_models + args.memory_models, progress)
+    description = read_chains(args.chains)
+    protocol = read_protocol(args.protocol)
+    top_name = design["level"]
+    for source, found in ((args.chains, description["level"]), (args.protocol, protocol["level"])):
+        if found != top_name:
+            raise CheckError(f"{source} describes {found}, not {top_name}")
+    difference = first_difference(design["chains"], description["chains"])
+    if difference:
+        raise CheckError(f"the chains traced from the netlist differ from the description {args.chains}: {difference}")
+    progress(f"{len(description['chains'])} chains equal to the description {args.chains}")
+    modules = design["modules"]
+    connectivities = design["connectivities"]
+    chains = [(chain["scan_in"], chain["scan_out"], chain["flops"], chain["out_inverted"]) for chain in description["chains"]]
 
-    if args.level == "slice":
-        top_name = "sba_slice"
-        modules = slice_modules
-        chains = [(port, port.replace("scan_in", "scan_out"), flops, out_inverted)
-                  for port, (flops, out_inverted) in sorted(slice_chains.items())]
-        connectivities = {"": slice_connectivity}
-        groups = [("scan_out", 0.0)]
-    else:
-        if not args.top_netlist:
-            raise CheckError("the top's simulation needs --top-netlist")
-        modules = read_modules(args.top_netlist)
-        modules["sba_slice"] = slice_modules["sba_slice"]
-        top_name = "sba_top"
-        top_connectivity, top_traced, top_flops = trace_level(modules, directions, top_name, slice_chains)
-        chains = []
-        for port, links in top_traced:
-            flops, out_inverted = flatten(links, slice_chains)
-            chains.append((port, links[-1][1], flops, out_inverted))
-            blocks = [name for kind, name, _ in links if kind == "block"]
-            for block in blocks:
-                instance, pin = block.split("/")
-                expected = f"scan_out_s{instance[-1]}{pin[len('scan_in'):]}"
-                if len(blocks) != 1 or links[-1][1] != expected:
-                    raise CheckError(f"the chain through {block} ends at {links[-1][1]}, not {expected}")
-        slices = sorted(name for name, (cell, _) in modules[top_name].instances.items() if cell == "sba_slice")
-        on_chains = {flop for _, _, flops, _ in chains for flop, _ in flops}
-        off_chains = [flop for flop in top_flops if flop not in on_chains]
-        off_chains += [f"{instance}/{flop}" for instance in slices for flop in slice_flops if f"{instance}/{flop}" not in on_chains]
-        top_chain_count = sum(1 for chain in chains if chain[1].startswith("scan_out_top"))
-        progress(f"top: {top_chain_count} chains of its own, {len(chains) - top_chain_count} through {len(slices)} slices, "
-                 f"{len(top_flops)} scan flops of its own, {len(off_chains)} flops off the chains")
-        if len(slices) != 4:
-            raise CheckError(f"the top holds {len(slices)} slices, not 4")
-        if off_chains:
-            raise CheckError(f"{len(off_chains)} scan flops are on no chain, such as {off_chains[0]}")
-        expected_outputs = {f"scan_out_s{index}[{chain}]" for index in range(4) for chain in range(len(slice_chains))}
-        found_outputs = {chain[1] for chain in chains if not chain[1].startswith("scan_out_top")}
-        if found_outputs != expected_outputs:
-            raise CheckError(f"the slice chains end at {sorted(found_outputs - expected_outputs)[:4]} "
-                             f"and miss {sorted(expected_outputs - found_outputs)[:4]}")
-        connectivities = {"": top_connectivity}
-        connectivities.update({instance: slice_connectivity for instance in slices})
-        groups = [("scan_out_top", 0.0)] + [(f"scan_out_s{index}", STAGGER_NS * (index + 1)) for index in range(4)]
+    # Take the tester timing from the protocol
+    timing = protocol["timing"]
+    cycle_ns = timing["cycle_ns"]
+    pulse_ns = timing["pulse_ns"]
+    scan_enable_ns = timing["scan_enable_ns"]
+    clock_ports = [(port, clock["shift_edge_ns"], clock["capture_edge_ns"]) for port, clock in protocol["clocks"].items()]
+    capture_edges = {clock["capture_edge_ns"] for clock in protocol["clocks"].values()}
+    if len(capture_edges) != 1:
+        raise CheckError(f"the protocol's capture edges are not aligned: {sorted(capture_edges)}")
+    capture_edge_ns = capture_edges.pop()
+    groups = [(port, strobe["from_ns"]) for port, strobe in protocol["scan_outputs"].items()]
+    input_times = {port: entry["change_ns"] for port, entry in protocol["scan_inputs"].items()}
+    roles = {port: entry["role"] for port, entry in protocol["ports"].items()}
+    enable_port, enable_value = description["scan_enable"]
+    test_mode_port, test_mode_value = description["test_mode"]
+    progress(f"protocol {args.protocol}: {cycle_ns:g} ns cycle, shift edges "
+             f"{', '.join(f'{port} {edge:g}' for port, edge, _ in clock_ports)} ns")
 
     longest = max(len(flops) for _, _, flops, _ in chains)
     progress(f"{len(chains)} chains, longest {longest} flops")
@@ -150,9 +110,12 @@ def main():
     shift_cycles = longest + MARGIN_CYCLES
     kinds = ["idle"] + ["shift"] * shift_cycles + ["idle", "capture", "idle"] + ["shift"] * shift_cycles + ["idle"]
     capture_cycle = kinds.index("capture")
-    scan_enable = [0 if capture_cycle - 1 <= cycle <= capture_cycle else 1 for cycle in range(len(kinds))]
+    scan_enable = [1 - enable_value if capture_cycle - 1 <= cycle <= capture_cycle else enable_value for cycle in range(len(kinds))]
     module = modules[top_name]
-    input_ports = [port for port in module.ports if port.startswith("scan_in")]
+    input_ports = [port for port in module.ports if port in input_times]
+    missing = [port for port in input_times if module.ports.get(port) != "input"]
+    if missing:
+        raise CheckError(f"{top_name} has no input {missing[0]}, which the protocol names")
     random.seed(args.seed)
     stimulus = {port: [[random.randint(0, 1) for _ in module.port_bits(port)] for _ in kinds] for port in input_ports}
 
@@ -178,7 +141,7 @@ def main():
         high, low = module.widths.get(port, (0, 0))
         width = f"[{high}:{low}] " if port in module.widths else ""
         if kind == "input":
-            initial = "1'b1" if port in ("test_mode", "scan_en", "rst_n", "core_rst_n", "apb_presetn") else "0"
+            initial = {test_mode_port: test_mode_value, enable_port: enable_value}.get(port, 1 if roles.get(port) == "reset" else 0)
             lines.append(f"  reg {width}{port} = {initial};")
         else:
             lines.append(f"  wire {width}{port};")
@@ -199,29 +162,27 @@ def main():
             lines.append(f"    {port}_stimulus[{cycle}] = {len(stimulus[port][cycle])}'b{''.join(str(bit) for bit in stimulus[port][cycle])};")
     lines.append("  end")
 
-    clock_ports = [("clk", 0.0)] if args.level == "slice" else [("shift_clk_top", 0.0)] + [(f"shift_clk_s{index}", STAGGER_NS * (index + 1)) for index in range(4)]
-    for clock, offset in clock_ports:
+    for clock, offset, capture_offset in clock_ports:
         lines += [
             "  initial begin : drive_" + clock,
             "    integer c;",
             f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin",
-            f"      if (kind[c] == 1) begin #(c * {CYCLE_NS} + {offset} - $realtime) {clock} = 1; #{PULSE_NS} {clock} = 0; end",
-            f"      else if (kind[c] == 2) begin #(c * {CYCLE_NS} - $realtime) {clock} = 1; #{PULSE_NS} {clock} = 0; end",
+            f"      if (kind[c] == 1) begin #(c * {cycle_ns} + {offset} - $realtime) {clock} = 1; #{pulse_ns} {clock} = 0; end",
+            f"      else if (kind[c] == 2) begin #(c * {cycle_ns} {capture_offset:+g} - $realtime) {clock} = 1; #{pulse_ns} {clock} = 0; end",
             "    end",
             "  end",
         ]
     for port in input_ports:
-        offset = SLICE_INPUT_NS if port == "scan_in_slice" else TOP_INPUT_NS
         lines += [
             "  initial begin : apply_" + port,
             "    integer c;",
-            f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin #(c * {CYCLE_NS} + {offset} - $realtime) {port} = {port}_stimulus[c]; end",
+            f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin #(c * {cycle_ns} + {input_times[port]} - $realtime) {port} = {port}_stimulus[c]; end",
             "  end",
         ]
     lines += [
         "  initial begin : apply_scan_en",
         "    integer c;",
-        f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin #(c * {CYCLE_NS} + {SCAN_EN_NS} - $realtime) scan_en = enable[c]; end",
+        f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin #(c * {cycle_ns} + {scan_enable_ns} - $realtime) {enable_port} = enable[c]; end",
         "  end",
     ]
     # Strobe each group before its next edge, which comes early ahead of the
@@ -231,13 +192,13 @@ def main():
             "  initial begin : strobe_" + port,
             "    integer c;",
             f"    for (c = 0; c < {len(kinds)}; c = c + 1) begin",
-            f"      if (c + 1 < {len(kinds)} && kind[c + 1] == 2) #((c + 1) * {CYCLE_NS} - 0.5 - $realtime);",
-            f"      else #(c * {CYCLE_NS} + {offset + STROBE_NS} - $realtime);",
+            f"      if (c + 1 < {len(kinds)} && kind[c + 1] == 2) #((c + 1) * {cycle_ns} {capture_edge_ns - STROBE_GUARD_NS:+g} - $realtime);",
+            f"      else #(c * {cycle_ns} + {offset + STROBE_GUARD_NS} - $realtime);",
             f'      $fdisplay(samples, "{port} %0d %b", c, {port});',
             "    end",
             "  end",
         ]
-    lines += [f"  initial begin : capture_snapshot", f"    #({capture_cycle} * {CYCLE_NS} - 1.0);"]
+    lines += [f"  initial begin : capture_snapshot", f"    #({capture_cycle} * {cycle_ns} {capture_edge_ns - 1.0:+g});"]
     for index, flop in enumerate(flop_order):
         lines.append(f'    $fdisplay(snapshot, "before {index} %b%b", {reference(flop)}.D, {reference(flop)}.Q);')
     lines.append("    #6.0;")
@@ -246,7 +207,7 @@ def main():
     lines += [
         "  end",
         "  initial begin",
-        f"    #({len(kinds)} * {CYCLE_NS} + {CYCLE_NS});",
+        f"    #({len(kinds)} * {cycle_ns} + {cycle_ns});",
         "    $fclose(samples);",
         "    $fclose(snapshot);",
         '    $display("scan_tb: done");',
@@ -262,7 +223,7 @@ def main():
         (work / name).unlink(missing_ok=True)
 
     # Run the simulator
-    progress(f"simulating {len(kinds)} tester cycles of {CYCLE_NS:g} ns: {shift_cycles} shifts, scan_en low, "
+    progress(f"simulating {len(kinds)} tester cycles of {cycle_ns:g} ns: {shift_cycles} shifts, scan_en low, "
              f"one aligned capture pulse, scan_en high, {shift_cycles} shifts")
     command = [str(Path(args.simulator).resolve()), "--top", "scan_tb", "--list", "sources.txt", "--log", "sim.log", "--define", "FUNCTIONAL"]
     try:
