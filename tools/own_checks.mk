@@ -71,20 +71,23 @@ $(OWN)/models/cells.v: $(OWN_PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 .PHONY: own-checks scan-sim-slice scan-sim-top xcheck mbist-gates flat-timing clock-check area-check ir-check own-bad-inputs
 own-checks: scan-sim-slice scan-sim-top xcheck mbist-gates flat-timing clock-check area-check ir-check
 
-# Scan shift through every chain, slice alone and then the whole block
-scan-sim-slice: $(OWN_CELL_MODELS)
+# Scan shift through every chain, slice alone and then the whole block, held
+# to the chain description and timed by the test protocol
+scan-sim-slice: $(OWN_CELL_MODELS) scan-views-slice
 	@echo "scan: sba_slice at the $(OWN_STAGES) stage"
 	@$(call own_write_views,slice)
-	@python3 scripts/own/scan_sim.py --level slice --slice-netlist $(call own_netlist,slice) \
+	@$(call scan_views_write,slice)
+	@python3 scripts/own/scan_sim.py --level slice --slice-netlist $(call own_netlist,slice) $(call scan_views_options,slice) \
 	    --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
 	    --simulator $(SIM_HOOK) --work $(OWN)/scan_slice_$(OWN_STAGES)
 
-scan-sim-top: $(OWN_CELL_MODELS)
+scan-sim-top: $(OWN_CELL_MODELS) scan-views-top
 	@echo "scan: sba_top with four slices at the $(OWN_STAGES) stage"
 	@$(call own_write_views,slice)
 	@$(call own_write_views,top)
+	@$(call scan_views_write,top)
 	@python3 scripts/own/scan_sim.py --level top --slice-netlist $(call own_netlist,slice) --top-netlist $(call own_netlist,top) \
-	    --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
+	    $(call scan_views_options,top) --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
 	    --simulator $(SIM_HOOK) --work $(OWN)/scan_top_$(OWN_STAGES)
 
 # Control outputs known after reset, on the RTL
@@ -162,14 +165,21 @@ OWN_BAD = $(OWN)/bad
 own_expect_fail = ( $(1) ) > $(OWN_BAD)/last.log 2>&1; status=$$?; cat $(OWN_BAD)/last.log; \
     if [ $$status -ne 0 ] && tail -n 1 $(OWN_BAD)/last.log | grep -q '^FAIL: .*$(3)'; then echo "bad input: $(2) failed as it must"; \
     else echo "FAIL: the check on $(2) did not fail for that fault"; exit 1; fi
-own-bad-inputs: $(OWN_CELL_MODELS)
+own-bad-inputs: $(OWN_CELL_MODELS) scan-views-slice
 	@mkdir -p $(OWN_BAD)
 	@echo "bad input: scan shift with one scan enable tied low"
 	@$(call own_write_views,slice)
+	@$(call scan_views_write,slice)
 	@sed -f tests/cases/own/scan_enable_cut.sed $(call own_netlist,slice) > $(OWN_BAD)/slice_netlist.v
 	@$(call own_expect_fail,python3 scripts/own/scan_sim.py --level slice --slice-netlist $(OWN_BAD)/slice_netlist.v \
-	    --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
+	    $(call scan_views_options,slice) --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
 	    --simulator $(SIM_HOOK) --work $(OWN_BAD)/scan,a scan enable tied low,strobes differ)
+	@echo "bad input: scan shift against a chain description with two flops of chain 2 swapped"
+	@awk -f tests/cases/own/chains_swapped.awk $(call scan_views_folder,slice)/sba_slice_chains.txt > $(OWN_BAD)/sba_slice_chains.txt
+	@$(call own_expect_fail,python3 scripts/own/scan_sim.py --level slice --slice-netlist $(call own_netlist,slice) \
+	    --chains $(OWN_BAD)/sba_slice_chains.txt --protocol $(call scan_views_folder,slice)/sba_slice_protocol.txt \
+	    --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
+	    --simulator $(SIM_HOOK) --work $(OWN_BAD)/scan_swapped,two flops swapped in the description,differ from the description)
 	@echo "bad input: reset check with host_ready left out of the reset"
 	@rm -rf $(OWN_BAD)/rtl && cp -r rtl $(OWN_BAD)/rtl && sed -i -f tests/cases/own/xcheck_ready_unreset.sed $(OWN_BAD)/rtl/host_ingress.v
 	@$(call own_expect_fail,python3 scripts/own/run_bench.py --name xcheck --top xcheck_tb \
