@@ -20,6 +20,10 @@ HANDOFF_TOP_VIEWS = \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(call handoff_view,spef/sba_top_$(corner).spef,$(TOP_FINAL)/sba_top_$(corner).spef,spef-top,$(TOP_LOGS)/5_extract_$(corner).log))
 
+# Scan chain description and test protocol of each level
+HANDOFF_TEST_VIEWS = $(foreach level,slice top,$(foreach kind,chains protocol, \
+    $(call handoff_view,test/sba_$(level)_$(kind).txt,$(TEST_VIEWS)/sba_$(level)_$(kind).txt,test-views,$(TEST_VIEWS)/logs/sba_$(level).log)))
+
 # Clock arrivals and stagger gaps that the integration notes quote
 HANDOFF_CLOCK_REPORT = $(OWN)/clock_$(OWN_STAGES)
 HANDOFF_REPORTS = \
@@ -80,14 +84,15 @@ handoff-sdc-bad:
 	    echo "bad input: the check failed as it must"; \
 	else echo "FAIL: the check did not fail on the SDC without the multicycle path"; exit 1; fi
 
-# Write the SDC, copy the finished views and the IR reports, write the
-# manifest, then time the hand-off afresh. A missing view stops the copy. The
-# views are not rebuilt here, since a stale stamp would start a whole layout.
+# Write the SDC and the test views, copy the finished views and the IR
+# reports, write the manifest, then time the hand-off afresh. A missing view
+# stops the copy. The layout views are not rebuilt here, since a stale stamp
+# would start a whole layout; the test views read only the final netlists.
 .PHONY: handoff
-handoff: handoff-sdc
+handoff: handoff-sdc test-views
 	@echo "handoff: sba_slice and sba_top into $(HANDOFF)"
 	@python3 scripts/handoff.py --out $(HANDOFF) --make "$(MAKE_COMMAND)" \
-	    $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS) --sdc-folder $(HANDOFF_SDC) \
+	    $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_TEST_VIEWS) --sdc-folder $(HANDOFF_SDC) \
 	    --signoff-report sba_slice $(BUILD)/signoff/sba_slice/report.json \
 	    --signoff-report sba_top $(BUILD)/signoff/sba_top/report.json \
 	    --pins-def $(TOP_DEF) --ir-results $(OWN_IR) --ir-workload-report $(OWN_WORKLOAD_REPORT) --ir-activity $(OWN_FUNC_ACTIVITY)
