@@ -28,6 +28,7 @@ FUNCTIONAL_STROBE_NS = 15
 TEST_MODE = ("test_mode", 1)
 MEMORY_WORDS = 512
 MEMORY_FLUSH_CYCLES = 4
+MBIST_CYCLES = 5131
 MBIST_LIMIT = 5500
 CAPTURE_PULSES = 4
 
@@ -47,11 +48,13 @@ def port_width(module, port):
 
 
 def reset_ports(design):
-    """Input ports that reach the reset pins of the level's flops and latches in test mode."""
+    """Input ports that reach the reset pins of the level's flops and latches in
+    test mode, and the number of scan flops whose reset is tied off."""
     resets = set()
-    for instance, connectivity in design["connectivities"].items():
-        if instance and instance != "u_slice0":
-            continue
+    unreset = 0
+    slices = [name for name in design["connectivities"] if name]
+    for instance in [""] + slices[:1]:
+        connectivity = design["connectivities"][instance]
         tracer = ClockTracer(connectivity, TEST_MODE[0], TEST_MODE[1])
         for name, bits in connectivity.instance_bits.items():
             net = bits.get("RESET_B") or (bits.get("rst_n") if connectivity.cell(name) == "sba_slice" else None)
@@ -59,13 +62,15 @@ def reset_ports(design):
                 continue
             driver = connectivity.drivers.get(net)
             if driver and driver[0] != "port" and connectivity.cell(driver[0]).startswith(TIE_CELLS):
+                if connectivity.cell(name) in SCAN_FLOPS:
+                    unreset += len(slices) if instance else 1
                 continue
             port, inverted = tracer.source(net)
             if inverted:
                 raise CheckError(f"the reset of {name} is inverted from {port}")
             if not instance:
                 resets.add(port)
-    return sorted(resets)
+    return sorted(resets), unreset
 
 
 def functional_clocks(design):
@@ -127,7 +132,7 @@ def step(cycles, pulses, *drive, strobe=None, until=None, limit=None):
     return " ".join(words)
 
 
-def protocol_text(design, enable, netlists, held_clocks, resets):
+def protocol_text(design, enable, netlists, held_clocks, resets, unreset):
     level = design["level"]
     module = design["module"]
     chains = design["chains"]
@@ -269,18 +274,30 @@ def protocol_text(design, enable, netlists, held_clocks, resets):
                 raise CheckError(f"sba_top has no functional {direction} {port}")
         fill = [
             "# Run the memory test, whose last element reads 0 from every word of the",
-            "# 16 SRAMs, so that it leaves them all at 0.",
+            f"# 16 SRAMs, so that it leaves them all at 0. mbist_done rises {MBIST_CYCLES} cycles",
+            "# after the start (Raintree-SBA integration notes, section Memory test).",
             step(1, "aligned", ("mbist_start", 1)),
             step("until", "aligned", ("mbist_start", 0), until=("mbist_done", 1), limit=MBIST_LIMIT),
         ]
-    held = f", with {' and '.join(held_clocks)} low" if held_clocks else ""
+    if held_clocks:
+        first_comment = [f"# Hold test mode for the whole test, with {' and '.join(held_clocks)} low,",
+                         "# and reset the flops and latches."]
+    else:
+        first_comment = ["# Hold test mode for the whole test, and reset the flops and latches."]
+    if unreset:
+        after = [f"# Reset again, which leaves every flop and latch that has a reset in reset",
+                 f"# and every SRAM word at 0. The {unreset} scan flops without a reset hold",
+                 "# unknown values until the first shift loads them. Then raise the scan",
+                 "# enable for the first shift."]
+    else:
+        after = ["# Reset again, which leaves every flop and latch in reset and every SRAM word",
+                 "# at 0, then raise the scan enable for the first shift."]
     lines += [
-        f"# Hold test mode for the whole test{held}, and reset every flop and latch.",
+        *first_comment,
         step(1, "none", *first),
         step(1, "none", ("reset", 1)),
         *fill,
-        "# Reset again, which leaves every flop and latch in reset and every SRAM word",
-        "# at 0, then raise the scan enable for the first shift.",
+        *after,
         step(1, "none", ("reset", 0)),
         step(1, "none", ("reset", 1)),
         step(1, "none", (enable[0], enable[1])),
@@ -336,9 +353,9 @@ def main():
                 raise CheckError(f"the scan enable of {instance} does not come from {enable[0]}")
     else:
         enable = scan_enable(top, flops)
-    resets = reset_ports(design)
+    resets, unreset = reset_ports(design)
     held_clocks = [clock for clock in functional_clocks(design) if clock not in {chain["clock"] for chain in design["chains"]}]
-    progress(f"{level}: scan enable {enable[0]} at {enable[1]}, resets {', '.join(resets)}, "
+    progress(f"{level}: scan enable {enable[0]} at {enable[1]}, resets {', '.join(resets)}, {unreset} scan flops without reset, "
              f"clocks held low {', '.join(held_clocks) or 'none'}")
 
     # Write both files and read them back before they replace the old ones
@@ -350,7 +367,7 @@ def main():
         path.unlink(missing_ok=True)
     partial = {path: path.with_name(path.name + ".partial") for path in (chains_path, protocol_path)}
     partial[chains_path].write_text(chain_text(design, enable, netlists))
-    partial[protocol_path].write_text(protocol_text(design, enable, netlists, held_clocks, resets))
+    partial[protocol_path].write_text(protocol_text(design, enable, netlists, held_clocks, resets, unreset))
     chains = read_chains(partial[chains_path])
     protocol = read_protocol(partial[protocol_path])
     if chains["level"] != level or protocol["level"] != level:
