@@ -377,10 +377,13 @@ latches and are not on the chains. Every chain lies inside one
 group, so no chain crosses the stagger.
 
 ``make scan-sim-top`` simulates the final netlists through one pattern. It
-loads all 64 chains at the staggered timing, pulses the aligned capture and
-unloads them, and it read no wrong bit. ``make scan-sim-slice`` runs the
-same test on the slice alone, 10 chains of at most 209 flops, with the same
-result *(release 1.2)*.
+traces the chains in the netlists, stops at the first difference from the
+chain description (section Chain description and test protocol), and takes
+its tester timing from the protocol. It loads all 64 chains at the staggered
+timing, pulses the aligned capture and unloads them, and it read no wrong
+bit. ``make scan-sim-slice`` runs the same test on the slice alone, 10 chains
+of at most 209 flops, with the same result *(release 1.2)*. Neither runs the
+protocol's setup or its capture with several pulses.
 
 Tester waveform and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +415,98 @@ so their scan data counts from the shift clock's edge at the block's pin:
 In test mode the block's reset synchronizers are bypassed, so ``core_rst_n``
 and ``apb_presetn`` must be under tester control. Hold them high while the
 chains shift. In capture they are timed as data against ``shift_clk_top``.
+
+Chain description and test protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off's ``test`` folder holds a scan chain description and a test
+protocol for each level (``sba_top_chains.txt``, ``sba_top_protocol.txt``,
+``sba_slice_chains.txt`` and ``sba_slice_protocol.txt``). ``make test-views``
+writes them from the final netlists into ``build/test_views``, and ``make
+handoff`` copies them. Both are plain text. Lines that start with ``#`` are
+comments, the first of which names the script that wrote the file, and every
+other line starts with a keyword. The top's description lists the slice flops
+of its chains as well, so you need no slice file to test the whole block.
+
+The description first gives the level, the scan enable with its shift value
+(``scan_en`` 1) and the test mode setting (``test_mode`` 1). A ``chain`` line
+follows for each chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - index
+     - 0 to 23 for the top's own chains and 24 to 63 for slices 0 to 3 in
+       turn, or 0 to 9 in the slice's file
+   * - scan-in
+     - Port bit, such as ``scan_in_slice[3]``
+   * - scan-out
+     - Port bit, such as ``scan_out_s2[3]``
+   * - clock
+     - Shift clock port (``shift_clk_top``, ``shift_clk_s0`` to
+       ``shift_clk_s3``, or the slice's ``clk``)
+   * - group
+     - ``top``, ``slice0`` to ``slice3``, or ``clk`` in the slice's file
+   * - length
+     - Flops on the chain
+
+Each chain's flops then follow in ``flop`` lines, from scan-in to scan-out,
+with the chain index, the position (0 next to scan-in), the instance and a 1
+where the path into the flop's scan input inverts. At the top a slice flop is
+named after its slice instance, as in ``u_slice2/<flop>``. An ``output`` line
+closes the chain with its scan-out bit and a 1 where the path from the last
+flop to that port inverts. No path on the chains inverts *(release 1.2)*.
+
+The protocol holds the timing given above and the steps of a test, in these
+sections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+   * - ``timing``
+     - Tester cycle, pulse width, when ``scan_en`` and the functional
+       inputs change, and when a functional output is strobed
+   * - ``clocks``
+     - Each shift clock with its group, shift edge and capture edge
+   * - ``scan_inputs``
+     - Each scan input's change time, the window in which it may change and
+       the time until which it must hold
+   * - ``scan_outputs``
+     - Each scan output's strobe window
+   * - ``ports``
+     - Every port with its direction, role and width
+   * - ``parameters``
+     - ``shift_cycles``, the longest chain, and ``capture_pulses``
+   * - ``setup``
+     - Test mode, reset, the SRAM fill and a second reset, run once
+   * - ``shift``
+     - One load, which also unloads the capture before it
+   * - ``capture_single``
+     - ``scan_en`` low, one aligned pulse, ``scan_en`` high
+   * - ``capture_multiple``
+     - The same with ``capture_pulses`` aligned pulses one cycle apart
+
+A step gives its number of cycles, the pulses in each (none, staggered or
+aligned), the inputs that it drives and the outputs that it strobes. An
+input that a step does not name keeps its value. Functional outputs are
+strobed only where the setup waits for ``mbist_done``.
+
+The setup fills every SRAM word with 0 so that a capture reads known data.
+The slice alone writes 0 to all 512 addresses through its memory test port.
+The top runs the memory test, whose last element reads 0 from every word,
+and waits for ``mbist_done``. After the second reset every flop and latch
+that has a reset is in reset and every SRAM word is 0. The top's 6,090 scan
+flops without a reset *(release 1.2)* are unknown until the first shift
+loads them.
+
+The capture with several pulses is meant for the write queues' latches,
+which are not on the chains. ``scan_en`` is low from the cycle before the first pulse to the cycle after
+the last, and the functional inputs may change after each pulse for the next
+one. The latch test uses four pulses, the file's ``capture_pulses``.
 
 Resets
 ------
