@@ -15,7 +15,8 @@ from scan_views import read_chains, read_protocol  # noqa: E402
 # notes give it (section Scan test)
 CYCLE_NS = 20
 PULSE_NS = 10
-SHIFT_EDGE_NS = {"top": 0, "slice0": 4, "slice1": 8, "slice2": 12, "slice3": 16}
+TOP_SHIFT_EDGE_NS = {"top": 0, "slice0": 4, "slice1": 8, "slice2": 12, "slice3": 16}
+SLICE_SHIFT_EDGE_NS = 0
 CAPTURE_EDGE_NS = 0
 SCAN_INPUT_DELAY_NS = 2
 SCAN_INPUT_WINDOW_NS = 5
@@ -29,6 +30,8 @@ TEST_MODE = ("test_mode", 1)
 MEMORY_WORDS = 512
 MEMORY_FLUSH_CYCLES = 4
 MBIST_CYCLES = 5131
+
+# Wait for the memory test as long as its own check allows
 MBIST_LIMIT = 5500
 CAPTURE_PULSES = 4
 
@@ -139,11 +142,14 @@ def protocol_text(design, enable, netlists, held_clocks, resets, unreset):
     groups = {}
     for chain in chains:
         groups.setdefault(chain["group"], chain["clock"])
-    edges = {group: SHIFT_EDGE_NS.get(group, 0) for group in groups}
     if len(set(groups.values())) != len(groups):
         raise CheckError(f"two clock groups share a clock: {groups}")
-    if level == "sba_top" and sorted(groups) != sorted(SHIFT_EDGE_NS):
-        raise CheckError(f"the top's groups are {', '.join(sorted(groups))}, not {', '.join(sorted(SHIFT_EDGE_NS))}")
+    if level == "sba_top" and sorted(groups) != sorted(TOP_SHIFT_EDGE_NS):
+        raise CheckError(f"the top's groups are {', '.join(sorted(groups))}, not {', '.join(sorted(TOP_SHIFT_EDGE_NS))}")
+    if level == "sba_top":
+        edges = TOP_SHIFT_EDGE_NS
+    else:
+        edges = {group: SLICE_SHIFT_EDGE_NS for group in groups}
 
     # Sort the ports by role
     scan_inputs = {}
@@ -213,6 +219,8 @@ def protocol_text(design, enable, netlists, held_clocks, resets, unreset):
     for port, fed in scan_inputs.items():
         last = max(fed, key=lambda group: edges[group])
         first = min(edges[group] for group in fed)
+        if edges[last] + SCAN_INPUT_WINDOW_NS >= CYCLE_NS + first:
+            raise CheckError(f"{port} may still change at the next edge of a group that it feeds")
         lines.append(f"input {port} {groups[last]} {edges[last] + SCAN_INPUT_DELAY_NS} {edges[last]} "
                      f"{edges[last] + SCAN_INPUT_WINDOW_NS} {CYCLE_NS + first}")
     lines += [
@@ -385,4 +393,7 @@ if __name__ == "__main__":
         main()
     except CheckError as error:
         print(f"FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL: the writer stopped on {type(error).__name__}: {error}")
         sys.exit(1)
