@@ -62,11 +62,18 @@ slice's run ends ``SIGNOFF OPEN`` with the die-area goal as its only open
 item. The top's run ends ``FAIL`` on its mutant, IR and levels checks, while
 its slack, clock and electrical checks pass.
 
+The run read these reports and DEFs from a build folder outside the checkout
+it ran in, which it named through the three variables below. The command is
+shown with their defaults, which are the folders of a checkout that built
+and signed off the layouts itself. You can repeat it in a checkout whose
+build folder holds the release 1.1 layouts and their sign-off runs, or set
+the variables to another build folder.
+
 .. code-block:: text
 
-   make worst-paths WORST_PATHS_SIGNOFF=/var/cache/sba-main/signoff \
-       WORST_PATHS_SLICE_DEF=/var/cache/sba-main/sba_slice/final/sba_slice.def \
-       WORST_PATHS_TOP_DEF=/var/cache/sba-main/sba_top/final/sba_top.def
+   make worst-paths WORST_PATHS_SIGNOFF=build/signoff \
+       WORST_PATHS_SLICE_DEF=build/sba_slice/final/sba_slice.def \
+       WORST_PATHS_TOP_DEF=build/sba_top/final/sba_top.def
    worst-paths: sba_slice func slow_1p08V_125C setup: 14 paths, worst +0.9762 ns
    worst-paths: sba_top func slow_1p08V_125C setup: 20 paths, worst +0.1886 ns
    worst-paths: sba_top capture fast_1p32V_m40C hold: 30 paths, worst +0.0381 ns
