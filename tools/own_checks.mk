@@ -69,7 +69,7 @@ $(OWN)/models/cells.v: $(OWN_PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 	@yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 .PHONY: own-checks scan-sim-slice scan-sim-top xcheck mbist-gates flat-timing clock-check area-check ir-check own-bad-inputs
-own-checks: scan-sim-slice scan-sim-top xcheck mbist-gates flat-timing clock-check area-check ir-check
+own-checks: scan-sim-slice scan-sim-top latch-test stuck-at xcheck mbist-gates flat-timing clock-check area-check ir-check
 
 # Scan shift through every chain, slice alone and then the whole block, held
 # to the chain description and timed by the test protocol
@@ -89,6 +89,56 @@ scan-sim-top: $(OWN_CELL_MODELS) scan-views-top
 	@python3 scripts/own/scan_sim.py --level top --slice-netlist $(call own_netlist,slice) --top-netlist $(call own_netlist,top) \
 	    $(call scan_views_options,top) --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) \
 	    --simulator $(SIM_HOOK) --work $(OWN)/scan_top_$(OWN_STAGES)
+
+# Fault simulation of the scan patterns at the pins: the write queue latch
+# test on the slice, the same patterns through the top, and a stuck-at
+# sample of each level under random patterns and the latch test
+FAULT_JOBS ?= 8
+FAULT_RANDOM ?= 64
+FAULT_SAMPLE ?= 2000
+FAULT_LATCH_LIMIT ?=
+FAULT_LIBERTY = $(OWN_PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+own_fault = python3 scripts/own/fault_sim.py --slice-netlist $(call own_netlist,slice) \
+    --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) --batch $(SIM_BATCH_HOOK) --jobs $(FAULT_JOBS)
+own_fault_causes = --causes "python3 scripts/own/fault_causes.py --level $(1) --slice-netlist $(call own_netlist,slice) \
+    $(if $(filter top,$(1)),--top-netlist $(call own_netlist,top)) --liberty $(FAULT_LIBERTY) --jobs $(FAULT_JOBS)"
+
+.PHONY: latch-test latch-test-slice latch-test-top stuck-at stuck-at-slice stuck-at-top
+latch-test: latch-test-slice latch-test-top
+stuck-at: stuck-at-slice stuck-at-top
+
+latch-test-slice: $(OWN_CELL_MODELS) scan-views-slice
+	@echo "faults: write queue latch test on sba_slice at the $(OWN_STAGES) stage"
+	@$(call own_write_views,slice)
+	@$(call scan_views_write,slice)
+	@$(own_fault) --level slice $(call scan_views_options,slice) --patterns latch --faults latch \
+	    $(if $(FAULT_LATCH_LIMIT),--fault-limit $(FAULT_LATCH_LIMIT)) \
+	    --work $(OWN)/latch_slice_$(OWN_STAGES) --summary $(OWN)/latch_slice_$(OWN_STAGES).json
+
+latch-test-top: $(OWN_CELL_MODELS) scan-views-top
+	@echo "faults: write queue latch test through sba_top at the $(OWN_STAGES) stage, fault-free"
+	@$(call own_write_views,slice)
+	@$(call own_write_views,top)
+	@$(call scan_views_write,top)
+	@$(own_fault) --level top --top-netlist $(call own_netlist,top) $(call scan_views_options,top) --patterns latch --faults none \
+	    --work $(OWN)/latch_top_$(OWN_STAGES) --summary $(OWN)/latch_top_$(OWN_STAGES).json
+
+stuck-at-slice: $(OWN_CELL_MODELS) scan-views-slice
+	@echo "faults: stuck-at sample of sba_slice at the $(OWN_STAGES) stage"
+	@$(call own_write_views,slice)
+	@$(call scan_views_write,slice)
+	@$(own_fault) --level slice $(call scan_views_options,slice) --patterns both --random-patterns $(FAULT_RANDOM) \
+	    --faults sample --sample $(FAULT_SAMPLE) $(call own_fault_causes,slice) \
+	    --work $(OWN)/stuck_slice_$(OWN_STAGES) --summary $(OWN)/stuck_slice_$(OWN_STAGES).json
+
+stuck-at-top: $(OWN_CELL_MODELS) scan-views-top
+	@echo "faults: stuck-at sample of sba_top with four slices at the $(OWN_STAGES) stage"
+	@$(call own_write_views,slice)
+	@$(call own_write_views,top)
+	@$(call scan_views_write,top)
+	@$(own_fault) --level top --top-netlist $(call own_netlist,top) $(call scan_views_options,top) --patterns both \
+	    --random-patterns $(FAULT_RANDOM) --faults sample --sample $(FAULT_SAMPLE) $(call own_fault_causes,top) \
+	    --work $(OWN)/stuck_top_$(OWN_STAGES) --summary $(OWN)/stuck_top_$(OWN_STAGES).json
 
 # Control outputs known after reset, on the RTL
 OWN_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
@@ -207,6 +257,12 @@ own-bad-inputs: $(OWN_CELL_MODELS) scan-views-slice
 	@echo "bad input: IR drop at a workload of 2 W"
 	@$(call own_expect_fail,python3 scripts/own/ir_summary.py --results $(OWN_IR) --signoff-report tests/cases/own/ir_heavy_workload.json \
 	    --activity $(OWN_FUNC_ACTIVITY) --table $(OWN_BAD)/ir_summary.txt,a 2 W workload,at 2500.0 mW)
+	@echo "bad input: write queue latch test without its read-back, on 128 of the latch faults"
+	@$(call own_expect_fail,$(own_fault) --level slice $(call scan_views_options,slice) --patterns latch --faults latch \
+	    --no-read-back --fault-limit 128 --work $(OWN_BAD)/latch_no_read_back,no read-back,latch faults were not detected)
+	@echo "bad input: stuck-at reference recorded with one fault left in"
+	@$(call own_expect_fail,$(own_fault) --level slice $(call scan_views_options,slice) --patterns random --random-patterns 4 \
+	    --faults sample --sample 16 --reference-fault --work $(OWN_BAD)/stuck_reference,a faulty reference,differs from its reference)
 	@echo "PASS: every check failed on its bad input"
 
 # Sustained rate over the host orders of tests/cases/rate_runs.txt
