@@ -101,7 +101,8 @@ FAULT_LIBERTY = $(OWN_PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 own_fault = python3 scripts/own/fault_sim.py --slice-netlist $(call own_netlist,slice) \
     --cell-models $(OWN_CELL_MODELS) --memory-models $(OWN_MEMORY_MODELS) --batch $(SIM_BATCH_HOOK) --jobs $(FAULT_JOBS)
 own_fault_causes = --causes "python3 scripts/own/fault_causes.py --level $(1) --slice-netlist $(call own_netlist,slice) \
-    $(if $(filter top,$(1)),--top-netlist $(call own_netlist,top)) --liberty $(FAULT_LIBERTY) --jobs $(FAULT_JOBS)"
+    $(if $(filter top,$(1)),--top-netlist $(call own_netlist,top)) --liberty $(FAULT_LIBERTY) \
+    --memory-models $(filter %_bist.v,$(OWN_MEMORY_MODELS)) --jobs $(FAULT_JOBS)"
 
 .PHONY: latch-test latch-test-slice latch-test-top stuck-at stuck-at-slice stuck-at-top
 latch-test: latch-test-slice latch-test-top
@@ -113,7 +114,8 @@ latch-test-slice: $(OWN_CELL_MODELS) scan-views-slice
 	@$(call scan_views_write,slice)
 	@$(own_fault) --level slice $(call scan_views_options,slice) --patterns latch --faults latch \
 	    $(if $(FAULT_LATCH_LIMIT),--fault-limit $(FAULT_LATCH_LIMIT)) \
-	    --work $(OWN)/latch_slice_$(OWN_STAGES) --summary $(OWN)/latch_slice_$(OWN_STAGES).json
+	    --work $(OWN)/latch_slice_$(OWN_STAGES) --summary $(OWN)/latch_slice_$(OWN_STAGES).json \
+	    --write-patterns $(OWN)/latch_slice_$(OWN_STAGES)_patterns.txt
 
 latch-test-top: $(OWN_CELL_MODELS) scan-views-top
 	@echo "faults: write queue latch test through sba_top at the $(OWN_STAGES) stage, fault-free"
@@ -121,7 +123,8 @@ latch-test-top: $(OWN_CELL_MODELS) scan-views-top
 	@$(call own_write_views,top)
 	@$(call scan_views_write,top)
 	@$(own_fault) --level top --top-netlist $(call own_netlist,top) $(call scan_views_options,top) --patterns latch --faults none \
-	    --work $(OWN)/latch_top_$(OWN_STAGES) --summary $(OWN)/latch_top_$(OWN_STAGES).json
+	    --work $(OWN)/latch_top_$(OWN_STAGES) --summary $(OWN)/latch_top_$(OWN_STAGES).json \
+	    --write-patterns $(OWN)/latch_top_$(OWN_STAGES)_patterns.txt
 
 stuck-at-slice: $(OWN_CELL_MODELS) scan-views-slice
 	@echo "faults: stuck-at sample of sba_slice at the $(OWN_STAGES) stage"
