@@ -595,8 +595,8 @@ class Layout:
         return values
 
 
-def build_program(layout, chains, patterns, seed):
-    """Setup, then each pattern's load, pulses and unload under the next load."""
+def build_program(layout, chains, patterns, seed, fill=True):
+    """Setup, then each pattern's load, pulses and unload under the next load; without the fill the SRAMs stay unknown."""
     flops = [flop for chain in chains for flop, _ in chain["flops"]]
     longest = max(len(chain["flops"]) for chain in chains)
     program = Program(layout.input_bits, layout.fixed)
@@ -606,7 +606,9 @@ def build_program(layout, chains, patterns, seed):
     # Set up: reset, fill every SRAM word with 0, reset again
     program.cycle(IDLE, 0, resets_low)
     program.cycle(IDLE, 0, resets_high)
-    if layout.top_name == "sba_slice":
+    if not fill:
+        pass
+    elif layout.top_name == "sba_slice":
         for address in range(DATA_FILL_WORDS):
             program.cycle(PULSE, 0, layout.values({"bist_en": 1, "bist_valid": 1, "bist_write": 1, "bist_data": 0,
                                                    "bist_addr": address}))
@@ -765,6 +767,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--patterns", choices=["latch", "random", "both"], default="latch")
     parser.add_argument("--random-patterns", type=int, default=0)
+    parser.add_argument("--top-random-patterns", type=int, default=16,
+                        help="random patterns, without the latch test or the SRAM fill, for faults of the top's own cells")
     parser.add_argument("--faults", choices=["latch", "sample", "none"], default="latch")
     parser.add_argument("--sample", type=int, default=2000)
     parser.add_argument("--fault-limit", type=int, help="simulate an evenly spaced share of the latch fault list")
@@ -776,6 +780,7 @@ def main():
                         help="bad input: record the reference with the first chain's first flop stuck at 0")
     parser.add_argument("--causes", help="command that sorts undetected faults by cause")
     parser.add_argument("--summary", help="file for the summary as JSON")
+    parser.add_argument("--write-patterns", help="file for the patterns with their loads, pulses and expected unloads")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -890,11 +895,19 @@ def main():
     check_predictions(layout, strobes, predictions, patterns)
     known, unknown = set_care(work, layout, strobes, count, unload_cycles)
     progress(f"reference: {known} unloaded bits known, {unknown} unknown")
-    if top_name == "sba_top":
-        differing = sum(len({strobes[(f"scan_out_s{index}", cycle)] for index in range(4)}) > 1 for cycle in sorted(unload_cycles))
-        progress(f"reference: the four slices unloaded different bits in {differing} cycles")
+    # The latch test alone keeps every slice in the same state, since the
+    # top's flops load quiet values; after random patterns the slices' SRAMs
+    # and read registers differ
+    if top_name == "sba_top" and args.patterns == "latch":
+        longest = max(len(chain["flops"]) for chain in chains)
+        latch_cycles = sorted({cycle for index, unload in enumerate(unloads) if "top" in patterns[index]
+                               for cycle in range(unload, unload + longest + 1)})
+        differing = sum(len({strobes[(f"scan_out_s{index}", cycle)] for index in range(4)}) > 1 for cycle in latch_cycles)
+        progress(f"reference: in the unloads of the latch test, the four slices differed in {differing} of {len(latch_cycles)} cycles")
         if differing:
-            raise CheckError(f"the four slices unloaded different bits in {differing} cycles")
+            raise CheckError(f"the four slices unloaded different bits in {differing} cycles of the latch test")
+    if args.write_patterns:
+        write_patterns(args.write_patterns, layout, chains, program, patterns, unloads, strobes, top_name)
     summary = {"level": top_name, "patterns": len(patterns), "cycles": count, "predicted": len(predictions),
                "known_bits": known, "unknown_bits": unknown}
     if not faults:
@@ -902,11 +915,29 @@ def main():
         print(f"PASS: {top_name} unloaded every predicted bit of {len(patterns)} patterns, fault-free")
         return
 
-    # Faults of the level's own cells
+    # Faults of the level's own cells. The whole top simulates about 200 times
+    # slower than a slice, so its own cells get a shorter test: random
+    # patterns after a reset, without the SRAM fill or the latch test.
     verdicts = {}
     own_faults = [(index, fault) for index, fault in enumerate(faults) if "/" not in sites[fault[0]][0]]
-    if own_faults:
-        progress(f"simulating {len(own_faults)} faults of {top_name}'s own cells on {args.jobs} jobs")
+    own_summary = {}
+    if own_faults and top_name == "sba_top":
+        own_patterns = random_patterns(flops, slice_flops, slice_instances, args.top_random_patterns, args.seed + 4)
+        own_program, own_unloads, own_unload_cycles, _, _ = build_program(layout, chains, own_patterns, args.seed + 5, fill=False)
+        own_work = work / "top_own"
+        write_sim(own_work, layout, own_program, netlists, models)
+        progress(f"top's own cells: {len(own_patterns)} random patterns, {len(own_program.kinds)} tester cycles, reference")
+        own_strobes = run_reference(args.batch, own_work, own_program, [(name, len(positions)) for name, _, positions in layout.groups],
+                                    args.timeout * 4, row)
+        own_known, own_unknown = set_care(own_work, layout, own_strobes, len(own_program.kinds), own_unload_cycles)
+        progress(f"top's own cells: reference unloaded {own_known} known bits, {own_unknown} unknown")
+        own_summary = {"own_patterns": len(own_patterns), "own_cycles": len(own_program.kinds),
+                       "own_known_bits": own_known, "own_unknown_bits": own_unknown}
+        progress(f"simulating {len(own_faults)} faults of the top's own cells on {args.jobs} jobs")
+        results = run_faults(args.batch, own_work, [fault for _, fault in own_faults], args.jobs, args.timeout)
+        verdicts.update({index: verdict for (index, _), verdict in zip(own_faults, results)})
+    elif own_faults:
+        progress(f"simulating {len(own_faults)} faults on {args.jobs} jobs")
         results = run_faults(args.batch, work, [fault for _, fault in own_faults], args.jobs, args.timeout)
         verdicts.update({index: verdict for (index, _), verdict in zip(own_faults, results)})
 
@@ -958,12 +989,14 @@ def main():
             undetected.append((index, instance, pin, value))
             lines.append(f"{index} {instance} {pin} {value} undetected")
         else:
-            lines.append(f"{index} {instance} {pin} {value} detected cycle {verdict} pattern {pattern_of.get(verdict, -1)}")
+            where = "of the top's own test" if top_name == "sba_top" and "/" not in instance else f"pattern {pattern_of.get(verdict, -1)}"
+            lines.append(f"{index} {instance} {pin} {value} detected cycle {verdict} {where}")
     (work / "faults.txt").write_text("\n".join(lines) + "\n")
     detected = len(faults) - len(undetected)
     low, high = wilson(detected, len(faults))
-    summary.update({"faults": len(faults), "detected": detected, "interval": [low, high],
-                    "inside_slices": sum(1 for site, _ in faults if "/" in sites[site][0])})
+    inside = [index for index, (site, _) in enumerate(faults) if "/" in sites[site][0]]
+    summary.update({"faults": len(faults), "detected": detected, "interval": [low, high], **own_summary,
+                    "inside_slices": len(inside), "inside_detected": sum(verdicts[index] is not None for index in inside)})
     progress(f"detected {detected} of {len(faults)} faults ({100.0 * detected / len(faults):.2f}%, "
              f"95% interval {100.0 * low:.2f} to {100.0 * high:.2f}%)")
     for index, instance, pin, value in undetected[:10]:
@@ -996,6 +1029,51 @@ def main():
     else:
         print(f"PASS: {top_name} stuck-at sample of {len(faults)}: {detected} detected "
               f"({100.0 * detected / len(faults):.2f}%, 95% interval {100.0 * low:.2f} to {100.0 * high:.2f}%)")
+
+
+def write_patterns(path, layout, chains, program, patterns, unloads, strobes, top_name):
+    """Each pattern's scan-in bits, pulse inputs and expected scan-out bits, as the tester applies them."""
+    longest = max(len(chain["flops"]) for chain in chains)
+    position_of = {bit: (name, positions.index(layout.output_bits.index(bit)))
+                   for name, _, positions in layout.scan_groups for bit in layout.output_bits
+                   if layout.output_bits.index(bit) in positions}
+    lines = [f"# Scan patterns of {top_name}, generated by scripts/own/fault_sim.py from the final netlists",
+             "#",
+             "# Apply the test protocol's setup once. For each pattern, 'load' gives the",
+             f"# bits of each scan input for the {longest} shift cycles, first cycle first. The",
+             "# shift also unloads the pattern before it. 'pulse' gives the functional",
+             "# inputs that change from their earlier values, for each aligned pulse of",
+             "# the capture in turn. 'unload' gives each scan output's bits as the next",
+             "# shift strobes them, starting in the cycle in which scan_en rises, with X",
+             "# where the fault-free machine's bit is unknown. Chain index, ports and",
+             "# order are those of the chain description.",
+             ""]
+    def port_order(bit):
+        port, _, index = bit.partition("[")
+        return (port, int(index.rstrip("]") or 0))
+
+    inputs = sorted({chain["in"] for chain in chains}, key=port_order)
+    chains = sorted(chains, key=lambda chain: port_order(chain["out"]))
+    for number, (pattern, unload) in enumerate(zip(patterns, unloads)):
+        lines.append(f"pattern {number} {pattern['name']}")
+        first_shift = unload - len(pattern["pulses"]) - 1 - longest
+        for bit in inputs:
+            position = program.index[bit]
+            lines.append(f"load {bit} " + "".join(str(program.vectors[cycle][position])
+                                                  for cycle in range(first_shift, first_shift + longest)))
+        previous = program.vectors[first_shift + longest - 1]
+        for pulse in range(len(pattern["pulses"])):
+            vector = program.vectors[unload - len(pattern["pulses"]) + pulse]
+            changed = [f"{bit}={vector[program.index[bit]]}" for bit in layout.free_bits
+                       if vector[program.index[bit]] != previous[program.index[bit]]]
+            lines.append(f"pulse {pulse + 1} " + (" ".join(changed) if changed else "-"))
+            previous = vector
+        for chain in chains:
+            name, position = position_of[chain["out"]]
+            bits = "".join(strobes[(name, cycle)][position] for cycle in range(unload, unload + longest))
+            lines.append(f"unload {chain['out']} {bits.upper()}")
+        lines.append("")
+    Path(path).write_text("\n".join(lines))
 
 
 def write_summary(path, summary):
