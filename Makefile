@@ -250,7 +250,11 @@ check-slice: $(SLICE_PLACE) scripts/check_floorplan.tcl
 	$(call run_pnr,scripts/check_floorplan.tcl,$(SLICE_LOGS)/check_floorplan.log) || { grep -aE '^(check|FAIL)|Error' $(SLICE_LOGS)/check_floorplan.log; exit 1; }
 	@grep -aE '^(check|FAIL|PASS)' $(SLICE_LOGS)/check_floorplan.log
 
-ci-slice: check-slice equiv-slice early-slice
+ci-slice: check-slice equiv-slice early-slice ci-latch-test
+
+# The write queue latch test on the placed slice, with 256 of its faults
+ci-latch-test: early-slice
+	@$(MAKE) --no-print-directory latch-test-slice OWN_STAGE=place FAULT_LATCH_LIMIT=256 FAULT_JOBS=4
 
 # The placed DEF serves sign-off's early run
 early-slice: $(SLICE_PLACE_DEF)
@@ -326,7 +330,7 @@ slice-unit:
 # so CI stays within 12 of the machine's 15 cores. Output is kept together
 # for each check and printed when it ends.
 CI_JOBS = 3
-.PHONY: ci ci-checks ci-lock ci-function ci-function-slice ci-function-top early-top
+.PHONY: ci ci-checks ci-lock ci-function ci-function-slice ci-function-top early-top ci-latch-test
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
 

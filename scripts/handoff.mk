@@ -20,9 +20,10 @@ HANDOFF_TOP_VIEWS = \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(call handoff_view,spef/sba_top_$(corner).spef,$(TOP_FINAL)/sba_top_$(corner).spef,spef-top,$(TOP_LOGS)/5_extract_$(corner).log))
 
-# Scan chain description and test protocol of each level
+# Scan chain description, test protocol and latch test patterns of each level
 HANDOFF_TEST_VIEWS = $(foreach level,slice top,$(foreach kind,chains protocol, \
-    $(call handoff_view,test/sba_$(level)_$(kind).txt,$(TEST_VIEWS)/sba_$(level)_$(kind).txt,test-views,$(TEST_VIEWS)/logs/sba_$(level).log)))
+    $(call handoff_view,test/sba_$(level)_$(kind).txt,$(TEST_VIEWS)/sba_$(level)_$(kind).txt,test-views,$(TEST_VIEWS)/logs/sba_$(level).log)) \
+    $(call handoff_view,test/sba_$(level)_latch_patterns.txt,$(OWN)/latch_$(level)_$(OWN_STAGES)_patterns.txt,latch-test-$(level),$(OWN)/latch_$(level)_$(OWN_STAGES).json))
 
 # Clock arrivals and stagger gaps that the integration notes quote
 HANDOFF_CLOCK_REPORT = $(OWN)/clock_$(OWN_STAGES)
