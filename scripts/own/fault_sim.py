@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import SCAN_FLOPS, INSTANCE, CheckError, flatten, read_cell_directions, read_modules, split_statements, trace_level
+from netlist import (BUFFER_PATTERN, INSTANCE, INVERTER_PATTERN, SCAN_FLOPS, CheckError, Connectivity, flatten,
+                     read_cell_directions, read_modules, split_statements, trace_level)
 from scan_views import read_chains, read_protocol
 
 CYCLE_NS = 20.0
@@ -393,6 +394,54 @@ def flatten_top(top_text, slice_text):
     return top_text[:top_match.start()] + text + top_text[top_match.end():]
 
 
+def registered_outputs(module, directions):
+    """Whether every output of the slice but its scan outputs comes from a flop through buffers alone."""
+    connectivity = Connectivity(module, directions, {})
+    for port, kind in module.ports.items():
+        if kind != "output" or port.startswith("scan_out"):
+            continue
+        for bit in module.port_bits(port):
+            net = bit
+            while True:
+                driver = connectivity.drivers.get(net)
+                if driver is None or driver[0] == "port":
+                    return f"{bit} has no driving cell"
+                cell = connectivity.cell(driver[0])
+                if cell in SCAN_FLOPS:
+                    break
+                if BUFFER_PATTERN.match(cell) or INVERTER_PATTERN.match(cell):
+                    net = connectivity.instance_bits[driver[0]]["A"]
+                    continue
+                return f"{bit} comes from {cell} {driver[0]}"
+    return None
+
+
+def slice_stub(name, module, memory, kinds_file, count, offset):
+    """A slice that replays recorded outputs: each cycle's values from just after the slice's edge."""
+    outputs = [bit for port, kind in module.ports.items() if kind == "output" for bit in module.port_bits(port)]
+    lines = [f"module {name} ({', '.join(module.ports)});"]
+    for port, kind in module.ports.items():
+        width = f"[{module.widths[port][0]}:{module.widths[port][1]}] " if port in module.widths else ""
+        lines.append(f"  {kind} {width}{port};")
+    lines += [
+        f"  reg [{len(outputs) - 1}:0] recorded [0:{count - 1}];",
+        f"  reg [2:0] stub_kinds [0:{count - 1}];",
+        f"  reg [{len(outputs) - 1}:0] now;",
+        f"  assign {{{', '.join(outputs)}}} = now;",
+        "  initial begin : replay",
+        "    integer c;",
+        f"    $readmemb(\"{memory}\", recorded);",
+        f"    $readmemb(\"{kinds_file}\", stub_kinds);",
+        f"    for (c = 0; c < {count}; c = c + 1) begin",
+        f"      #(((stub_kinds[c] == {SHIFT}) ? c * {CYCLE_NS} + {CYCLE_NS + offset + 1.0} : c * {CYCLE_NS} + {CYCLE_NS + 1.0}) - $realtime);",
+        "      now = recorded[c];",
+        "    end",
+        "  end",
+        "endmodule",
+    ]
+    return outputs, "\n".join(lines) + "\n"
+
+
 # Testbench
 
 def write_testbench(path, memories, module, top_name, program, clocks, early_bits, late_bits, groups, output_bits, probes=()):
@@ -482,8 +531,12 @@ def write_testbench(path, memories, module, top_name, program, clocks, early_bit
         ]
     # Probes: named signals at the edges of a group, or at a fixed time
     for name, offset, fixed, signals in probes:
-        when = f"c * {CYCLE_NS} + {CYCLE_NS + fixed}" if fixed is not None else \
-            f"((kinds[c] == {SHIFT}) ? c * {CYCLE_NS} + {CYCLE_NS + offset - 0.5} : c * {CYCLE_NS} + {CYCLE_NS - 0.5})"
+        if fixed == "after":
+            when = f"((kinds[c] == {SHIFT}) ? c * {CYCLE_NS} + {CYCLE_NS + offset + 1.0} : c * {CYCLE_NS} + {CYCLE_NS + 1.0})"
+        elif fixed is not None:
+            when = f"c * {CYCLE_NS} + {CYCLE_NS + fixed}"
+        else:
+            when = f"((kinds[c] == {SHIFT}) ? c * {CYCLE_NS} + {CYCLE_NS + offset - 0.5} : c * {CYCLE_NS} + {CYCLE_NS - 0.5})"
         lines += [
             f"  initial begin : probe_{name}",
             "    integer c;",
@@ -703,7 +756,7 @@ def run_reference(hook, work, program, names, timeout, row="+fault=-1"):
     return lines
 
 
-def set_care(work, layout, strobes, count, unload_cycles):
+def set_care(work, layout, strobes, count, unload_cycles, groups=None):
     outputs = len(layout.output_bits)
     care_lines = []
     want_lines = []
@@ -713,6 +766,8 @@ def set_care(work, layout, strobes, count, unload_cycles):
         want = ["0"] * outputs
         if cycle in unload_cycles:
             for name, _, positions in layout.scan_groups:
+                if groups is not None and name not in groups:
+                    continue
                 for position, bit in zip(positions, strobes[(name, cycle)]):
                     if bit in "01":
                         care[outputs - 1 - position] = "1"
@@ -917,24 +972,66 @@ def main():
 
     # Faults of the level's own cells. The whole top simulates about 200 times
     # slower than a slice, so its own cells get a shorter test: random
-    # patterns after a reset, without the SRAM fill or the latch test.
+    # patterns after a reset, without the SRAM fill or the latch test, with
+    # each slice replaced by the outputs that it gave in the whole top.
     verdicts = {}
     own_faults = [(index, fault) for index, fault in enumerate(faults) if "/" not in sites[fault[0]][0]]
     own_summary = {}
     if own_faults and top_name == "sba_top":
+        problem = registered_outputs(slice_modules["sba_slice"], directions)
+        if problem:
+            raise CheckError(f"the slices cannot be replayed for the top's own cells: {problem}")
         own_patterns = random_patterns(flops, slice_flops, slice_instances, args.top_random_patterns, args.seed + 4)
         own_program, own_unloads, own_unload_cycles, _, _ = build_program(layout, chains, own_patterns, args.seed + 5, fill=False)
+        own_count = len(own_program.kinds)
         own_work = work / "top_own"
-        write_sim(own_work, layout, own_program, netlists, models)
-        progress(f"top's own cells: {len(own_patterns)} random patterns, {len(own_program.kinds)} tester cycles, reference")
-        own_strobes = run_reference(args.batch, own_work, own_program, [(name, len(positions)) for name, _, positions in layout.groups],
-                                    args.timeout * 4, row)
-        own_known, own_unknown = set_care(own_work, layout, own_strobes, len(own_program.kinds), own_unload_cycles)
-        progress(f"top's own cells: reference unloaded {own_known} known bits, {own_unknown} unknown")
-        own_summary = {"own_patterns": len(own_patterns), "own_cycles": len(own_program.kinds),
+        slice_module = slice_modules["sba_slice"]
+        outputs = [bit for port, kind in slice_module.ports.items() if kind == "output" for bit in slice_module.port_bits(port)]
+
+        def port_reference(instance, bit):
+            port, _, rest = bit.partition("[")
+            return f"dut.\\{instance}/{port} " + (f"[{rest}" if rest else "")
+
+        out_probes = [(f"{instance}_out", STAGGER_NS * (index + 1), "after", [port_reference(instance, bit) for bit in outputs])
+                      for index, instance in enumerate(slice_instances)]
+        write_sim(own_work, layout, own_program, netlists, models, out_probes)
+        progress(f"top's own cells: {len(own_patterns)} random patterns, {own_count} tester cycles, reference with the slices")
+        names = [(name, len(positions)) for name, _, positions in layout.groups] + [(name, len(outputs)) for name, _, _, _ in out_probes]
+        own_strobes = run_reference(args.batch, own_work, own_program, names, args.timeout * 4, row)
+
+        # Replace each slice by its recorded outputs, which a fault of the
+        # top cannot change in a one-pulse capture, since they come from flops
+        stub_work = work / "top_own_stubs"
+        stub_work.mkdir(parents=True, exist_ok=True)
+        top_text = Path(args.top_netlist).read_text()
+        stubs = []
+        for index, instance in enumerate(slice_instances):
+            memory = stub_work / f"{instance}_outputs.mem"
+            memory.write_text("".join(own_strobes[(f"{instance}_out", cycle)] + "\n" for cycle in range(own_count)))
+            _, text = slice_stub(f"sba_slice_stub{index}", slice_module, memory, stub_work / "kinds.mem", own_count,
+                                 STAGGER_NS * (index + 1))
+            stubs.append(text)
+            top_text = re.sub(r"\bsba_slice(\s+\\?" + re.escape(instance) + r"\s)", f"sba_slice_stub{index}\\1", top_text)
+        top_text = inject(top_text, "sba_top", [(name, pin, [(site, None)]) for site, (name, pin) in own_sites])
+        write_sim(stub_work, layout, own_program, [("top_netlist.v", top_text), ("slice_stubs.v", "".join(stubs))], models)
+        progress("top's own cells: reference with the slices replayed")
+        stub_strobes = run_reference(args.batch, stub_work, own_program,
+                                     [(name, len(positions)) for name, _, positions in layout.groups], args.timeout * 4, row)
+        compared = mismatched = 0
+        for cycle in sorted(own_unload_cycles):
+            for mine, theirs in zip(stub_strobes[("scan_out_top", cycle)], own_strobes[("scan_out_top", cycle)]):
+                if theirs in "01":
+                    compared += 1
+                    mismatched += mine != theirs
+        progress(f"top's own cells: the replayed slices unloaded {compared - mismatched} of {compared} known top bits as the whole top")
+        if mismatched:
+            raise CheckError(f"with the slices replayed, the top unloaded {mismatched} bits otherwise than the whole top")
+        own_known, own_unknown = set_care(stub_work, layout, own_strobes, own_count, own_unload_cycles, groups={"scan_out_top"})
+        progress(f"top's own cells: {own_known} known bits of scan_out_top to compare, {own_unknown} unknown")
+        own_summary = {"own_patterns": len(own_patterns), "own_cycles": own_count,
                        "own_known_bits": own_known, "own_unknown_bits": own_unknown}
         progress(f"simulating {len(own_faults)} faults of the top's own cells on {args.jobs} jobs")
-        results = run_faults(args.batch, own_work, [fault for _, fault in own_faults], args.jobs, args.timeout)
+        results = run_faults(args.batch, stub_work, [fault for _, fault in own_faults], args.jobs, args.timeout)
         verdicts.update({index: verdict for (index, _), verdict in zip(own_faults, results)})
     elif own_faults:
         progress(f"simulating {len(own_faults)} faults on {args.jobs} jobs")
@@ -971,7 +1068,9 @@ def main():
         progress(f"{instance}: the replay unloaded {compared - mismatched} of {compared} known bits as in the top")
         if mismatched:
             raise CheckError(f"the replay of {instance} unloaded {mismatched} bits otherwise than the top")
-        set_care(slice_work, slice_layout, replayed, count, unload_cycles)
+        # Compare only bits that the whole top knew, since the replay takes its unknown inputs as 0
+        known_in_top = {("scan_out", cycle): strobes[(group, cycle)] for cycle in range(count)}
+        set_care(slice_work, slice_layout, known_in_top, count, unload_cycles)
         results = run_faults(args.batch, slice_work, [fault for _, fault in inner], args.jobs, args.timeout)
         verdicts.update({number: verdict for (number, _), verdict in zip(inner, results)})
 
