@@ -104,9 +104,19 @@ own_fault_causes = --causes "python3 scripts/own/fault_causes.py --level $(1) --
     $(if $(filter top,$(1)),--top-netlist $(call own_netlist,top)) --liberty $(FAULT_LIBERTY) \
     --memory-models $(filter %_bist.v,$(OWN_MEMORY_MODELS)) --jobs $(FAULT_JOBS)"
 
-.PHONY: latch-test latch-test-slice latch-test-top stuck-at stuck-at-slice stuck-at-top
+.PHONY: latch-test latch-test-slice latch-test-top stuck-at stuck-at-slice stuck-at-top fault-causes-cases
 latch-test: latch-test-slice latch-test-top
-stuck-at: stuck-at-slice stuck-at-top
+stuck-at: fault-causes-cases stuck-at-slice stuck-at-top
+
+# The classifier on faults whose causes are known, each named after its cause
+own_fault_case = python3 scripts/own/fault_causes.py $(2) --liberty $(FAULT_LIBERTY) --faults $(1) --out $(3) --jobs 4 && \
+    awk '!/^\#/ { split($$1, name, "."); if (name[1] != $$2) { print "FAIL: " $$1 " came out as " $$2; wrong++ } } \
+    END { if (wrong) exit 1; print "PASS: every fault of $(notdir $(1)) got its cause" }' $(3)
+fault-causes-cases:
+	@mkdir -p $(OWN)/fault_causes
+	@$(call own_fault_case,tests/cases/own/fault_causes_slice.txt,--level slice --slice-netlist $(call own_netlist,slice),$(OWN)/fault_causes/slice.txt)
+	@$(call own_fault_case,tests/cases/own/fault_causes_top.txt,--level top --slice-netlist $(call own_netlist,slice) \
+	    --top-netlist $(call own_netlist,top),$(OWN)/fault_causes/top.txt)
 
 latch-test-slice: $(OWN_CELL_MODELS) scan-views-slice
 	@echo "faults: write queue latch test on sba_slice at the $(OWN_STAGES) stage"
@@ -266,6 +276,9 @@ own-bad-inputs: $(OWN_CELL_MODELS) scan-views-slice
 	@echo "bad input: stuck-at reference recorded with one fault left in"
 	@$(call own_expect_fail,$(own_fault) --level slice $(call scan_views_options,slice) --patterns random --random-patterns 4 \
 	    --faults sample --sample 16 --reference-fault --work $(OWN_BAD)/stuck_reference,a faulty reference,differs from its reference)
+	@echo "bad input: fault classifier on a fault at an unknown instance"
+	@$(call own_expect_fail,python3 scripts/own/fault_causes.py --level slice --slice-netlist $(call own_netlist,slice) \
+	    --liberty $(FAULT_LIBERTY) --faults tests/cases/own/fault_causes_unknown.txt --out $(OWN_BAD)/causes_unknown.txt,an unknown instance,no instance)
 	@echo "PASS: every check failed on its bad input"
 
 # Sustained rate over the host orders of tests/cases/rate_runs.txt
