@@ -607,11 +607,11 @@ equivalence or sign-off.
        scan, capture and the memory test. As scan flops, the slots were
        tested.
      - Major
-     - None in this change. A test enable on the slot gates and an
-       observation point on the queue heads, or a write and read-back
-       pattern through the queues, would cover them.
-     - Not covered (specification, Open points)
-     - Open
+     - None in this change. Change L2 adds a sequential pattern set at the
+       pins that writes each slot through the queue into a data bank and
+       reads it back (finding L2-R1).
+     - ``make latch-test`` (4,946 of 4,946 faults detected)
+     - Fixed in L2
    * - L1-R2
      - The change's record, the specification's outline and scan figures and
        the project's own checks were not yet brought up to the new RTL.
@@ -639,3 +639,100 @@ equivalence or sign-off.
        group's skew, measured from the falling edge that opens them.
      - ``make clock-check``
      - Fixed
+
+Change L2 (test of the slot latches, test views in the hand-off, stuck-at
+figures) adds no logic. The findings below came up while it was built and
+run on the release 1.2 netlists. No separate review of the change was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+     - Status
+   * - L2-R1
+     - Finding L1-R1: a stuck-at fault on a slot latch, a slot gate's enable
+       or gated clock, or a flop of the held command passes every test.
+     - Major
+     - 64 sequential patterns of four aligned capture pulses at the pins
+       write one slot of both queues into the data banks and read it back
+       into a word register. Test access logic would have cost about 150
+       flops in a slice at 52.9% of its 53% bound. Sign-off's capture mode
+       already times the pulses at 20 ns, the latch data pins and the slot
+       gate enables among its endpoints.
+     - ``make latch-test``: 4,946 of 4,946 faults detected on the slice, the
+       top fault-free through all four slices, and the bad input without
+       the read-back fails
+     - Fixed
+   * - L2-R2
+     - The hand-off gives the chip's DFT team no chain description and no
+       test protocol, only prose in the integration notes.
+     - Major
+     - ``make test-views`` writes a chain description and a test protocol
+       for each level from the final netlists, and ``make handoff`` copies
+       them with the latch test's patterns. The scan simulations read their
+       chains and timing from them.
+     - ``make scan-sim-slice``, ``make scan-sim-top``, and the bad input of
+       a description with two flops swapped
+     - Fixed
+   * - L2-R3
+     - No figure says how much of the logic the scan test reaches.
+     - Major
+     - ``make stuck-at`` measures a sample of 2,000 faults at each level and
+       sorts the undetected ones by cause (specification, section Stuck-at
+       coverage).
+     - ``make stuck-at``, and the bad input of a reference recorded with a
+       fault left in
+     - Fixed
+   * - L2-R4
+     - The memory test starts on a rising edge of ``mbist_start`` that a
+       clock pulse sees. A setup that raised it before the first pulse after
+       reset started nothing, and ``mbist_done`` never rose.
+     - Minor
+     - The protocol's setup pulses once with ``mbist_start`` at 0 first. The
+       design is unchanged. The interface already asks for a rising edge
+       that the clock samples.
+     - ``make latch-test`` (the top's setup must end with ``mbist_done``
+       at 1 and ``mbist_fail`` at 0)
+     - Fixed
+   * - L2-R5
+     - A setup that raised ``scan_en`` in the first shift cycle would shift
+       that cycle's edges with ``scan_en`` still low.
+     - Minor
+     - The protocol raises ``scan_en`` in a cycle without pulses at the end
+       of the setup.
+     - ``make latch-test``, ``make stuck-at``
+     - Fixed
+   * - L2-R6
+     - The top's 6,090 scan flops without a reset are unknown after the
+       setup until the first load.
+     - Minor
+     - None needed: the first unload is not compared, and the protocol says
+       so.
+     - Test protocol, section setup
+     - Accepted
+   * - L2-R7
+     - Records named the build folders of one machine, so a reader could not
+       repeat their commands in a clean clone.
+     - Minor
+     - Commands name folders relative to the checkout or as make variables.
+     - Reading of the records
+     - Fixed
+   * - L2-R8
+     - The stuck-at samples leave 268 faults of the slice and 437 of the top
+       undetected. Besides faults that one capture can test, they include
+       the logic between the last flops and the functional outputs, which
+       scan-out alone does not show, reset pins, logic that feeds only the
+       slot latches or SRAMs, and gated clock branches of flops without a
+       reset, which a stuck fault leaves unknown in simulation.
+     - Minor
+     - None in the design: each cause needs another pattern kind (output
+       strobes, a reset pulse in capture, sequential patterns) or is
+       redundant. The integration notes give the chip's ATPG these targets.
+     - ``make stuck-at`` (``causes.txt``)
+     - Accepted
+

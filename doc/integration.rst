@@ -65,6 +65,10 @@ makes it and stops without writing a hand-off.
      - Static IR reports of both levels in func and shift, the summed table
        and its power basis (``ir_basis.txt``)
      - ``make ir-check``
+   * - ``test``
+     - Scan chain description, test protocol and the latch test's patterns
+       of each level (section Chain description and test protocol)
+     - ``make test-views``, ``make latch-test``
    * - ``reports``
      - Signal pins by edge and layer (``pins.txt``), clock arrivals and
        stagger gaps (``clock_check.txt``), and the sign-off report of each
@@ -383,7 +387,8 @@ its tester timing from the protocol. It loads all 64 chains at the staggered
 timing, pulses the aligned capture and unloads them, and it read no wrong
 bit. ``make scan-sim-slice`` runs the same test on the slice alone, 10 chains
 of at most 209 flops, with the same result *(release 1.2)*. Neither runs the
-protocol's setup or its capture with several pulses.
+protocol's setup or its capture with several pulses, which ``make
+latch-test`` and ``make stuck-at`` run (section Write queue latch test).
 
 Tester waveform and protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,6 +512,66 @@ The capture with several pulses is meant for the write queues' latches,
 which are not on the chains. ``scan_en`` is low from the cycle before the first pulse to the cycle after
 the last, and the functional inputs may change after each pulse for the next
 one. The latch test uses four pulses, the file's ``capture_pulses``.
+
+Write queue latch test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The write queues' 2,336 slot latches in each slice are not on the chains, and
+the memory test does not reach them. Test them with the 64 patterns of
+``sba_slice_latch_patterns.txt`` or ``sba_top_latch_patterns.txt`` in the
+hand-off's ``test`` folder, written by ``make latch-test``. Each pattern is a
+load, a capture with four aligned pulses and an unload, after the protocol's
+setup:
+
+* a ``load`` line gives the bits of one scan input for every shift cycle of the
+  load, first cycle first;
+* a ``pulse`` line gives the functional inputs that change for that pulse;
+* an ``unload`` line gives one scan output's expected bits from the cycle in
+  which ``scan_en`` rises, with X where the bit is unknown.
+
+A pattern leaves a write in slot s of both queues, moves it into a data bank
+and reads it back into the bank's word register (specification, section
+Latch test). On the slice, the 64 patterns detect every stuck-at fault of the
+slot latches, their gates and the held command, 4,946 of 4,946, and on the
+top they unload every predicted bit in all four slices *(release 1.3, make
+latch-test)*. Your ATPG does not need to target these faults.
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+``make stuck-at`` fault-simulates a random sample of 2,000 stuck-at faults of
+each level's final netlist under 64 random patterns and the latch test
+(specification, section Stuck-at coverage). A fault counts only where an
+unloaded scan-out bit differs and both are known *(release 1.3, make
+stuck-at)*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Detected of 2,000
+     - 95% interval
+   * - Slice
+     - 1,732 (86.6%)
+     - 85.0 to 88.0%
+   * - Top with four slices
+     - 1,563 (78.2%)
+     - 76.3 to 79.9%
+
+Aim your ATPG at these faults, in this order:
+
+* faults that one capture can test but the random patterns missed, most of
+  those left (about 9% of the slice and 16% of the top in the sample);
+* the logic between the last flops and the functional outputs, which you
+  reach by strobing the outputs after the capture pulse;
+* the resets, with a capture in which ``core_rst_n`` and ``apb_presetn``
+  (``rst_n`` at the slice) pulse low;
+* logic that feeds only the slot latches and the SRAMs, with sequential
+  patterns that write and read back, as the latch test does.
+
+The top's own cells were simulated under 16 random patterns without the SRAM
+fill, and only the top's chains observed them. Their 62.6% is therefore
+likely to be below what the full pattern set reaches.
 
 Resets
 ------

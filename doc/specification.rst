@@ -997,6 +997,180 @@ capture ``scan_en`` is 0 and the scan inputs reach only the scan flops' scan
 inputs, so capture leaves them untimed. The slice's ``scan_out`` is tied low in the RTL and the
 chains are stitched in layout.
 
+Latch test
+~~~~~~~~~~
+
+The write queues' 2,336 slot latches in each slice are off the chains, and
+the memory test writes the data banks through their own port, so neither scan
+nor the memory test reaches them. They are tested by sequential scan
+patterns: the chains load a write that is already in the queue, several
+aligned capture pulses carry it through a slot into a data bank and read it
+back, and the next shift unloads the bank's word register. Test access logic
+was the other way. It would need a test enable on the 32 slot gates and an
+observation of the queue heads in scan flops, about 150 flops or a
+compactor of the same order, in a slice that stands at 52.9% of its 53%
+utilization bound. The patterns need no new logic, and the capture mode
+already times them. Its clocks are the aligned 20 ns pulses of a multi-pulse
+capture, and sign-off's capture mode times every slot latch's data pin, every
+slot gate's enable and every data bank input at both corners.
+
+Each pattern tests one slot of both queues and reads it back from one bank,
+so that 64 patterns cover 16 slots, two banks and both values of each bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What happens
+   * - Load
+     - The held command is address A and lane D, and the write path's
+       command register holds the next write (the complements of A and D).
+       In both queues ``write_pending`` is 1 and ``write_slot`` is s, the
+       head is s - 1 and the occupancy is 2. The read command register is
+       empty and the memory test port is off.
+   * - Low phase after the last shift edge
+     - Slot s opens and takes (A, D) in both queues.
+   * - Pulse 1
+     - Each bank writes slot s - 1. The held command changes to the
+       complements, so a slot gate that is stuck open shows at pulse 2.
+   * - Pulse 2
+     - Each bank writes slot s at A. The pins ask for address A of bank b.
+   * - Pulse 3
+     - Bank b reads A.
+   * - Pulse 4
+     - ``bank0_word`` or ``bank1_word`` takes the word, which the next shift
+       unloads.
+
+The second pattern for each slot and bank loads the complements of A and D,
+so that every latch bit holds 0 in one pattern and 1 in the other. A stuck
+address bit writes D elsewhere, and the read of A returns an older word. At
+the top the same loads reach all four slices through ``scan_in_slice``. The
+read command comes from the host ingress's read command register, loaded with
+A and b, through the spine register, and every other top flop loads 0.
+
+``make latch-test`` simulates the patterns on the final netlists with the
+SRAM models, in four states and at the pins, after the protocol's setup
+(integration notes, section Chain description and test protocol). On the
+slice it injects every fault of the list one at a time: both stuck-at values
+at the output of each slot latch, at each slot gate's enable and gated clock,
+and at the output of each of the 73 flops of the held command, 4,946 faults
+from the final netlist. A fault counts as detected only where an unloaded
+scan-out bit differs from the fault-free machine's and both are known. All
+4,946 are detected. The fault-free run unloads the read-back word predicted
+for every pattern (4,096 bits). On the top it runs the same patterns
+fault-free through all four slices at the staggered shift: each slice
+unloads its predicted words (16,384 bits) and the four unload the same bits.
+The check fails without the read-back, when 128 of the faults are left
+undetected (``make own-bad-inputs``).
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+``make stuck-at`` measures the share of stuck-at faults that the scan test
+detects, on a random sample of 2,000 faults of each level's final netlist.
+The sample is drawn from both values at every connected pin of every logic
+cell, with seed 4; antenna diodes and the SRAM macros' own pins are left out.
+The patterns are 64 random loads, each with one capture pulse and random
+values on the functional inputs, followed by the 64 patterns of the latch
+test, after the protocol's setup. Detection is judged as in the latch test.
+At the top, a fault in a slice is simulated on the slice alone, with the
+inputs that the slice had in the top's fault-free run. Its check first
+replays the fault-free machine and must unload every known bit that the slice
+unloaded in the top. Such a fault counts only where the slice's own scan
+outputs show it, so a fault that would show only in the top's flops is
+counted undetected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Faults in the population
+     - Sampled
+     - Detected
+     - Share, 95% interval
+   * - Slice
+     - 145,244
+     - 2,000
+     - 1,732
+     - 86.6% (85.0 to 88.0%)
+   * - Top with four slices
+     - 912,442
+     - 2,000 (1,270 in the slices)
+     - 1,563 (1,106 in the slices)
+     - 78.2% (76.3 to 79.9%)
+
+The interval is the Wilson score interval of the sample. The whole top
+simulates about 200 times slower than a slice, so the top's own cells, 730
+of its sampled faults, get a shorter test: 16 random patterns after a reset,
+without the SRAM fill or the latch test, with each slice replaced by the
+outputs that it gave in the whole top. Every slice output comes from a flop,
+so in a capture with one pulse no fault of the top's own cells can change
+them. Of those 730, 457 are detected (62.6%), against 1,106 of 1,270 (87.1%)
+inside the slices.
+
+Undetected faults are sorted by cause by a structural analysis and a
+solver on the full-scan, one-capture model of the netlist, in which flop,
+latch and SRAM outputs and the inputs are free. ``random`` means that such a
+model has a test, found by the solver and replayed on the netlist, not that
+random patterns could reach it. ``redundant`` holds only in that model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Slice
+     - Top, own cells
+     - Top, in the slices
+   * - Testable with one capture, missed by the random patterns
+       (``random``)
+     - 173
+     - 208
+     - 105
+   * - Reset pins and nets, which no pattern pulses in capture (``reset``)
+     - 39
+     - 9
+     - 25
+   * - Paths that end only at the slot latches' or SRAMs' inputs
+       (``latch_input``, ``ram_input``)
+     - 37
+     - 0
+     - 26
+   * - Clock pins and clock nets (``clock``)
+     - 0
+     - 26
+     - 0
+   * - Paths that end only at outputs that scan test does not strobe
+       (``output``)
+     - 9
+     - 10
+     - 0
+   * - Held constant by ``test_mode`` (``test_mode``)
+     - 0
+     - 2
+     - 0
+   * - Redundant, tie cells included (``redundant``)
+     - 10
+     - 18
+     - 8
+   * - Behind an SRAM output (``ram_output``)
+     - 0
+     - 0
+     - 0
+   * - Total undetected
+     - 268
+     - 273
+     - 164
+
+There is no bar on these figures. The random patterns leave most of the
+undetected faults, and ATPG for the chip should target them first. The rest
+need patterns of other kinds: a capture that pulses the resets, strobes of
+the functional outputs after the capture, and sequential patterns like the
+latch test for logic that feeds only the latches and SRAMs. The clock faults
+lie on gated clock branches of flops without a reset. Stuck, such a branch
+leaves its flops unknown in simulation, and an unknown bit never counts as
+detected. None of the causes points to a design fault (review finding
+L2-R8).
+
 Resets
 ------
 
@@ -1155,12 +1329,12 @@ or by the runs named with them.
   so the measured gap, not the budget, is the check.
 * The SRAM macros' fast Liberty is characterized at ``fast_1p32V_m55C``, while
   hold is signed off at ``fast_1p32V_m40C``.
-* No manufacturing test reaches the write queues' slot latches (review
-  finding L1-R1). Their outputs reach only the data banks' functional pins,
-  which the memory test bypasses, so a stuck-at fault in a slot passes scan,
-  capture and the memory test. A test enable on the slot gates with an
-  observation point on the queue heads, or a write and read-back pattern
-  through the queues, would cover them.
+* The stuck-at figures are samples of 2,000 faults, with the top's own cells
+  under a shorter test than the slices (section Stuck-at coverage). Faults
+  of the top's own cells count only where the top's chains show them, and
+  faults in the slices only where the slice's chains show them, so faults
+  that would show in the other's chains count undetected. No pattern pulses
+  a reset in capture or strobes a functional output.
 * The top's mutant check catches 28 of 30 with the top's bench, against a
   bar of 26, only since sign-off's analysis of a RAM's idle pins finishes
   for two mutants (signoff 1.6d, ``tests/cases/bench_runs.txt``). The two

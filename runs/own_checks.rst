@@ -23,12 +23,23 @@ You run every check with ``make own-checks``, or one at a time:
      - What it measures
      - Limit
    * - ``scan-sim-slice``
-     - Scan shift and capture through the slice's 8 chains
+     - Scan shift and capture through the slice's chains, as the chain
+       description gives them, at the test protocol's timing
      - every strobe as the chain predicts
    * - ``scan-sim-top``
-     - The same through the top's 24 chains and the slices' 32, with the
+     - The same through the top's 24 chains and the slices' 40, with the
        five shift clocks 4 ns apart
      - every strobe as the chain predicts
+   * - ``latch-test``
+     - The write queue latch test at the pins: every stuck-at fault of the
+       slot latches, their gates and the held command on the slice, and the
+       same patterns through the top, fault-free (``runs/scan_test.rst``)
+     - every fault detected; every predicted bit unloaded
+   * - ``stuck-at``
+     - The classifier on faults of known cause, then a sample of 2,000
+       stuck-at faults at each level under random patterns and the latch
+       test, with the undetected ones sorted by cause
+     - no bar; the figure and its 95% interval
    * - ``xcheck``
      - Control outputs of the RTL in four states from reset
      - none unknown
