@@ -1060,8 +1060,8 @@ scan-out bit differs from the fault-free machine's and both are known. All
 for every pattern (4,096 bits). On the top it runs the same patterns
 fault-free through all four slices at the staggered shift: each slice
 unloads its predicted words (16,384 bits) and the four unload the same bits.
-The check fails without the read-back, when 128 of the faults are left
-undetected (``make own-bad-inputs``).
+Without the read-back, 46 of 128 faults drawn evenly from the list are left
+undetected and the check fails (``make own-bad-inputs``).
 
 Stuck-at coverage
 ~~~~~~~~~~~~~~~~~

@@ -50,8 +50,9 @@ The top's first setup raised ``mbist_start`` before the first pulse after
 the reset, and the memory test never started (review finding L2-R4). The
 setup now pulses once with ``mbist_start`` low first.
 
-Without the read-back (``make own-bad-inputs``), 128 faults of the list are
-left undetected and the check fails.
+Without the read-back (``make own-bad-inputs``), 46 of 128 faults drawn
+evenly from the list are left undetected and the check fails. The other 82
+still show, through reads and writes of the banks while the chains shift.
 
 Stuck-at sample
 ---------------
