@@ -1011,8 +1011,10 @@ observation of the queue heads in scan flops, about 150 flops or a
 compactor of the same order, in a slice that stands at 52.9% of its 53%
 utilization bound. The patterns need no new logic, and the capture mode
 already times them. Its clocks are the aligned 20 ns pulses of a multi-pulse
-capture, and sign-off's capture mode times every slot latch's data pin, every
-slot gate's enable and every data bank input at both corners.
+capture. Sign-off's audit of the capture mode lists every slot latch's data
+pin (2,336), every slot gate's enable (32) and the data banks' inputs among
+the endpoints that it times (release 1.2 sign-off, slow corner, the one whose
+audit it writes).
 
 Each pattern tests one slot of both queues and reads it back from one bank,
 so that 64 patterns cover 16 slots, two banks and both values of each bit.
