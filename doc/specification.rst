@@ -1058,7 +1058,8 @@ at the output of each slot latch, at each slot gate's enable and gated clock,
 and at the output of each of the 73 flops of the held command, 4,946 faults
 from the final netlist. A fault counts as detected only where an unloaded
 scan-out bit differs from the fault-free machine's and both are known. All
-4,946 are detected. The fault-free run unloads the read-back word predicted
+4,946 are detected (release 1.3 build, record *Release 1.3*). The fault-free
+run unloads the read-back word predicted
 for every pattern (4,096 bits). On the top it runs the same patterns
 fault-free through all four slices at the staggered shift: each slice
 unloads its predicted words (16,384 bits) and the four unload the same bits.
@@ -1080,7 +1081,8 @@ inputs that the slice had in the top's fault-free run. Its check first
 replays the fault-free machine and must unload every known bit that the slice
 unloaded in the top. Such a fault counts only where the slice's own scan
 outputs show it, so a fault that would show only in the top's flops is
-counted undetected.
+counted undetected. The figures come from ``make stuck-at`` in the release
+1.3 build (record *Release 1.3*).
 
 .. list-table::
    :header-rows: 1
