@@ -30,7 +30,9 @@ fi
 # row. Each row's output goes to OUT/INDEX.log and its exit code to a line
 # 'INDEX CODE' of OUT/status.txt. A row runs in a sandbox, so the files that
 # it writes are copied to their own paths afterwards: rows must write
-# different files.
+# different files. The sandbox keeps a file below the current folder under
+# the row's files/, by its path relative to that folder, and any other file
+# under the row's root/, by its absolute path.
 rm -rf "$out"
 mkdir -p "$out"
 mapfile -t sources < <(grep -v '^\s*$' "$list")
@@ -47,8 +49,12 @@ for row in "$out"/batch/rows/*/; do
     cat "$row/stdout" "$row/stderr" > "$out/$index.log" 2>/dev/null
     if [ -d "$row/root" ]; then
         (cd "$row/root" && find . -type f) | while read -r file; do
-            mkdir -p "$(dirname "/$file")"
-            cp "$row/root/$file" "/$file"
-        done
+            mkdir -p "$(dirname "/$file")" && cp "$row/root/$file" "/$file" || exit 1
+        done || { echo "sim_batch.sh: could not copy the files of row $index" >&2; exit 1; }
+    fi
+    if [ -d "$row/files" ]; then
+        (cd "$row/files" && find . -type f) | while read -r file; do
+            mkdir -p "$(dirname "$file")" && cp "$row/files/$file" "$file" || exit 1
+        done || { echo "sim_batch.sh: could not copy the files of row $index" >&2; exit 1; }
     fi
 done
