@@ -745,6 +745,8 @@ def run_reference(hook, work, program, names, timeout, row="+fault=-1"):
     record = work / "reference.txt"
     record.unlink(missing_ok=True)
     run_batch(hook, work, "reference", [f"{row} +record={record}"], 1, timeout)
+    if not record.is_file():
+        raise CheckError(f"the reference run ended without writing its record {record}")
     lines = {}
     for line in record.read_text().splitlines():
         name, cycle, bits = line.split()
