@@ -9,40 +9,52 @@ and stuck-at coverage*). It adds no logic. Both levels are signed off.
 How it was built
 ----------------
 
-``make signoff`` ran in a clean clone of commit 18f08d6 with an empty build
-folder. That commit holds the release's RTL, constraints, flow and sign-off
-configuration, and the fault simulator, but not yet the fault classifier or
-the last changes to the project's checks. The run built both layouts and
-signed off both levels. It was then stopped as the project's checks began,
-and the clone was moved on to commit 4d3713c, which changes only the
-project's checks, the hand-off's test files, CI and documents. The layouts
-and both sign-off runs had taken 86 minutes. On the same build
-folder these then ran:
+``make signoff`` ran in a clean clone of commit 2f8e9a1 with an empty build
+folder. The build folder was a plain folder inside the checkout, as it is in
+CI, not a link to a folder elsewhere. The run built both layouts, signed off
+both levels and passed every project check in 1 h 50 min (exit 0). On the
+same build folder these then ran:
 
 * ``signoff run signoff/sba_slice.toml --release`` and the same for the top,
   each into its own folder;
-* the remaining steps of ``make signoff``: the slice's views and the top's
-  corner parasitics (both already current), ``make own-checks``, ``make
-  group-paths``, ``make rate-check`` and ``make survivor-proof``;
-* ``make handoff``, with its SDC check.
+* ``make handoff``, with its SDC check;
+* ``make own-bad-inputs``.
 
 The layouts equal release 1.2's. The DEF and netlists of both levels are
-identical byte for byte to those of release 1.2's build, and the GDS files
-differ only in the dates of their library and cell records: a comparison of
-every GDS record with those dates left out found no difference. ``make
+identical byte for byte to those of the first release 1.3 build, described
+below, which were identical to release 1.2's. Its GDS files differed from
+release 1.2's only in the dates of their library and cell records. ``make
 full-decks`` was therefore not run again: its release 1.2 results stand
 (record *Full DRC decks*).
+
+A first release 1.3 build
+-------------------------
+
+Release 1.3 was first built at commit 4d3713c, with build/ a link to a
+folder outside the checkout: ``make signoff`` in a clean clone of 18f08d6,
+moved on to 4d3713c for the project's checks, both release runs (PASS at
+both levels, with the figures below) and ``make handoff``. The project's CI
+then failed at 4d3713c. The latch test on the placed slice stopped after its
+reference run, because the run's record was missing. The simulator runs each
+batch row in a sandbox. It keeps a file that the row writes below the
+current folder under the row's ``files/``, and any other file under
+``root/``, and the batch hook copied back only the second kind. With build/
+a link, every record lay outside the checkout and came back; in CI's plain
+build folder it did not. The hook now copies back both kinds and fails if a
+copy fails (commit 359d547), and the fault simulator names a missing record
+plainly (2f8e9a1). Neither changes a layout, a constraint or a pattern.
 
 Verdicts
 --------
 
 .. code-block:: text
 
-   make signoff (clean clone of 18f08d6):
+   make signoff (clean clone of 2f8e9a1):
    SIGNOFF PASS sba_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS sba_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: both levels and every project check passed
 
-   release runs at 4d3713c:
+   release runs at 2f8e9a1:
    SIGNOFF PASS sba_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS sba_top: 31 passed; not applicable: frozen, rebuilt, faults
 
@@ -76,20 +88,23 @@ The project's checks
 
 The stuck-at samples' verdicts and causes equal, fault for fault, those of
 the runs on release 1.2's build in the record *Scan test of the write queue
-latches and stuck-at coverage*. ``make own-bad-inputs`` ran at 4d3713c on the
-same build, and the three new bad inputs failed as they must: the latch test
-without its read-back, the stuck-at reference with a fault left in, and the
-classifier on a fault at an unknown instance.
+latches and stuck-at coverage*, and the latch test's summaries and pattern
+files equal the first release 1.3 build's. ``make own-bad-inputs`` ran at
+2f8e9a1 on the same build, and the three bad inputs of the scan test failed
+as they must: the latch test without its read-back, the stuck-at reference
+with a fault left in, and the classifier on a fault at an unknown instance.
 
-The steps after the sign-off took about 80 minutes beside the release runs
-and CI: own-checks 71 minutes, of which the latch test took 18 and the
-stuck-at samples 43, and the rate check and survivor proofs 13.
+The project's checks after the top's sign-off took 50 minutes, the first
+half beside the slice's release run: own-checks about 40 minutes, of which
+the latch test took 7 and the stuck-at samples 23, then the group path
+proof, the rate check and the survivor proofs 10. The whole ``make
+signoff`` took 1 h 50 min, its first 40 minutes beside a CI run.
 
 Hand-off
 --------
 
-``make handoff`` at 4d3713c wrote 76 files (439.1 MB), none stale against the
-checkout, among them the new ``test`` folder: both levels' chain
+``make handoff`` at 2f8e9a1 wrote 76 files (439.1 MB), none stale against the
+checkout, among them the ``test`` folder: both levels' chain
 descriptions, test protocols and latch test patterns. Its SDC check timed
 every level, mode and corner afresh from the hand-off alone:
 
@@ -100,9 +115,9 @@ every level, mode and corner afresh from the hand-off alone:
 CI
 --
 
-``.ci/run`` in a clean clone of 4d3713c with an empty home and an empty build
-folder passed in 41 min 34 s (exit 0), beside the release runs and the
-project's checks. Its latch test on the placed slice detected 256 of 256
-faults. A first run at 796db43, which differs from 4d3713c in documents only,
-ended after 53 min 29 s on a machine loaded with the release build, with no
-error line. Its exit code was not captured.
+``.ci/run`` in a clean clone of 2f8e9a1, with an empty home and a plain
+build folder inside the checkout, passed in 39 min 53 s (exit 0), beside the
+release build's first 40 minutes. Its latch test on the placed slice
+detected 256 of 256 faults. The project's CI at 4d3713c had failed after
+34 min 38 s, as described above. A test run of .ci/run at 4d3713c had passed
+in 41 min 34 s, because its build folder was a link outside the checkout.
