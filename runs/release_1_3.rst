@@ -118,6 +118,7 @@ CI
 ``.ci/run`` in a clean clone of 2f8e9a1, with an empty home and a plain
 build folder inside the checkout, passed in 39 min 53 s (exit 0), beside the
 release build's first 40 minutes. Its latch test on the placed slice
-detected 256 of 256 faults. The project's CI at 4d3713c had failed after
+detected 256 of 256 faults. A second run the same way at 72dd386, which
+adds only these records to 2f8e9a1, passed in 34 min 24 s (exit 0). The project's CI at 4d3713c had failed after
 34 min 38 s, as described above. A test run of .ci/run at 4d3713c had passed
 in 41 min 34 s, because its build folder was a link outside the checkout.
