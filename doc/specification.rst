@@ -1103,9 +1103,10 @@ counted undetected. The figures come from ``make stuck-at`` in the release
      - 1,563 (1,106 in the slices)
      - 78.2% (76.3 to 79.9%)
 
-The interval is the Wilson score interval of the sample. The whole top
-simulates about 200 times slower than a slice, so the top's own cells, 730
-of its sampled faults, get a shorter test: 16 random patterns after a reset,
+The interval is the Wilson score interval of the sample. A fault row of the
+whole top simulates 15 to 20 times as long as a slice's, most of it in the
+setup's memory test, so the top's own cells, 730 of its sampled faults, get
+a shorter test: 16 random patterns after a reset,
 without the SRAM fill or the latch test, with each slice replaced by the
 outputs that it gave in the whole top. Every slice output comes from a flop,
 so in a capture with one pulse no fault of the top's own cells can change

@@ -110,6 +110,31 @@ change what the slices give it. The replacement's fault-free run unloaded
 every known bit of the top's own chains as the whole top did. A fault of the
 top that shows only in a slice's chains is counted undetected.
 
+A later measurement on the release 1.3 build (clean clone of 2f8e9a1) ran
+the stuck-at samples' fault-free runs on one simulator thread, on a machine
+running nothing else, each cut after a given number of tester cycles. One
+series, with compilation alone (no cycle) at 1.7 s:
+
+.. code-block:: text
+
+   whole top, 58,876 cycles:  2,000: 12.8 s   4,000: 16.6 s   6,000: 20.1 s
+                              8,000: 21.9 s  12,000: 22.6 s  58,876: 33.2 s
+   slice, 28,061 cycles:      1,000: 3.1 s    2,000: 3.1 s   28,061: 3.8 s
+
+Whole runs repeated from 33 to 40 s at the top and 3.5 to 3.8 s at the
+slice. So a fault row of the whole top simulates for 31 to 38 s against a
+slice's 2 s, 15 to 20 times as long, where the runs of the first
+measurement, on a loaded machine, had suggested far more. About 20 s of it
+falls in the first 8,000 tester cycles, the reset and the memory test of the
+setup (5,402 pulses). After that the whole top runs at about 4,500 cycles a second and
+the slice at about 40,000. Two guesses were ruled out. One SRAM model alone
+took about 10 us an access, through either port, with a known or an unknown
+address. Starting every register at 0 in place of X shortened the runs by a
+quarter at most. The top with slice stubs ran its 7,026 cycles in 6.4 to
+11.2 s over four runs, 2.1 s of it compilation: about 800 to 1,600 cycles a
+second, slower than the whole top after its setup. The cause of that is not
+known either.
+
 Not run
 -------
 
