@@ -1188,6 +1188,24 @@ no transfer. After a core reset the core domain stays halted until software
 writes ``CMD.RESUME``, so completions for segments sent before the reset
 can't free a slot that has been used again.
 
+A reset of one domain alone clears only that domain's side of the two
+handshakes between the APB and core domains: the requests and
+``CTRL.MBIST_INJECT`` on the APB side, the acknowledges on the core side.
+Each of these reaches the other domain through a two-flop synchronizer, so
+the reset arrives there as an ordinary change of level. The held command word
+and the mirror's snapshot have no reset, so neither reset changes a word that
+the other domain may be reading. A core reset can cut short the acknowledge of
+a mirror request, and the APB domain may then still take the snapshot, the
+one from before the reset, until its synchronizer has seen the acknowledge
+fall, at most two ``apb_pclk`` cycles (40 ns). The core domain therefore
+answers no mirror request before its eighth ``core_clk`` edge out of reset,
+at least 75 ns after the reset asserted, so the snapshot is not loaded again
+while that capture can happen. After an APB reset the command word can be
+written again only once the APB domain has seen the core's acknowledge low
+through its own synchronizer, no sooner than the sixth ``apb_pclk`` edge
+after the reset ends, while the core domain sees the request fall within
+three ``core_clk`` edges of the reset's assertion.
+
 A synchronizer takes the release on the first ``core_clk`` edge after it
 arrives, or on the next one when its first stage resolves late, and lets its
 group go one edge later. The constraints bring ``core_rst_n`` to all five

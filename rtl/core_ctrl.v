@@ -48,6 +48,9 @@ module core_ctrl (
 
     wire        command_seen;
     wire        mirror_seen;
+    reg  [2:0]  mirror_settle;
+    wire        mirror_ready;
+    wire        mirror_load;
     reg  [1:0]  settle;
     reg         armed;
     reg         command_valid;
@@ -180,19 +183,37 @@ module core_ctrl (
         end
     end
 
-    // Answer a mirror request with a snapshot that holds until the next request
+    // Answer a mirror request with a snapshot that holds until the next request.
+    // The snapshot has no reset, so a core reset never changes the word that the
+    // APB domain may be capturing. An acknowledge that the reset cut short can
+    // still be captured there for two apb_pclk cycles (40 ns) after the reset
+    // asserts, with the snapshot from before the reset. The first answer after a
+    // core reset therefore waits until the eighth core_clk edge after the domain
+    // leaves reset, at least 75 ns after the reset asserted.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mirror_settle <= 3'd0;
+        else if (~mirror_ready)
+            mirror_settle <= mirror_settle + 3'd1;
+    end
+
+    assign mirror_ready = &mirror_settle;
+    assign mirror_load = mirror_ready & mirror_seen & ~mirror_acknowledge;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mirror_acknowledge <= 1'b0;
-            mirror_data <= 63'd0;
         end else begin
-            if (mirror_seen & ~mirror_acknowledge) begin
+            if (mirror_load)
                 mirror_acknowledge <= 1'b1;
-                mirror_data <= {mbist_result, err_info, err, free_count, open_count, mbist_fail, mbist_done, mbist_busy, halted};
-            end
             if (~mirror_seen & mirror_acknowledge)
                 mirror_acknowledge <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        if (mirror_load)
+            mirror_data <= {mbist_result, err_info, err, free_count, open_count, mbist_fail, mbist_done, mbist_busy, halted};
     end
 
 endmodule

@@ -78,11 +78,15 @@ to = ["u_slice*.rst_n"]
 modes = ["func", "mbist"]
 reason = "each slice releases the raw core reset through its own reset synchronizer, checked at the slice's level"
 
+# A reset of one domain alone clears only that domain's handshake flops (the
+# requests and the injection bit, or the acknowledges), and each reaches the
+# other domain through a two-flop synchronizer. The held words have no reset
+# (specification, section Resets).
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through each group's reset synchronizer"
+reason = "asserted asynchronously, released through each group's reset synchronizer; what a reset clears reaches the other domain only through the handshake synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -102,11 +106,15 @@ scheme = "synchroniser"
 from = ["u_core_ctrl.command_acknowledge", "u_core_ctrl.mirror_acknowledge"]
 reason = "four-phase acknowledges into two-flop synchronizers of the APB domain"
 
-# Held command and mirror words
+# Held command and mirror words. Neither has a reset, and after a core reset
+# the core domain answers no mirror request until its eighth edge out of
+# reset, so that an acknowledge that the reset cut short has left the APB
+# synchronizer before the mirror word is loaded again (specification, section
+# Resets).
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.command_held", "u_core_ctrl.mirror_data"]
-reason = "each word is held from its request until the acknowledge returns, and read only once the synchronized request or acknowledge is seen"
+reason = "each word is held from its request until the acknowledge returns, and read only once the synchronized request or acknowledge is seen; neither word has a reset, so a reset of one domain alone never changes a word that the other may be reading"
 
 # Power of the workload run, fed at the north taps
 # Tap centres on the north edge, five a net, as the top's power grid script

@@ -838,6 +838,8 @@ module sba_tb;
   // fall between two edges.
   function automatic void assert_core_reset();
     core_rst_n = 1'b0;
+    // A pulse shorter than a cycle may fall between two edges of the monitor
+    run_edges = 0;
     cpl_arm = 1'b1;
     model.core_reset();
     host_flush();
@@ -2124,6 +2126,57 @@ module sba_tb;
     final_checks("end of core_reset");
   endtask
 
+  // Core resets of an idle block at spread phases of both clocks, with STATUS
+  // read back to back during each reset and eight times after it. The block
+  // holds no segment, so every read must show 64 free slots, no open stripe
+  // and no memory test; HALTED may keep its value from before the reset until
+  // the mirror refreshes, and reads 1 after that.
+  task automatic idle_core_resets(int rounds);
+    bit [31:0] status;
+    bit slverr;
+    int bad_reads = 0;
+    int reads = 0;
+    realtime hold_until;
+    check_slots("before the idle core resets", 0);
+    for (int round = 0; round < rounds; round++) begin
+      apb_cycles(rng_drive.between(0, 3));
+      #(rng_drive.below(2000) / 100.0);
+      assert_core_reset();
+      // One round in eight is a pulse shorter than a core cycle
+      if (round % 8 == 7) begin
+        #(0.5 + rng_drive.below(700) / 100.0);
+      end else begin
+        hold_until = $realtime + 20.0 * rng_drive.between(4, 34);
+        while ($realtime < hold_until) begin
+          apb_access(1'b0, REG_STATUS, 32'h0, status, slverr);
+          reads++;
+          if (slverr || status[22:16] != SEGMENT_SLOTS || status[12:8] != 0 || status[4:1] != 0) begin
+            bad_reads++;
+            note($sformatf("resets: idle core reset %0d: STATUS 0x%08h during the reset", round, status));
+          end
+        end
+        #(rng_drive.below(2000) / 100.0);
+      end
+      core_rst_n = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        apb_access(1'b0, REG_STATUS, 32'h0, status, slverr);
+        reads++;
+        if (slverr || status[22:16] != SEGMENT_SLOTS || status[12:8] != 0 || status[4:1] != 0) begin
+          bad_reads++;
+          note($sformatf("resets: idle core reset %0d: STATUS 0x%08h in read %0d after the reset", round, status, i));
+        end
+      end
+      settle();
+      expect_status_bit(STATUS_HALTED, 1'b1, $sformatf("after idle core reset %0d", round));
+      check_slots($sformatf("after idle core reset %0d", round), 0);
+      resume($sformatf("after idle core reset %0d", round));
+    end
+    if (bad_reads != 0)
+      fail($sformatf("resets: %0d of %0d STATUS reads during or just after an idle core reset did not show 64 free slots, no open stripe and no memory test",
+                     bad_reads, reads));
+    note($sformatf("resets: %0d idle core resets, %0d STATUS reads during or just after them, %0d wrong", rounds, reads, bad_reads));
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     startup();
@@ -2169,6 +2222,7 @@ module sba_tb;
     drv_ready_percent = 100;
     queue_mixed(6);
     wait_traffic(6 * 400, "traffic after the resets");
+    idle_core_resets(40);
     final_checks("end of resets");
   endtask
 
