@@ -142,9 +142,9 @@ First review
        edge.
      - The scan shift simulation, which follows this protocol, and
        capture-mode timing
-     - Passes in the scan shift simulation of the final netlists and in
-       sign-off's capture mode; flat timing misses capture by 11 ps of setup
-       on ``scan_en`` and 9 ps of hold (open)
+     - Passes in the scan shift simulation of the final netlists, in
+       sign-off's capture mode, and in flat timing over all four modes
+       (``make flat-timing``, figures in the README)
    * - R11
      - The requirements bring the clocks from the chip's clock pad, but the
        block needs five shift clocks with edges 4 ns apart and can't meet its
@@ -528,10 +528,11 @@ the slices' queues three cycles later in every run tried.
        the frozen outline's 1,638,200 um2, and the top to 5,241.60 x
        1,823.64 um. Kept at the old outline, the slice would sit at 59.2%.
      - High
-     - Both outlines derived again by ``make outline``; both die-area goals
-       listed in signoff/pending with the derivation.
+     - Both outlines derived again by ``make outline``. The write queues'
+       slots went into latches (commit 2ffc315), and both levels are built
+       in the frozen dies.
      - Sign-off's goals check
-     - Open (pending)
+     - Passes: both die-area goals are met, and nothing is pending
    * - Q1-R2
      - The rate check drew a phase for each stripe, so a group reached the
        full run of 4 x S only when all its stripes drew the same one; groups

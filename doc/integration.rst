@@ -596,8 +596,10 @@ The first ``CMD.RESUME`` after power-up is part of normal start-up.
 
 ``apb_presetn`` resets the APB domain alone (``CTRL``, ``IRQ_MASK`` and the
 status mirror), and the domain leaves reset on the second ``apb_pclk`` edge
-after it rises. ``irq`` is low while it is asserted, and a command still
-crossing to the core domain is dropped. Host and drive traffic go on.
+after it rises. ``irq`` is low while it is asserted. A ``CMD`` or ``ERR``
+write that has completed is applied, unless ``apb_presetn`` asserts within one
+``core_clk`` cycle after the write's last ``apb_pclk`` edge; then it may be
+dropped. Host and drive traffic go on.
 
 Host and drive rules
 --------------------
@@ -631,8 +633,8 @@ is once all stripes have completed or been released, or after a core reset.
 1. Write ``CMD.MBIST_START``, or raise ``mbist_start`` (sampled on
    ``core_clk``). While a stripe holds an entry, the start is refused and
    ``ERR.MBIST_REFUSED`` is set.
-2. Wait for ``mbist_done``, which rises 5,131 ``core_clk`` cycles after the
-   start (42.8 µs at 120 MHz).
+2. Wait for ``mbist_done``, which rises when *Raintree-SBA interface*
+   (section Memory test) says, about 42.8 µs after the start at 120 MHz.
 3. Read ``mbist_fail``, or ``MBIST_RESULT`` for the failing SRAMs.
 4. Assert and release ``core_rst_n``, then write ``CMD.RESUME``.
 

@@ -414,20 +414,25 @@ Until then ``apb_pready`` is low, so an access started in the first cycle
 after the reset ends waits one or two cycles and then completes as usual.
 
 ``apb_presetn`` resets the APB domain alone: ``CTRL``, ``IRQ_MASK`` and the
-mirror of core status. ``irq`` is low while it is asserted. A command still
-crossing to the core domain is dropped. Host and drive traffic go on.
+mirror of core status. ``irq`` is low while it is asserted. A ``CMD`` or
+``ERR`` write that has completed is applied, unless ``apb_presetn`` asserts
+within one ``core_clk`` cycle after the write's last ``apb_pclk`` edge; then it
+may be dropped. Host and drive traffic go on.
 
 A command written while the core domain is in reset, or in flight when a core
-reset starts, is dropped; ``STATUS.CMD_BUSY`` then clears.
+reset starts, is dropped; ``STATUS.CMD_BUSY`` then clears. During a core reset
+the mirrored registers keep the values from before it; the first refresh after
+the reset ends shows the cleared state.
 
 Memory test
 -----------
 
 ``CMD.MBIST_START`` or a rising edge on ``mbist_start`` runs a March C- test
 over all 16 SRAMs. It may start only when no stripe has a table entry. Otherwise
-it is refused and sets ``ERR.MBIST_REFUSED``. The test overwrites every SRAM,
-and takes about 5,200 core cycles. ``mbist_done`` then rises, with
-``mbist_fail`` and ``MBIST_RESULT`` giving the outcome. Until the next core
+it is refused and sets ``ERR.MBIST_REFUSED``. The test overwrites every SRAM.
+``mbist_done`` rises on the 5,131st rising ``core_clk`` edge after
+``mbist_start`` rises, with ``mbist_fail`` and ``MBIST_RESULT`` giving the
+outcome. Until the next core
 reset the host port stays closed.
 
 ``CTRL.MBIST_INJECT`` inverts bit 0 of every write to data bank 0 of each
@@ -438,9 +443,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and
-answer with ``apb_pslverr``. Values that the core domain owns are read from a
-mirror in the APB domain, refreshed about every 12 APB cycles, so no access
-waits on the core clock.
+answer with ``apb_pslverr``. Bits that the table does not name read 0, and
+writes to them are ignored. Values that the core domain owns are read from a
+mirror in the APB domain, so no access waits on the core clock.
 
 .. list-table::
    :header-rows: 1
@@ -492,14 +497,16 @@ A write to ``CMD`` or ``ERR`` is carried to the core domain by a handshake.
 ``STATUS.CMD_BUSY`` is high from the write until the core domain has taken it,
 which takes about 10 APB cycles. A write to ``CMD`` or ``ERR`` while
 ``CMD_BUSY`` is high is refused with ``apb_pslverr`` and has no effect. A
-mirrored value shows a change within two mirror refreshes. For about two APB
+mirrored value, and ``irq``, show a change within 24 APB cycles. For about two APB
 cycles after an APB reset ``CMD_BUSY`` reads 1, and the mirror reads 0 until
 its first refresh. A command written during a core reset is dropped, and
 ``CMD_BUSY`` clears once the core reset has ended.
 
 Writes to read-only registers are ignored without an error. A ``CMD`` write
-with both ``ABORT`` and ``RELEASE`` applies the abort and refuses the release.
-An abort of a stripe that is already aborted is refused. ``MBIST_START``
+with both ``ABORT`` and ``RELEASE`` for an open stripe applies the abort and
+refuses the release, and for an aborted stripe refuses the abort and applies
+the release. An abort of a stripe that is already aborted is refused and sets
+``ERR.ABORT_REFUSED``. ``MBIST_START``
 while the test runs is ignored.
 
 ``irq`` is high while any ``ERR`` bit is set with its ``IRQ_MASK`` bit, or

@@ -247,9 +247,10 @@ The models forced these choices, which the specification must state:
    a match as an error.
 6. A stripe becomes ready for drain only from folds reported as committed,
    never from folds issued.
-7. A release of an aborted stripe takes effect when the last fold that the
-   stripe started has committed. Until then the table entry, parity slot and
-   tag stay held, and a beat with the tag waits with ``host_ready`` low.
+7. A release ends the aborted tag at once; the table entry and parity slot
+   stay held until the last fold that the stripe started has committed. The
+   life-cycle model and the reference model also keep the tag held until
+   then, so that in them a beat with the tag waits with ``host_ready`` low.
 8. A completion is matched by tag and member alone. A duplicate that arrives
    after its stripe has completed and the tag has been opened again, once the
    new member has left in full, is applied to the new member, and the new
@@ -633,9 +634,6 @@ state:
 * A ``CMD`` write with several bits set acts on them in bit order: ``RESUME``,
   ``ABORT``, ``RELEASE``, ``MBIST_START``. ``RESUME`` when not halted has no
   effect.
-* ``CMD.ABORT`` of a stripe that is already aborted, and a second
-  ``CMD.RELEASE`` of a stripe whose release is waiting for its folds, have no
-  effect and set no flag.
 * Writes to ``ID``, ``STATUS``, ``ERR_INFO`` and ``MBIST_RESULT`` are ignored
   without ``apb_pslverr``.
 * A core reset also clears ``ERR_INFO`` and ``MBIST_RESULT``.
@@ -644,6 +642,13 @@ state:
   once that stripe has completed.
 * ``RESUME`` does not reopen the host port after a memory test. Only a core
   reset does.
+
+The reference model differs from the block in two more points, where the
+interface specification gives the block's behaviour: in the model, an abort
+of a stripe that is already aborted, and a second ``CMD.RELEASE`` while a
+release waits for its folds, change nothing and set no flag. The block sets
+``ERR.ABORT_REFUSED`` for the first, and ``ERR.RELEASE_REFUSED`` for the
+second, because the first release has already ended the aborted tag.
 
 The class ``ParityTable`` follows one slice's in-flight table cycle by
 cycle, without lane data, under the same rules as the parity-pipeline model.
