@@ -14,17 +14,17 @@ sba_slice,synth_cells,16664
 sba_slice,timed_endpoints,44104
 sba_slice,wire_length_um,1.71188e+06
 sba_top,bench_stripe_cycles,80
-sba_top,cell_area_um2,1.00294e+06
+sba_top,cell_area_um2,979791
 sba_top,core_area_um2,1.69044e+06
 sba_top,die_area_um2,8.76107e+06
-sba_top,excepted_endpoints,2144
+sba_top,excepted_endpoints,2136
 sba_top,exceptions,26
-sba_top,hold_slack_ns,0.0786
+sba_top,hold_slack_ns,0.043141
 sba_top,max_delays_ns,28.333
 sba_top,multicycles,3
 sba_top,period_ns,8.333
-sba_top,power_mw,168.381
-sba_top,setup_slack_ns,0.144592
-sba_top,synth_cells,30554
-sba_top,timed_endpoints,103298
-sba_top,wire_length_um,4.59534e+06
+sba_top,power_mw,167.345
+sba_top,setup_slack_ns,0.421004
+sba_top,synth_cells,30385
+sba_top,timed_endpoints,103145
+sba_top,wire_length_um,4.58686e+06
