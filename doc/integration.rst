@@ -9,7 +9,7 @@ leave on the east edge, APB enters on the north edge at the west end, and the
 clock, reset, test and memory test pins sit at the west end of the south
 edge. Supply enters at ten TopMetal2 taps on the north edge.
 
-Figures marked *(release 1.2)* come from the release 1.2 layouts. Both
+Figures marked *(release 1.4)* come from the release 1.4 layouts. Both
 levels were built from synthesis to GDS in one build folder, each level's
 sign-off ran on them, and the project's own checks ran on the same build
 (section Sign-off status). Figures marked *(release 1.0)* come from release
@@ -137,7 +137,8 @@ from 0.074 to 0.079 ns (record *Hand-off SDC*).
 ``make handoff-sdc-check`` starts a fresh OpenSTA session for every level,
 mode and corner, reads only these files, and requires sign-off's worst setup
 and hold slack within 5 ps. On release 1.0's layouts all 48 slacks agreed
-within 0.004 ps (record *Hand-off SDC*). No other timer was tried.
+within 0.004 ps (record *Hand-off SDC*), and on release 1.4's within 0.120 ps
+(record *Release 1.4*). No other timer was tried.
 
 Outline and pins
 ----------------
@@ -151,17 +152,17 @@ The die is 4,968.96 x 1,763.16 µm and each slice 1,207.20 x 1,357.02 µm. Signa
      - Ports
      - Pins
      - Layers
-     - Position *(release 1.2)*
+     - Position *(release 1.4)*
    * - west
      - ``host_*``
      - 280
      - Metal3 184, Metal5 96
-     - y = 101.2 to 312.1 µm
+     - y = 105.4 to 314.6 µm
    * - east
      - ``drv_*``, ``cpl_*``
      - 302
-     - Metal3 227, Metal5 75
-     - y = 17.2 to 297.8 µm
+     - Metal3 225, Metal5 77
+     - y = 22.3 to 297.8 µm
    * - north
      - ``apb_*``, ``irq``
      - 84
@@ -193,19 +194,19 @@ Clocks and port timing
      - Port
      - Frequency
      - Mean arrival at the top's registers, slow / typical / fast
-       *(release 1.2)*
+       *(release 1.4)*
    * - ``core_clk``
      - ``core_clk``
      - 120 MHz
-     - 4.027 / 2.554 / 1.724 ns
+     - 3.816 / 2.384 / 1.583 ns
    * - ``apb_clk``
      - ``apb_pclk``
      - 50 MHz, asynchronous to ``core_clk``
-     - 4.431 / 2.747 / 1.847 ns
+     - 4.135 / 2.566 / 1.725 ns
    * - ``shift_clk_top``
      - ``shift_clk_top``
      - 50 MHz
-     - 4.023 / 2.545 / 1.722 ns
+     - 3.811 / 2.374 / 1.580 ns
    * - ``shift_clk_s0`` to ``shift_clk_s3``
      - same names
      - 50 MHz
@@ -219,18 +220,18 @@ SPEF files in place of their timing models.
 .. list-table::
    :header-rows: 1
 
-   * - Figure *(release 1.2)*
+   * - Figure *(release 1.4)*
      - Slow
      - Fast
    * - Latest arrival at the far slice's SRAMs (``u_slice3``)
-     - 4.051 ns
-     - 1.876 ns
+     - 3.716 ns
+     - 1.770 ns
    * - Spread of the five group means, func
-     - 0.096 ns
-     - 0.084 ns
+     - 0.178 ns
+     - 0.124 ns
    * - Spread of the five group means, shift
-     - 0.100 ns
-     - 0.082 ns
+     - 0.184 ns
+     - 0.122 ns
 
 The specification's limits are 5.1 ns for the far slice's SRAMs at the slow
 corner and 0.3 ns for the spread of the group means.
@@ -317,24 +318,24 @@ flat.
 .. list-table::
    :header-rows: 1
 
-   * - Gap *(release 1.2)*
+   * - Gap *(release 1.4)*
      - Slow
      - Fast
    * - ``shift_clk_top`` to ``shift_clk_s0``
-     - 3.362 ns
-     - 3.706 ns
+     - 3.304 ns
+     - 3.733 ns
    * - ``shift_clk_s0`` to ``shift_clk_s1``
-     - 3.368 ns
-     - 3.750 ns
+     - 3.480 ns
+     - 3.773 ns
    * - ``shift_clk_s1`` to ``shift_clk_s2``
-     - 3.431 ns
-     - 3.781 ns
+     - 3.424 ns
+     - 3.762 ns
    * - ``shift_clk_s2`` to ``shift_clk_s3``
-     - 3.411 ns
-     - 3.730 ns
+     - 3.415 ns
+     - 3.807 ns
    * - ``shift_clk_s3`` to ``shift_clk_top``
-     - 3.469 ns
-     - 3.616 ns
+     - 3.574 ns
+     - 3.576 ns
 
 The edges are not made on chip because sg13g2 delay cells are 2.24 times
 slower at the slow corner than at the fast one. A delay chain that gives 4 ns
@@ -358,14 +359,14 @@ their own responses.
      - Chains
      - Scan inputs
      - Scan outputs
-     - Flops *(release 1.2)*
-     - Longest chain *(release 1.2)*
+     - Flops *(release 1.4)*
+     - Longest chain *(release 1.4)*
    * - top
      - ``shift_clk_top``
      - 24
      - ``scan_in_top[23:0]``
      - ``scan_out_top[23:0]``
-     - 9,825
+     - 9,828
      - 410
    * - slice n (0 to 3)
      - ``shift_clk_sn``
@@ -375,8 +376,8 @@ their own responses.
      - 2,086 each
      - 209
 
-The block has 64 chains and 18,169 scan flops. A pattern therefore shifts for
-410 cycles, 8.20 µs at 50 MHz *(release 1.2)*. The write queues' slots are
+The block has 64 chains and 18,172 scan flops. A pattern therefore shifts for
+410 cycles, 8.20 µs at 50 MHz *(release 1.4)*. The write queues' slots are
 latches and are not on the chains. Every chain lies inside one
 group, so no chain crosses the stagger.
 
@@ -386,7 +387,7 @@ chain description (section Chain description and test protocol), and takes
 its tester timing from the protocol. It loads all 64 chains at the staggered
 timing, pulses the aligned capture and unloads them, and it read no wrong
 bit. ``make scan-sim-slice`` runs the same test on the slice alone, 10 chains
-of at most 209 flops, with the same result *(release 1.2)*. Neither runs the
+of at most 209 flops, with the same result *(release 1.4)*. Neither runs the
 protocol's setup or its capture with several pulses, which ``make
 latch-test`` and ``make stuck-at`` run (section Write queue latch test).
 
@@ -462,7 +463,7 @@ with the chain index, the position (0 next to scan-in), the instance and a 1
 where the path into the flop's scan input inverts. At the top a slice flop is
 named after its slice instance, as in ``u_slice2/<flop>``. An ``output`` line
 closes the chain with its scan-out bit and a 1 where the path from the last
-flop to that port inverts. No path on the chains inverts *(release 1.2)*.
+flop to that port inverts. No path on the chains inverts *(release 1.4)*.
 
 The protocol holds the timing given above and the steps of a test, in these
 sections:
@@ -504,8 +505,8 @@ The setup fills every SRAM word with 0 so that a capture reads known data.
 The slice alone writes 0 to all 512 addresses through its memory test port.
 The top runs the memory test, whose last element reads 0 from every word,
 and waits for ``mbist_done``. After the second reset every flop and latch
-that has a reset is in reset and every SRAM word is 0. The top's 6,090 scan
-flops without a reset *(release 1.2)* are unknown until the first shift
+that has a reset is in reset and every SRAM word is 0. The top's 6,153 scan
+flops without a reset *(release 1.4)* are unknown until the first shift
 loads them.
 
 The capture with several pulses is meant for the write queues' latches,
@@ -533,7 +534,7 @@ A pattern leaves a write in slot s of both queues, moves it into a data bank
 and reads it back into the bank's word register (specification, section
 Latch test). On the slice, the 64 patterns detect every stuck-at fault of the
 slot latches, their gates and the held command, 4,946 of 4,946, and on the
-top they unload every predicted bit in all four slices *(release 1.3, make
+top they unload every predicted bit in all four slices *(release 1.4, make
 latch-test)*. Your ATPG does not need to target these faults.
 
 Stuck-at coverage
@@ -542,7 +543,7 @@ Stuck-at coverage
 ``make stuck-at`` fault-simulates a random sample of 2,000 stuck-at faults of
 each level's final netlist under 64 random patterns and the latch test
 (specification, section Stuck-at coverage). A fault counts only where an
-unloaded scan-out bit differs and both are known *(release 1.3, make
+unloaded scan-out bit differs and both are known *(release 1.4, make
 stuck-at)*:
 
 .. list-table::
@@ -555,13 +556,13 @@ stuck-at)*:
      - 1,732 (86.6%)
      - 85.0 to 88.0%
    * - Top with four slices
-     - 1,563 (78.2%)
-     - 76.3 to 79.9%
+     - 1,560 (78.0%)
+     - 76.1 to 79.8%
 
 Aim your ATPG at these faults, in this order:
 
 * faults that one capture can test but the random patterns missed, most of
-  those left (about 9% of the slice and 16% of the top in the sample);
+  those left (about 9% of the slice and 14% of the top in the sample);
 * the logic between the last flops and the functional outputs, which you
   reach by strobing the outputs after the capture pulse;
 * the resets, with a capture in which ``core_rst_n`` and ``apb_presetn``
@@ -570,7 +571,7 @@ Aim your ATPG at these faults, in this order:
   patterns that write and read back, as the latch test does.
 
 The top's own cells were simulated under 16 random patterns without the SRAM
-fill, and only the top's chains observed them. Their 62.6% is therefore
+fill, and only the top's chains observed them. Their 61.4% is therefore
 likely to be below what the full pattern set reaches.
 
 Resets
@@ -644,7 +645,7 @@ report the data bank 0 SRAMs as failing (``MBIST_RESULT`` = 0x1111), to
 check the failure path.
 
 The cycle count was measured by the bench's MBIST run on the RTL and by
-``make mbist-gates`` on the final netlists *(release 1.2)*. On those
+``make mbist-gates`` on the final netlists *(release 1.4)*. On those
 netlists March C- passes on all 16 SRAMs, and under injection it fails the
 four data bank 0 SRAMs alone.
 
@@ -659,7 +660,7 @@ whose centre lies 2.69 µm inside the north edge.
    :header-rows: 1
 
    * - Net
-     - Tap centres, x from the west edge *(release 1.2)*
+     - Tap centres, x from the west edge *(release 1.4)*
    * - ``VDD``
      - 507.44, 1,494.64, 2,454.64, 3,501.84, 4,489.04 µm
    * - ``VSS``
@@ -675,28 +676,28 @@ budget.
 .. list-table::
    :header-rows: 1
 
-   * - Case *(release 1.2)*
+   * - Case *(release 1.4)*
      - Power
      - Current per net at 1.2 V
    * - Sustained workload (sign-off power of the workload run)
-     - 168.4 mW
-     - 140 mA
+     - 167.3 mW
+     - 139 mA
    * - Shift at 50% toggle (IR analysis)
      - 260.0 mW
      - 217 mA
    * - Functional at 10% activity per cycle (IR analysis)
-     - 374.0 mW
-     - 312 mA
+     - 375.0 mW
+     - 313 mA
    * - IR basis: 1.25 x the larger of workload and shift
      - 325.0 mW
      - 271 mA
 
 ``make ir-check`` scales each mode's analysis to the basis and adds the
-drops of the two levels. On the release 1.2 layouts the worst is 1.22%
-(shift VSS, 13.50 mV at the top and 1.10 mV in the slice) against 2.0%, and
-func reads 1.12%. Sign-off's own static IR analysis, at the power of its
-workload run, passed at both levels: 6.83 mV (0.57%) at the top and 0.71 mV
-(0.06%) in the slice *(release 1.2)*. Release 1.1's worst was 1.78% at a
+drops of the two levels. On the release 1.4 layouts the worst is 1.39%
+(shift VSS, 15.62 mV at the top and 1.10 mV in the slice) against 2.0%, and
+func reads 0.80%. Sign-off's own static IR analysis, at the power of its
+workload run, passed at both levels: 6.61 mV (0.55%) at the top and 0.71 mV
+(0.06%) in the slice *(release 1.4)*. Release 1.1's worst was 1.78% at a
 shift power of 279.0 mW, with the write queues' slots in scan flops. The
 clock group muxes are placed from x = 66 µm, under the first slice's straps.
 With them at x = 8 µm on earlier layouts, the balancing buffers beside them
@@ -706,16 +707,18 @@ taps was not analysed.
 Sign-off status
 ---------------
 
-Release 1.2 is signed off at both levels, and nothing is pending. Its
-layouts come from ``make signoff`` in a clean clone of commit f796616, and
-the release runs below ran on them (record *Release 1.2*). Release 1.1
-(commit a527c42) was not signed off, and release 1.0 was signed off, with
-both release runs passing at commit 75062f8 (committed as 1ca8f78).
+Release 1.4 is signed off at both levels, and nothing is pending. Its
+layouts come from ``make signoff`` in a clean clone of commit fd081a2, and
+the release runs below ran on them at commit cc49714 (record *Release 1.4*).
+Its slice is release 1.3's and release 1.2's. Releases 1.3 and 1.2 were
+signed off, release 1.1 (commit a527c42) was not, and release 1.0 was
+signed off, with both release runs passing at commit 75062f8 (committed as
+1ca8f78).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run *(release 1.2)*
+   * - Run *(release 1.4)*
      - Verdict
      - Figures
    * - ``signoff run signoff/sba_slice.toml --release``
@@ -725,7 +728,7 @@ both release runs passing at commit 75062f8 (committed as 1ca8f78).
        bench alone.
    * - ``signoff run signoff/sba_top.toml --release``
      - PASS, 31 checks passed
-     - Setup +0.145 ns, hold +0.079 ns. Mutants 28 of 30 and 20 of 20 in
+     - Setup +0.421 ns, hold +0.043 ns. Mutants 28 of 30 and 20 of 20 in
        control logic.
 
 The project's own checks ran on the same layouts.
@@ -733,25 +736,31 @@ The project's own checks ran on the same layouts.
 .. list-table::
    :header-rows: 1
 
-   * - Check *(release 1.2)*
+   * - Check *(release 1.4)*
      - Result
    * - ``make scan-sim-slice``
      - 10 chains, 2,086 flops, longest chain 209, no wrong bit
    * - ``make scan-sim-top``
-     - 64 chains at the staggered timing, 18,169 flops, longest chain 410,
+     - 64 chains at the staggered timing, 18,172 flops, longest chain 410,
        no wrong bit
+   * - ``make latch-test``
+     - 4,946 of 4,946 faults of the slot latches detected on the slice;
+       every predicted bit unloaded through the top, fault-free
+   * - ``make stuck-at``
+     - 1,732 of 2,000 sampled faults detected in the slice, 1,560 of 2,000
+       in the top with four slices
    * - ``make xcheck``
      - 13 control outputs known in all 495 cycles from reset
    * - ``make mbist-gates``
      - March C- passes on all 16 SRAMs and fails the four data bank 0 SRAMs
        under injection
    * - ``make flat-timing``
-     - worst setup +0.145 ns and hold +0.079 ns over 4 modes and 2 corners
+     - worst setup +0.420 ns and hold +0.042 ns over 4 modes and 2 corners
    * - ``make clock-check``
      - insertion, group skew, group means and stagger gaps within the
        specification's limits at both corners
    * - ``make area-check``
-     - hold cells 7.37% of the top's cell area, 3.58% of the block's and
+     - hold cells 4.61% of the top's cell area, 2.44% of the block's and
        1.00% of the slice's, slice utilization 52.9%, channels between
        slices 20.00 µm, longest top chain 410
    * - ``make group-paths``
@@ -761,10 +770,10 @@ The project's own checks ran on the same layouts.
    * - ``make rate-check``
      - all 63 orders within the storage bound at 80.00 cycles per stripe
    * - ``make ir-check``
-     - worst 1.22% against 2.0% at 325.0 mW (shift VSS)
+     - worst 1.39% against 2.0% at 325.0 mW (shift VSS)
    * - ``make full-decks``
      - the kit's extra DRC rules and the antenna deck without diode credit
-       find no marker: slice 2,248 s and 1,007 s, top 6,212 s and 2,517 s
+       find no marker: slice 575 s and 290 s, top 1,749 s and 1,162 s
 
 Timing in every mode at the slow, typical and fast corners, DRC of the main
 rules, LVS, antennas and IR pass at both levels in these runs.

@@ -503,17 +503,15 @@ Top size
 
 The plan put the top at about 16,000 cells, and at about 22,000 with the egress
 buffer. The synthesis of the release 1.1 layouts gave 30,254 standard cells,
-9,825 of them flops, against the limit of 32,000. Around the slice with its
-queue slots in latches, whose timing views differ, it gives 30,554 with the
-same flops, and with four slices of 16,664 cells the block holds 97,210
-cells after synthesis, where the plan expected about 72,000. You should plan
-on these figures for the top: about 30,600 cells and 9,800 flops after
-synthesis.
+9,825 of them flops, against the limit of 32,000. Release 1.4, around the
+slice with its queue slots in latches and with the status mirror's 3-bit
+settling count, gives 30,385 cells and 9,828 flops, and with four slices of
+16,664 cells the block holds 97,041 cells after synthesis, where the plan
+expected about 72,000. You should plan on these figures for the top: about
+30,400 cells and 9,800 flops after synthesis.
 
-The table counts by unit the synthesized netlist of release 1.0, from a clean
-``make signoff`` at commit 56b5fc1 (30,059 cells, 9,787 flops). In release 1.1
-the 5-bit write-queue counts add 32 flops to the stripe table's snapshots and
-6 to ingress, and the other units change by a few cells. A flop belongs to the
+The table counts by unit the synthesized netlist of release 1.4, from the
+``make signoff`` of that release (30,385 cells, 9,828 flops). A flop belongs to the
 unit that its name gives. A logic cell belongs to the unit whose flops it
 feeds or, when it feeds none, to the unit whose flops drive it. Cells that
 feed flops of several units are listed apart. Most of them are the stripe
@@ -527,22 +525,22 @@ The estimate was low for these reasons:
 
 * The egress buffer and its tags hold 4,528 flops, and its read port is a
   16-to-1 multiplexer on every data and tag bit. With the east capture and
-  the output register (256 flops each), ``drive_egress`` has 9,119 cells
+  the output register (256 flops each), ``drive_egress`` has 9,117 cells
   where the plan allowed 6,000.
-* Each stripe table entry keeps 116 flops (beat counts and slots per member,
+* Each stripe table entry keeps 118 flops (beat counts and slots per member,
   folded bits per beat, folds issued and committed, write-queue snapshots),
-  so the table has 1,904 flops. Its lookup and fold bookkeeping make it the
-  largest unit, at 9,410 cells, with another 2,216 cells shared with its
+  so the table has 1,936 flops. Its lookup and fold bookkeeping make it the
+  largest unit, at 9,643 cells, with another 2,230 cells shared with its
   neighbours.
 * Ingress keeps its own model of the slices' in-flight table (change P1), so
   that it holds the host only when the table would overflow. The model's 17
-  entries and their age order take 425 flops, and ``host_ingress`` has 1,296
-  flops and 4,005 cells.
+  entries and their age order take 425 flops, and ``host_ingress`` has 1,302
+  flops and 4,008 cells.
 * Each slice has its own spine register of 175 flops for the command, the
   returned lane and the status, so 700 flops in all, which the plan did not
   count.
-* Clock gates (52), the memory test controller (231 cells), and the APB
-  registers with the core-side control (967 cells) are small.
+* Clock gates (52), the memory test controller (229 cells), and the APB
+  registers with the core-side control (980 cells) are small.
 
 Synthesis keeps every register of the RTL, in its own polarity, so that
 sign-off's register check can follow the netlist. A trial synthesis of the
@@ -985,7 +983,7 @@ were then deepened from 8 to 16 entries (section Data banks), which added
 1,168 flops, and release 1.1 had 10 chains of at most 434. The queue slots
 are now latches, which leaves 2,086 flops in the same 10 chains of at most
 209, so the slice keeps its scan ports. The block has 64 chains (24 + 4 x 10)
-and 18,169 scan flops, and a pattern shifts for 410 cycles, the top's longest
+and 18,172 scan flops, and a pattern shifts for 410 cycles, the top's longest
 chain.
 
 Every chain lies inside one group, so no chain crosses a stagger and no
@@ -1082,7 +1080,7 @@ replays the fault-free machine and must unload every known bit that the slice
 unloaded in the top. Such a fault counts only where the slice's own scan
 outputs show it, so a fault that would show only in the top's flops is
 counted undetected. The figures come from ``make stuck-at`` in the release
-1.3 build (record *Release 1.3*).
+1.4 build (record *Release 1.4*). The slice's equal release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -1098,19 +1096,19 @@ counted undetected. The figures come from ``make stuck-at`` in the release
      - 1,732
      - 86.6% (85.0 to 88.0%)
    * - Top with four slices
-     - 912,442
-     - 2,000 (1,270 in the slices)
-     - 1,563 (1,106 in the slices)
-     - 78.2% (76.3 to 79.9%)
+     - 902,282
+     - 2,000 (1,283 in the slices)
+     - 1,560 (1,120 in the slices)
+     - 78.0% (76.1 to 79.8%)
 
 The interval is the Wilson score interval of the sample. A fault row of the
 whole top simulates 15 to 20 times as long as a slice's, most of it in the
-setup's memory test, so the top's own cells, 730 of its sampled faults, get
+setup's memory test, so the top's own cells, 717 of its sampled faults, get
 a shorter test: 16 random patterns after a reset,
 without the SRAM fill or the latch test, with each slice replaced by the
 outputs that it gave in the whole top. Every slice output comes from a flop,
 so in a capture with one pulse no fault of the top's own cells can change
-them. Of those 730, 457 are detected (62.6%), against 1,106 of 1,270 (87.1%)
+them. Of those 717, 440 are detected (61.4%), against 1,120 of 1,283 (87.3%)
 inside the slices.
 
 Undetected faults are sorted by cause by a structural analysis and a
@@ -1129,42 +1127,47 @@ random patterns could reach it. ``redundant`` holds only in that model.
    * - Testable with one capture, missed by the random patterns
        (``random``)
      - 173
-     - 208
-     - 105
+     - 191
+     - 94
    * - Reset pins and nets, which no pattern pulses in capture (``reset``)
      - 39
-     - 9
-     - 25
+     - 19
+     - 26
    * - Paths that end only at the slot latches' or SRAMs' inputs
        (``latch_input``, ``ram_input``)
      - 37
      - 0
-     - 26
+     - 37
    * - Clock pins and clock nets (``clock``)
      - 0
-     - 26
+     - 41
      - 0
    * - Paths that end only at outputs that scan test does not strobe
        (``output``)
      - 9
-     - 10
+     - 7
      - 0
    * - Held constant by ``test_mode`` (``test_mode``)
      - 0
-     - 2
+     - 0
+     - 0
+   * - On scan paths, with no one-capture test but a shift test
+       (``scan_path``)
+     - 0
+     - 4
      - 0
    * - Redundant, tie cells included (``redundant``)
      - 10
-     - 18
-     - 8
+     - 15
+     - 6
    * - Behind an SRAM output (``ram_output``)
      - 0
      - 0
      - 0
    * - Total undetected
      - 268
-     - 273
-     - 164
+     - 277
+     - 163
 
 There is no bar on these figures. The random patterns leave most of the
 undetected faults, and ATPG for the chip should target them first. The rest
@@ -1364,8 +1367,8 @@ or by the runs named with them.
   survivors are registers that are never reset but always loaded before
   use, and ``make survivor-proof`` proves that neither changes what the
   ports show.
-* The top synthesizes to 30,554 cells against its limit of 32,000, which
-  leaves 4.5% (section Top size). The slice keeps a wide margin (16,664
+* The top synthesizes to 30,385 cells against its limit of 32,000, which
+  leaves 5.0% (section Top size). The slice keeps a wide margin (16,664
   against 28,000).
 * The broadcast scan inputs reach slice 3 within a narrow window, hold at
   slice 3's shift edge and setup at slice 0's next one. The layout keeps

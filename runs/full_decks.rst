@@ -110,3 +110,18 @@ the project's checks and CI. No marker at either level:
     decks: sba_top antenna deck PASS, no marker in 2517 s
 
 The times are two to three times release 1.1's, from the load beside them.
+
+Release 1.4
+-----------
+
+``make full-decks-top`` and then ``make full-decks-slice`` ran on the release
+1.4 GDS (top ``8d2c7404``, slice ``dd2a6e41``), in the clean clone that built
+them (record *Release 1.4*), beside the top's record run and the project's
+checks. No marker at either level:
+
+::
+
+    decks: sba_top extra rules PASS in 1749 s
+    decks: sba_top antenna deck PASS, no marker in 1162 s
+    decks: sba_slice extra rules PASS in 575 s
+    decks: sba_slice antenna deck PASS, no marker in 290 s

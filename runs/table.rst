@@ -661,3 +661,12 @@ netlist with the slice's ports and SRAMs, made before the RTL existed.
      - 0
      - 1,002,940 cells (sign-off), 7,555,713 with slices (flow)
      - write_queue_latches
+   * - Top with the mended status mirror (release 1.4)
+     - GDS, sign-off PASS
+     - +0.385 (flow), +0.421 (sign-off)
+     - 0.00 (flow)
+     - +0.033 (flow), +0.043 (sign-off)
+     - 635 edges after balancing, all with free tracks
+     - 0
+     - 979,791 cells (sign-off), 7,532,569 with slices (flow)
+     - release_1_4
