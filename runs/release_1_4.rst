@@ -37,7 +37,8 @@ idle block at spread phases of both clocks, with ``STATUS`` read back to back
 during each reset and eight times after it; one reset in eight is shorter than
 a core cycle. Every read must show 64 free slots, no open stripe, ``CMD_BUSY``
 low and no memory test. Run by ``signoff run signoff/sba_top.toml --only
-design,bench`` in the working tree:
+design,bench``, once in a copy of the working tree with release 1.3's
+``rtl/core_ctrl.v`` and once in the working tree:
 
 .. code-block:: text
 
@@ -88,7 +89,7 @@ same build these then ran at cc49714:
 The slice's DEF and netlist are identical, byte for byte, to those of a
 second build of the same slice sources in another build folder on this
 machine (the working tree at 67947ce, before the mend), and its sign-off
-figures equal release 1.3's to the last digit. The build of release 1.3 was
+figures equal those recorded for it in ``runs/signoff.csv``. The build of release 1.3 was
 not at hand, so the files were not compared with it.
 
 Verdicts
@@ -185,9 +186,9 @@ changed with the netlist (902,282 faults in the population, against
 912,442), so the top's figure is not a fault-for-fault comparison with
 release 1.3's 78.2%.
 
-The first ``make signoff`` (fd081a2) had given the same results for every
-check that both ran, and the classifier's top cases had failed on the old
-names as described above. ``make signoff`` took 57 minutes from an empty
+The first ``make signoff`` (fd081a2) had printed the same summary line for
+every check that both ran, and the classifier's top cases had failed on the
+old names as described above. ``make signoff`` took 57 minutes from an empty
 build folder (21:27 to 22:24 UTC), and 51 minutes on the built layouts
 (22:55 to 23:46), beside the top's record run, the full decks and the
 release runs.
@@ -221,4 +222,6 @@ CI
 ``.ci/run`` in a clean clone of 72b92ce (the mend and the document
 corrections), with an empty home and a plain build folder inside the
 checkout, passed in 29 min 1 s (exit 0), beside the first release build. Its
-latch test on the placed slice detected 256 of 256 faults.
+latch test on the placed slice detected 256 of 256 faults. A second run the
+same way at ea1e597, which adds the records and documents of the release,
+passed in 22 min 21 s (exit 0).
